@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work, in three independent reads of the
+requirements and the plan: ordinary operation, limits and mode changes, and
+the budgets.
+Each finding below gives its failing case, its severity, the fix now in the
+specification, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An ARM writes a free entry whose old base and limit are still there.
+       A store to the new region at T2 compared against the old values, finds
+       no hit and passes after the ARM took effect.
+       With ``local_req_ready`` low it reaches the local store after ARMED,
+       while the DMA writes the region.
+     - high
+     - Each access is decided against the entries as they stood when it was
+       at T1.
+       ``guard_ack`` waits for every access that was at T0 to T4 or in the
+       output buffer when the ARM was written.
+     - bench ``arm_race`` (offsets -4 to +2, ``local_req_ready`` low for
+       16 cycles), messages model
+   * - R2
+     - One release wakes only the head of a replay queue, and the accesses
+       behind it wait for an unrelated release.
+       A release that lands while a stalled access is between T1 and T4 is
+       lost, and the port hangs.
+     - high
+     - A guard epoch counts releases.
+       A head older than the current epoch is decided again with the accesses
+       behind it, and leaves only on pass or redirect.
+     - bench ``replay``, messages model
+   * - R3
+     - Credit admission holds each replay or output slot for the five-cycle
+       loop, capping a tile at 3.2 decisions per cycle.
+     - high
+     - The five stages of a port advance or hold together on registered full
+       flags of its destinations.
+     - bench ``workload`` (``guard_decisions_per_cycle`` of 4.0) and
+       ``backpressure``
+   * - R4
+     - A DONE frees an entry while a channel is queued, and a START in the
+       next cycle takes it.
+       The queued channel's ARM then reaches a tile with no free entry.
+     - high
+     - An entry freed while the tile has queued channels is reserved for one
+       of them.
+       A START arms at once only with a free, unreserved entry and no queued
+       channel.
+     - bench ``region_table``
+   * - R5
+     - A RELEASE and the delayed ARM of a queued successor meet in one cycle
+       on a tile's update bus, which has no backpressure.
+     - medium
+     - Each tile's next queued descriptor is read ahead, so one RELEASE-ARM
+       update carries both.
+       A queue of four updates per tile absorbs collisions.
+     - bench ``region_table`` (DONE every cycle with queued successors)
+   * - R6
+     - A fifth miss to one set evicts a way still owned by an open miss.
+       With every tracker waiting on the home, a recall finds no tracker and
+       blocks the grants behind it on ``noc_rx_``.
+     - high
+     - A way with an open transaction is never a victim, and a miss to a set
+       whose four ways are busy gets retry.
+       One tracker is kept for recalls.
+     - bench ``directory`` (addresses 0x0000_0940, 0x0000_4940,
+       0x0000_8940, 0x0000_C940, 0x0001_0940, and a recall with every
+       tracker busy), directory pipeline model
+   * - R7
+     - An invalidate acknowledge waits behind a load parked on a long
+       transfer, every request to the line is retried meanwhile, and the
+       system can deadlock.
+     - medium
+     - Evict and invalidate acknowledge check no guard, skip the port's order
+       and use a reserved redirect FIFO slot.
+     - bench ``directory``, messages model
+   * - R8
+     - BIST starts with traffic present and overwrites every macro, so later
+       reads decode March patterns as descriptors and lines.
+       A ``trst_n`` during a run could corrupt the tables.
+     - high
+     - BIST starts only when the core is idle and reports a refusal
+       otherwise.
+       After a run every functional port stays not ready until ``rst_n``,
+       whose clearing pass rewrites the directory.
+       ``trst_n`` alone resets only the TAP.
+     - bench ``bist``
+   * - R9
+     - The way macros are single-port, so a lookup that changes its entry
+       needs a second macro cycle, and a writing stream runs at 0.5 lookups
+       per cycle.
+     - high
+     - None within four single-port 256x34 macros, since a changing lookup
+       needs five macro accesses and a cycle offers four.
+       The specification states both rates.
+     - bench ``directory_rate`` (``directory_lookups_per_cycle`` and
+       ``directory_write_lookups_per_cycle``)
+   * - R10
+     - ``tdo`` launches on the falling edge at 5 ns of a 10 ns shift cycle
+       and cannot meet an 8 ns budget.
+     - medium
+     - ``tck`` stays at 10 ns in shift, and the JTAG budgets in shift are
+       scaled to 4 ns.
+       The 8 ns budget holds in the other modes.
+     - shift-mode timing of ``lsg_top`` at SS and FF (not yet run)
+
+The review also checked, and found sound: the guard latency (four of five
+cycles), the directory round trip (six of eight), the BIST length (17,920
+cycles), the descriptor and entry widths, the 3:1 outline and spine height
+against the macros, the pin counts on the tile and east edges, the M6 band,
+the IR-drop split, the lockup latch polarity and the chain balance.

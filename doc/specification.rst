@@ -1,0 +1,483 @@
+Local-store guard and fallback directory
+========================================
+
+The local-store guard keeps the cores of a vector-core cluster off a region
+of their local store while a DMA transfer to that region is pending, and sends
+accesses outside the local-store window to a fallback directory.
+The chip has one such block, serving its eight clusters.
+It is built in ASAP7 at 1.06 GHz (943 ps) at the slow corner (SS, 0.63 V,
+100 C), with hold also closed at the fast corner.
+
+The block has two levels.
+The guard tile ``lsg_tile`` is one hardened partition, placed eight times as
+``u_tile_0`` to ``u_tile_7``.
+Each tile decides the four load/store ports of one cluster every cycle.
+The top ``lsg_top`` holds the DMA region table, the directory, the register
+port, the TAP and memory BIST, with six SRAM macros.
+
+What is seen at the ports and registers is given in the interface note
+(``doc/interface.rst``), which is part of this specification.
+This document gives the structure, the pipelines, the floorplan and clocking,
+and the sizes and margins behind them.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``clk``
+     - 0.943 ns
+     - 10 ns
+     - tiles, region table, directory, register file, BIST
+   * - ``reg_clk``
+     - 4 ns, asynchronous
+     - 10 ns
+     - register port front end
+   * - ``tck``
+     - 20 ns, asynchronous
+     - 10 ns
+     - TAP and its data registers
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock, with a
+5% on-chip variation derate on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+     - Levels
+   * - ``func``
+     - functional periods
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - tile, top
+   * - ``shift``
+     - all three at 10 ns, one waveform, timed together
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - tile, top
+   * - ``capture``
+     - functional periods
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - tile, top
+   * - ``bist``
+     - functional periods
+     - ``test_mode`` = 0, BIST muxes selected
+     - top
+
+Every clock port is driven by the tester in the test modes, and there is no
+clock mux in the block.
+Every scan clock pulses once per shift cycle, so ``tck`` runs at 10 ns in
+shift too.
+The JTAG budgets in shift are therefore scaled from 8 ns of a 20 ns period to
+4 ns of a 10 ns period, because ``tdo`` launches on the falling edge and an
+8 ns budget cannot be met in a 10 ns cycle.
+
+Flops use a synchronous reset behind a two-flop reset synchronizer per
+domain, since ASAP7 scan flops have no asynchronous reset.
+In test mode the synchronizer output is replaced by the raw reset port, so
+that the tester controls the reset.
+Each tile synchronizes ``rst_n`` itself, with the same two stages as the top,
+so both leave reset in the same cycle.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - ``reg_port_req`` into ``clk``
+     - two-flop synchronizer
+   * - register address, write data, read data
+     - qualified data, held stable by the four-phase handshake
+   * - acknowledge into ``reg_clk``
+     - two-flop synchronizer
+   * - BIST start into ``clk``
+     - two-flop synchronizer of a level, started on its rising edge
+   * - BIST done into ``tck``
+     - two-flop synchronizer
+   * - BIST status into ``tck``
+     - qualified data, stable while done is high
+   * - each reset port
+     - two-flop reset synchronizer
+
+Every crossing and asynchronous input is timed with a maximum delay of one
+core period (0.943 ns) and no hold check, so the synchronizer sees a bounded
+skew between the bits that it samples.
+
+Guard tile
+----------
+
+Each tile holds ``GUARD_ENTRIES`` guard entries in flops, set in
+``lsg_pkg``.
+The plan was 16, and 12 to 20 are accepted after trial synthesis, with four
+accesses per cycle in every case.
+An entry holds the region's base and limit (address bits [31:6], 64-byte
+granules, limit inclusive), the DMA channel within the tile (6 bits), the
+direction and a state (free or pending).
+
+Pipeline
+~~~~~~~~
+
+Each of the four ports has its own five-stage pipeline, counted from the input
+register T0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - T0
+     - input registers of the port (address, command, source), with one copy
+       of the region address per quarter of the entry array to cut fan-out
+   * - T1
+     - half compares of the region address against every entry's base and
+       limit, upper and lower 13 bits separately, and a copy of each entry's
+       direction and state
+   * - T2
+     - halves combined into in-range bits, qualified by state and command,
+       window check
+   * - T3
+     - merge into pass, stall or redirect, with the port's order rule
+   * - T4
+     - output buffer (``local_``), replay queue write or redirect FIFO write
+
+The decision is registered at T4, one cycle inside the five-cycle limit.
+An access is decided against the entries as they stood when it was at T1.
+Base, limit, direction and state are read together there and carried with the
+compare results, so an entry written in a later cycle is invisible to it.
+
+The five stages of a port advance or hold together.
+The hold comes from registered full flags of the port's destinations: the
+two-entry output buffer, the port's replay queue and the shared redirect FIFO.
+``local_req_ready`` reaches only the output buffer.
+With no destination full, every port decides one access per cycle.
+
+Order and replay
+~~~~~~~~~~~~~~~~
+
+The accesses of one port leave in the order in which they arrived.
+A new access is parked while any older access of its port is parked or on its
+way to the replay queue, because T3 sees the T4 decision of the previous
+cycle.
+
+Each port has a replay queue of four entries.
+A guard epoch counts the tile's releases, and each parked access keeps the
+epoch in which it was decided.
+Whenever the head's epoch is older than the current one, the head is decided
+again from T1, followed back to back by the accesses behind it.
+An access leaves the queue only when its new decision is pass or redirect.
+If it stalls again it stays with the new epoch, and so does every access
+behind it.
+A release that lands while a stalled access is between T1 and T4 therefore
+still wakes it, since its epoch is older.
+
+Evict and invalidate acknowledge are directory-only commands.
+They check no guard, skip the port's order and enter the redirect FIFO on a
+slot kept for them, so a parked access can never hold back the directory.
+
+Guard updates and acknowledge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Guard updates arrive from the top on a registered bus with no backpressure,
+one per cycle.
+ARM writes a free entry that the tile chooses.
+RELEASE frees the entry that holds its channel.
+RELEASE-ARM frees that entry and arms the next channel in it.
+The top never sends an ARM to a tile without a free entry.
+
+``guard_ack`` for an armed channel is sent once every access that was at T0
+to T4 or in the output buffer in the cycle of the ARM has been accepted by the
+local store, parked or redirected.
+Parked accesses do not hold it back, because they have not reached the local
+store and are decided again after a release.
+
+Redirect and responses
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four ports share one redirect FIFO to the top, filled in round-robin
+order.
+Its head is the ``dir_req`` register, which is sent against credits.
+Directory responses and invalidations arrive on ``dir_rsp`` into a buffer of
+four entries, whose credits the tile returns as entries leave on
+``cluster_rsp``.
+
+Top
+---
+
+Region table
+~~~~~~~~~~~~
+
+The table holds 512 pending-transfer descriptors, indexed by the channel
+``{tile[2:0], channel[5:0]}``, in two ``fakeram_256x64`` macros.
+Channel bit 0 selects the bank.
+A descriptor holds base, limit, direction and parity.
+The armed and queued state of each channel and a free-entry count per tile
+are kept in flops.
+
+- START writes the descriptor.
+  When the tile has a free, unreserved entry and no queued channel, ARM is
+  sent at once.
+  Otherwise the channel is queued.
+- DONE sends RELEASE.
+  When the tile has queued channels, the freed entry is reserved for one of
+  them in round-robin order and the free count does not change.
+  Each tile's next queued descriptor is read ahead into a register, so such a
+  DONE sends one RELEASE-ARM update that frees the entry and arms the
+  successor in it.
+- Each tile's update bus carries one update per cycle.
+  A queue of four updates per tile absorbs collisions.
+- ARMED for a channel is returned only after the tile's ``guard_ack``.
+- A START write and a read-ahead in the same bank cannot share a cycle, so the
+  read-ahead waits.
+  This keeps one region update per cycle.
+
+The region table needs no clearing pass after reset, because a descriptor is
+written at START before it is read and the channel state is in flops.
+
+Fallback directory
+~~~~~~~~~~~~~~~~~~
+
+The directory has four ways of 256 sets, one ``fakeram7_256x34`` macro per
+way.
+The line size is 64 bytes, the set index is address bits [13:6] and the tag
+address bits [31:14].
+
+.. list-table:: Directory entry (34 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [17:0]
+     - tag
+   * - [25:18]
+     - sharer vector, one bit per cluster
+   * - [28:26]
+     - state: 0 invalid, 1 shared, 2 exclusive
+   * - [29]
+     - even parity over bits [28:0]
+   * - [33:30]
+     - spare, written 0
+
+Lookups run in a five-stage pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - D0
+     - per-tile input register and queue
+   * - D1
+     - round-robin arbitration over the tiles, set index to the macros
+       (after the BIST mux)
+   * - D2
+     - SRAM read
+   * - D3
+     - read-data register, four-way tag compare and parity check
+   * - D4
+     - response register
+
+One lookup issues per cycle.
+The way macros are single-port and every lookup reads all four, so a lookup
+that changes its entry writes it back in a later cycle in which the arbiter
+issues no lookup.
+A stream of lookups that all write therefore runs at one lookup every two
+cycles, and a stream that changes no entry at one per cycle.
+A lookup whose set matches a write-back still pending takes the entry from the
+newest such write.
+There is no other stall or bypass.
+
+Up to eight transactions are open at once, one of them kept for recalls from
+the home directory, so a recall can always be taken and never blocks
+``noc_rx_``.
+A way that belongs to an open transaction is never chosen as a victim.
+After every core reset the directory writes every way invalid (256 cycles)
+before it takes a request, because SRAM contents are undefined at power-up and
+after BIST.
+
+Round trip from a tile without contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 0
+     - tile ``dir_req`` register
+   * - 1
+     - top input register
+   * - 2
+     - arbitration and SRAM address
+   * - 3
+     - read data
+   * - 4
+     - compare register
+   * - 5
+     - response register
+   * - 6
+     - tile input register
+
+Six of the eight cycles are used, and two are left for repeater flops on the
+spine.
+
+Register port, TAP and BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port front end runs on ``reg_clk``.
+Its request is synchronized into ``clk``, the access runs on the register file
+in the ``clk`` domain, and the acknowledge is synchronized back.
+
+The TAP holds IDCODE, BYPASS and two data registers for BIST control and
+status.
+BIST runs March C- (ten operations per address) on all six macros in
+parallel, one operation per cycle, over seven word-oriented data backgrounds
+for both word widths.
+That takes 7 x 10 x 256 = 17,920 cycles plus a few of overhead, under the
+limit of 20,000.
+Comparison is at each macro's wrapper, and diagnosis mode keeps each macro's
+first failing address and bit.
+BIST starts only when the core logic is idle.
+After a run, every functional port stays not ready until ``rst_n``, whose
+clearing pass rewrites the directory.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a 2:1 rectangle, with the cluster ports on its outer edge and the
+top ports on its spine edge.
+The input registers and the ``local_`` outputs sit along the outer edge, the
+entry array in the middle, and the redirect FIFO and the guard-update
+receiver along the spine edge.
+
+.. list-table:: Tile area estimate before synthesis
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area
+   * - scan flops
+     - 3,900 at 0.36 um2
+     - 1,404 um2
+   * - logic cells
+     - 20,000 at 0.08 um2
+     - 1,600 um2
+   * - clock tree and repair
+     - 15%
+     - 451 um2
+   * - total
+     -
+     - 3,455 um2
+
+At the 54% utilization target the core needs 6,398 um2, about 114 x 57 um.
+The first synthesis replaces these figures.
+
+The tile routes on M1 to M6.
+The third of its M6 tracks nearest the spine edge is one band, kept free of
+tile wiring and straps, for chip-level NoC wires passing over the block.
+
+Top
+~~~
+
+The top is a 3:1 rectangle.
+The north row holds ``u_tile_0`` to ``u_tile_3`` (R0), and the south row
+``u_tile_4`` to ``u_tile_7`` (MX), each with its outer edge on the die edge
+and channels of at most 10 um between tiles.
+With the tile above, four tiles and three channels take 486 um, and about
+20 um at each end hold the west (register port, JTAG, test) and east (DMA,
+NoC) interfaces, for a width of about 526 um.
+Two tile rows and a 60 um spine give a height of about 174 um.
+
+The spine holds, from west to east, the TAP, the register port and file and
+the BIST controller, then the directory at the centre, least distant from the
+farthest tile.
+Its four macros (8.93 x 42 um) stand as two facing pairs with the compare
+logic between them.
+The region table pair (16.72 x 42 um) stands east of them, and the DMA and NoC
+registers at the east edge.
+All SRAM pins lie on the macro's left edge (M4), so each pair is placed MY
+then R0 to face the logic that reads it.
+Macros are not rotated.
+
+The top routes to M7.
+M8 and M9 carry power only.
+The NoC bands over each tile row stay free of top M6 wiring across the
+channels too.
+
+Power
+-----
+
+The tile grid has M1 and M2 rails, M5 vertical straps and M6 horizontal
+straps outside the NoC band, with the tile's power pins on M6.
+The top grid has M7 vertical straps down to the tiles' M6 pins, M8
+horizontal and M9 vertical straps, fed from a bump array at 40 um pitch with
+VDD and VSS alternating.
+
+The static IR-drop target is 3% per rail at 1.25 times the heaviest load's
+power.
+Static drop is linear in current, so at the workload's own power, which is
+what sign-off uses, the limit is 3% / 1.25 = 2.4%.
+The drops of the two levels add, so 0.6% is given to the tile and 1.8% to the
+top.
+SRAM power for the analysis is 5 mW per ``fakeram_256x64`` and 3 mW per
+``fakeram7_256x34``, both estimates.
+The heaviest load is the bench's workload run: every port busy, every guard
+entry live and addresses sweeping.
+
+Test
+----
+
+The design has full scan with SDFH flops, eight chains per tile and eight at
+the top, stitched by placement.
+A top chain ``k`` runs from ``scan_in[k]`` through the top's own segment
+``k``, then through chain ``k`` of each tile in placement order (north row
+west to east, south row east to west), to ``scan_out[k]``.
+A lockup latch (DLLx1) stands at every clock-domain change and at every tile
+boundary.
+The top's segment lengths are chosen so that the eight full chains at the
+top, and the eight chains in a tile, are each within two flops of each
+other.
+Scan ports are declared in the RTL, with outputs tied low there.
+
+Clock gates with their test enable on ``scan_en`` stand on the guard entries,
+the replay queues and the top's wide registers, behind a wrapper.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Level
+     - Input and output delay
+   * - ``cluster_req_``, ``local_req_``, ``cluster_rsp_``
+     - tile and top
+     - 400 ps, since the clusters abut
+   * - ``dma_msg_``, ``dma_ack_``
+     - top
+     - 470 ps
+   * - ``noc_rx_``, ``noc_tx_``
+     - top
+     - 510 ps, since the link runs to the far side of the die
+   * - ``reg_port_``
+     - top
+     - 2 ns on ``reg_clk``
+   * - ``tms``, ``tdi``, ``tdo``
+     - top
+     - 8 ns on ``tck`` (4 ns in shift)
+
+Every budget counts from the mean clock arrival at the port registers.
+Every port at the cluster, DMA and NoC edges is registered on the block's
+side, so a 400 ps budget leaves 943 - 400 - 28 = 515 ps, less the derate, for
+the wire and the register's setup.
