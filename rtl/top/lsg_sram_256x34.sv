@@ -22,4 +22,43 @@ module lsg_sram_256x34 (
   output logic [5:0]  bist_fail_bit
 );
 
+  // MACRO INPUT MUX
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_addr;
+  logic [33:0] macro_wdata;
+
+  assign macro_ce = bist_enable ? bist_ce : ce;
+  assign macro_we = bist_enable ? bist_we : we;
+  assign macro_addr = bist_enable ? bist_addr : addr;
+  assign macro_wdata = bist_enable ? bist_wdata : wdata;
+
+  // MACRO
+  fakeram7_256x34 u_macro (
+    .rd_out(rdata),
+    .addr_in(macro_addr),
+    .we_in(macro_we),
+    .wd_in(macro_wdata),
+    .clk(clk),
+    .ce_in(macro_ce)
+  );
+
+  // COMPARE COLLAR
+  lsg_bist_collar #(
+    .WIDTH(34)
+  ) u_collar (
+    .clk(clk),
+    .bist_ce(bist_ce),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr),
+    .bist_check(bist_check),
+    .bist_expect(bist_expect),
+    .rd_out(rdata),
+    .bist_diagnosis(bist_diagnosis),
+    .bist_clear(bist_clear),
+    .bist_fail(bist_fail),
+    .bist_fail_addr(bist_fail_addr),
+    .bist_fail_bit(bist_fail_bit)
+  );
+
 endmodule
