@@ -45,7 +45,7 @@ accepts one until the reset has passed its synchronizer.
      - Minimum length
      - What a reset of this domain alone does
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 20 ``clk`` cycles
      - Clears the tiles, the region table, the directory, the register file
        and the BIST controller.
        Every channel becomes free, every guard entry free, and the directory
@@ -71,9 +71,10 @@ accepts one until the reset has passed its synchronizer.
        A BIST run in progress completes, and its status waits for the next
        read.
 
-The 16-cycle minimum of ``rst_n`` covers the two-flop synchronizer, the one
-cycle that clears every pipeline stage and the core side of the register port
-handshake, with margin for a ``reg_clk`` period.
+The 20-cycle minimum of ``rst_n`` covers the two-flop synchronizer, the one
+cycle that clears every pipeline stage, and the register port handshake.
+The front end can take three ``reg_clk`` edges (12 ns) to see the core's done
+and drop its request, and the drop takes three core cycles to cross back.
 
 Test ports
 ----------
@@ -178,26 +179,34 @@ An entry is armed for one DMA channel with a region given by base and limit
 An inbound transfer writes the local store, and an outbound one reads it.
 A load or store is decided as follows, in this order.
 
-1. Stall, if an armed entry covers its address and the entry is inbound or the
-   access is a store.
-2. Redirect, if its address bits [31:6] lie outside the cluster's window
+1. Redirect, if its address bits [31:6] lie outside the cluster's window
    ``[WINDOW_BASE, WINDOW_LIMIT]``.
    A window whose base lies above its limit is empty, and every access of the
    cluster is then redirected.
+   Guard regions lie in the local store, so such an access checks no guard.
+2. Stall, if an armed entry covers its address and the entry is inbound or the
+   access is a store.
 3. Pass, otherwise.
 
 A stalled access is parked in its port's replay queue (four entries) and is
 decided again after every RELEASE that the tile receives.
 It leaves the queue when its new decision is pass or redirect.
 
-The accesses of one port leave in the order in which they arrived, whether to
-the local store or to the directory.
+The accesses of one port are decided in the order in which they arrived, and
+leave in that order to each destination.
+A redirected access and a later passing access of the same port can reach the
+directory and the local store in either order.
 An access that arrives while an older access of its port is parked is parked
 behind it, whatever its own decision.
 Evict and invalidate acknowledge are the exception.
 They check no guard, do not wait for parked accesses of their port and always
 reach the directory, so that a parked access can never hold back the
 directory.
+A port whose replay queue is full and which holds a further stalled access at
+its input takes nothing more until a release, evict and invalidate
+acknowledge included.
+The cluster must therefore not hold an invalidate acknowledge behind further
+accesses to a pending region on one port.
 
 An access is decided against the guard entries as they stood in one cycle of
 its passage through the tile.
@@ -282,15 +291,17 @@ send DONE only after its last write has been committed in the local store.
 DONE releases the channel's region.
 
 A START for a channel that is armed or queued, a DONE for a channel that is
-not armed (free or still queued) and a message of type 00 or 11 are dropped
-and set a bit of ``ERROR_STATUS``.
+not armed and a message of type 00 or 11 are dropped and set a bit of
+``ERROR_STATUS``.
+A channel counts as armed from the cycle in which its ARMED is taken on
+``dma_ack``, so a DONE before that is an error.
 So does a queued channel whose stored descriptor fails its parity check when
 it is read back.
 That channel is dropped and never ARMED.
 
 ``dma_msg_ready`` comes from a register.
-It drops when the block holds a message that it cannot take yet, because the
-addressed tile's queue of guard updates is full, and during reset and BIST.
+It is low during reset and from the cycle after a BIST run starts until the
+next ``rst_n``.
 Otherwise the block takes one message per cycle.
 
 NoC directory link
@@ -415,7 +426,9 @@ high.
      - ERROR_CHANNEL
      - read
      - 0
-     - [8:0] channel of the first error since ERROR_STATUS was last all clear
+     - [8:0] channel of the first DMA error (bits 0 to 3) that arrived while
+       those bits were all clear.
+       A directory parity error leaves it unchanged.
    * - 0x0010
      - STATUS
      - read
@@ -591,6 +604,8 @@ Where requests meet
      - A recall is always taken, on its own transaction slot.
    * - Register access during a core reset
      - The acknowledge waits until the core has left reset.
+       An access that completed just before the reset can still be
+       acknowledged during it, with the data from before the reset.
 
 Measured figures
 ----------------
