@@ -64,7 +64,9 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - Each tile's next queued descriptor is read ahead, so one RELEASE-ARM
        update carries both.
-       A queue of four updates per tile absorbs collisions.
+       The planned queue of four updates per tile was replaced in the RTL by
+       one update register per tile, with a delayed ARM waiting a cycle for
+       the update ahead of it, which meets the same case with fewer cells.
      - bench ``region_table`` (DONE every cycle with queued successors)
    * - R6
      - A fifth miss to one set evicts a way still owned by an open miss.
@@ -84,7 +86,10 @@ Bench runs are named by their ``+test`` argument.
      - medium
      - Evict and invalidate acknowledge check no guard, skip the port's order
        and use a reserved redirect FIFO slot.
-     - bench ``directory``, messages model
+     - bench ``directory``, messages model.
+       A port whose four replay slots are taken, with a further stalled
+       access at its input, still blocks an acknowledge behind it on that
+       port (listed in the specification).
    * - R8
      - BIST starts with traffic present and overwrites every macro, so later
        reads decode March patterns as descriptors and lines.

@@ -154,11 +154,22 @@ An access is decided against the entries as they stood when it was at T1.
 Base, limit, direction and state are read together there and carried with the
 compare results, so an entry written in a later cycle is invisible to it.
 
+Each port has a one-entry input skid register in front of T0, so
+``cluster_req_ready`` is a register.
 The five stages of a port advance or hold together.
 The hold comes from registered full flags of the port's destinations: the
-two-entry output buffer, the port's replay queue and the shared redirect FIFO.
+two-entry output buffer and the shared redirect FIFO.
 ``local_req_ready`` reaches only the output buffer.
 With no destination full, every port decides one access per cycle.
+
+The replay queue never holds the stages.
+If it did, a full queue would hold the very replays that drain it, and the
+port would deadlock.
+Instead, a new load or store enters T0 only while the parked accesses and the
+loads and stores in T0 to T3 leave the queue a free entry, so every access
+that stalls finds its slot.
+The data registers of T1 to T3 are clocked through gates that open when the
+stage advances, which keeps a wide enable tree off the compare path.
 
 Order and replay
 ~~~~~~~~~~~~~~~~
@@ -171,17 +182,28 @@ cycle.
 Each port has a replay queue of four entries.
 A guard epoch counts the tile's releases, and each parked access keeps the
 epoch in which it was decided.
-Whenever the head's epoch is older than the current one, the head is decided
-again from T1, followed back to back by the accesses behind it.
+The epoch is kept as one flag per access and queue entry, set by any release
+after the access's compare, which behaves as the count and cannot wrap.
+Whenever the head's flag is set, the queue is decided again, head first and
+back to back.
+Replays re-enter at T0, which keeps a mux off the compare path at T1, and new
+loads and stores wait while a replay pass runs.
 An access leaves the queue only when its new decision is pass or redirect.
-If it stalls again it stays with the new epoch, and so does every access
+If it stalls again it stays, with its flag cleared, and so does every access
 behind it.
 A release that lands while a stalled access is between T1 and T4 therefore
-still wakes it, since its epoch is older.
+still wakes it.
+An access parked only to keep order is marked to be decided again once it
+reaches the head, so it cannot wait behind accesses that have all passed.
 
 Evict and invalidate acknowledge are directory-only commands.
 They check no guard, skip the port's order and enter the redirect FIFO on a
 slot kept for them, so a parked access can never hold back the directory.
+One case remains.
+A port whose four queue slots are taken, with a further load or store waiting
+in its skid register, accepts nothing more until a release, so an evict or
+invalidate acknowledge behind that access on the same port waits too.
+The cluster can send it on another port.
 
 Guard updates and acknowledge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,9 +215,9 @@ RELEASE frees the entry that holds its channel.
 RELEASE-ARM frees that entry and arms the next channel in it.
 The top never sends an ARM to a tile without a free entry.
 
-``guard_ack`` for an armed channel is sent once every access that was at T0
-to T4 or in the output buffer in the cycle of the ARM has been accepted by the
-local store, parked or redirected.
+``guard_ack`` for an armed channel is a one-cycle pulse, sent once every
+access that was at T0 to T4 or in the output buffer in the cycle of the ARM
+has been accepted by the local store, parked or redirected.
 Parked accesses do not hold it back, because they have not reached the local
 store and are decided again after a release.
 
@@ -204,6 +226,7 @@ Redirect and responses
 
 The four ports share one redirect FIFO to the top, filled in round-robin
 order.
+Its last slot is kept for evict and invalidate acknowledge.
 Its head is the ``dir_req`` register, which is sent against credits.
 Directory responses and invalidations arrive on ``dir_rsp`` into a buffer of
 four entries, whose credits the tile returns as entries leave on
@@ -232,12 +255,29 @@ are kept in flops.
   Each tile's next queued descriptor is read ahead into a register, so such a
   DONE sends one RELEASE-ARM update that frees the entry and arms the
   successor in it.
-- Each tile's update bus carries one update per cycle.
-  A queue of four updates per tile absorbs collisions.
+- Each tile's update bus carries one update per cycle, from one update
+  register per tile.
+  A message's own update always goes first.
+  An ARM into a reserved entry waits one cycle when a DONE for its tile is
+  being decided or the message ahead sends that tile an update.
+  Such a wait cannot repeat without end, since that DONE uses the waiting
+  descriptor itself (RELEASE-ARM).
+  The plan's queue of four updates per tile never held more than two in the
+  bench, and the single register saves about 1,000 cells.
 - ARMED for a channel is returned only after the tile's ``guard_ack``.
 - A START write and a read-ahead in the same bank cannot share a cycle, so the
   read-ahead waits.
   This keeps one region update per cycle.
+- A message taken in cycle 0 is registered in cycle 1, decided in cycle 2 and
+  acted on in cycle 3, and its update is on the tile's bus in cycle 4.
+  Each decision sees the channel state as the earlier messages left it.
+- Each tile looks for its next queued channel in round-robin order, eight
+  channels per cycle, and one descriptor read is issued per cycle, round robin
+  over the tiles.
+- A read-ahead descriptor with a parity error is dropped: the channel becomes
+  free, is never ARMED and is reported.
+  An entry reserved for it goes to the tile's next queued channel, or back to
+  the free count when none waits, so no entry leaks.
 
 The region table needs no clearing pass after reset, because a descriptor is
 written at START before it is read and the channel state is in flops.
@@ -294,10 +334,66 @@ cycles, and a stream that changes no entry at one per cycle.
 A lookup whose set matches a write-back still pending takes the entry from the
 newest such write.
 There is no other stall or bypass.
+Write-backs wait in a queue of two, and the arbiter gives the oldest priority
+over a new lookup.
+A lookup takes each way from the newest write that landed after its own macro
+read: the write of the previous cycle or a queued one at D3, and the write
+made by the lookup one stage ahead at D4.
+Requests wait in the input queues during the clearing pass, and ``ready``
+rises 256 cycles after reset.
+
+.. list-table:: Directory actions for a request from tile t
+   :header-rows: 1
+
+   * - Request
+     - Entry
+     - Action
+   * - read
+     - open transaction on the line
+     - retry
+   * - read shared
+     - shared
+     - grant shared, add t
+   * - read shared
+     - exclusive, owned by t
+     - grant shared, no change
+   * - read shared
+     - exclusive, owned by another tile
+     - invalidate the owner, grant shared after its acknowledge, write shared t
+   * - read exclusive
+     - held by t alone
+     - grant exclusive, write exclusive t
+   * - read exclusive
+     - other holders
+     - invalidate each, grant exclusive after every acknowledge
+   * - read
+     - miss
+     - allocate a way, request the line from the home, grant on its answer
+   * - evict
+     - t among the sharers, no open transaction
+     - clear t, invalid when no sharer is left
+   * - evict
+     - anything else
+     - nothing
+   * - invalidate acknowledge
+     - an open transaction invalidated t on the line
+     - counts towards it, otherwise ignored
+
+An exclusive owner is invalidated, not kept as a sharer, when another cluster
+reads the line.
+The grant sent to the tile and the new state follow the home's grant type.
+A way that fails its parity check is treated as invalid, reported, and
+rewritten when a miss allocates it.
 
 Up to eight transactions are open at once, one of them kept for recalls from
 the home directory, so a recall can always be taken and never blocks
 ``noc_rx_``.
+A recall of a line that is not present is answered at once.
+Otherwise its sharers are invalidated and the entry is written invalid before
+recall done is sent.
+Flits to the home leave with evictions first, then recall answers, then
+requests, so the home sees a victim leave before any later request for that
+line.
 A way that belongs to an open transaction is never chosen as a victim.
 After every core reset the directory writes every way invalid (256 cycles)
 before it takes a request, because SRAM contents are undefined at power-up and
@@ -340,8 +436,13 @@ status.
 BIST runs March C- (ten operations per address) on all six macros in
 parallel, one operation per cycle, over seven word-oriented data backgrounds
 for both word widths.
-That takes 7 x 10 x 256 = 17,920 cycles plus a few of overhead, under the
-limit of 20,000.
+That takes 7 x 10 x 256 = 17,920 cycles, and 17,927 from the start request
+to done with the start synchronizer and a four-cycle drain of the collars,
+under the limit of 20,000.
+Each collar compares in two registered stages, a per-byte mismatch and its
+lowest failing bit, then the lowest failing byte, because the macro's read
+data arrives about 218 ps into the cycle.
+Outside diagnosis mode the failing address and bit read zero.
 Comparison is at each macro's wrapper, and diagnosis mode keeps each macro's
 first failing address and bit.
 BIST starts only when the core logic is idle.
