@@ -1,0 +1,67 @@
+{
+  "top": "lsg_tile",
+  "files": [
+    "rtl/common/lsg_pkg.sv",
+    "rtl/common/lsg_sync.sv",
+    "rtl/common/lsg_reset_sync.sv",
+    "rtl/common/lsg_clock_gate.sv",
+    "rtl/tile/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "lsg_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "tb/lsg_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=arm_race",
+      "+test=replay",
+      "+test=backpressure",
+      "+test=region_table",
+      "+test=directory",
+      "+test=directory_rate",
+      "+test=bist",
+      "+test=bist_fault +sram_fault_macro=fakeram7_256x34 +sram_fault_path=u_way_2 +sram_fault_addr=37 +sram_fault_bit=5 +sram_fault_value=1 +fault_macro_index=4",
+      "+test=resets +seed=3",
+      "+test=registers",
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile_0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lsg_reference.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lsg_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_guard_decisions_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,50 @@
+include = "signoff/lsg_tile.limits.toml"
+design = "designs/lsg_tile.json"
+patience = 4
+
+[files]
+synth = "build/lsg_tile/1_synth.v"
+odb = "build/lsg_tile/6_final.odb"
+gds = "build/lsg_tile/6_final.gds"
+
+# SRAM models for the top's bench, in which the tile is tested
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lsg_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsg_tile/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lsg_tile/capture.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; the ports stand in the RTL with outputs tied low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous to clk at the tile's synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizer so that the tester drives the reset"

@@ -1,0 +1,3485 @@
+`timescale 1ns/1ps
+
+module lsg_tb;
+  import lsg_pkg::*;
+
+  localparam int PORT_COUNT = TILES * PORTS;
+  localparam int CHANNEL_COUNT = 512;
+  localparam int SOURCES = 4096;
+
+  // CHANNEL STATES
+  localparam logic [1:0] CHANNEL_FREE = 2'd0;
+  localparam logic [1:0] CHANNEL_STARTED = 2'd1;
+  localparam logic [1:0] CHANNEL_ARMED = 2'd2;
+
+  // PORT GENERATORS
+  localparam int GENERATOR_OFF = 0;
+  localparam int GENERATOR_SWEEP = 1;
+  localparam int GENERATOR_RANDOM = 2;
+  localparam int GENERATOR_LINES = 3;
+  localparam int GENERATOR_WINDOW = 4;
+
+  // REGISTERS
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CONTROL = 16'h0004;
+  localparam logic [15:0] REG_ERROR_STATUS = 16'h0008;
+  localparam logic [15:0] REG_ERROR_CHANNEL = 16'h000C;
+  localparam logic [15:0] REG_STATUS = 16'h0010;
+  localparam logic [15:0] REG_WINDOW = 16'h0100;
+  localparam logic [31:0] ID_VALUE = 32'h4C53_0100;
+  localparam logic [31:0] WINDOW_BASE_RESET = 32'hFFFF_FFC0;
+
+  // TAP
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CONTROL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE = 32'h14C5_3001;
+
+  // RESET LENGTHS AND BOUNDS
+  localparam int CORE_RESET_CYCLES = 20;
+  localparam int REG_RESET_CYCLES = 4;
+  localparam int TAP_RESET_CYCLES = 4;
+  localparam int DIRECTORY_CLEAR_CYCLES = 256;
+  localparam int BIST_LIMIT_CYCLES = 20000;
+
+  // LOCAL-STORE WINDOW OF THE DIRECTED TESTS
+  localparam logic [25:0] WINDOW_LOW = 26'h000_4000;
+  localparam logic [25:0] WINDOW_HIGH = 26'h000_7FFF;
+
+  typedef struct packed {
+    logic [31:0] addr;
+    logic [3:0]  cmd;
+    logic [11:0] source;
+    logic        fixed_source;
+    logic [31:0] earliest;
+  } stimulus_t;
+
+  typedef struct packed {
+    logic [31:0] addr;
+    logic [3:0]  cmd;
+    logic [11:0] source;
+    logic [31:0] accepted;
+  } access_t;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic [31:0] earliest;
+    logic        illegal;
+  } dma_message_t;
+
+  // CLOCKS AND RESETS
+  real period_ns = 0.943;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+
+  initial begin
+    int unsigned high_ps;
+    int unsigned low_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ps = int'(period_ns * 1000.0) / 2;
+    low_ps = int'(period_ns * 1000.0) - high_ps;
+    #0.29;
+    forever begin
+      clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+      #(real'(low_ps) / 1000.0);
+    end
+  end
+
+  initial begin
+    #1.13;
+    forever begin
+      reg_clk = 1'b1;
+      #2.0;
+      reg_clk = 1'b0;
+      #2.0;
+    end
+  end
+
+  initial begin
+    #3.71;
+    forever begin
+      tck = 1'b1;
+      #10.0;
+      tck = 1'b0;
+      #10.0;
+    end
+  end
+
+  // DUT PORTS
+  logic                            tms = 1'b1;
+  logic                            tdi = 1'b0;
+  logic                            tdo;
+  logic                            test_mode = 1'b0;
+  logic                            scan_en = 1'b0;
+  logic [7:0]                      scan_in = 8'h00;
+  logic [7:0]                      scan_out;
+
+  logic [PORT_COUNT-1:0]           cluster_req_valid = '0;
+  logic [PORT_COUNT-1:0]           cluster_req_ready;
+  logic [PORT_COUNT*ADDR_W-1:0]    cluster_req_addr = '0;
+  logic [PORT_COUNT*CMD_W-1:0]     cluster_req_cmd = '0;
+  logic [PORT_COUNT*SOURCE_W-1:0]  cluster_req_source = '0;
+
+  logic [PORT_COUNT-1:0]           local_req_valid;
+  logic [PORT_COUNT-1:0]           local_req_ready = '0;
+  logic [PORT_COUNT*ADDR_W-1:0]    local_req_addr;
+  logic [PORT_COUNT*CMD_W-1:0]     local_req_cmd;
+  logic [PORT_COUNT*SOURCE_W-1:0]  local_req_source;
+
+  logic [TILES-1:0]                cluster_rsp_valid;
+  logic [TILES-1:0]                cluster_rsp_ready = '0;
+  logic [TILES*2-1:0]              cluster_rsp_type;
+  logic [TILES*GRANULE_W-1:0]      cluster_rsp_addr;
+  logic [TILES*SOURCE_W-1:0]       cluster_rsp_source;
+
+  logic                            dma_msg_valid = 1'b0;
+  logic                            dma_msg_ready;
+  logic [63:0]                     dma_msg_data = '0;
+  logic                            dma_ack_valid;
+  logic                            dma_ack_ready = 1'b0;
+  logic [DMA_CHANNEL_W-1:0]        dma_ack_channel;
+
+  logic                            noc_tx_valid;
+  logic [FLIT_W-1:0]               noc_tx_flit;
+  logic                            noc_tx_credit = 1'b0;
+  logic                            noc_rx_valid = 1'b0;
+  logic [FLIT_W-1:0]               noc_rx_flit = '0;
+  logic                            noc_rx_credit;
+
+  logic                            reg_port_req = 1'b0;
+  logic                            reg_port_write = 1'b0;
+  logic [15:0]                     reg_port_addr = '0;
+  logic [31:0]                     reg_port_wdata = '0;
+  logic                            reg_port_ack;
+  logic [31:0]                     reg_port_rdata;
+  logic                            reg_port_error;
+
+  lsg_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cluster_req_valid(cluster_req_valid),
+    .cluster_req_ready(cluster_req_ready),
+    .cluster_req_addr(cluster_req_addr),
+    .cluster_req_cmd(cluster_req_cmd),
+    .cluster_req_source(cluster_req_source),
+    .local_req_valid(local_req_valid),
+    .local_req_ready(local_req_ready),
+    .local_req_addr(local_req_addr),
+    .local_req_cmd(local_req_cmd),
+    .local_req_source(local_req_source),
+    .cluster_rsp_valid(cluster_rsp_valid),
+    .cluster_rsp_ready(cluster_rsp_ready),
+    .cluster_rsp_type(cluster_rsp_type),
+    .cluster_rsp_addr(cluster_rsp_addr),
+    .cluster_rsp_source(cluster_rsp_source),
+    .dma_msg_valid(dma_msg_valid),
+    .dma_msg_ready(dma_msg_ready),
+    .dma_msg_data(dma_msg_data),
+    .dma_ack_valid(dma_ack_valid),
+    .dma_ack_ready(dma_ack_ready),
+    .dma_ack_channel(dma_ack_channel),
+    .noc_tx_valid(noc_tx_valid),
+    .noc_tx_flit(noc_tx_flit),
+    .noc_tx_credit(noc_tx_credit),
+    .noc_rx_valid(noc_rx_valid),
+    .noc_rx_flit(noc_rx_flit),
+    .noc_rx_credit(noc_rx_credit),
+    .reg_port_req(reg_port_req),
+    .reg_port_write(reg_port_write),
+    .reg_port_addr(reg_port_addr),
+    .reg_port_wdata(reg_port_wdata),
+    .reg_port_ack(reg_port_ack),
+    .reg_port_rdata(reg_port_rdata),
+    .reg_port_error(reg_port_error)
+  );
+
+  // BENCH STATE
+  // Loop bounds are variables so that Verilator keeps the loops instead of
+  // unrolling them, which would multiply the bench's compile time.
+  int port_total;
+  int tile_total;
+  int ports_per_tile;
+  int channels_per_tile;
+  int channel_total;
+  int source_total;
+  string test_name = "workload";
+  bit bench_ready = 1'b0;
+  bit test_done = 1'b0;
+  int unsigned seed = 1;
+  int unsigned rng_state = 32'h9E37_79B9;
+  int unsigned cycle = 0;
+  int error_count = 0;
+
+  // core reset tracking, in core cycles
+  int unsigned core_reset_edges = 0;
+  int unsigned core_reset_assert_edge = 0;
+  int unsigned core_reset_release_edge = 0;
+
+  // cluster side
+  stimulus_t test_stimulus [PORT_COUNT][$];
+  stimulus_t urgent_stimulus [PORT_COUNT][$];
+  stimulus_t presented [PORT_COUNT];
+  bit presenting [PORT_COUNT];
+  int generator [PORT_COUNT];
+  int unsigned generator_index [PORT_COUNT];
+  int unsigned generator_limit [PORT_COUNT];
+  logic [9:0] source_sequence [PORT_COUNT];
+  int inv_ack_port [TILES];
+  int unsigned inv_ack_delay = 1;
+  int unsigned retry_delay = 12;
+
+  // local stores
+  int unsigned local_low_from [PORT_COUNT];
+  int unsigned local_low_until [PORT_COUNT];
+  int unsigned local_ready_percent [PORT_COUNT];
+  int unsigned response_ready_percent [TILES];
+  int unsigned response_low_from [TILES];
+  int unsigned response_low_until [TILES];
+  int unsigned ack_ready_percent = 100;
+  int unsigned ack_low_from = 0;
+  int unsigned ack_low_until = 0;
+
+  // scoreboard of passed accesses
+  access_t expected_local [PORT_COUNT][$];
+  int unsigned local_first_seen [PORT_COUNT];
+  int unsigned last_accept_cycle [PORT_COUNT];
+  int unsigned last_local_cycle [PORT_COUNT];
+  bit latency_enable = 1'b0;
+  int unsigned latency_from = 0;
+  int unsigned latency_max = 0;
+  int unsigned latency_samples = 0;
+
+  // scoreboard of redirected accesses, by tile and source
+  logic [2:0] redirect_issues [TILES][SOURCES];
+  bit redirect_pending [TILES][SOURCES];
+  logic [31:0] redirect_addr [TILES][SOURCES];
+  logic [3:0] redirect_cmd [TILES][SOURCES];
+  int unsigned redirect_cycle [TILES][SOURCES];
+  int unsigned redirect_retries [TILES][SOURCES];
+  int redirect_outstanding = 0;
+  int unsigned last_round_trip = 0;
+  int unsigned last_response_cycle [TILES];
+  logic [25:0] last_retry_line [TILES];
+  int unsigned last_invalidate_cycle [TILES];
+  logic [25:0] last_invalidate_line [TILES];
+  int unsigned last_exclusive_cycle [TILES];
+  int unsigned invalidates_received [TILES];
+  int unsigned inv_acks_accepted [TILES];
+  int unsigned last_inv_ack_present [TILES];
+  int unsigned last_inv_ack_accept [TILES];
+
+  // lines held by each cluster, as the directory granted them
+  logic [7:0] held_shared [logic [25:0]];
+  logic [7:0] held_exclusive [logic [25:0]];
+  bit handed_home [logic [25:0]];
+  int requesting [logic [28:0]];  // open redirected requests by {cluster, line}
+  logic [25:0] granted_lines [TILES][$];
+
+  // windows and enables as written through the register port
+  logic [25:0] window_base_model [TILES];
+  logic [25:0] window_limit_model [TILES];
+  bit tile_enabled_model [TILES];
+  int unsigned tile_disabled_from [TILES];
+  bit ports_locked = 1'b0;
+  int unsigned ports_locked_from = 0;
+
+  // DMA engine and channel scoreboard
+  dma_message_t dma_queue [$];
+  dma_message_t dma_presented;
+  bit dma_presenting = 1'b0;
+  logic [1:0] channel_state [CHANNEL_COUNT];
+  bit channel_enforced [CHANNEL_COUNT];
+  logic [25:0] channel_base [CHANNEL_COUNT];
+  logic [25:0] channel_limit [CHANNEL_COUNT];
+  bit channel_inbound [CHANNEL_COUNT];
+  int unsigned channel_start_cycle [CHANNEL_COUNT];
+  int unsigned channel_armed_cycle [CHANNEL_COUNT];
+  int unsigned channel_done_cycle [CHANNEL_COUNT];
+  int unsigned channel_auto_done [CHANNEL_COUNT];
+  bit channel_done_queued [CHANNEL_COUNT];
+  bit channel_start_queued [CHANNEL_COUNT];
+  int unsigned channel_starts [CHANNEL_COUNT];
+  int unsigned channel_arms [CHANNEL_COUNT];
+  int armed_count [TILES];
+  int enforced_count [TILES];
+
+  // home directory on the NoC
+  bit home_open [8];
+  logic [25:0] home_line [8];
+  bit home_exclusive [8];
+  int unsigned home_due [8];
+  bit home_hold = 1'b0;
+  int unsigned home_delay = 4;
+  int unsigned home_delay_spread = 0;
+  logic [25:0] recall_send [$];
+  logic [25:0] recall_open_line [$];
+  int unsigned recall_open_cycle [$];
+  int unsigned recall_bound = 200;
+  int rx_credits = NOC_CREDITS;
+  int dut_tx_credits = NOC_CREDITS;
+  int tx_credit_returns = 0;
+  int unsigned home_requests = 0;
+  int unsigned evict_flits = 0;
+  logic [25:0] last_evict_line = '0;
+  logic [7:0] last_evict_sharers = '0;
+  int unsigned recalls_done = 0;
+  int unsigned home_quiet_until = 0;
+
+  // event counters
+  int unsigned cluster_accepts = 0;
+  int unsigned tile_accepts [TILES];
+  int unsigned local_accepts = 0;
+  int unsigned responses = 0;
+  int unsigned retries = 0;
+  int unsigned dma_taken = 0;
+
+  // previous samples for the hold rules of valid/ready outputs
+  logic [PORT_COUNT-1:0] local_valid_held = '0;
+  logic [PORT_COUNT*ADDR_W-1:0] local_addr_last = '0;
+  logic [PORT_COUNT*CMD_W-1:0] local_cmd_last = '0;
+  logic [PORT_COUNT*SOURCE_W-1:0] local_source_last = '0;
+  logic [TILES-1:0] response_valid_held = '0;
+  logic [TILES*2-1:0] response_type_last = '0;
+  logic [TILES*GRANULE_W-1:0] response_addr_last = '0;
+  logic [TILES*SOURCE_W-1:0] response_source_last = '0;
+  bit ack_valid_held = 1'b0;
+  logic [DMA_CHANNEL_W-1:0] ack_channel_last = '0;
+
+  // register port and TAP
+  int unsigned reg_reset_edges = 0;
+  int unsigned reg_reset_release_edge = 0;
+  int unsigned reg_edge = 0;
+  int unsigned core_low_reg_edges = 0;
+  realtime core_low_time = 0;
+  int unsigned reg_stale_until = 0;
+  logic reg_ack_last = 1'b0;
+  logic [31:0] reg_rdata_last = '0;
+  logic reg_error_last = 1'b0;
+  int unsigned reg_request_low_edges = 0;
+  int unsigned tap_resets = 0;
+  realtime tap_edge_time = 0;
+  realtime tap_update_time = 0;
+  realtime tap_capture_time = 0;
+
+  // +trace_line=HEX prints every request, response and flit of one line
+  bit trace_on = 1'b0;
+  logic [25:0] trace_line = '0;
+
+  // FAILURES AND RANDOM NUMBERS
+  function automatic void fail(string message);
+    error_count++;
+    $error("cycle %0d (%0t): %0s", cycle, $realtime, message);
+  endfunction
+
+  function automatic int unsigned random_next();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned bound);
+    if (bound == 0) begin
+      return 0;
+    end
+    return random_next() % bound;
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // ADDRESS HELPERS
+  function automatic logic [31:0] granule_address(logic [25:0] granule);
+    return {granule, 6'b0};
+  endfunction
+
+  function automatic bit in_window(int tile, logic [31:0] addr);
+    return addr[31:6] >= window_base_model[tile] && addr[31:6] <= window_limit_model[tile];
+  endfunction
+
+  function automatic logic [3:0] command(logic [1:0] op, logic [1:0] size);
+    return {size, op};
+  endfunction
+
+  function automatic logic [8:0] channel_id(int tile, int channel);
+    return 9'(tile * 64 + channel);
+  endfunction
+
+  // BENCH STATE RESET
+  function automatic void clear_core_stimulus();
+    for (int i = 0; i < port_total; i++) begin
+      test_stimulus[i].delete();
+      urgent_stimulus[i].delete();
+      presenting[i] = 1'b0;
+      presented[i] = '0;
+      generator[i] = GENERATOR_OFF;
+      generator_index[i] = 0;
+      generator_limit[i] = 0;
+    end
+    dma_queue.delete();
+    dma_presenting = 1'b0;
+    dma_presented = '0;
+    recall_send.delete();
+    for (int c = 0; c < channel_total; c++) begin
+      channel_auto_done[c] = 0;
+      channel_start_queued[c] = 1'b0;
+    end
+  endfunction
+
+  function automatic void clear_core_scoreboard();
+    for (int i = 0; i < port_total; i++) begin
+      expected_local[i].delete();
+      local_first_seen[i] = 0;
+      last_accept_cycle[i] = 0;
+      last_local_cycle[i] = 0;
+      source_sequence[i] = '0;
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      for (int s = 0; s < source_total; s++) begin
+        redirect_issues[t][s] = '0;
+        redirect_pending[t][s] = 1'b0;
+        redirect_addr[t][s] = '0;
+        redirect_cmd[t][s] = '0;
+        redirect_cycle[t][s] = 0;
+        redirect_retries[t][s] = 0;
+      end
+      granted_lines[t].delete();
+      window_base_model[t] = WINDOW_BASE_RESET[31:6];
+      window_limit_model[t] = '0;
+      tile_enabled_model[t] = 1'b1;
+      tile_disabled_from[t] = 0;
+      armed_count[t] = 0;
+      enforced_count[t] = 0;
+      last_response_cycle[t] = 0;
+      last_retry_line[t] = '0;
+      last_invalidate_cycle[t] = 0;
+      last_invalidate_line[t] = '0;
+      last_exclusive_cycle[t] = 0;
+      invalidates_received[t] = 0;
+      inv_acks_accepted[t] = 0;
+      last_inv_ack_present[t] = 0;
+      last_inv_ack_accept[t] = 0;
+    end
+    redirect_outstanding = 0;
+    held_shared.delete();
+    held_exclusive.delete();
+    handed_home.delete();
+    requesting.delete();
+    for (int c = 0; c < channel_total; c++) begin
+      channel_state[c] = CHANNEL_FREE;
+      channel_enforced[c] = 1'b0;
+      channel_base[c] = '0;
+      channel_limit[c] = '0;
+      channel_inbound[c] = 1'b0;
+      channel_start_cycle[c] = 0;
+      channel_armed_cycle[c] = 0;
+      channel_done_cycle[c] = 0;
+      channel_done_queued[c] = 1'b0;
+      channel_starts[c] = 0;
+      channel_arms[c] = 0;
+    end
+    for (int k = 0; k < 8; k++) begin
+      home_open[k] = 1'b0;
+      home_line[k] = '0;
+      home_exclusive[k] = 1'b0;
+      home_due[k] = 0;
+    end
+    recall_open_line.delete();
+    recall_open_cycle.delete();
+    rx_credits = NOC_CREDITS;
+    dut_tx_credits = NOC_CREDITS;
+    tx_credit_returns = 0;
+    ports_locked = 1'b0;
+    ack_valid_held = 1'b0;
+    local_valid_held = '0;
+    response_valid_held = '0;
+  endfunction
+
+  function automatic void reset_bench_state();
+    clear_core_stimulus();
+    clear_core_scoreboard();
+    for (int i = 0; i < port_total; i++) begin
+      local_low_from[i] = 0;
+      local_low_until[i] = 0;
+      local_ready_percent[i] = 100;
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      inv_ack_port[t] = -1;
+      response_ready_percent[t] = 100;
+      response_low_from[t] = 0;
+      response_low_until[t] = 0;
+      tile_accepts[t] = 0;
+    end
+  endfunction
+
+  // SOURCE IDS
+  // The top ten bits count per port; 0x3FF is kept for invalidate acknowledges.
+  function automatic logic [11:0] allocate_source(int index);
+    int tile;
+    logic [11:0] source;
+    tile = index / PORTS;
+    for (int k = 0; k < 1024; k++) begin
+      source_sequence[index] = (source_sequence[index] == 10'h3FE) ? 10'h000 : source_sequence[index] + 10'h001;
+      source = {2'(index % PORTS), source_sequence[index]};
+      if (redirect_issues[tile][source] == 0 && !redirect_pending[tile][source]) begin
+        return source;
+      end
+    end
+    fail($sformatf("port %0d has no free source ID", index));
+    return '0;
+  endfunction
+
+  // GENERATORS
+  logic [31:0] sweep_load_base = 32'h0010_0000;
+  logic [31:0] sweep_store_base = 32'h0014_0000;
+  int unsigned sweep_redirect_period = 0;
+  logic [31:0] random_base = 32'h0010_0000;
+  int unsigned random_span = 1024;
+  int unsigned random_busy_percent = 80;
+  int unsigned random_directory_percent = 15;
+  int unsigned random_evict_percent = 3;
+  int unsigned random_store_percent = 40;
+  int unsigned random_line_pool = 24;
+  logic [31:0] lines_base = 32'h4000_0000;
+  int unsigned lines_count = 64;
+
+  function automatic logic [31:0] cluster_line_address(int tile, int k);
+    return 32'h8000_0000 + 32'(tile) * 32'h0000_1000 + 32'(k) * 32'h40;
+  endfunction
+
+  function automatic logic [31:0] pool_line_address(int k);
+    return 32'h9000_0000 + 32'(k) * 32'h0000_0440;
+  endfunction
+
+  // A cluster gives up a line only while none of its requests for it is open.
+  function automatic bit line_requested(int tile, logic [25:0] line);
+    return requesting.exists({3'(tile), line}) && requesting[{3'(tile), line}] != 0;
+  endfunction
+
+  function automatic bit generate_access(int index, output stimulus_t s);
+    int tile;
+    int port;
+    int unsigned n;
+    int unsigned r;
+    logic [25:0] granule;
+    tile = index / PORTS;
+    port = index % PORTS;
+    n = generator_index[index];
+    s = '0;
+    if (generator_limit[index] != 0 && n >= generator_limit[index]) begin
+      return 1'b0;
+    end
+    case (generator[index])
+      GENERATOR_SWEEP: begin
+        if (sweep_redirect_period != 0 && (n + 32'(port * 32 + tile * 8)) % sweep_redirect_period == 0) begin
+          s.addr = cluster_line_address(tile, int'((n / sweep_redirect_period) % 8));
+          s.cmd = command(OP_LOAD, 2'd3);
+        end else if (port < 2) begin
+          s.addr = sweep_load_base + {(n * 37 + 32'(port * 2048 + tile * 97)) % 4096, 6'(n * 8)};
+          s.cmd = command(OP_LOAD, 2'(n));
+        end else begin
+          s.addr = sweep_store_base + {(n * 41 + 32'(port * 2048 + tile * 131)) % 4096, 6'(n * 4)};
+          s.cmd = command(OP_STORE, 2'(n));
+        end
+      end
+      GENERATOR_WINDOW: begin
+        if (sweep_redirect_period != 0 && (n + 32'(port * 4 + tile)) % sweep_redirect_period == 0) begin
+          s.addr = cluster_line_address(tile, int'((n / sweep_redirect_period + 32'(port)) % 8));
+          s.cmd = command(n % 3 == 0 ? OP_STORE : OP_LOAD, 2'd3);
+        end else begin
+          s.addr = sweep_load_base + {(n * 13 + 32'(port * 1024 + tile * 61)) % 4096, 6'(n)};
+          s.cmd = command(n % 2 == 0 ? OP_LOAD : OP_STORE, 2'(n));
+        end
+      end
+      GENERATOR_RANDOM: begin
+        if (!chance(random_busy_percent)) begin
+          return 1'b0;
+        end
+        // A cluster sends every request and evict of one line on one port,
+        // since the order between its ports is free.
+        r = random_below(100);
+        if (r < random_directory_percent) begin
+          s.addr = pool_line_address(int'(random_below(random_line_pool / PORTS)) * PORTS + port);
+          s.cmd = command(chance(random_store_percent) ? OP_STORE : OP_LOAD, 2'(random_next()));
+        end else if (r < random_directory_percent + random_evict_percent && granted_lines[tile].size() != 0
+                     && granted_lines[tile][0][1:0] == 2'(port) && held_mask(granted_lines[tile][0])[tile]
+                     && !line_requested(tile, granted_lines[tile][0])) begin
+          s.addr = granule_address(granted_lines[tile].pop_front());
+          s.cmd = command(OP_EVICT, 2'd3);
+        end else begin
+          if (r < random_directory_percent + random_evict_percent && granted_lines[tile].size() != 0
+              && !held_mask(granted_lines[tile][0])[tile]) begin
+            void'(granted_lines[tile].pop_front());
+          end
+          granule = random_base[31:6] + 26'(random_below(random_span));
+          s.addr = granule_address(granule) | 32'(random_below(64));
+          s.cmd = command(chance(random_store_percent) ? OP_STORE : OP_LOAD, 2'(random_next()));
+        end
+      end
+      GENERATOR_LINES: begin
+        s.addr = lines_base + 32'(((32'(tile * 8 + port) + n * 4) % lines_count) * 64);
+        s.cmd = command(OP_LOAD, 2'd3);
+      end
+      default: begin
+        return 1'b0;
+      end
+    endcase
+    generator_index[index] = n + 1;
+    return 1'b1;
+  endfunction
+
+  function automatic bit next_stimulus(int index, output stimulus_t s);
+    s = '0;
+    if (urgent_stimulus[index].size() != 0 && urgent_stimulus[index][0].earliest <= cycle + 1) begin
+      s = urgent_stimulus[index].pop_front();
+    end else if (test_stimulus[index].size() != 0) begin
+      if (test_stimulus[index][0].earliest > cycle + 1) begin
+        return 1'b0;
+      end
+      s = test_stimulus[index].pop_front();
+    end else if (!generate_access(index, s)) begin
+      return 1'b0;
+    end
+    if (!s.fixed_source) begin
+      s.source = allocate_source(index);
+      s.fixed_source = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  // COHERENCE OF GRANTS
+  function automatic logic [7:0] held_mask(logic [25:0] line);
+    logic [7:0] mask;
+    mask = '0;
+    if (held_shared.exists(line)) begin
+      mask = mask | held_shared[line];
+    end
+    if (held_exclusive.exists(line)) begin
+      mask = mask | held_exclusive[line];
+    end
+    return mask;
+  endfunction
+
+  function automatic void drop_held(int tile, logic [25:0] line);
+    if (held_shared.exists(line)) begin
+      held_shared[line] = held_shared[line] & ~(8'h01 << tile);
+    end
+    if (held_exclusive.exists(line)) begin
+      held_exclusive[line] = held_exclusive[line] & ~(8'h01 << tile);
+    end
+  endfunction
+
+  function automatic void record_grant(int tile, logic [25:0] line, bit exclusive);
+    logic [7:0] others;
+    others = ~(8'h01 << tile);
+    if (!held_shared.exists(line)) begin
+      held_shared[line] = '0;
+      held_exclusive[line] = '0;
+    end
+    if (!handed_home.exists(line)) begin
+      if (exclusive && (held_mask(line) & others) != 0) begin
+        fail($sformatf("grant exclusive of line %h to cluster %0d while clusters %b still hold it", line, tile, held_mask(line) & others));
+      end
+      if (!exclusive && (held_exclusive[line] & others) != 0) begin
+        fail($sformatf("grant shared of line %h to cluster %0d while cluster(s) %b hold it exclusive", line, tile, held_exclusive[line] & others));
+      end
+    end
+    held_shared[line] = held_shared[line] | (8'h01 << tile);
+    if (exclusive) begin
+      held_exclusive[line] = held_exclusive[line] | (8'h01 << tile);
+    end else begin
+      held_exclusive[line] = held_exclusive[line] & others;
+    end
+    if (granted_lines[tile].size() < 16) begin
+      granted_lines[tile].push_back(line);
+    end
+  endfunction
+
+  // GUARD CHECK AT THE LOCAL STORE
+  function automatic void check_guard(int index, logic [31:0] addr, logic [3:0] cmd);
+    int tile;
+    int channel;
+    tile = index / PORTS;
+    if (enforced_count[tile] == 0) begin
+      return;
+    end
+    for (int c = 0; c < channels_per_tile; c++) begin
+      channel = tile * 64 + c;
+      if (channel_enforced[channel] && addr[31:6] >= channel_base[channel] && addr[31:6] <= channel_limit[channel]
+          && (channel_inbound[channel] || cmd[1:0] == OP_STORE)) begin
+        fail($sformatf("port %0d.%0d: %0s to %h accepted by the local store while channel %h (%0s %h..%h) is armed since cycle %0d",
+                       tile, index % PORTS, cmd[1:0] == OP_STORE ? "store" : "load", addr, channel,
+                       channel_inbound[channel] ? "inbound" : "outbound", channel_base[channel], channel_limit[channel],
+                       channel_armed_cycle[channel]));
+      end
+    end
+  endfunction
+
+  // CORE CLOCK MONITOR AND DRIVERS
+  // One block samples every handshake and then drives every core-side input,
+  // so the scoreboard and the drivers see the same edge in a fixed order.
+  logic [PORT_COUNT-1:0] request_taken;
+  logic [PORT_COUNT-1:0] local_taken;
+  logic [TILES-1:0] response_taken;
+  bit message_taken;
+  bit scoreboard_on;
+  bit reset_window;
+
+  always @(posedge clk) begin
+    cycle++;
+    request_taken = cluster_req_valid & cluster_req_ready;
+    local_taken = local_req_valid & local_req_ready;
+    response_taken = cluster_rsp_valid & cluster_rsp_ready;
+    message_taken = dma_msg_valid && dma_msg_ready;
+
+    // core reset tracking
+    if (!rst_n) begin
+      if (core_reset_edges == 0) begin
+        core_reset_assert_edge = cycle;
+        clear_core_stimulus();
+      end
+      core_reset_edges++;
+    end else if (core_reset_edges != 0) begin
+      core_reset_edges = 0;
+      core_reset_release_edge = cycle;
+      clear_core_scoreboard();
+      home_quiet_until = cycle + 3;
+    end
+    reset_window = (!rst_n && core_reset_edges >= 4) || (rst_n && cycle <= core_reset_release_edge + 2);
+    scoreboard_on = rst_n && !reset_window;
+
+    if (reset_window) begin
+      check_reset_quiet();
+    end
+    if (scoreboard_on && !dma_msg_ready && !ports_locked && cycle >= core_reset_release_edge + 4) begin
+      fail("dma_msg_ready is low outside reset and BIST");
+    end
+    if (scoreboard_on) begin
+      monitor_dma_ack();
+      monitor_local();
+      monitor_responses();
+      monitor_requests();
+      monitor_messages();
+      monitor_noc();
+    end
+
+    drive_clusters();
+    drive_ready();
+    drive_dma();
+    drive_home();
+    serve_waits();
+  end
+
+  // DRAIN AND RELEASE
+  bit drain_active = 1'b0;
+  string drain_what = "";
+  int unsigned drain_timeout = 0;
+  int unsigned drain_start = 0;
+  bit release_active = 1'b0;
+  int unsigned release_timeout = 0;
+  int unsigned release_start = 0;
+
+  function automatic void serve_waits();
+    bit busy;
+    if (drain_active) begin
+      if (cluster_idle() && dma_queue.size() == 0 && !dma_presenting) begin
+        drain_active = 1'b0;
+      end else if (cycle - drain_start > drain_timeout) begin
+        report_leftovers(drain_what);
+        drain_active = 1'b0;
+      end
+    end
+    if (release_active) begin
+      busy = 1'b0;
+      for (int c = 0; c < channel_total; c++) begin
+        if (channel_state[c] != CHANNEL_FREE) begin
+          busy = 1'b1;
+        end
+        if (channel_state[c] == CHANNEL_ARMED && !channel_done_queued[c]) begin
+          dma_queue.push_back('{data: {DMA_DONE, 9'(c), 53'b0}, earliest: 0, illegal: 1'b0});
+          channel_done_queued[c] = 1'b1;
+        end
+      end
+      if (!busy) begin
+        release_active = 1'b0;
+      end else if (cycle - release_start > release_timeout) begin
+        for (int c = 0; c < channel_total; c++) begin
+          if (busy && channel_state[c] == CHANNEL_STARTED) begin
+            fail($sformatf("channel %h started at cycle %0d was never ARMED", c, channel_start_cycle[c]));
+            busy = 1'b0;
+          end
+        end
+        for (int c = 0; c < channel_total; c++) begin
+          if (busy && channel_state[c] == CHANNEL_ARMED) begin
+            fail($sformatf("channel %h ARMED at cycle %0d was not released, its DONE waits among %0d messages (dma_msg_ready %b)",
+                           c, channel_armed_cycle[c], dma_queue.size(), dma_msg_ready));
+            busy = 1'b0;
+          end
+        end
+        release_active = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void check_reset_quiet();
+    if (request_taken != 0) begin
+      fail($sformatf("cluster ports %h accepted an access while the core is in reset (reset at cycle %0d, release at %0d)",
+                     request_taken, core_reset_assert_edge, core_reset_release_edge));
+    end
+    if (message_taken) begin
+      fail("dma_msg accepted a message while the core is in reset");
+    end
+    if (local_req_valid != 0 || cluster_rsp_valid != 0 || dma_ack_valid || noc_tx_valid) begin
+      fail($sformatf("outputs valid while the core is in reset: local %h rsp %h dma_ack %b noc_tx %b",
+                     local_req_valid, cluster_rsp_valid, dma_ack_valid, noc_tx_valid));
+    end
+  endfunction
+
+  function automatic void monitor_dma_ack();
+    int channel;
+    int tile;
+    if (ack_valid_held && (!dma_ack_valid || dma_ack_channel != ack_channel_last)) begin
+      fail($sformatf("dma_ack changed from channel %h before it was taken", ack_channel_last));
+    end
+    if (dma_ack_valid) begin
+      channel = int'(dma_ack_channel);
+      tile = channel / 64;
+      if (!ack_valid_held) begin
+        if (channel_state[channel] != CHANNEL_STARTED || channel_enforced[channel]) begin
+          fail($sformatf("ARMED for channel %h, which is %0s", channel,
+                         channel_state[channel] == CHANNEL_FREE ? "not started" : "already armed"));
+        end else begin
+          channel_enforced[channel] = 1'b1;
+          channel_armed_cycle[channel] = cycle;
+          enforced_count[tile]++;
+          armed_count[tile]++;
+          if (armed_count[tile] > GUARD_ENTRIES) begin
+            fail($sformatf("tile %0d holds %0d armed channels, more than its %0d entries", tile, armed_count[tile], GUARD_ENTRIES));
+          end
+        end
+      end
+      if (dma_ack_ready) begin
+        channel_state[channel] = CHANNEL_ARMED;
+        channel_arms[channel]++;
+        if (channel_auto_done[channel] != 0) begin
+          dma_queue.push_back('{data: {DMA_DONE, 9'(channel), 53'b0}, earliest: cycle + channel_auto_done[channel], illegal: 1'b0});
+          channel_done_queued[channel] = 1'b1;
+        end
+      end
+    end
+    ack_valid_held = dma_ack_valid && !dma_ack_ready;
+    ack_channel_last = dma_ack_channel;
+  endfunction
+
+  function automatic void monitor_local();
+    access_t expected;
+    logic [31:0] addr;
+    logic [3:0] cmd;
+    logic [11:0] source;
+    for (int i = 0; i < port_total; i++) begin
+      addr = local_req_addr[i*ADDR_W +: ADDR_W];
+      cmd = local_req_cmd[i*CMD_W +: CMD_W];
+      source = local_req_source[i*SOURCE_W +: SOURCE_W];
+      if (local_valid_held[i] && (!local_req_valid[i] || addr != local_addr_last[i*ADDR_W +: ADDR_W]
+          || cmd != local_cmd_last[i*CMD_W +: CMD_W] || source != local_source_last[i*SOURCE_W +: SOURCE_W])) begin
+        fail($sformatf("port %0d.%0d: local_req changed before local_req_ready took it", i / PORTS, i % PORTS));
+      end
+      if (local_req_valid[i] && local_first_seen[i] == 0) begin
+        local_first_seen[i] = cycle;
+      end
+      if (local_taken[i]) begin
+        local_accepts++;
+        last_local_cycle[i] = cycle;
+        if (expected_local[i].size() == 0) begin
+          fail($sformatf("port %0d.%0d: unexpected local access %h cmd %h source %h", i / PORTS, i % PORTS, addr, cmd, source));
+        end else begin
+          expected = expected_local[i].pop_front();
+          if (expected.addr != addr || expected.cmd != cmd || expected.source != source) begin
+            fail($sformatf("port %0d.%0d: local access %h cmd %h source %h, expected %h cmd %h source %h (accepted at cycle %0d)",
+                           i / PORTS, i % PORTS, addr, cmd, source, expected.addr, expected.cmd, expected.source, expected.accepted));
+          end else if (latency_enable && expected.accepted >= latency_from) begin
+            latency_samples++;
+            if (local_first_seen[i] - expected.accepted > latency_max) begin
+              latency_max = local_first_seen[i] - expected.accepted;
+            end
+          end
+        end
+        check_guard(i, addr, cmd);
+        local_first_seen[i] = 0;
+      end
+    end
+    local_valid_held = local_req_valid & ~local_req_ready;
+    local_addr_last = local_req_addr;
+    local_cmd_last = local_req_cmd;
+    local_source_last = local_req_source;
+  endfunction
+
+  // A cluster must not hold an invalidate acknowledge behind accesses to a
+  // pending region, so the acknowledge goes to the port with the fewest
+  // accesses on their way to the local store.
+  function automatic int quietest_port(int tile);
+    int best;
+    int load;
+    int best_load;
+    best = 0;
+    best_load = 1 << 30;
+    for (int p = 0; p < ports_per_tile; p++) begin
+      load = expected_local[tile * PORTS + p].size() + urgent_stimulus[tile * PORTS + p].size()
+             + (presenting[tile * PORTS + p] ? 1 : 0);
+      if (load < best_load) begin
+        best = p;
+        best_load = load;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void monitor_responses();
+    logic [1:0] kind;
+    logic [25:0] line;
+    logic [11:0] source;
+    int port;
+    stimulus_t ack;
+    stimulus_t again;
+    for (int t = 0; t < tile_total; t++) begin
+      kind = cluster_rsp_type[t*2 +: 2];
+      line = cluster_rsp_addr[t*GRANULE_W +: GRANULE_W];
+      source = cluster_rsp_source[t*SOURCE_W +: SOURCE_W];
+      if (response_valid_held[t] && (!cluster_rsp_valid[t] || kind != response_type_last[t*2 +: 2]
+          || line != response_addr_last[t*GRANULE_W +: GRANULE_W] || source != response_source_last[t*SOURCE_W +: SOURCE_W])) begin
+        fail($sformatf("cluster %0d: cluster_rsp changed before cluster_rsp_ready took it", t));
+      end
+      if (response_taken[t]) begin
+        if (trace_on && line == trace_line) begin
+          $display("trace %0d: cluster %0d response type %0d source %h, held %b", cycle, t, kind, source, held_mask(line));
+        end
+        responses++;
+        last_response_cycle[t] = cycle;
+        if (kind == RSP_INVALIDATE) begin
+          if (source != 0) begin
+            fail($sformatf("cluster %0d: invalidate of line %h carries source %h, not 0", t, line, source));
+          end
+          invalidates_received[t]++;
+          last_invalidate_cycle[t] = cycle;
+          last_invalidate_line[t] = line;
+          drop_held(t, line);
+          port = inv_ack_port[t] >= 0 ? inv_ack_port[t] : quietest_port(t);
+          ack = '{addr: granule_address(line), cmd: command(OP_INV_ACK, 2'd3), source: {2'(port), 10'h3FF},
+                  fixed_source: 1'b1, earliest: cycle + inv_ack_delay};
+          urgent_stimulus[t * PORTS + port].push_back(ack);
+        end else if (redirect_issues[t][source] == 0) begin
+          fail($sformatf("cluster %0d: response type %0d for line %h source %h, which has no request outstanding", t, kind, line, source));
+        end else begin
+          redirect_issues[t][source]--;
+          if (line != redirect_addr[t][source][31:6]) begin
+            fail($sformatf("cluster %0d: response for source %h names line %h, the request was for %h", t, source, line, redirect_addr[t][source][31:6]));
+          end
+          if (kind == RSP_RETRY) begin
+            retries++;
+            redirect_retries[t][source]++;
+            last_retry_line[t] = line;
+            again = '{addr: redirect_addr[t][source], cmd: redirect_cmd[t][source], source: source, fixed_source: 1'b1,
+                      earliest: cycle + retry_delay};
+            urgent_stimulus[t * PORTS + int'(source[11:10])].push_back(again);
+          end else begin
+            if (redirect_cmd[t][source][1:0] == OP_STORE && kind != RSP_GRANT_EXCLUSIVE) begin
+              fail($sformatf("cluster %0d: redirected store to %h (source %h) answered with type %0d, expected grant exclusive", t, redirect_addr[t][source], source, kind));
+            end
+            if (redirect_cmd[t][source][1:0] == OP_LOAD && kind != RSP_GRANT_SHARED) begin
+              fail($sformatf("cluster %0d: redirected load of %h (source %h) answered with type %0d, expected grant shared", t, redirect_addr[t][source], source, kind));
+            end
+            if (redirect_issues[t][source] != 0) begin
+              fail($sformatf("cluster %0d: grant for source %h with another issue of it still open", t, source));
+            end
+            for (int k = 0; k < 8; k++) begin
+              if (home_open[k] && home_line[k] == line) begin
+                fail($sformatf("cluster %0d: grant for line %h before the home answered its request (transaction %0d)", t, line, k));
+              end
+            end
+            record_grant(t, line, kind == RSP_GRANT_EXCLUSIVE);
+            if (kind == RSP_GRANT_EXCLUSIVE) begin
+              last_exclusive_cycle[t] = cycle;
+            end
+            last_round_trip = cycle - redirect_cycle[t][source] - 6;
+            redirect_pending[t][source] = 1'b0;
+            redirect_outstanding--;
+            requesting[{3'(t), line}] = requesting[{3'(t), line}] - 1;
+          end
+        end
+      end
+    end
+    response_valid_held = cluster_rsp_valid & ~cluster_rsp_ready;
+    response_type_last = cluster_rsp_type;
+    response_addr_last = cluster_rsp_addr;
+    response_source_last = cluster_rsp_source;
+  endfunction
+
+  function automatic void monitor_requests();
+    int tile;
+    logic [31:0] addr;
+    logic [3:0] cmd;
+    logic [11:0] source;
+    for (int i = 0; i < port_total; i++) begin
+      if (!request_taken[i]) begin
+        continue;
+      end
+      tile = i / PORTS;
+      addr = cluster_req_addr[i*ADDR_W +: ADDR_W];
+      cmd = cluster_req_cmd[i*CMD_W +: CMD_W];
+      source = cluster_req_source[i*SOURCE_W +: SOURCE_W];
+      if (trace_on && addr[31:6] == trace_line) begin
+        $display("trace %0d: cluster %0d port %0d request cmd %h source %h", cycle, tile, i % PORTS, cmd, source);
+      end
+      cluster_accepts++;
+      tile_accepts[tile]++;
+      last_accept_cycle[i] = cycle;
+      if (ports_locked && cycle >= ports_locked_from) begin
+        fail($sformatf("port %0d.%0d accepted an access after BIST started and before rst_n", tile, i % PORTS));
+      end
+      if (!tile_enabled_model[tile] && cycle >= tile_disabled_from[tile]) begin
+        fail($sformatf("port %0d.%0d accepted an access while its tile is disabled", tile, i % PORTS));
+      end
+      if (cmd[1:0] == OP_INV_ACK) begin
+        inv_acks_accepted[tile]++;
+        last_inv_ack_accept[tile] = cycle;
+      end else if (cmd[1:0] == OP_EVICT) begin
+        drop_held(tile, addr[31:6]);
+      end else if (in_window(tile, addr)) begin
+        expected_local[i].push_back('{addr: addr, cmd: cmd, source: source, accepted: cycle});
+      end else begin
+        if (redirect_pending[tile][source]) begin
+          if (redirect_addr[tile][source] != addr || redirect_cmd[tile][source] != cmd) begin
+            fail($sformatf("bench: repeated access for source %h changed", source));
+          end
+        end else begin
+          redirect_pending[tile][source] = 1'b1;
+          redirect_addr[tile][source] = addr;
+          redirect_cmd[tile][source] = cmd;
+          redirect_retries[tile][source] = 0;
+          redirect_outstanding++;
+          requesting[{3'(tile), addr[31:6]}] = requesting.exists({3'(tile), addr[31:6]}) ? requesting[{3'(tile), addr[31:6]}] + 1 : 1;
+        end
+        redirect_issues[tile][source]++;
+        redirect_cycle[tile][source] = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void monitor_messages();
+    logic [1:0] kind;
+    int channel;
+    int tile;
+    if (!message_taken) begin
+      return;
+    end
+    dma_taken++;
+    if (ports_locked && cycle >= ports_locked_from) begin
+      fail("dma_msg accepted a message after BIST started and before rst_n");
+    end
+    kind = dma_msg_data[63:62];
+    channel = int'(dma_msg_data[61:53]);
+    tile = channel / 64;
+    if (dma_presented.illegal) begin
+      return;
+    end
+    if (kind == DMA_START) begin
+      if (channel_state[channel] != CHANNEL_FREE) begin
+        fail($sformatf("bench: START for busy channel %h", channel));
+      end
+      channel_state[channel] = CHANNEL_STARTED;
+      channel_enforced[channel] = 1'b0;
+      channel_inbound[channel] = dma_msg_data[52];
+      channel_base[channel] = dma_msg_data[51:26];
+      channel_limit[channel] = dma_msg_data[25:0];
+      channel_start_cycle[channel] = cycle;
+      channel_done_queued[channel] = 1'b0;
+      channel_start_queued[channel] = 1'b0;
+      channel_starts[channel]++;
+    end else begin
+      if (channel_state[channel] != CHANNEL_ARMED) begin
+        fail($sformatf("bench: DONE for channel %h before its ARMED", channel));
+      end
+      channel_state[channel] = CHANNEL_FREE;
+      if (channel_enforced[channel]) begin
+        channel_enforced[channel] = 1'b0;
+        enforced_count[tile]--;
+        armed_count[tile]--;
+      end
+      channel_done_cycle[channel] = cycle;
+    end
+  endfunction
+
+  function automatic void monitor_noc();
+    logic [3:0] kind;
+    logic [2:0] id;
+    logic [25:0] line;
+    logic [7:0] sharers;
+    bit found;
+    if (noc_rx_credit) begin
+      rx_credits++;
+      if (rx_credits > NOC_CREDITS) begin
+        fail("noc_rx_credit returned more credits than flits were sent");
+      end
+    end
+    if (noc_tx_credit) begin
+      dut_tx_credits++;
+    end
+    if (!noc_tx_valid) begin
+      return;
+    end
+    if (dut_tx_credits == 0) begin
+      fail("noc_tx sent a flit without a credit");
+    end else begin
+      dut_tx_credits--;
+    end
+    tx_credit_returns++;
+    kind = noc_tx_flit[127:124];
+    id = noc_tx_flit[123:121];
+    line = noc_tx_flit[120:95];
+    sharers = noc_tx_flit[94:87];
+    if (trace_on && line == trace_line) begin
+      $display("trace %0d: flit to home type %0d id %0d sharers %b", cycle, kind, id, sharers);
+    end
+    if (noc_tx_flit[86:0] != 0) begin
+      fail($sformatf("noc_tx flit %h has bits [86:0] set", noc_tx_flit));
+    end
+    case (kind)
+      FLIT_REQ_SHARED, FLIT_REQ_EXCLUSIVE: begin
+        if (home_open[id]) begin
+          fail($sformatf("home request for line %h reuses open transaction ID %0d (line %h)", line, id, home_line[id]));
+        end
+        home_open[id] = 1'b1;
+        home_line[id] = line;
+        home_exclusive[id] = kind == FLIT_REQ_EXCLUSIVE;
+        home_due[id] = cycle + home_delay + random_below(home_delay_spread + 1);
+        home_requests++;
+      end
+      FLIT_EVICT: begin
+        evict_flits++;
+        last_evict_line = line;
+        last_evict_sharers = sharers;
+        handed_home[line] = 1'b1;
+      end
+      FLIT_RECALL_DONE: begin
+        found = 1'b0;
+        for (int k = 0; k < recall_open_line.size(); k++) begin
+          if (!found && recall_open_line[k] == line) begin
+            found = 1'b1;
+            if (cycle - recall_open_cycle[k] > recall_bound) begin
+              fail($sformatf("recall of line %h answered after %0d cycles, bound %0d", line, cycle - recall_open_cycle[k], recall_bound));
+            end
+            recall_open_line.delete(k);
+            recall_open_cycle.delete(k);
+          end
+        end
+        if (!found) begin
+          fail($sformatf("recall done for line %h, which has no recall open", line));
+        end else if (!handed_home.exists(line) && held_mask(line) != 0) begin
+          fail($sformatf("recall done for line %h while clusters %b still hold it", line, held_mask(line)));
+        end
+        recalls_done++;
+      end
+      default: begin
+        fail($sformatf("noc_tx flit of unknown type %0d", kind));
+      end
+    endcase
+  endfunction
+
+  function automatic void drive_clusters();
+    stimulus_t s;
+    for (int i = 0; i < port_total; i++) begin
+      if (presenting[i] && request_taken[i]) begin
+        presenting[i] = 1'b0;
+      end
+      if (!presenting[i] && next_stimulus(i, s)) begin
+        presenting[i] = 1'b1;
+        presented[i] = s;
+        if (s.cmd[1:0] == OP_INV_ACK) begin
+          last_inv_ack_present[i / PORTS] = cycle + 1;
+        end
+      end
+      cluster_req_valid[i] <= presenting[i];
+      cluster_req_addr[i*ADDR_W +: ADDR_W] <= presented[i].addr;
+      cluster_req_cmd[i*CMD_W +: CMD_W] <= presented[i].cmd;
+      cluster_req_source[i*SOURCE_W +: SOURCE_W] <= presented[i].source;
+    end
+  endfunction
+
+  function automatic bit ready_now(int unsigned percent, int unsigned low_from, int unsigned low_until);
+    if (cycle + 1 >= low_from && cycle + 1 < low_until) begin
+      return 1'b0;
+    end
+    return percent >= 100 || chance(percent);
+  endfunction
+
+  function automatic void drive_ready();
+    for (int i = 0; i < port_total; i++) begin
+      local_req_ready[i] <= rst_n && ready_now(local_ready_percent[i], local_low_from[i], local_low_until[i]);
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      cluster_rsp_ready[t] <= rst_n && ready_now(response_ready_percent[t], response_low_from[t], response_low_until[t]);
+    end
+    dma_ack_ready <= rst_n && ready_now(ack_ready_percent, ack_low_from, ack_low_until);
+  endfunction
+
+  // A message waits for its time, a DONE for its channel's ARMED and a START for
+  // its channel to be free; later messages of other channels may go first.
+  function automatic void drive_dma();
+    dma_message_t entry;
+    logic [CHANNEL_COUNT-1:0] blocked;
+    int channel;
+    int pick;
+    if (dma_presenting && message_taken) begin
+      dma_presenting = 1'b0;
+    end
+    if (!dma_presenting) begin
+      blocked = '0;
+      pick = -1;
+      for (int k = 0; k < dma_queue.size() && pick < 0; k++) begin
+        entry = dma_queue[k];
+        channel = int'(entry.data[61:53]);
+        if (blocked[channel]) begin
+          continue;
+        end
+        if (entry.earliest > cycle + 1
+            || (!entry.illegal && entry.data[63:62] == DMA_DONE && channel_state[channel] != CHANNEL_ARMED)
+            || (!entry.illegal && entry.data[63:62] == DMA_START && channel_state[channel] != CHANNEL_FREE)) begin
+          blocked[channel] = 1'b1;
+          continue;
+        end
+        pick = k;
+      end
+      if (pick >= 0) begin
+        dma_presented = dma_queue[pick];
+        dma_queue.delete(pick);
+        dma_presenting = 1'b1;
+      end
+    end
+    dma_msg_valid <= dma_presenting;
+    dma_msg_data <= dma_presented.data;
+  endfunction
+
+  function automatic void drive_home();
+    bit send;
+    logic [FLIT_W-1:0] flit;
+    send = 1'b0;
+    flit = '0;
+    noc_tx_credit <= rst_n && tx_credit_returns > 0;
+    if (rst_n && tx_credit_returns > 0) begin
+      tx_credit_returns--;
+    end
+    if (rst_n && cycle >= home_quiet_until && rx_credits > 0) begin
+      if (recall_send.size() != 0) begin
+        send = 1'b1;
+        flit[127:124] = FLIT_RECALL;
+        flit[120:95] = recall_send[0];
+        recall_open_line.push_back(recall_send[0]);
+        recall_open_cycle.push_back(cycle + 1);
+        void'(recall_send.pop_front());
+      end else if (!home_hold) begin
+        for (int k = 0; k < 8; k++) begin
+          if (!send && home_open[k] && home_due[k] <= cycle) begin
+            send = 1'b1;
+            flit[127:124] = home_exclusive[k] ? FLIT_GRANT_EXCLUSIVE : FLIT_GRANT_SHARED;
+            flit[123:121] = 3'(k);
+            flit[120:95] = home_line[k];
+            home_open[k] = 1'b0;
+          end
+        end
+      end
+    end
+    if (send) begin
+      rx_credits--;
+      if (trace_on && flit[120:95] == trace_line) begin
+        $display("trace %0d: flit from home type %0d id %0d", cycle + 1, flit[127:124], flit[123:121]);
+      end
+    end
+    noc_rx_valid <= send;
+    noc_rx_flit <= flit;
+  endfunction
+
+  // REGISTER PORT MONITOR
+  always @(posedge reg_clk) begin
+    reg_edge++;
+    if (!reg_rst_n) begin
+      reg_reset_edges++;
+    end else if (reg_reset_edges != 0) begin
+      reg_reset_edges = 0;
+      reg_reset_release_edge = reg_edge;
+      reg_stale_until = reg_edge + 8;
+    end
+    if (!rst_n) begin
+      core_low_reg_edges++;
+    end else begin
+      if (core_low_reg_edges != 0) begin
+        reg_stale_until = reg_edge + 8;
+      end
+      core_low_reg_edges = 0;
+    end
+    if (reg_port_ack && ((!reg_rst_n && reg_reset_edges >= 4) || (reg_rst_n && reg_reset_release_edge != 0 && reg_edge <= reg_reset_release_edge + 2))) begin
+      fail("reg_port_ack is high while the register port is in reset");
+    end
+    // An access that the core completed before rst_n fell may still be
+    // acknowledged, three reg_clk edges (12 ns) later at most. The rise is
+    // seen here one reg_clk period after it happened.
+    if (reg_port_ack && !reg_ack_last && !rst_n && reg_rst_n && reg_reset_release_edge != 0 && $realtime - core_low_time > 16.0) begin
+      fail($sformatf("reg_port_ack rose %0.1f ns after rst_n fell, while the core is in reset", $realtime - 4.0 - core_low_time));
+    end
+    if (reg_rst_n && reg_reset_release_edge != 0 && reg_edge > reg_stale_until) begin
+      if (reg_port_ack && reg_ack_last && (reg_port_rdata != reg_rdata_last || reg_port_error != reg_error_last)) begin
+        fail("reg_port_rdata or reg_port_error changed while reg_port_ack is high");
+      end
+      if (reg_port_ack && !reg_ack_last && reg_request_low_edges >= 2) begin
+        fail("reg_port_ack rose without a request");
+      end
+      if (!reg_port_ack && reg_ack_last && reg_port_req) begin
+        fail("reg_port_ack dropped while the request is still high");
+      end
+    end
+    reg_request_low_edges = reg_port_req ? 0 : reg_request_low_edges + 1;
+    reg_ack_last = reg_port_ack;
+    reg_rdata_last = reg_port_rdata;
+    reg_error_last = reg_port_error;
+  end
+
+  always @(negedge trst_n) begin
+    tap_resets++;
+  end
+
+  always @(negedge rst_n) begin
+    core_low_time = $realtime;
+  end
+
+  // WAITING
+  task automatic wait_cycles(int unsigned count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until(int unsigned target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // REGISTER PORT MASTER
+  bit reg_aborted = 1'b0;
+  realtime reg_ack_time = 0;
+  realtime reg_request_time = 0;
+
+  // REGISTER PORT AGENT
+  // One process runs every register transfer, driving and sampling the port on
+  // the falling edge of reg_clk, half a period away from the block's own edge.
+  bit reg_job = 1'b0;
+  bit reg_job_write = 1'b0;
+  logic [15:0] reg_job_addr = '0;
+  logic [31:0] reg_job_wdata = '0;
+  logic [31:0] reg_job_rdata = '0;
+  logic reg_job_error = 1'b0;
+
+  initial begin
+    int unsigned waited;
+    forever begin
+      wait (reg_job);
+      reg_aborted = 1'b0;
+      reg_job_rdata = '0;
+      reg_job_error = 1'b0;
+      @(negedge reg_clk);
+      while (!reg_rst_n) begin
+        @(negedge reg_clk);
+      end
+      reg_port_addr = reg_job_addr;
+      reg_port_write = reg_job_write;
+      reg_port_wdata = reg_job_wdata;
+      reg_port_req = 1'b1;
+      reg_request_time = $realtime;
+      waited = 0;
+      while (reg_port_req && !reg_port_ack) begin
+        @(negedge reg_clk);
+        waited++;
+        if (!reg_rst_n) begin
+          reg_aborted = 1'b1;
+          reg_port_req = 1'b0;
+        end else if (waited > 3000) begin
+          fail($sformatf("register %0s of %h: no acknowledge", reg_job_write ? "write" : "read", reg_job_addr));
+          reg_port_req = 1'b0;
+        end
+      end
+      if (reg_port_req) begin
+        reg_ack_time = $realtime;
+        reg_job_rdata = reg_port_rdata;
+        reg_job_error = reg_port_error;
+        reg_port_req = 1'b0;
+        while (reg_port_ack && !reg_aborted) begin
+          @(negedge reg_clk);
+          waited++;
+          if (!reg_rst_n) begin
+            reg_aborted = 1'b1;
+          end else if (waited > 3000) begin
+            fail($sformatf("register %0s of %h: acknowledge never dropped", reg_job_write ? "write" : "read", reg_job_addr));
+            reg_aborted = 1'b1;
+          end
+        end
+      end
+      reg_job = 1'b0;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    while (reg_job) begin
+      @(negedge reg_clk);
+    end
+    reg_job_write = write;
+    reg_job_addr = address;
+    reg_job_wdata = data;
+    reg_job = 1'b1;
+    wait (!reg_job);
+    read_data = reg_job_rdata;
+    error = reg_job_error;
+    @(negedge clk);
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic error;
+    reg_access(1'b1, address, data, unused, error);
+    if (!reg_aborted && error) begin
+      fail($sformatf("register write of %h to %h returned an error", data, address));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    logic error;
+    reg_access(1'b0, address, '0, data, error);
+    if (!reg_aborted && error) begin
+      fail($sformatf("register read of %h returned an error", address));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (!reg_aborted && (value & mask) != (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, value, expected, mask));
+    end
+  endtask
+
+  task automatic reg_expect_error(input bit write, input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    logic error;
+    reg_access(write, address, data, value, error);
+    if (!error) begin
+      fail($sformatf("register %0s of unmapped or read-only address %h returned no error", write ? "write" : "read", address));
+    end
+  endtask
+
+  task automatic wait_directory_ready();
+    logic [31:0] value;
+    for (int k = 0; k < 40; k++) begin
+      reg_read(REG_STATUS, value);
+      if (value[0]) begin
+        return;
+      end
+      wait_cycles(20);
+    end
+    fail("STATUS never reported the directory ready");
+  endtask
+
+  task automatic set_window(int tile, logic [25:0] base, logic [25:0] limit);
+    reg_write(REG_WINDOW + 16'(tile * 8), {base, 6'b0});
+    reg_write(REG_WINDOW + 16'(tile * 8 + 4), {limit, 6'b0});
+    @(negedge clk);
+    window_base_model[tile] = base;
+    window_limit_model[tile] = limit;
+  endtask
+
+  task automatic set_all_windows(logic [25:0] base, logic [25:0] limit);
+    for (int t = 0; t < tile_total; t++) begin
+      set_window(t, base, limit);
+    end
+  endtask
+
+  // A tile counts as enabled from the start of the write that enables it, and
+  // as disabled only once the write that disables it is acknowledged.
+  task automatic set_control(logic [7:0] enables);
+    for (int t = 0; t < tile_total; t++) begin
+      if (enables[t]) begin
+        tile_enabled_model[t] = 1'b1;
+      end
+    end
+    reg_write(REG_CONTROL, {24'b0, enables});
+    for (int t = 0; t < tile_total; t++) begin
+      if (!enables[t] && tile_enabled_model[t]) begin
+        tile_disabled_from[t] = cycle;
+        tile_enabled_model[t] = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic setup_functional();
+    wait_directory_ready();
+    set_all_windows(WINDOW_LOW, WINDOW_HIGH);
+  endtask
+
+  // TAP AGENT
+  // A trst_n pulse aborts the job in progress. A job started from reset walks
+  // the TAP to Run-Test/Idle with three tms = 0 cycles, beginning in the first
+  // tck cycle after trst_n rises, because the TAP may still be held by its
+  // reset synchronizer for two of them.
+  localparam int TAP_JOB_RESET = 1;
+  localparam int TAP_JOB_IR = 2;
+  localparam int TAP_JOB_DR = 3;
+  localparam int TAP_JOB_POLL = 4;
+  int tap_job = 0;
+  bit tap_job_from_reset = 1'b0;
+  logic [127:0] tap_job_in = '0;
+  logic [127:0] tap_job_out = '0;
+  int tap_job_length = 0;
+  bit tap_job_done = 1'b0;
+  bit tap_job_interrupted = 1'b0;
+  int unsigned tap_job_resets = 0;
+
+  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    tdo_value = 1'b0;
+    if (tap_resets != tap_job_resets) begin
+      tap_job_interrupted = 1'b1;
+      return;
+    end
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+    tap_edge_time = $realtime;
+    if (tap_resets != tap_job_resets) begin
+      tap_job_interrupted = 1'b1;
+    end
+  endtask
+
+  initial begin
+    logic bit_out;
+    forever begin
+      wait (tap_job != 0);
+      while (!trst_n) begin
+        @(posedge tck);
+      end
+      tap_job_resets = tap_resets;
+      tap_job_out = '0;
+      tap_job_done = 1'b0;
+      tap_job_interrupted = 1'b0;
+      if (tap_job_from_reset) begin
+        for (int i = 0; i < 3; i++) begin
+          tap_step(1'b0, 1'b0, bit_out);
+        end
+      end
+      case (tap_job)
+        TAP_JOB_RESET: begin
+          for (int i = 0; i < 6; i++) begin
+            tap_step(i < 5, 1'b0, bit_out);
+          end
+        end
+        TAP_JOB_IR, TAP_JOB_DR: begin
+          tap_step(1'b1, 1'b0, bit_out);
+          if (tap_job == TAP_JOB_IR) begin
+            tap_step(1'b1, 1'b0, bit_out);
+          end
+          tap_step(1'b0, 1'b0, bit_out);
+          tap_step(1'b0, 1'b0, bit_out);
+          tap_capture_time = tap_edge_time;
+          for (int i = 0; i < tap_job_length; i++) begin
+            tap_step(i == tap_job_length - 1, tap_job_in[i], bit_out);
+            tap_job_out[i] = bit_out;
+          end
+          tap_step(1'b1, 1'b0, bit_out);
+          tap_update_time = tap_edge_time;
+          tap_step(1'b0, 1'b0, bit_out);
+        end
+        // one-bit scans through Update-DR and Select-DR, a capture every five tck cycles
+        TAP_JOB_POLL: begin
+          tap_step(1'b1, 1'b0, bit_out);
+          for (int k = 0; k < tap_job_length && !tap_job_done && !tap_job_interrupted; k++) begin
+            tap_step(1'b0, 1'b0, bit_out);
+            tap_step(1'b0, 1'b0, bit_out);
+            tap_capture_time = tap_edge_time;
+            tap_step(1'b1, 1'b0, bit_out);
+            tap_job_done = bit_out && !tap_job_interrupted;
+            tap_step(1'b1, 1'b0, bit_out);
+            tap_step(!tap_job_done, 1'b0, bit_out);
+          end
+          if (!tap_job_done) begin
+            tap_step(1'b0, 1'b0, bit_out);
+            tap_step(1'b1, 1'b0, bit_out);
+            tap_step(1'b1, 1'b0, bit_out);
+            tap_step(1'b0, 1'b0, bit_out);
+          end
+        end
+        default: begin
+        end
+      endcase
+      tap_job = 0;
+    end
+  end
+
+  task automatic tap_run(input int job, input bit from_reset, input logic [127:0] data_in, input int length,
+                         output logic [127:0] data_out);
+    while (tap_job != 0) begin
+      @(negedge tck);
+    end
+    tap_job_in = data_in;
+    tap_job_length = length;
+    tap_job_from_reset = from_reset;
+    tap_job = job;
+    wait (tap_job == 0);
+    data_out = tap_job_out;
+    @(negedge clk);
+  endtask
+
+  task automatic tap_reset();
+    logic [127:0] unused;
+    tap_run(TAP_JOB_RESET, 1'b0, '0, 0, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code);
+    logic [127:0] captured;
+    tap_run(TAP_JOB_IR, 1'b0, {124'b0, code}, 4, captured);
+    if (!tap_job_interrupted && captured[1:0] != 2'b01) begin
+      fail($sformatf("instruction register captured %b, IEEE 1149.1 requires 01 in its two lowest bits", captured[3:0]));
+    end
+  endtask
+
+  task automatic tap_dr(input logic [127:0] data_in, input int length, output logic [127:0] data_out);
+    tap_run(TAP_JOB_DR, 1'b0, data_in, length, data_out);
+  endtask
+
+  task automatic tap_check_idcode(input bit select, input bit from_reset = 1'b0);
+    logic [127:0] value;
+    if (select) begin
+      tap_ir(IR_IDCODE);
+    end
+    tap_run(TAP_JOB_DR, from_reset, '0, 32, value);
+    if (!tap_job_interrupted && value[31:0] != IDCODE_VALUE) begin
+      fail($sformatf("IDCODE reads %h, expected %h", value[31:0], IDCODE_VALUE));
+    end
+  endtask
+
+  task automatic bist_control(input logic [1:0] value);
+    logic [127:0] unused;
+    tap_ir(IR_BIST_CONTROL);
+    tap_dr({126'b0, value}, 2, unused);
+  endtask
+
+  task automatic bist_status(output logic [BIST_STATUS_W-1:0] status);
+    logic [127:0] value;
+    tap_ir(IR_BIST_STATUS);
+    tap_dr('0, BIST_STATUS_W, value);
+    status = value[BIST_STATUS_W-1:0];
+  endtask
+
+  task automatic bist_poll(input int unsigned max_polls, output bit done, output bit interrupted);
+    logic [127:0] unused;
+    tap_ir(IR_BIST_STATUS);
+    done = 1'b0;
+    interrupted = tap_job_interrupted;
+    if (!interrupted) begin
+      tap_run(TAP_JOB_POLL, 1'b0, '0, int'(max_polls), unused);
+      done = tap_job_done;
+      interrupted = tap_job_interrupted;
+    end
+  endtask
+
+  // DMA ENGINE
+  function automatic void dma_start(int channel, bit inbound, logic [25:0] base, logic [25:0] limit, int unsigned earliest = 0);
+    dma_queue.push_back('{data: {DMA_START, 9'(channel), inbound, base, limit}, earliest: earliest, illegal: 1'b0});
+    channel_done_queued[channel] = 1'b0;
+    channel_start_queued[channel] = 1'b1;
+  endfunction
+
+  function automatic void dma_done(int channel, int unsigned earliest = 0);
+    dma_queue.push_back('{data: {DMA_DONE, 9'(channel), 53'b0}, earliest: earliest, illegal: 1'b0});
+    channel_done_queued[channel] = 1'b1;
+  endfunction
+
+  function automatic void dma_illegal(logic [63:0] data, int unsigned earliest = 0);
+    dma_queue.push_back('{data: data, earliest: earliest, illegal: 1'b1});
+  endfunction
+
+  task automatic wait_armed(int channel, int unsigned timeout);
+    int unsigned start;
+    start = cycle;
+    while (channel_state[channel] != CHANNEL_ARMED) begin
+      @(negedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("channel %h not ARMED within %0d cycles of its START (state %0d)", channel, timeout, channel_state[channel]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_dma_idle(int unsigned timeout);
+    int unsigned start;
+    start = cycle;
+    while (dma_queue.size() != 0 || dma_presenting) begin
+      @(negedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("DMA messages not taken within %0d cycles (%0d waiting)", timeout, dma_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int tile_channels_busy(int tile);
+    int busy;
+    busy = 0;
+    for (int c = 0; c < channels_per_tile; c++) begin
+      if (channel_state[tile * 64 + c] != CHANNEL_FREE) begin
+        busy++;
+      end
+    end
+    return busy;
+  endfunction
+
+  task automatic release_all_channels(int unsigned timeout);
+    release_timeout = timeout;
+    release_start = cycle;
+    release_active = 1'b1;
+    wait (!release_active);
+    @(negedge clk);
+  endtask
+
+  // CLUSTER TRAFFIC
+  function automatic void send(int tile, int port, logic [31:0] addr, logic [1:0] op, int unsigned earliest = 0);
+    test_stimulus[tile * PORTS + port].push_back('{addr: addr, cmd: command(op, 2'(addr[1:0])), source: '0, fixed_source: 1'b0, earliest: earliest});
+  endfunction
+
+  function automatic void set_generators(int mode);
+    for (int i = 0; i < port_total; i++) begin
+      generator[i] = mode;
+      generator_index[i] = 0;
+      generator_limit[i] = 0;
+    end
+  endfunction
+
+  function automatic bit cluster_idle();
+    for (int i = 0; i < port_total; i++) begin
+      if (presenting[i] || test_stimulus[i].size() != 0 || urgent_stimulus[i].size() != 0 || expected_local[i].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return redirect_outstanding == 0;
+  endfunction
+
+  function automatic void report_leftovers(string what);
+    string text;
+    int shown;
+    text = "";
+    shown = 0;
+    for (int i = 0; i < port_total; i++) begin
+      if (expected_local[i].size() != 0 && shown < 4) begin
+        text = {text, $sformatf(" port %0d.%0d: %0d accesses not at the local store, first %h source %h accepted at cycle %0d;",
+                i / PORTS, i % PORTS, expected_local[i].size(), expected_local[i][0].addr, expected_local[i][0].source, expected_local[i][0].accepted)};
+        shown++;
+      end
+      if (presenting[i] && shown < 8) begin
+        text = {text, $sformatf(" port %0d.%0d: access %h cmd %h not accepted (ready %b);", i / PORTS, i % PORTS,
+                presented[i].addr, presented[i].cmd, cluster_req_ready[i])};
+        shown++;
+      end
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      for (int s = 0; s < source_total; s++) begin
+        if (redirect_pending[t][s] && shown < 12) begin
+          text = {text, $sformatf(" cluster %0d: redirected %h source %h (issued at cycle %0d, %0d retries) not granted;",
+                  t, redirect_addr[t][s], s, redirect_cycle[t][s], redirect_retries[t][s])};
+          shown++;
+        end
+      end
+    end
+    fail($sformatf("%0s did not drain:%0s", what, text));
+  endfunction
+
+  task automatic drain(int unsigned timeout, string what);
+    drain_what = what;
+    drain_timeout = timeout;
+    drain_start = cycle;
+    drain_active = 1'b1;
+    wait (!drain_active);
+    @(negedge clk);
+  endtask
+
+  // RESETS
+  task automatic initial_reset();
+    fork
+      begin
+        repeat (5) @(negedge tck);
+        trst_n = 1'b1;
+      end
+    join_none
+    fork
+      begin
+        repeat (20) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (6) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join
+    wait_cycles(4);
+  endtask
+
+  task automatic core_reset(int unsigned length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(int unsigned length);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (length) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic tap_reset_pin(int unsigned length);
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (length) @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  // END OF TEST
+  task automatic finish_test();
+    for (int c = 0; c < channel_total; c++) begin
+      if (channel_state[c] == CHANNEL_STARTED) begin
+        fail($sformatf("channel %h was started at cycle %0d and never ARMED", c, channel_start_cycle[c]));
+      end
+      if (channel_starts[c] != channel_arms[c] + (channel_state[c] == CHANNEL_STARTED ? 1 : 0)) begin
+        fail($sformatf("channel %h: %0d STARTs but %0d ARMED", c, channel_starts[c], channel_arms[c]));
+      end
+    end
+    for (int i = 0; i < port_total; i++) begin
+      if (expected_local[i].size() != 0) begin
+        fail($sformatf("port %0d.%0d: %0d accesses never reached the local store", i / PORTS, i % PORTS, expected_local[i].size()));
+      end
+    end
+    if (redirect_outstanding != 0) begin
+      fail($sformatf("%0d redirected accesses never answered", redirect_outstanding));
+    end
+    if (recall_send.size() != 0) begin
+      fail($sformatf("recall of line %h never sent, no noc_rx credit came back", recall_send[0]));
+    end
+    if (recall_open_line.size() != 0) begin
+      fail($sformatf("recall of line %h never answered", recall_open_line[0]));
+    end
+    $display("%0s: %0d cluster accesses, %0d at the local stores, %0d directory responses (%0d retries), %0d DMA messages, %0d cycles",
+             test_name, cluster_accepts, local_accepts, responses, retries, dma_taken, cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int unsigned round_trip;
+    int unsigned window_start;
+    int unsigned window_cycles;
+    int unsigned accepts_start;
+    int unsigned accepts_end;
+    int unsigned taken_start;
+    int unsigned taken_end;
+    int churn_tile;
+    int churn_slot [TILES];
+    int slot_channel [TILES][GUARD_ENTRIES];
+    int tile;
+    int slot;
+    int previous;
+    int next;
+    real decisions;
+    real updates;
+    bit pushed;
+
+    setup_functional();
+
+    // directory lines of every cluster
+    for (int t = 0; t < tile_total; t++) begin
+      for (int k = 0; k < 8; k++) begin
+        send(t, k % PORTS, cluster_line_address(t, k), OP_LOAD);
+      end
+    end
+    drain(3000, "directory warm-up");
+
+    // uncontended round trip, one hit per tile
+    round_trip = 0;
+    for (int t = 0; t < tile_total; t++) begin
+      send(t, t % PORTS, cluster_line_address(t, 1), OP_LOAD);
+      drain(200, "round trip");
+      if (last_round_trip > round_trip) begin
+        round_trip = last_round_trip;
+      end
+    end
+
+    // every guard entry armed on a region outside both sweeps
+    for (int t = 0; t < tile_total; t++) begin
+      for (int s = 0; s < GUARD_ENTRIES; s++) begin
+        slot_channel[t][s] = channel_id(t, 2 * s);
+        dma_start(slot_channel[t][s], s % 2 == 0, 26'h000_6000 + 26'(s * 256), 26'h000_6000 + 26'(s * 256 + 255));
+      end
+      churn_slot[t] = 0;
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      wait_tile_armed(t, GUARD_ENTRIES, 2000);
+    end
+
+    // every port busy every cycle
+    sweep_redirect_period = 128;
+    set_generators(GENERATOR_SWEEP);
+    wait_cycles(100);
+    window_start = cycle;
+    window_cycles = 1000;
+    accepts_start = cluster_accepts;
+    taken_start = dma_taken;
+    latency_from = cycle;
+    latency_enable = 1'b1;
+    churn_tile = 0;
+    while (cycle < window_start + window_cycles) begin
+      @(negedge clk);
+      if (dma_queue.size() < 2) begin
+        pushed = 1'b0;
+        for (int attempt = 0; attempt < TILES && !pushed; attempt++) begin
+          tile = churn_tile;
+          churn_tile = (churn_tile + 1) % TILES;
+          slot = churn_slot[tile];
+          previous = slot_channel[tile][slot];
+          next = previous ^ 1;
+          if (channel_state[previous] == CHANNEL_ARMED && !channel_done_queued[previous] && channel_state[next] == CHANNEL_FREE) begin
+            dma_done(previous);
+            dma_start(next, slot % 2 == 0, 26'h000_6000 + 26'(slot * 256), 26'h000_6000 + 26'(slot * 256 + 255));
+            slot_channel[tile][slot] = next;
+            churn_slot[tile] = (slot + 1) % GUARD_ENTRIES;
+            pushed = 1'b1;
+          end
+        end
+      end
+    end
+    accepts_end = cluster_accepts;
+    taken_end = dma_taken;
+    latency_enable = 1'b0;
+    decisions = real'(accepts_end - accepts_start) / (real'(TILES) * real'(window_cycles));
+    updates = real'(taken_end - taken_start) / real'(window_cycles);
+
+    // regions in both sweeps, armed through queued successors, then released
+    for (int t = 0; t < tile_total; t++) begin
+      dma_start(channel_id(t, 40), 1'b1, 26'h000_4500, 26'h000_45FF);
+      dma_start(channel_id(t, 41), 1'b0, 26'h000_5200, 26'h000_52FF);
+    end
+    wait_dma_idle(500);
+    for (int t = 0; t < tile_total; t++) begin
+      dma_done(slot_channel[t][0]);
+      dma_done(slot_channel[t][1]);
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      wait_armed(channel_id(t, 40), 1000);
+      wait_armed(channel_id(t, 41), 1000);
+    end
+    wait_cycles(150);
+    for (int t = 0; t < tile_total; t++) begin
+      dma_done(channel_id(t, 40));
+      dma_done(channel_id(t, 41));
+    end
+    wait_cycles(200);
+
+    set_generators(GENERATOR_OFF);
+    release_all_channels(3000);
+    drain(3000, "workload");
+
+    $display("workload: %0d accesses in %0d cycles of the window, %0d latency samples", accepts_end - accepts_start, window_cycles, latency_samples);
+    $display("FIGURE guard_decisions_per_cycle %0.3f", decisions);
+    $display("FIGURE guard_latency_cycles %0d", latency_max);
+    $display("FIGURE directory_round_trip_cycles %0d", round_trip);
+    $display("FIGURE region_updates_per_cycle %0.3f", updates);
+    if (decisions < 4.0) begin
+      fail($sformatf("guard decisions per tile and cycle %0.3f with every port busy and nothing full, expected 4.0", decisions));
+    end
+    if (latency_max > 5 || latency_samples == 0) begin
+      fail($sformatf("guard latency %0d cycles (%0d samples), at most 5", latency_max, latency_samples));
+    end
+    if (round_trip > 8) begin
+      fail($sformatf("directory round trip %0d cycles, at most 8", round_trip));
+    end
+  endtask
+
+  // ARM RACE
+  task automatic test_arm_race();
+    int tile;
+    int iteration;
+    int channel;
+    int unsigned start;
+    logic [25:0] base;
+    bit inbound;
+    string outcome;
+    int first_parked [2];
+
+    tile = 1;
+    iteration = 0;
+    first_parked[0] = 99;
+    first_parked[1] = 99;
+    setup_functional();
+
+    // The guard update reaches the tile some cycles after the START is taken,
+    // so the sweep runs on until the accesses are parked, and must cover four
+    // offsets before that point and two after it.
+    for (int direction = 0; direction < 2; direction++) begin
+      inbound = direction == 0;
+      for (int offset = -4; offset <= 10; offset++) begin
+        channel = channel_id(tile, iteration);
+        base = 26'h000_4200 + 26'(iteration * 16);
+        @(negedge clk);
+        start = cycle + 12;
+        dma_start(channel, inbound, base, base + 26'd7, start);
+        for (int p = 0; p < ports_per_tile; p++) begin
+          local_low_from[tile * PORTS + p] = start - 4;
+          local_low_until[tile * PORTS + p] = start + 12;
+        end
+        send(tile, 0, granule_address(base + 26'd1), OP_LOAD, start + offset);
+        send(tile, 1, granule_address(base + 26'd2), OP_STORE, start + offset);
+        for (int k = -6; k <= 4; k++) begin
+          send(tile, 2, granule_address(base + 26'd3), OP_LOAD, start + k);
+          send(tile, 3, granule_address(base + 26'd4), OP_STORE, start + k);
+        end
+        wait_armed(channel, 400);
+        if (channel_start_cycle[channel] != start || last_accept_cycle[tile * PORTS] != start + offset
+            || last_accept_cycle[tile * PORTS + 1] != start + offset) begin
+          fail($sformatf("arm race offset %0d: START taken at cycle %0d and accesses at %0d and %0d, planned %0d and %0d",
+                         offset, channel_start_cycle[channel], last_accept_cycle[tile * PORTS], last_accept_cycle[tile * PORTS + 1],
+                         start, start + offset));
+        end
+        wait_cycles(40);
+        dma_done(channel);
+        drain(400, $sformatf("arm race offset %0d", offset));
+        outcome = last_local_cycle[tile * PORTS + 1] < channel_armed_cycle[channel] ? "before ARMED" : "after DONE";
+        if (last_local_cycle[tile * PORTS + 1] > channel_done_cycle[channel] && first_parked[direction] == 99) begin
+          first_parked[direction] = offset;
+        end
+        $display("arm_race: %0s offset %0d: START at %0d, ARMED at %0d, DONE at %0d, store reached the local store at %0d (%0s)",
+                 inbound ? "inbound" : "outbound", offset, channel_start_cycle[channel], channel_armed_cycle[channel],
+                 channel_done_cycle[channel], last_local_cycle[tile * PORTS + 1], outcome);
+        iteration++;
+      end
+    end
+    for (int p = 0; p < ports_per_tile; p++) begin
+      local_low_from[tile * PORTS + p] = 0;
+      local_low_until[tile * PORTS + p] = 0;
+    end
+    for (int direction = 0; direction < 2; direction++) begin
+      $display("arm_race: %0s stores are parked from offset %0d", direction == 0 ? "inbound" : "outbound", first_parked[direction]);
+      if (first_parked[direction] < 0 || first_parked[direction] > 8) begin
+        fail($sformatf("arm race sweep: stores are parked from offset %0d, so offsets -4 to 10 do not cover four offsets before the ARM and two after it",
+                       first_parked[direction]));
+      end
+    end
+  endtask
+
+  // REPLAY
+  // Counts the port's accesses that have not reached the local store, whether
+  // parked, in the pipeline or still waiting for cluster_req_ready.
+  task automatic check_parked(int tile, int port, int count, string what);
+    int index;
+    int waiting;
+    index = tile * PORTS + port;
+    waiting = expected_local[index].size() + test_stimulus[index].size() + (presenting[index] ? 1 : 0);
+    if (waiting != count) begin
+      fail($sformatf("%0s: port %0d.%0d has %0d accesses waiting for the local store, expected %0d",
+                     what, tile, port, waiting, count));
+    end
+  endtask
+
+  task automatic test_replay();
+    int tile;
+    int channel;
+    int first;
+    int second;
+    int unsigned hold;
+    int unsigned done_at;
+    logic [25:0] region;
+    logic [25:0] other;
+
+    tile = 4;
+    setup_functional();
+
+    // four parked accesses per port, one release
+    channel = channel_id(tile, 1);
+    region = 26'h000_4300;
+    dma_start(channel, 1'b1, region, region + 26'd15);
+    wait_armed(channel, 300);
+    for (int p = 0; p < ports_per_tile; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        send(tile, p, granule_address(region + 26'(p * 4 + k)), (p + k) % 2 == 0 ? OP_LOAD : OP_STORE);
+      end
+      send(tile, p, granule_address(26'h000_4800 + 26'(p)), OP_LOAD);
+      send(tile, p, granule_address(26'h000_4810 + 26'(p)), OP_STORE);
+    end
+    wait_cycles(40);
+    for (int p = 0; p < ports_per_tile; p++) begin
+      check_parked(tile, p, 6, "four parked accesses");
+    end
+    dma_done(channel);
+    while (channel_state[channel] != CHANNEL_FREE) begin
+      @(negedge clk);
+    end
+    drain(40, "replay of four parked accesses per port, 40 cycles after DONE");
+
+    // two releases one to five cycles apart
+    for (int gap = 0; gap <= 4; gap++) begin
+      first = channel_id(tile, 2 + 2 * gap);
+      second = first + 1;
+      region = 26'h000_4400 + 26'(gap * 64);
+      other = region + 26'h20;
+      dma_start(first, 1'b1, region, region + 26'd15);
+      dma_start(second, 1'b1, other, other + 26'd15);
+      wait_armed(first, 300);
+      wait_armed(second, 300);
+      send(tile, 0, granule_address(region), OP_LOAD);
+      send(tile, 0, granule_address(other), OP_LOAD);
+      send(tile, 0, granule_address(region + 26'd1), OP_LOAD);
+      send(tile, 0, granule_address(other + 26'd1), OP_LOAD);
+      send(tile, 1, granule_address(other + 26'd2), OP_STORE);
+      send(tile, 1, granule_address(region + 26'd2), OP_STORE);
+      send(tile, 2, granule_address(region + 26'd3), OP_LOAD);
+      send(tile, 2, granule_address(region + 26'd4), OP_STORE);
+      send(tile, 3, granule_address(other + 26'd3), OP_STORE);
+      send(tile, 3, granule_address(other + 26'd4), OP_LOAD);
+      wait_cycles(30);
+      check_parked(tile, 0, 4, "two releases");
+      check_parked(tile, 1, 2, "two releases");
+      check_parked(tile, 2, 2, "two releases");
+      check_parked(tile, 3, 2, "two releases");
+      @(negedge clk);
+      done_at = cycle + 2;
+      dma_done(first, done_at);
+      dma_done(second, done_at + 1 + gap);
+      while (channel_state[second] != CHANNEL_FREE) begin
+        @(negedge clk);
+      end
+      if (channel_done_cycle[second] - channel_done_cycle[first] != 1 + gap) begin
+        fail($sformatf("two releases: DONEs taken at cycles %0d and %0d, planned %0d apart", channel_done_cycle[first],
+                       channel_done_cycle[second], 1 + gap));
+      end
+      drain(40, $sformatf("two releases %0d cycles apart, 40 cycles after the second DONE", 1 + gap));
+    end
+
+    // a release at each stage of a stalled access; the RELEASE reaches the
+    // tile about five cycles after its DONE is taken
+    for (int offset = -8; offset <= 10; offset++) begin
+      channel = channel_id(tile, 20 + offset + 8);
+      region = 26'h000_4600 + 26'((offset + 8) * 16);
+      dma_start(channel, 1'b1, region, region + 26'd7);
+      wait_armed(channel, 300);
+      @(negedge clk);
+      hold = cycle + 12;
+      send(tile, 0, granule_address(region), OP_LOAD, hold);
+      send(tile, 1, granule_address(region + 26'd1), OP_STORE, hold);
+      send(tile, 1, granule_address(region + 26'd2), OP_STORE, hold + 1);
+      send(tile, 2, granule_address(region + 26'd3), OP_LOAD, hold + 2);
+      send(tile, 3, granule_address(26'h000_4900), OP_LOAD, hold);
+      send(tile, 3, granule_address(region + 26'd4), OP_LOAD, hold + 1);
+      dma_done(channel, hold + offset);
+      while (channel_state[channel] != CHANNEL_FREE || cycle < hold + 3) begin
+        @(negedge clk);
+      end
+      if (last_accept_cycle[tile * PORTS] != hold || channel_done_cycle[channel] != hold + offset) begin
+        fail($sformatf("release sweep: access taken at cycle %0d and DONE at %0d, planned %0d and %0d",
+                       last_accept_cycle[tile * PORTS], channel_done_cycle[channel], hold, hold + offset));
+      end
+      drain(40, $sformatf("release %0d cycles after a stalled access, 40 cycles after DONE", offset));
+    end
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    int unsigned base;
+    int channel;
+
+    setup_functional();
+    sweep_redirect_period = 16;
+    set_generators(GENERATOR_WINDOW);
+    wait_cycles(100);
+    for (int round = 0; round < 3; round++) begin
+      @(negedge clk);
+      base = cycle + 10;
+      for (int p = 0; p < ports_per_tile; p++) begin
+        local_low_from[p] = base;
+        local_low_until[p] = base + 10;
+      end
+      local_low_from[1 * PORTS + 2] = base + 50;
+      local_low_until[1 * PORTS + 2] = base + 60;
+      local_low_from[2 * PORTS + 0] = base + 100 + round;
+      local_low_until[2 * PORTS + 0] = base + 110 + round;
+      local_low_from[2 * PORTS + 3] = base + 105;
+      local_low_until[2 * PORTS + 3] = base + 115;
+      response_low_from[3] = base + 60;
+      response_low_until[3] = base + 70;
+      channel = channel_id(6, round);
+      dma_start(channel, 1'b0, 26'h000_7000 + 26'(round * 16), 26'h000_700F + 26'(round * 16), base + 140);
+      ack_low_from = base + 138;
+      ack_low_until = base + 148;
+      wait_until(base + 150);
+      for (int i = 0; i < port_total; i++) begin
+        local_low_from[i] = base + 160;
+        local_low_until[i] = base + 170;
+      end
+      wait_until(base + 200);
+      for (int t = 5; t < tile_total; t++) begin
+        for (int p = 0; p < ports_per_tile; p++) begin
+          local_ready_percent[t * PORTS + p] = 50;
+        end
+      end
+      wait_until(base + 300);
+      for (int t = 5; t < tile_total; t++) begin
+        for (int p = 0; p < ports_per_tile; p++) begin
+          local_ready_percent[t * PORTS + p] = 100;
+        end
+      end
+      wait_armed(channel, 300);
+      dma_done(channel);
+      wait_cycles(40);
+    end
+    set_generators(GENERATOR_OFF);
+    drain(2000, "backpressure");
+  endtask
+
+  // REGION TABLE
+  function automatic int first_armed(int tile, int bank);
+    for (int c = 0; c < channels_per_tile; c++) begin
+      if (c % 2 == bank && channel_state[channel_id(tile, c)] == CHANNEL_ARMED && !channel_done_queued[channel_id(tile, c)]) begin
+        return channel_id(tile, c);
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_free(int tile, int bank, int from);
+    for (int c = from; c < channels_per_tile; c++) begin
+      if (c % 2 == bank && channel_state[channel_id(tile, c)] == CHANNEL_FREE) begin
+        return channel_id(tile, c);
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_tile_armed(int tile, int count, int unsigned timeout);
+    int unsigned start;
+    start = cycle;
+    while (armed_count[tile] < count) begin
+      @(negedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("tile %0d holds %0d armed channels after %0d cycles, expected %0d", tile, armed_count[tile], timeout, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_region_table();
+    int tile;
+    int done_channel;
+    int start_channel;
+    int unsigned at;
+    int unsigned stream_start;
+    int unsigned stream_taken;
+    int free_channel;
+    int queued_channel;
+
+    setup_functional();
+    set_generators(GENERATOR_WINDOW);
+    sweep_redirect_period = 0;
+
+    // more STARTs than guard entries on one tile
+    tile = 2;
+    for (int c = 0; c < 20; c++) begin
+      dma_start(channel_id(tile, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
+    end
+    wait_tile_armed(tile, 16, 500);
+    wait_cycles(50);
+    for (int c = 16; c < 20; c++) begin
+      if (channel_state[channel_id(tile, c)] != CHANNEL_STARTED || channel_enforced[channel_id(tile, c)]) begin
+        fail($sformatf("channel %h was ARMED although every guard entry of tile %0d is taken", channel_id(tile, c), tile));
+      end
+    end
+
+    // DONE, then START zero to three cycles later, in each bank and across banks
+    for (int gap = 0; gap <= 3; gap++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        done_channel = first_armed(tile, pair % 2);
+        start_channel = first_free(tile, pair < 2 ? pair % 2 : 1 - pair % 2, 20);
+        if (done_channel < 0 || start_channel < 0) begin
+          fail("region table test ran out of channels");
+          return;
+        end
+        @(negedge clk);
+        at = cycle + 2;
+        dma_done(done_channel, at);
+        dma_start(start_channel, 1'b1, 26'h000_7400 + 26'(start_channel % 64 * 16), 26'h000_740F + 26'(start_channel % 64 * 16), at + 1 + gap);
+        wait_dma_idle(100);
+        if (channel_start_cycle[start_channel] - channel_done_cycle[done_channel] != 1 + gap) begin
+          fail($sformatf("DONE of %h at cycle %0d and START of %h at %0d, planned %0d apart", done_channel,
+                         channel_done_cycle[done_channel], start_channel, channel_start_cycle[start_channel], 1 + gap));
+        end
+        wait_cycles(30);
+        if (channel_state[start_channel] != CHANNEL_STARTED || channel_enforced[start_channel]) begin
+          fail($sformatf("START of %h %0d cycles after a DONE took the entry freed for a queued channel", start_channel, 1 + gap));
+        end
+        if (armed_count[tile] != 16) begin
+          fail($sformatf("tile %0d holds %0d armed channels after DONE and START, expected 16", tile, armed_count[tile]));
+        end
+      end
+    end
+
+    // release every channel of the tile
+    for (int c = 0; c < channels_per_tile; c++) begin
+      channel_auto_done[channel_id(tile, c)] = 3;
+    end
+    release_all_channels(2000);
+    for (int c = 0; c < channels_per_tile; c++) begin
+      channel_auto_done[channel_id(tile, c)] = 0;
+    end
+
+    // sixteen armed and sixteen queued on every tile
+    for (int c = 0; c < 32; c++) begin
+      for (int t = 0; t < tile_total; t++) begin
+        dma_start(channel_id(t, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
+      end
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      wait_tile_armed(t, 16, 2000);
+    end
+    wait_dma_idle(2000);
+    wait_cycles(20);
+
+    // one DONE for tile 5 every cycle, each with a queued successor
+    @(negedge clk);
+    at = cycle + 2;
+    for (int c = 0; c < 16; c++) begin
+      dma_done(channel_id(5, c), at + c);
+    end
+    wait_dma_idle(300);
+    for (int c = 16; c < 32; c++) begin
+      wait_armed(channel_id(5, c), 300);
+    end
+    $display("region_table: 16 DONEs for tile 5 taken in %0d cycles", channel_done_cycle[channel_id(5, 15)] - channel_done_cycle[channel_id(5, 0)] + 1);
+
+    // DONE stream over the other tiles, one message per cycle
+    stream_start = cycle;
+    stream_taken = dma_taken;
+    for (int c = 0; c < 16; c++) begin
+      for (int t = 0; t < tile_total; t++) begin
+        if (t != 5) begin
+          dma_done(channel_id(t, c));
+        end
+      end
+    end
+    wait_dma_idle(1000);
+    $display("region_table: %0d DONEs with queued successors taken in %0d cycles", dma_taken - stream_taken, cycle - stream_start);
+    for (int t = 0; t < tile_total; t++) begin
+      for (int c = 16; c < 32; c++) begin
+        wait_armed(channel_id(t, c), 500);
+      end
+    end
+    release_all_channels(2000);
+    for (int t = 0; t < tile_total; t++) begin
+      if (armed_count[t] != 0) begin
+        fail($sformatf("tile %0d still counts %0d armed channels after every DONE", t, armed_count[t]));
+      end
+    end
+
+    // dropped messages and their error bits
+    reg_expect(REG_ERROR_STATUS, 32'h0, 32'hFFFF_FFFF);
+    tile = 6;
+    free_channel = channel_id(tile, 50);
+    dma_illegal({DMA_DONE, 9'(free_channel), 53'b0});
+    wait_dma_idle(100);
+    for (int c = 0; c < 17; c++) begin
+      dma_start(channel_id(tile, c), 1'b1, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
+    end
+    wait_tile_armed(tile, 16, 500);
+    queued_channel = channel_id(tile, 16);
+    wait_cycles(20);
+    if (channel_state[queued_channel] != CHANNEL_STARTED) begin
+      fail($sformatf("channel %h should be queued", queued_channel));
+    end
+    dma_illegal({DMA_START, 9'(channel_id(tile, 0)), 1'b1, 26'h000_7800, 26'h000_78FF});
+    dma_illegal({DMA_START, 9'(queued_channel), 1'b0, 26'h000_7900, 26'h000_79FF});
+    dma_illegal({DMA_DONE, 9'(queued_channel), 53'b0});
+    dma_illegal({2'b00, 9'(channel_id(tile, 20)), 53'b0});
+    dma_illegal({2'b11, 9'(channel_id(tile, 21)), 53'b0});
+    wait_dma_idle(200);
+    wait_cycles(30);
+    reg_expect(REG_ERROR_STATUS, 32'h0000_000B, 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR_CHANNEL, 32'(free_channel), 32'hFFFF_FFFF);
+    if (channel_state[queued_channel] != CHANNEL_STARTED) begin
+      fail($sformatf("channel %h left its queue after dropped messages", queued_channel));
+    end
+    dma_done(channel_id(tile, 0));
+    wait_armed(queued_channel, 200);
+    reg_write(REG_ERROR_STATUS, 32'h0000_001F);
+    reg_expect(REG_ERROR_STATUS, 32'h0, 32'hFFFF_FFFF);
+    release_all_channels(2000);
+    set_generators(GENERATOR_OFF);
+    drain(2000, "region table");
+  endtask
+
+  // DIRECTORY
+  task automatic test_directory();
+    logic [31:0] five [5];
+    logic [31:0] shared_line;
+    logic [31:0] missing_line;
+    logic [31:0] exclusive_line;
+    logic [31:0] value;
+    int unsigned requests_before;
+    int unsigned retries_before;
+    int unsigned evicts_before;
+    int unsigned recalls_before;
+    int unsigned invalidates_before [TILES];
+    int unsigned acks_before;
+    int unsigned start;
+    int channel;
+    bit victim_ok;
+
+    setup_functional();
+
+    // five lines of one set while the home holds its grants
+    for (int k = 0; k < 5; k++) begin
+      five[k] = 32'h0000_0940 + 32'(k) * 32'h0000_4000;
+    end
+    home_hold = 1'b1;
+    requests_before = home_requests;
+    retries_before = retries;
+    evicts_before = evict_flits;
+    for (int k = 0; k < 5; k++) begin
+      send(0, 0, five[k], OP_LOAD);
+    end
+    start = cycle;
+    while (!(home_requests - requests_before >= 4 && retries > retries_before && last_retry_line[0] == five[4][31:6])) begin
+      @(negedge clk);
+      if (cycle - start > 400) begin
+        fail($sformatf("five lines of one set: %0d home requests and %0d retries (last retried line %h), expected 4 and a retry of %h",
+                       home_requests - requests_before, retries - retries_before, last_retry_line[0], five[4][31:6]));
+        break;
+      end
+    end
+    wait_cycles(100);
+    if (home_requests - requests_before != 4) begin
+      fail($sformatf("five lines of one set: %0d home requests while four ways are held", home_requests - requests_before));
+    end
+    reg_expect(REG_STATUS, 32'h0000_0011, 32'h0000_003F);
+    home_hold = 1'b0;
+    drain(1500, "five lines of one set");
+    victim_ok = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (last_evict_line == five[k][31:6]) begin
+        victim_ok = 1'b1;
+      end
+    end
+    if (evict_flits != evicts_before + 1 || !victim_ok || last_evict_sharers != 8'h01) begin
+      fail($sformatf("five lines of one set: %0d evict flits, last line %h sharers %b; expected one victim of the first four with sharer 0",
+                     evict_flits - evicts_before, last_evict_line, last_evict_sharers));
+    end
+
+    // every request tracker busy, then a recall
+    shared_line = 32'h0002_0000;
+    send(1, 0, shared_line, OP_LOAD);
+    drain(500, "shared line, first sharer");
+    send(2, 0, shared_line, OP_LOAD);
+    drain(500, "shared line, second sharer");
+    home_hold = 1'b1;
+    requests_before = home_requests;
+    for (int k = 0; k < 7; k++) begin
+      send(3 + k / 4, k % 4, 32'h0003_0040 + 32'(k) * 32'h40, OP_LOAD);
+    end
+    start = cycle;
+    while (home_requests - requests_before < 7) begin
+      @(negedge clk);
+      if (cycle - start > 400) begin
+        fail($sformatf("only %0d of seven misses reached the home", home_requests - requests_before));
+        break;
+      end
+    end
+    retries_before = retries;
+    send(4, 3, 32'h0003_0200, OP_LOAD);
+    start = cycle;
+    while (!(retries > retries_before && last_retry_line[4] == 26'h000_0C08)) begin
+      @(negedge clk);
+      if (cycle - start > 300) begin
+        fail("a miss with seven transactions open was not retried");
+        break;
+      end
+    end
+    reg_expect(REG_STATUS, 32'h0000_001D, 32'h0000_003F);
+    for (int t = 0; t < tile_total; t++) begin
+      invalidates_before[t] = invalidates_received[t];
+    end
+    recalls_before = recalls_done;
+    recall_bound = 150;
+    @(negedge clk);
+    recall_send.push_back(shared_line[31:6]);
+    start = cycle;
+    while (recalls_done == recalls_before) begin
+      @(negedge clk);
+      if (cycle - start > 400) begin
+        fail("recall with every request tracker busy was not answered");
+        break;
+      end
+    end
+    if (invalidates_received[1] != invalidates_before[1] + 1 || invalidates_received[2] != invalidates_before[2] + 1
+        || last_invalidate_line[1] != shared_line[31:6] || last_invalidate_line[2] != shared_line[31:6]) begin
+      fail("recall of a line shared by clusters 1 and 2 did not invalidate exactly those clusters");
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      if (t != 1 && t != 2 && invalidates_received[t] != invalidates_before[t]) begin
+        fail($sformatf("recall invalidated cluster %0d, which does not share the line", t));
+      end
+    end
+    missing_line = 32'h0005_0000;
+    recalls_before = recalls_done;
+    @(negedge clk);
+    recall_send.push_back(missing_line[31:6]);
+    start = cycle;
+    while (recalls_done == recalls_before) begin
+      @(negedge clk);
+      if (cycle - start > 400) begin
+        fail("recall of a line that the directory does not hold was not answered");
+        break;
+      end
+    end
+    home_hold = 1'b0;
+    drain(1500, "recall with every tracker busy");
+
+    // invalidate acknowledge past a parked load
+    exclusive_line = 32'h0006_0000;
+    send(3, 2, exclusive_line, OP_LOAD);
+    drain(500, "line shared by cluster 3");
+    channel = channel_id(3, 10);
+    dma_start(channel, 1'b1, 26'h000_4400, 26'h000_443F);
+    wait_armed(channel, 300);
+    inv_ack_port[3] = 1;
+    send(3, 1, granule_address(26'h000_4400), OP_LOAD);
+    send(3, 1, granule_address(26'h000_4800), OP_LOAD);
+    wait_cycles(30);
+    check_parked(3, 1, 2, "load parked on a long inbound transfer");
+    invalidates_before[3] = invalidates_received[3];
+    acks_before = inv_acks_accepted[3];
+    @(negedge clk);
+    start = cycle;
+    send(5, 0, exclusive_line, OP_STORE);
+    while (last_exclusive_cycle[5] <= start) begin
+      @(negedge clk);
+      if (cycle - start > 300) begin
+        fail("read exclusive of a line shared by a cluster with a parked load was not granted");
+        break;
+      end
+    end
+    if (invalidates_received[3] != invalidates_before[3] + 1 || inv_acks_accepted[3] != acks_before + 1) begin
+      fail("read exclusive did not invalidate cluster 3 exactly once");
+    end else begin
+      if (last_inv_ack_accept[3] - last_inv_ack_present[3] > 2) begin
+        fail($sformatf("invalidate acknowledge on the port with a parked load waited %0d cycles for cluster_req_ready",
+                       last_inv_ack_accept[3] - last_inv_ack_present[3]));
+      end
+      if (last_exclusive_cycle[5] - last_invalidate_cycle[3] > 48) begin
+        fail($sformatf("read exclusive granted %0d cycles after the invalidate, bound 48", last_exclusive_cycle[5] - last_invalidate_cycle[3]));
+      end
+      $display("directory: invalidate at cycle %0d, acknowledge taken at %0d, read exclusive granted at %0d",
+               last_invalidate_cycle[3], last_inv_ack_accept[3], last_exclusive_cycle[5]);
+    end
+    if (channel_state[channel] != CHANNEL_ARMED) begin
+      fail("the inbound transfer ended before the read exclusive was granted");
+    end
+    check_parked(3, 1, 2, "load parked while the read exclusive is granted");
+    wait_until(channel_armed_cycle[channel] + 600);
+    dma_done(channel);
+    drain(200, "parked loads after the long transfer");
+
+    inv_ack_port[3] = -1;
+  endtask
+
+  // DIRECTORY RATE
+  task automatic test_directory_rate();
+    int unsigned first_cycle;
+    int unsigned last_cycle;
+    int unsigned first_count;
+    int unsigned last_count;
+    int unsigned base;
+    real write_rate;
+    real read_rate;
+
+    setup_functional();
+    home_delay = 2;
+    lines_base = 32'h4000_0000;
+    lines_count = 64;
+
+    // cluster 0 brings in 64 lines
+    for (int p = 0; p < ports_per_tile; p++) begin
+      generator[p] = GENERATOR_LINES;
+      generator_index[p] = 0;
+      generator_limit[p] = 16;
+    end
+    drain(3000, "first reads of 64 lines");
+    for (int p = 0; p < ports_per_tile; p++) begin
+      generator[p] = GENERATOR_OFF;
+    end
+
+    // every lookup adds a sharer
+    base = responses;
+    for (int i = PORTS; i < port_total; i++) begin
+      generator[i] = GENERATOR_LINES;
+      generator_index[i] = 0;
+      generator_limit[i] = 16;
+    end
+    while (responses < base + 90) begin
+      @(negedge clk);
+    end
+    first_cycle = cycle;
+    first_count = responses;
+    while (responses < base + 360) begin
+      @(negedge clk);
+    end
+    last_cycle = cycle;
+    last_count = responses;
+    write_rate = real'(last_count - first_count) / real'(last_cycle - first_cycle);
+    drain(3000, "reads by new sharers");
+    set_generators(GENERATOR_OFF);
+
+    // lookups that change nothing
+    set_generators(GENERATOR_LINES);
+    wait_cycles(150);
+    first_cycle = cycle;
+    first_count = responses;
+    wait_cycles(600);
+    last_cycle = cycle;
+    last_count = responses;
+    read_rate = real'(last_count - first_count) / real'(last_cycle - first_cycle);
+    set_generators(GENERATOR_OFF);
+    drain(3000, "reads of shared lines");
+
+    $display("directory_rate: %0d retries", retries);
+    $display("FIGURE directory_lookups_per_cycle %0.3f", read_rate);
+    $display("FIGURE directory_write_lookups_per_cycle %0.3f", write_rate);
+    if (read_rate < 0.95) begin
+      fail($sformatf("lookups that change no entry run at %0.3f per cycle, expected 1.0", read_rate));
+    end
+    if (write_rate < 0.45) begin
+      fail($sformatf("lookups that change their entry run at %0.3f per cycle, expected 0.5", write_rate));
+    end
+  endtask
+
+  // TAP REGISTERS
+  task automatic check_tap_registers();
+    logic [127:0] value;
+    tap_reset();
+    tap_check_idcode(1'b0);
+    tap_check_idcode(1'b1);
+    tap_ir(IR_BYPASS);
+    tap_dr(128'h5, 4, value);
+    if (value[3:0] != 4'b1010) begin
+      fail($sformatf("BYPASS shifted 0101 out as %b, expected 1010 after one stage", value[3:0]));
+    end
+    tap_ir(4'b0101);
+    tap_dr(128'h3, 3, value);
+    if (value[2:0] != 3'b110) begin
+      fail($sformatf("unused instruction 0101 shifted 011 out as %b, expected BYPASS", value[2:0]));
+    end
+  endtask
+
+  // MEMORY BIST
+  task automatic test_bist();
+    logic [BIST_STATUS_W-1:0] status;
+    logic [31:0] value;
+    realtime started;
+    int unsigned bist_cycles;
+    int unsigned release_edge;
+    int channel;
+    int unsigned start;
+    bit done;
+    bit interrupted;
+
+    wait_directory_ready();
+    check_tap_registers();
+
+    // refused while a channel is armed and a transaction is open
+    channel = channel_id(0, 5);
+    dma_start(channel, 1'b1, 26'h000_4000, 26'h000_40FF);
+    wait_armed(channel, 300);
+    home_hold = 1'b1;
+    send(0, 0, 32'h0000_1000, OP_LOAD);
+    start = cycle;
+    while (home_requests == 0) begin
+      @(negedge clk);
+      if (cycle - start > 600) begin
+        fail("no directory transaction opened for the refused BIST");
+        break;
+      end
+    end
+    bist_control(2'b01);
+    wait_cycles(200);
+    bist_status(status);
+    if (!status[0] || !status[1]) begin
+      fail($sformatf("BIST requested with a channel armed and a transaction open: done %b refused %b, expected both set", status[0], status[1]));
+    end
+    home_hold = 1'b0;
+    dma_done(channel);
+    send(1, 2, 32'h0000_2000, OP_STORE);
+    drain(600, "traffic after a refused BIST");
+    wait_cycles(50);
+
+    // run when idle, with a trst_n pulse during the run
+    bist_control(2'b00);
+    ports_locked = 1'b1;
+    ports_locked_from = 32'hFFFF_FFFF;
+    bist_control(2'b01);
+    started = tap_update_time;
+    ports_locked_from = cycle;
+    wait_cycles(30);
+    for (int t = 0; t < tile_total; t++) begin
+      for (int p = 0; p < ports_per_tile; p++) begin
+        send(t, p, 32'h0010_0000 + 32'(p * 64), OP_LOAD);
+      end
+    end
+    dma_start(channel_id(2, 3), 1'b1, 26'h000_4000, 26'h000_40FF);
+    fork
+      begin
+        wait_cycles(6000);
+        tap_reset_pin(TAP_RESET_CYCLES);
+      end
+    join_none
+    done = 1'b0;
+    for (int attempt = 0; attempt < 4 && !done; attempt++) begin
+      bist_poll(400, done, interrupted);
+      if (interrupted) begin
+        tap_reset();
+      end
+    end
+    if (!done) begin
+      fail("BIST did not report done");
+    end
+    bist_cycles = int'((tap_capture_time - started) / period_ns) + 1;
+    bist_status(status);
+    if (!status[0] || status[1] || status[2] || status[8:3] != 0 || status[BIST_STATUS_W-1:9] != 0) begin
+      fail($sformatf("BIST on fault-free macros: done %b refused %b failed %b flags %b diagnosis %h, expected a pass with zero diagnosis fields",
+                     status[0], status[1], status[2], status[8:3], status[BIST_STATUS_W-1:9]));
+    end
+    reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0002);
+    if (cluster_req_ready != 0 || dma_msg_ready) begin
+      fail($sformatf("after BIST cluster_req_ready %h and dma_msg_ready %b, expected all low until rst_n", cluster_req_ready, dma_msg_ready));
+    end
+    wait_cycles(50);
+
+    // rst_n ends the lockout; the first directory request waits for the clearing pass
+    fork
+      core_reset(CORE_RESET_CYCLES);
+    join_none
+    wait_cycles(2);
+    send(0, 0, 32'h0000_3000, OP_LOAD);
+    send(3, 1, 32'h0000_3040, OP_STORE);
+    while (!rst_n) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    release_edge = core_reset_release_edge;
+    reg_read(REG_STATUS, value);
+    if (value[0] && cycle < release_edge + DIRECTORY_CLEAR_CYCLES) begin
+      fail($sformatf("STATUS reports the directory ready %0d cycles after rst_n, before its clearing pass", cycle - release_edge));
+    end
+    if (value[1]) begin
+      fail("BIST lockout still set after rst_n");
+    end
+    drain(1000, "first directory requests after rst_n");
+    if (last_response_cycle[0] < release_edge + DIRECTORY_CLEAR_CYCLES || last_response_cycle[3] < release_edge + DIRECTORY_CLEAR_CYCLES) begin
+      fail($sformatf("directory answered %0d cycles after rst_n, before its %0d-cycle clearing pass", last_response_cycle[0] - release_edge,
+                     DIRECTORY_CLEAR_CYCLES));
+    end
+    setup_functional();
+    dma_start(channel_id(2, 3), 1'b1, 26'h000_4000, 26'h000_40FF);
+    wait_armed(channel_id(2, 3), 300);
+    send(2, 0, 32'h0010_0000, OP_LOAD);
+    send(2, 1, 32'h0012_0000, OP_STORE);
+    wait_cycles(30);
+    dma_done(channel_id(2, 3));
+    drain(300, "traffic after BIST and rst_n");
+
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    if (bist_cycles >= BIST_LIMIT_CYCLES) begin
+      fail($sformatf("BIST took up to %0d cycles, limit %0d", bist_cycles, BIST_LIMIT_CYCLES));
+    end
+  endtask
+
+  task automatic test_bist_fault();
+    logic [BIST_STATUS_W-1:0] status;
+    string macro_name;
+    int unsigned fault_addr;
+    int unsigned fault_bit;
+    int unsigned macro;
+    bit done;
+    bit interrupted;
+
+    if (!$value$plusargs("sram_fault_macro=%s", macro_name) || !$value$plusargs("sram_fault_addr=%d", fault_addr)
+        || !$value$plusargs("sram_fault_bit=%d", fault_bit) || !$value$plusargs("fault_macro_index=%d", macro)) begin
+      fail("bist_fault needs +sram_fault_macro, +sram_fault_addr, +sram_fault_bit and +fault_macro_index");
+      return;
+    end
+    wait_directory_ready();
+    tap_reset();
+    ports_locked = 1'b1;
+    ports_locked_from = 32'hFFFF_FFFF;
+    bist_control(2'b11);
+    ports_locked_from = cycle;
+    done = 1'b0;
+    bist_poll(400, done, interrupted);
+    if (!done) begin
+      fail("BIST in diagnosis mode did not report done");
+    end
+    bist_status(status);
+    if (!status[0] || status[1] || !status[2]) begin
+      fail($sformatf("BIST with a stuck-at fault: done %b refused %b failed %b", status[0], status[1], status[2]));
+    end
+    for (int m = 0; m < BIST_MACROS; m++) begin
+      if (status[3 + m] != (m == macro)) begin
+        fail($sformatf("BIST fail flag of macro %0d is %b with the fault in macro %0d", m, status[3 + m], macro));
+      end
+    end
+    if (status[9 + 14 * macro +: 8] != 8'(fault_addr) || status[17 + 14 * macro +: 6] != 6'(fault_bit)) begin
+      fail($sformatf("BIST diagnosis of macro %0d: first failing address %0d bit %0d, expected address %0d bit %0d", macro,
+                     status[9 + 14 * macro +: 8], status[17 + 14 * macro +: 6], fault_addr, fault_bit));
+    end
+    $display("bist_fault: macro %0d (%0s) fails at address %0d bit %0d", macro, macro_name, status[9 + 14 * macro +: 8],
+             status[17 + 14 * macro +: 6]);
+  endtask
+
+  // RESETS
+  int unsigned background_stop = 0;
+  int background_running = 0;
+
+  task automatic stop_background(int unsigned stop_value);
+    background_stop = stop_value;
+    while (background_running != 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic start_traffic();
+    sweep_redirect_period = 16;
+    set_generators(GENERATOR_WINDOW);
+    for (int c = 0; c < 6; c++) begin
+      channel_auto_done[channel_id(c, 60)] = 30;
+      dma_start(channel_id(c, 60), c % 2, 26'h000_4000 + 26'(c * 256), 26'h000_40FF + 26'(c * 256));
+    end
+  endtask
+
+  task automatic stop_traffic();
+    set_generators(GENERATOR_OFF);
+    for (int c = 0; c < channel_total; c++) begin
+      channel_auto_done[c] = 0;
+    end
+    release_all_channels(2000);
+    drain(3000, "traffic before a check");
+  endtask
+
+  task automatic check_everything_works(string what);
+    wait_directory_ready();
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    tap_reset();
+    tap_check_idcode(1'b0);
+    set_all_windows(WINDOW_LOW, WINDOW_HIGH);
+    for (int t = 0; t < tile_total; t++) begin
+      dma_start(channel_id(t, 61), 1'b1, 26'h000_5000, 26'h000_500F);
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      wait_armed(channel_id(t, 61), 300);
+      for (int p = 0; p < ports_per_tile; p++) begin
+        send(t, p, granule_address(26'h000_5000 + 26'(p)), p % 2 == 0 ? OP_LOAD : OP_STORE);
+        send(t, p, granule_address(26'h000_6000 + 26'(p)), OP_STORE);
+        send(t, p, cluster_line_address(t, p), OP_LOAD);
+      end
+    end
+    wait_cycles(20);
+    for (int t = 0; t < tile_total; t++) begin
+      dma_done(channel_id(t, 61));
+    end
+    drain(1500, what);
+  endtask
+
+  task automatic random_activity(int unsigned length);
+    int unsigned stop_at;
+    int channel;
+    stop_at = cycle + length;
+    random_busy_percent = 70;
+    set_generators(GENERATOR_RANDOM);
+    home_delay = 2;
+    home_delay_spread = 20;
+    while (cycle < stop_at) begin
+      @(negedge clk);
+      if (chance(15)) begin
+        channel = channel_id(int'(random_below(TILES)), int'(random_below(24)));
+        if (channel_state[channel] == CHANNEL_FREE && !channel_start_queued[channel]) begin
+          channel_auto_done[channel] = 10 + random_below(80);
+          dma_start(channel, chance(50), random_base[31:6] + 26'(random_below(random_span)),
+                    random_base[31:6] + 26'(random_below(random_span)) | 26'h3FF);
+        end
+      end
+    end
+  endtask
+
+  task automatic reg_loop(int unsigned stop_value);
+    logic [31:0] value;
+    logic error;
+    background_running++;
+    while (background_stop != stop_value) begin
+      reg_access(1'b0, REG_ID, '0, value, error);
+      if (!reg_aborted && (value != ID_VALUE || error)) begin
+        fail($sformatf("ID reads %h (error %b) during other traffic", value, error));
+      end
+    end
+    background_running--;
+  endtask
+
+  task automatic tap_loop(int unsigned stop_value);
+    logic [127:0] value;
+    int unsigned resets_before;
+    background_running++;
+    while (background_stop != stop_value) begin
+      resets_before = tap_resets;
+      tap_reset();
+      tap_run(TAP_JOB_DR, 1'b0, '0, 32, value);
+      if (tap_resets == resets_before && value[31:0] != IDCODE_VALUE) begin
+        fail($sformatf("IDCODE reads %h during other traffic", value[31:0]));
+      end
+    end
+    background_running--;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] previous_value;
+    logic error;
+    realtime release_time;
+    realtime asserted_time;
+    realtime request_time;
+    realtime ack_time;
+    int unsigned transfer_core;
+    int unsigned transfer_reg;
+    int unsigned start;
+    int combination;
+
+    setup_functional();
+
+    // core reset in mid-traffic, with accesses from the first cycle after it
+    start_traffic();
+    wait_cycles(150);
+    fork
+      core_reset(CORE_RESET_CYCLES);
+    join_none
+    wait_cycles(3);
+    for (int i = 0; i < port_total; i++) begin
+      send(i / PORTS, i % PORTS, 32'h0010_0000 + 32'(i * 64), i % 2 == 0 ? OP_LOAD : OP_STORE);
+    end
+    dma_start(channel_id(0, 3), 1'b1, 26'h000_4000, 26'h000_400F);
+    reg_read(REG_CONTROL, value);
+    release_time = $realtime;
+    if (reg_ack_time < release_time && !rst_n) begin
+      fail("register read acknowledged while the core is in reset");
+    end
+    if (value != 32'h0000_00FF) begin
+      fail($sformatf("CONTROL reads %h after a core reset, expected 000000FF", value));
+    end
+    while (!rst_n) begin
+      @(negedge clk);
+    end
+    wait_armed(channel_id(0, 3), 500);
+    dma_done(channel_id(0, 3));
+    drain(1500, "first accesses after a core reset");
+    reg_expect(REG_WINDOW, WINDOW_BASE_RESET, 32'hFFFF_FFFF);
+    check_everything_works("traffic after a core reset");
+
+    // register port reset in mid-traffic
+    start_traffic();
+    background_stop = 0;
+    fork
+      reg_loop(1);
+    join_none
+    wait_cycles(60 + random_below(20));
+    reg_reset(REG_RESET_CYCLES);
+    wait_cycles(100);
+    stop_background(1);
+    stop_traffic();
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+
+    // TAP reset in mid-traffic
+    start_traffic();
+    background_stop = 0;
+    fork
+      tap_loop(2);
+    join_none
+    wait_cycles(300 + random_below(200));
+    background_stop = 2;
+    fork
+      tap_reset_pin(TAP_RESET_CYCLES);
+    join_none
+    wait (!trst_n);
+    @(negedge clk);
+    tap_check_idcode(1'b0, 1'b1);
+    stop_background(2);
+    stop_traffic();
+    check_everything_works("traffic after a TAP reset");
+
+    // each reset at its minimum length, alone and together, from a random state
+    for (combination = 0; combination < 4; combination++) begin
+      random_activity(100 + random_below(200));
+      background_stop = 0;
+      fork
+        reg_loop(3);
+        tap_loop(3);
+      join_none
+      wait_cycles(random_below(40));
+      fork
+        if (combination == 0 || combination == 3) core_reset(CORE_RESET_CYCLES);
+        if (combination == 1 || combination == 3) reg_reset(REG_RESET_CYCLES);
+        if (combination == 2 || combination == 3) tap_reset_pin(TAP_RESET_CYCLES);
+      join
+      stop_background(3);
+      set_generators(GENERATOR_OFF);
+      home_delay_spread = 0;
+      for (int c = 0; c < channel_total; c++) begin
+        channel_auto_done[c] = 0;
+      end
+      release_all_channels(2000);
+      drain(3000, $sformatf("random traffic around reset combination %0d", combination));
+      check_everything_works($sformatf("traffic after reset combination %0d", combination));
+    end
+
+    // core reset in each cycle of a register transfer
+    @(negedge clk);
+    start = cycle;
+    reg_write(REG_WINDOW + 16'h38, 32'h0012_3440);
+    @(negedge clk);
+    transfer_core = cycle - start;
+    for (int k = 0; k <= int'(transfer_core) + 2; k++) begin
+      written = 32'h0040_0000 + 32'(k) * 32'h40;
+      fork
+        reg_write(REG_WINDOW + 16'h38, written);
+        begin
+          wait (reg_port_req);
+          @(negedge clk);
+          repeat (k) @(negedge clk);
+          asserted_time = $realtime;
+          core_reset(CORE_RESET_CYCLES);
+          release_time = $realtime;
+        end
+      join
+      request_time = reg_request_time;
+      ack_time = reg_ack_time;
+      while (!rst_n) begin
+        @(negedge clk);
+      end
+      reg_read(REG_WINDOW + 16'h38, value);
+      // A write acknowledged during the reset completed before it and may be
+      // lost to it; one acknowledged after the reset must have been performed.
+      if (value != written && (ack_time > release_time || value != WINDOW_BASE_RESET)) begin
+        fail($sformatf("core reset %0d cycles into a register write: WINDOW_BASE reads %h, expected %h (request at %0t, rst_n low at %0t, acknowledge at %0t, rst_n high at %0t)",
+                       k, value, written, request_time, asserted_time, ack_time, release_time));
+      end
+    end
+    wait_directory_ready();
+
+    // register port reset in each cycle of a register transfer
+    @(posedge reg_clk);
+    start = reg_edge;
+    reg_write(REG_WINDOW + 16'h3C, 32'h0000_0040);
+    transfer_reg = reg_edge - start;
+    previous_value = 32'h0000_0040;
+    for (int k = 0; k <= int'(transfer_reg) + 1; k++) begin
+      written = 32'h0080_0000 + 32'(k) * 32'h40;
+      fork
+        reg_access(1'b1, REG_WINDOW + 16'h3C, written, value, error);
+        begin
+          wait (reg_port_req);
+          repeat (k) @(negedge reg_clk);
+          reg_reset(REG_RESET_CYCLES);
+        end
+      join
+      reg_read(REG_WINDOW + 16'h3C, value);
+      if (value != written && value != previous_value) begin
+        fail($sformatf("register port reset %0d reg_clk cycles into a write: WINDOW_LIMIT reads %h, expected %h or %h", k, value, previous_value, written));
+      end
+      previous_value = value;
+    end
+    check_everything_works("traffic after the reset sweeps");
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] value;
+    int unsigned accepts_before;
+    int channel;
+
+    wait_directory_ready();
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 32'h0000_00FF, 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR_STATUS, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR_CHANNEL, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+    for (int t = 0; t < tile_total; t++) begin
+      reg_expect(REG_WINDOW + 16'(t * 8), WINDOW_BASE_RESET, 32'hFFFF_FFFF);
+      reg_expect(REG_WINDOW + 16'(t * 8 + 4), 32'h0, 32'hFFFF_FFFF);
+    end
+
+    // window registers hold bits [31:6]
+    for (int t = 0; t < tile_total; t++) begin
+      reg_write(REG_WINDOW + 16'(t * 8), 32'h1234_5678 + 32'(t) * 32'h1111_1111);
+      reg_write(REG_WINDOW + 16'(t * 8 + 4), 32'hFEDC_BA98 - 32'(t) * 32'h0101_0101);
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      reg_expect(REG_WINDOW + 16'(t * 8), (32'h1234_5678 + 32'(t) * 32'h1111_1111) & 32'hFFFF_FFC0, 32'hFFFF_FFFF);
+      reg_expect(REG_WINDOW + 16'(t * 8 + 4), (32'hFEDC_BA98 - 32'(t) * 32'h0101_0101) & 32'hFFFF_FFC0, 32'hFFFF_FFFF);
+    end
+
+    // reset window: every access redirected
+    for (int t = 0; t < tile_total; t++) begin
+      reg_write(REG_WINDOW + 16'(t * 8), WINDOW_BASE_RESET);
+      reg_write(REG_WINDOW + 16'(t * 8 + 4), 32'h0);
+    end
+    for (int p = 0; p < ports_per_tile; p++) begin
+      send(7, p, 32'h0010_0000 + 32'(p * 64), p % 2 == 0 ? OP_LOAD : OP_STORE);
+    end
+    drain(1000, "accesses with the reset window");
+
+    // window edges
+    set_window(6, 26'h000_4000, 26'h000_40FF);
+    for (int k = 0; k < 2; k++) begin
+      send(6, 0, granule_address(26'h000_3FFF), k == 0 ? OP_LOAD : OP_STORE);
+      send(6, 0, granule_address(26'h000_4000) | 32'h3F, k == 0 ? OP_LOAD : OP_STORE);
+      send(6, 0, granule_address(26'h000_40FF), k == 0 ? OP_LOAD : OP_STORE);
+      send(6, 0, granule_address(26'h000_4100), k == 0 ? OP_LOAD : OP_STORE);
+    end
+    drain(1000, "accesses at the window edges");
+    set_window(6, 26'h000_4100, 26'h000_40FF);
+    send(6, 1, granule_address(26'h000_4100), OP_LOAD);
+    send(6, 1, granule_address(26'h000_40FF), OP_STORE);
+    drain(1000, "accesses with an empty window");
+    set_window(6, 26'h000_0000, 26'h3FF_FFFF);
+    send(6, 2, 32'h0000_0000, OP_LOAD);
+    send(6, 2, 32'hFFFF_FFC0, OP_STORE);
+    drain(1000, "accesses with a window over every address");
+    set_all_windows(WINDOW_LOW, WINDOW_HIGH);
+
+    // tile enables
+    set_control(8'hBF);
+    reg_expect(REG_CONTROL, 32'h0000_00BF, 32'hFFFF_FFFF);
+    accepts_before = tile_accepts[6];
+    for (int p = 0; p < ports_per_tile; p++) begin
+      send(6, p, 32'h0011_0000 + 32'(p * 64), OP_LOAD);
+      send(5, p, 32'h0011_0000 + 32'(p * 64), OP_STORE);
+    end
+    wait_cycles(100);
+    if (tile_accepts[6] != accepts_before) begin
+      fail("disabled tile 6 accepted accesses");
+    end
+    if (expected_local[5 * PORTS].size() != 0) begin
+      fail("tile 5 stopped while only tile 6 is disabled");
+    end
+    set_control(8'hFF);
+    drain(500, "accesses after the tile is enabled again");
+
+    // unmapped addresses and read-only registers
+    reg_expect_error(1'b0, 16'h0014, '0);
+    reg_expect_error(1'b0, 16'h00FC, '0);
+    reg_expect_error(1'b0, 16'h0102, '0);
+    reg_expect_error(1'b0, 16'h0140, '0);
+    reg_expect_error(1'b0, 16'hFFFC, '0);
+    reg_expect_error(1'b1, 16'h0018, 32'hFFFF_FFFF);
+    reg_expect_error(1'b1, 16'h8104, 32'h0);
+    reg_expect_error(1'b1, REG_ID, 32'h0);
+    reg_expect_error(1'b1, REG_ERROR_CHANNEL, 32'h1FF);
+    reg_expect_error(1'b1, REG_STATUS, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR_CHANNEL, 32'h0, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 32'h0000_00FF, 32'hFFFF_FFFF);
+    for (int t = 0; t < tile_total; t++) begin
+      reg_expect(REG_WINDOW + 16'(t * 8), {WINDOW_LOW, 6'b0}, 32'hFFFF_FFFF);
+      reg_expect(REG_WINDOW + 16'(t * 8 + 4), {WINDOW_HIGH, 6'b0}, 32'hFFFF_FFFF);
+    end
+
+    // error status, write 1 to clear
+    channel = channel_id(4, 9);
+    dma_illegal({DMA_DONE, 9'(channel), 53'b0});
+    dma_illegal({2'b11, 9'(channel_id(4, 10)), 53'b0});
+    dma_start(channel_id(4, 11), 1'b1, 26'h000_7000, 26'h000_70FF);
+    wait_armed(channel_id(4, 11), 300);
+    dma_illegal({DMA_START, 9'(channel_id(4, 11)), 1'b1, 26'h000_7000, 26'h000_70FF});
+    wait_dma_idle(100);
+    wait_cycles(20);
+    reg_expect(REG_ERROR_STATUS, 32'h0000_000B, 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR_CHANNEL, 32'(channel), 32'hFFFF_FFFF);
+    reg_write(REG_ERROR_STATUS, 32'h0000_0001);
+    reg_expect(REG_ERROR_STATUS, 32'h0000_000A, 32'hFFFF_FFFF);
+    reg_write(REG_ERROR_STATUS, 32'h0000_0008);
+    reg_expect(REG_ERROR_STATUS, 32'h0000_0002, 32'hFFFF_FFFF);
+    reg_write(REG_ERROR_STATUS, 32'h0000_0000);
+    reg_expect(REG_ERROR_STATUS, 32'h0000_0002, 32'hFFFF_FFFF);
+    reg_write(REG_ERROR_STATUS, 32'h0000_0002);
+    reg_expect(REG_ERROR_STATUS, 32'h0, 32'hFFFF_FFFF);
+    dma_done(channel_id(4, 11));
+    dma_illegal({DMA_DONE, 9'(channel_id(4, 11)), 53'b0}, cycle + 20);
+    wait_dma_idle(100);
+    wait_cycles(20);
+    reg_expect(REG_ERROR_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR_CHANNEL, 32'(channel_id(4, 11)), 32'hFFFF_FFFF);
+    reg_write(REG_ERROR_STATUS, 32'h0000_001F);
+
+    // open transactions in STATUS
+    home_hold = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      send(k, 0, 32'h0007_0000 + 32'(k) * 32'h40, OP_LOAD);
+    end
+    wait_cycles(100);
+    reg_expect(REG_STATUS, 32'h0000_000D, 32'hFFFF_FFFF);
+    home_hold = 1'b0;
+    drain(500, "open transactions");
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'hFFFF_FFFF);
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    int unsigned stop_at;
+    int channel;
+    int tile;
+
+    setup_functional();
+    random_base = 32'h0010_0000;
+    random_span = 1024;
+    random_busy_percent = 85;
+    random_directory_percent = 12;
+    random_evict_percent = 3;
+    random_store_percent = 40;
+    random_line_pool = 48;
+    home_delay = 3;
+    home_delay_spread = 30;
+    recall_bound = 600;
+    retry_delay = 8;
+    ack_ready_percent = 80;
+    for (int i = 0; i < port_total; i++) begin
+      local_ready_percent[i] = 85;
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      response_ready_percent[t] = 90;
+      inv_ack_port[t] = -1;
+    end
+    set_generators(GENERATOR_RANDOM);
+    background_stop = 0;
+    fork
+      reg_loop(4);
+      tap_loop(4);
+    join_none
+    stop_at = cycle + 4000;
+    while (cycle < stop_at) begin
+      @(negedge clk);
+      if (chance(12)) begin
+        channel = channel_id(int'(random_below(TILES)), int'(random_below(24)));
+        if (channel_state[channel] == CHANNEL_FREE && !channel_start_queued[channel]) begin
+          channel_auto_done[channel] = 10 + random_below(200);
+          dma_start(channel, chance(50), random_base[31:6] + 26'(random_below(random_span)),
+                    random_base[31:6] + 26'(random_below(random_span)) | 26'h01F);
+        end
+      end
+      if (chance(1) && recall_open_line.size() == 0 && recall_send.size() == 0) begin
+        recall_send.push_back(pool_line_address(int'(random_below(random_line_pool)))[31:6]);
+      end
+      if (chance(1)) begin
+        tile = int'(random_below(TILES));
+        for (int p = 0; p < ports_per_tile; p++) begin
+          local_low_from[tile * PORTS + p] = cycle + 2;
+          local_low_until[tile * PORTS + p] = cycle + 2 + random_below(20);
+        end
+      end
+      if (chance(1)) begin
+        response_low_from[random_below(TILES)] = cycle + 2;
+        response_low_until[random_below(TILES)] = cycle + 2 + random_below(20);
+      end
+    end
+    set_generators(GENERATOR_OFF);
+    stop_background(4);
+    for (int c = 0; c < channel_total; c++) begin
+      channel_auto_done[c] = 0;
+    end
+    release_all_channels(3000);
+    drain(4000, "random mix");
+    wait_cycles(600);
+  endtask
+
+
+  // MAIN SEQUENCE
+  initial begin
+    port_total = PORT_COUNT;
+    tile_total = TILES;
+    ports_per_tile = PORTS;
+    channels_per_tile = 64;
+    channel_total = CHANNEL_COUNT;
+    source_total = SOURCES;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace_on = $value$plusargs("trace_line=%h", trace_line);
+    rng_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    if (rng_state == 0) begin
+      rng_state = 32'h1;
+    end
+    reset_bench_state();
+    initial_reset();
+    bench_ready = 1'b1;
+    if (!(test_name inside {"workload", "arm_race", "replay", "backpressure", "region_table", "directory", "directory_rate",
+                            "bist", "bist_fault", "resets", "registers", "random"})) begin
+      fail($sformatf("unknown test %0s", test_name));
+      test_done = 1'b1;
+    end
+    wait (test_done);
+    @(negedge clk);
+    finish_test();
+  end
+
+  // TESTS
+  // Each test runs in its own process, which keeps the compiled bench small.
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "arm_race") begin
+      test_arm_race();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "replay") begin
+      test_replay();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "region_table") begin
+      test_region_table();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "directory") begin
+      test_directory();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "directory_rate") begin
+      test_directory_rate();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "bist") begin
+      test_bist();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "bist_fault") begin
+      test_bist_fault();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "registers") begin
+      test_registers();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1'b1;
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    string name;
+    int unsigned limit;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    limit = 20000;
+    if (name == "bist" || name == "bist_fault") begin
+      limit = 60000;
+    end
+    if (name == "resets") begin
+      limit = 45000;
+    end
+    wait (cycle >= limit);
+    fail($sformatf("watchdog: test %0s still running after %0d cycles", name, limit));
+    $finish;
+  end
+
+endmodule
