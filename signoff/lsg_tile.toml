@@ -48,3 +48,27 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizer so that the tester drives the reset"
+
+# PORT BUDGETS
+# The cluster edge keeps the top's 400 ps. Spine channels are registered at both ends, and the
+# tile sees 60% of the period outside (derived in the specification).
+[[timing.port]]
+name = "cluster_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "local_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

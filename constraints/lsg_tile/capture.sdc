@@ -1,0 +1,14 @@
+# CLOCKS
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+set_case_analysis 1 [get_ports test_mode]          ;# at-speed capture, resets bypass their synchronizers
+set_case_analysis 0 [get_ports scan_en]            ;# at-speed capture
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source constraints/lsg_tile/common.sdc

@@ -1,0 +1,19 @@
+# CLOCKS
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name reg_clk -period 4000 [get_ports reg_clk]
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+set jtag_budget 8000
+
+# MODE
+set_case_analysis 1 [get_ports test_mode]          ;# at-speed capture, resets bypass their synchronizers
+set_case_analysis 0 [get_ports scan_en]            ;# at-speed capture
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source constraints/lsg_top/common.sdc
+source constraints/lsg_top/crossings.sdc

@@ -1,0 +1,29 @@
+set block lsg_tile
+set rtl_files [concat rtl/common/lsg_pkg.sv [lsort [glob rtl/common/*.sv]] [lsort [glob rtl/tile/*.sv]]]
+set blackboxes {}
+set blackbox_libs {}
+
+# The first threshold voltage gives the flops and the clock buffers.
+set vts {LVT RVT SLVT}
+set corners {SS FF}
+set threads 8
+
+set clock_period 943
+set flow_sdc constraints/lsg_tile/flow.sdc
+set abstract_sdc constraints/lsg_tile/abstract.sdc
+set mode_sdcs {constraints/lsg_tile/func.sdc constraints/lsg_tile/shift.sdc constraints/lsg_tile/capture.sdc}
+
+set macro_lefs {}
+set macro_libs {}
+
+set min_layer M2
+set max_layer M6
+set scan_chain_count 8
+
+# Cell area is expected to grow by this share from the scan netlist to the routed tile, and the
+# core is sized for the grown area. Port buffers and repair took 3% up to placement; the clock tree
+# and hold buffers are expected to take another 5%.
+set core_utilization 0.54
+set growth_allowance 0.08
+set post_place_growth 0.05
+set place_density 0.62

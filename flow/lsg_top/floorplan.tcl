@@ -1,0 +1,204 @@
+set block_handle [ord::get_db_block]
+set dbu [$block_handle getDbUnitsPerMicron]
+
+# SCAN FLOPS
+set flop_count [swap_scan_flops [$block_handle findNet scan_en]]
+puts "scan flops: $flop_count"
+
+read_sdc_strict $flow_sdc
+
+# OUTLINE
+# Two rows of four tiles face the clusters on the north and south edges, with the spine between
+# them. The die is three times as wide as it is tall, so the spine height and the interface space
+# at the west and east ends follow from the tile's size.
+set row_height 0.27
+set site_width 0.054
+set tile_master [[ord::get_db] findMaster lsg_tile]
+set tile_width [expr {double([$tile_master getWidth]) / $dbu}]
+set tile_height [expr {double([$tile_master getHeight]) / $dbu}]
+set channel 6.0
+set spine_minimum 60.0
+set end_minimum 20.0
+
+set die_height [expr {2 * $row_height * ceil((2 * $tile_height + $spine_minimum) / (2 * $row_height))}]
+set die_width [expr {3 * $die_height}]
+set end_space [expr {($die_width - 4 * $tile_width - 3 * $channel) / 2}]
+if {$end_space < $end_minimum} {
+  error "the tiles leave [format %.1f $end_space] um at the ends, under $end_minimum"
+}
+set spine_bottom $tile_height
+set spine_top [expr {$die_height - $tile_height}]
+set margin 1.08
+puts [format "tile %.3f x %.3f um, die %.3f x %.3f um, spine %.2f um, ends %.2f um, channels %.1f um" \
+  $tile_width $tile_height $die_width $die_height [expr {$spine_top - $spine_bottom}] $end_space $channel]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin 0 [expr {$die_width - $margin}] $die_height]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# TILES
+# The north row is placed as drawn and the south row mirrored about the x axis, so that every
+# tile's cluster edge lies on the die edge and its spine edge faces the spine.
+proc snap {value step} {
+  return [expr {$step * round($value / $step)}]
+}
+
+for {set t 0} {$t < 8} {incr t} {
+  set column [expr {$t % 4}]
+  set x [snap [expr {$end_space + $column * ($tile_width + $channel)}] $site_width]
+  if {$t < 4} {
+    place_macro -macro_name u_tile_$t -location [list $x $spine_top] -orientation R0
+  } else {
+    place_macro -macro_name u_tile_$t -location [list $x 0] -orientation MX
+  }
+}
+
+# SRAMS
+# Each pair faces its pins (the macro's left edge, M4) to the logic between the two macros: the
+# first of a pair is mirrored (MY), the second placed as drawn. The directory sits at the centre of
+# the spine, nearest the farthest tile, and the region table east of it.
+set sram_y [snap [expr {($spine_bottom + $spine_top - 42.0) / 2}] $row_height]
+set pair_gap 16.0
+set pair_space 12.0
+set way_width 8.93
+set bank_width 16.72
+set directory_width [expr {4 * $way_width + 2 * $pair_gap + $pair_space}]
+set x [expr {$die_width / 2 - $directory_width / 2}]
+foreach {first second} {0 1 2 3} {
+  place_macro -macro_name u_directory.u_way_$first.u_macro -location [list [snap $x $site_width] $sram_y] -orientation MY
+  set x [expr {$x + $way_width + $pair_gap}]
+  place_macro -macro_name u_directory.u_way_$second.u_macro -location [list [snap $x $site_width] $sram_y] -orientation R0
+  set x [expr {$x + $way_width + $pair_space}]
+}
+set x [expr {$x + 2 * $pair_space}]
+place_macro -macro_name u_region_table.u_bank_0.u_macro -location [list [snap $x $site_width] $sram_y] -orientation MY
+set x [expr {$x + $bank_width + $pair_gap}]
+place_macro -macro_name u_region_table.u_bank_1.u_macro -location [list [snap $x $site_width] $sram_y] -orientation R0
+
+# CHANNELS
+# The channels between tiles carry wiring only. Their rows, and the taps that tapcell put there,
+# are removed below, so that they hold no cells and no rails. That includes the short rows that the
+# tiles' halos leave at the mouth of each channel.
+set halo [expr {round(2.16 * $dbu)}]
+set channels {}
+for {set t 0} {$t < 8} {incr t} {
+  if {$t % 4 == 3} continue
+  set box [[$block_handle findInst u_tile_$t] getBBox]
+  set next_box [[$block_handle findInst u_tile_[expr {$t + 1}]] getBBox]
+  lappend channels [list [$box xMax] [expr {[$box yMin] - $halo}] [$next_box xMin] [expr {[$box yMax] + $halo}]]
+}
+
+proc inside_channel {box channels} {
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# NOC BANDS
+# The third of the tiles' M6 tracks on the spine side stays free of top wiring too, over each row
+# and its channels.
+foreach {west east} {0 3 4 7} {
+  set west_box [[$block_handle findInst u_tile_$west] getBBox]
+  set east_box [[$block_handle findInst u_tile_$east] getBBox]
+  set band [expr {round($tile_height / 3 * $dbu)}]
+  if {$west < 4} {
+    set y0 [$west_box yMin]
+    set y1 [expr {$y0 + $band}]
+  } else {
+    set y1 [$west_box yMax]
+    set y0 [expr {$y1 - $band}]
+  }
+  odb::dbObstruction_create $block_handle [[$block_handle getTech] findLayer M6] [$west_box xMin] $y0 [$east_box xMax] $y1
+}
+
+# PINS
+# A cluster port lies on the die edge exactly over the tile pin that it feeds, and the net between
+# them is left alone by buffering and repair.
+set edge_pins 0
+for {set t 0} {$t < 8} {incr t} {
+  foreach iterm [[$block_handle findInst u_tile_$t] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} continue
+    set bterm [lindex [$net getBTerms] 0]
+    if {![regexp {^(cluster_|local_)} [$bterm getName]]} continue
+    set box [$iterm getBBox]
+    place_pin -pin_name [$bterm getName] -layer M5 \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -pin_size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+    set_dont_touch [get_nets [$net getName]]
+    incr edge_pins
+  }
+}
+puts "cluster pins over their tiles: $edge_pins"
+
+# The clock and core reset enter through the middle channel of the north row, at the centre of the
+# die, where both trees start.
+set middle_box [[$block_handle findInst u_tile_1] getBBox]
+set middle [expr {([$middle_box xMax] / double($dbu)) + $channel / 2}]
+place_edge_pins north {rst_n clk} M5 [expr {$middle - 1.5}] [expr {$middle + 1.5}]
+
+set west_pins {}
+foreach pattern {tck trst_n tms tdi tdo reg_clk reg_rst_n reg_port_req reg_port_write reg_port_addr* reg_port_wdata*
+                 reg_port_ack reg_port_error reg_port_rdata* test_mode scan_en scan_in* scan_out*} {
+  lappend west_pins {*}[port_bits $pattern]
+}
+place_edge_pins west $west_pins M4 [expr {$spine_bottom - 20}] [expr {$spine_top + 20}]
+
+set east_pins {}
+foreach pattern {noc_rx_valid noc_rx_flit* noc_rx_credit dma_msg_valid dma_msg_ready dma_msg_data*
+                 dma_ack_valid dma_ack_ready dma_ack_channel* noc_tx_valid noc_tx_flit* noc_tx_credit} {
+  lappend east_pins {*}[port_bits $pattern]
+}
+place_edge_pins east $east_pins M4 2 [expr {$die_height - 2}]
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2
+
+foreach inst [$block_handle getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]] && [inside_channel [$inst getBBox] $channels]} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach row [$block_handle getRows] {
+  if {[inside_channel [$row getBBox] $channels]} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# POWER GRID
+# M7 straps run over the whole die and land on the tiles' M6 pins and, through stacked vias, on the
+# cells' rails; M8 and M9 carry the supply from the bumps. The SRAMs get M5 and M6 straps of their
+# own, from their M4 pins up to the M7 straps. The vias between M6 and M7, and M8 and M9, are spread to the deck's cut
+# spacing.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name tiles -macro -cells lsg_tile -grid_over_boundary
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+define_pdn_grid -name srams -macro -cells {fakeram7_256x34 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen

@@ -1,0 +1,25 @@
+set block lsg_top
+set rtl_files [concat rtl/common/lsg_pkg.sv [lsort [glob rtl/common/*.sv]] [lsort [glob rtl/tile/*.sv]] [lsort [glob rtl/top/*.sv]]]
+
+# The tiles are hardened macros and the SRAMs are the kit's fakeram macros.
+set blackboxes {lsg_tile}
+set blackbox_libs [list $kit_dir/lib/NLDM/fakeram7_256x34.lib $kit_dir/lib/NLDM/fakeram_256x64.lib]
+
+set vts {LVT RVT SLVT}
+set corners {SS FF}
+set threads 4
+
+set clock_period 943
+set flow_sdc constraints/lsg_top/flow.sdc
+set mode_sdcs {constraints/lsg_top/func.sdc constraints/lsg_top/shift.sdc constraints/lsg_top/capture.sdc constraints/lsg_top/bist.sdc}
+
+set macro_lefs [list $kit_dir/lef/fakeram7_256x34.lef $kit_dir/lef/fakeram_256x64.lef build/lsg_tile/lsg_tile.lef]
+set macro_libs [list \
+  [list any $kit_dir/lib/NLDM/fakeram7_256x34.lib] \
+  [list any $kit_dir/lib/NLDM/fakeram_256x64.lib] \
+  [list SS build/lsg_tile/lsg_tile_SS.lib FF build/lsg_tile/lsg_tile_FF.lib]]
+
+set min_layer M2
+set max_layer M7
+set scan_chain_count 8
+set place_density 0.55
