@@ -75,3 +75,25 @@ ci-flow:
 
 clean-block:
 	rm -rf $(OUT)
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after one fails, so the summary line counts them all.
+CI_STEPS := \
+  "top lock, design, bench and mutants|signoff run signoff/lsg_top.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci_top" \
+  "tile lock, design and bench|signoff run signoff/lsg_tile.toml --only lock,design,bench -j 12 --out build/signoff/ci_tile" \
+  "reference model|/usr/bin/python3 -m pytest -q model" \
+  "tile flow to placement with its checks|$(MAKE) --no-print-directory ci-flow" \
+  "tile early sign-off on the placed database|signoff run signoff/lsg_tile.toml --early build/lsg_tile/3_place.odb -j 12" \
+  "top synthesis|$(MAKE) --no-print-directory synth BLOCK=lsg_top" \
+  "top early sign-off on the synthesized netlist|signoff run signoff/lsg_top.toml --early build/lsg_top/1_synth.v -j 12"
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  name=$${step%%|*}; command=$${step#*|}; \
+	  echo "=== $$name"; \
+	  if sh -c "$$command"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$name"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-set_case_analysis 0 [get_ports test_mode]          ;# functional mode
-set_case_analysis 0 [get_ports scan_en]            ;# functional mode
+set_case_analysis 0 [get_ports test_mode]          ;# held low in functional use
+set_case_analysis 0 [get_ports scan_en]            ;# held low in functional use
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -11,7 +11,7 @@ set jtag_budget 4000
 
 # MODE
 set_case_analysis 1 [get_ports test_mode]          ;# scan shift, resets bypass their synchronizers
-set_case_analysis 1 [get_ports scan_en]            ;# scan shift
+set_case_analysis 1 [get_ports scan_en]            ;# held high during scan shift
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -11,7 +11,6 @@ set threads 8
 set clock_period 943
 set flow_sdc constraints/lsg_tile/flow.sdc
 set abstract_sdc constraints/lsg_tile/abstract.sdc
-set mode_sdcs {constraints/lsg_tile/func.sdc constraints/lsg_tile/shift.sdc constraints/lsg_tile/capture.sdc}
 
 set macro_lefs {}
 set macro_libs {}

@@ -11,7 +11,6 @@ set threads 4
 
 set clock_period 943
 set flow_sdc constraints/lsg_top/flow.sdc
-set mode_sdcs {constraints/lsg_top/func.sdc constraints/lsg_top/shift.sdc constraints/lsg_top/capture.sdc constraints/lsg_top/bist.sdc}
 
 set macro_lefs [list $kit_dir/lef/fakeram7_256x34.lef $kit_dir/lef/fakeram_256x64.lef build/lsg_tile/lsg_tile.lef]
 set macro_libs [list \
