@@ -81,7 +81,7 @@ clean-block:
 CI_STEPS := \
   "top lock, design, bench and mutants|signoff run signoff/lsg_top.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci_top" \
   "tile lock, design and bench|signoff run signoff/lsg_tile.toml --only lock,design,bench -j 12 --out build/signoff/ci_tile" \
-  "reference model|/usr/bin/python3 -m pytest -q model" \
+  "reference model|/usr/bin/python3 -m pytest -q -p no:cacheprovider model" \
   "tile flow to placement with its checks|$(MAKE) --no-print-directory ci-flow" \
   "tile early sign-off on the placed database|signoff run signoff/lsg_tile.toml --early build/lsg_tile/3_place.odb -j 12" \
   "top synthesis|$(MAKE) --no-print-directory synth BLOCK=lsg_top" \
@@ -97,3 +97,5 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+include model/model.mk
