@@ -37,8 +37,8 @@
       "+test=region_table",
       "+test=directory",
       "+test=directory_rate",
-      "+test=bist",
-      "+test=bist_fault +sram_fault_macro=fakeram7_256x34 +sram_fault_path=u_way_2 +sram_fault_addr=37 +sram_fault_bit=5 +sram_fault_value=1 +fault_macro_index=4",
+      "+test=bist +sram_fault_macro=fakeram_256x64 +sram_fault_path=u_region_table +sram_fault_addr=200 +sram_fault_bit=45 +sram_fault_value=0 +fault_macros=03",
+      "+test=bist_fault +sram_fault_macro=fakeram7_256x34 +sram_fault_path=u_directory +sram_fault_addr=37 +sram_fault_bit=21 +sram_fault_value=1 +fault_macros=3c",
       "+test=resets +seed=3",
       "+test=registers",
       "+test=random +seed=1"

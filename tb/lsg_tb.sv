@@ -2014,6 +2014,7 @@ module lsg_tb;
     set_generators(GENERATOR_OFF);
     release_all_channels(3000);
     drain(3000, "workload");
+    probe_guard_bounds();
 
     $display("workload: %0d accesses in %0d cycles of the window, %0d latency samples", accepts_end - accepts_start, window_cycles, latency_samples);
     $display("FIGURE guard_decisions_per_cycle %0.3f", decisions);
@@ -2029,6 +2030,90 @@ module lsg_tb;
     if (round_trip > 8) begin
       fail($sformatf("directory round trip %0d cycles, at most 8", round_trip));
     end
+  endtask
+
+  // GUARD BOUNDS
+  // Entry e of every tile guards a region whose base and limit lie on either
+  // side of a boundary of address bit 19, so base and limit differ in their
+  // upper halves. Inbound and outbound entries alternate.
+  function automatic logic [25:0] bound_base(int tile, int entry);
+    return {13'(entry * 'h1F2 + tile * 6 + 1), 13'('h1FF0 - entry)};
+  endfunction
+
+  function automatic logic [25:0] bound_limit(int tile, int entry);
+    return {13'(entry * 'h1F2 + tile * 6 + 2), 13'('h0008 + entry)};
+  endfunction
+
+  // Every port probes each entry just outside both bounds and in each half
+  // beyond them, then stalls on one bound. Only the first stalled access of a
+  // port is decided on its own, so each entry takes two rounds, with ports 0
+  // and 1 on the base and ports 2 and 3 on the limit, then the other way round.
+  // The entry is released to replay the stalled probes and armed again, so
+  // every round sees all sixteen entries armed.
+  task automatic probe_guard_bounds();
+    int channel [TILES][GUARD_ENTRIES];
+    logic [25:0] base;
+    logic [25:0] limit;
+    logic [25:0] bound;
+    logic [31:0] offset;
+    bit inbound;
+
+    set_all_windows(26'h000_0000, 26'h3FF_FFFF);
+    for (int e = 0; e < GUARD_ENTRIES; e++) begin
+      for (int t = 0; t < tile_total; t++) begin
+        channel[t][e] = channel_id(t, 2 * e);
+        dma_start(channel[t][e], e % 2 == 0, bound_base(t, e), bound_limit(t, e));
+      end
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      wait_tile_armed(t, GUARD_ENTRIES, 2000);
+    end
+
+    for (int e = 0; e < GUARD_ENTRIES; e++) begin
+      inbound = e % 2 == 0;
+      for (int side = 0; side < 2; side++) begin
+        for (int t = 0; t < tile_total; t++) begin
+          base = bound_base(t, e);
+          limit = bound_limit(t, e);
+          for (int p = 0; p < ports_per_tile; p++) begin
+            offset = 32'(p * 12 + side * 5);
+            bound = (side == p / 2) ? base : limit;
+            send(t, p, granule_address(base - 26'd1) | offset, OP_LOAD);
+            send(t, p, granule_address(limit + 26'd1) | offset, OP_STORE);
+            send(t, p, granule_address({base[25:13] - 13'd1, base[12:0]}) | offset, OP_STORE);
+            send(t, p, granule_address({limit[25:13] + 13'd1, limit[12:0]}) | offset, OP_LOAD);
+            if (!inbound) begin
+              send(t, p, granule_address(bound) | offset, OP_LOAD);
+            end
+            send(t, p, granule_address(bound) | offset, (inbound && p % 2 == 0) ? OP_LOAD : OP_STORE);
+          end
+        end
+        wait_cycles(30);
+        for (int t = 0; t < tile_total; t++) begin
+          for (int p = 0; p < ports_per_tile; p++) begin
+            check_parked(t, p, 1, $sformatf("guard entry %0d probed at its %0s", e, side == p / 2 ? "base" : "limit"));
+          end
+          dma_done(channel[t][e]);
+        end
+        for (int t = 0; t < tile_total; t++) begin
+          while (channel_state[channel[t][e]] != CHANNEL_FREE) begin
+            @(negedge clk);
+          end
+        end
+        drain(40, $sformatf("probes of guard entry %0d, 40 cycles after its DONE", e));
+        for (int t = 0; t < tile_total; t++) begin
+          channel[t][e] = channel[t][e] ^ 1;
+          dma_start(channel[t][e], inbound, bound_base(t, e), bound_limit(t, e));
+        end
+        for (int t = 0; t < tile_total; t++) begin
+          wait_armed(channel[t][e], 300);
+        end
+      end
+    end
+
+    release_all_channels(2000);
+    drain(500, "guard bound probes");
+    set_all_windows(WINDOW_LOW, WINDOW_HIGH);
   endtask
 
   // ARM RACE
@@ -2215,6 +2300,55 @@ module lsg_tb;
       end
       drain(40, $sformatf("release %0d cycles after a stalled access, 40 cycles after DONE", offset));
     end
+
+    // Four parked accesses per port on every tile, in two regions that take
+    // guard entries 4 and 5 behind four fillers. The regions are released one
+    // at a time, so only the first two accesses of each port replay to the
+    // local store, whatever queue slot the port starts from.
+    for (int t = 0; t < tile_total; t++) begin
+      for (int s = 0; s < 4; s++) begin
+        dma_start(channel_id(t, 40 + s), 1'b1, 26'h000_7000 + 26'(s * 64), 26'h000_703F + 26'(s * 64));
+      end
+      dma_start(channel_id(t, 44), 1'b1, 26'h000_4A00, 26'h000_4A3F);
+      dma_start(channel_id(t, 45), 1'b1, 26'h000_4B00, 26'h000_4B3F);
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      wait_tile_armed(t, 6, 500);
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      for (int p = 0; p < ports_per_tile; p++) begin
+        send(t, p, granule_address(26'h000_4A00 + 26'(p * 8 + t)) | 32'h14, OP_LOAD);
+        send(t, p, granule_address(26'h000_4A21 + 26'(p * 4 + t)) | 32'h29, OP_STORE);
+        send(t, p, granule_address(26'h000_4B02 + 26'(p * 8 + t)) | 32'h0E, OP_STORE);
+        send(t, p, granule_address(26'h000_4B23 + 26'(p * 4 + t)) | 32'h33, OP_LOAD);
+      end
+    end
+    wait_cycles(40);
+    for (int t = 0; t < tile_total; t++) begin
+      for (int p = 0; p < ports_per_tile; p++) begin
+        check_parked(t, p, 4, "four parked accesses in two regions");
+      end
+      dma_done(channel_id(t, 44));
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      while (channel_state[channel_id(t, 44)] != CHANNEL_FREE) begin
+        @(negedge clk);
+      end
+    end
+    wait_cycles(40);
+    for (int t = 0; t < tile_total; t++) begin
+      for (int p = 0; p < ports_per_tile; p++) begin
+        check_parked(t, p, 2, "first region released, the second still armed");
+      end
+      dma_done(channel_id(t, 45));
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      while (channel_state[channel_id(t, 45)] != CHANNEL_FREE) begin
+        @(negedge clk);
+      end
+    end
+    drain(40, "four parked accesses per port, 40 cycles after the second DONE");
+    release_all_channels(500);
   endtask
 
   // BACKPRESSURE
@@ -2314,6 +2448,62 @@ module lsg_tb;
     setup_functional();
     set_generators(GENERATOR_WINDOW);
     sweep_redirect_period = 0;
+
+    // every tile arms sixteen channels while dma_ack_ready is low
+    ack_low_from = 0;
+    ack_low_until = 32'hFFFF_FFFF;
+    for (int c = 18; c < 34; c++) begin
+      for (int t = 0; t < tile_total; t++) begin
+        dma_start(channel_id(t, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
+      end
+    end
+    for (int c = 16; c < 18; c++) begin
+      for (int t = 0; t < tile_total; t++) begin
+        dma_start(channel_id(t, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
+      end
+    end
+    wait_dma_idle(500);
+    wait_cycles(100);
+    for (int t = 0; t < tile_total; t++) begin
+      for (int c = 16; c < 34; c++) begin
+        if (channel_state[channel_id(t, c)] != CHANNEL_STARTED) begin
+          fail($sformatf("channel %h left the STARTED state while dma_ack_ready is low", channel_id(t, c)));
+        end
+      end
+    end
+
+    // Channels 16 and 17 stay queued while every other ARMED goes out, so a
+    // START or DONE for 17 is dropped, and 17 takes the second entry freed.
+    ack_low_until = 0;
+    for (int t = 0; t < tile_total; t++) begin
+      for (int c = 18; c < 34; c++) begin
+        wait_armed(channel_id(t, c), 500);
+      end
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      if (channel_state[channel_id(t, 16)] != CHANNEL_STARTED || channel_state[channel_id(t, 17)] != CHANNEL_STARTED) begin
+        fail($sformatf("tile %0d: channels 16 and 17 did not stay queued behind sixteen armed channels", t));
+      end
+    end
+    reg_expect(REG_ERROR_STATUS, 32'h0, 32'hFFFF_FFFF);
+    for (int t = 0; t < tile_total; t++) begin
+      dma_illegal({DMA_START, 9'(channel_id(t, 17)), 1'b0, 26'h000_7A00, 26'h000_7AFF});
+      dma_illegal({DMA_DONE, 9'(channel_id(t, 17)), 53'b0});
+    end
+    wait_dma_idle(100);
+    wait_cycles(20);
+    reg_expect(REG_ERROR_STATUS, 32'h0000_0003, 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR_CHANNEL, 32'(channel_id(0, 17)), 32'hFFFF_FFFF);
+    reg_write(REG_ERROR_STATUS, 32'h0000_001F);
+    for (int t = 0; t < tile_total; t++) begin
+      dma_done(channel_id(t, 18));
+      dma_done(channel_id(t, 20));
+    end
+    for (int t = 0; t < tile_total; t++) begin
+      wait_armed(channel_id(t, 16), 500);
+      wait_armed(channel_id(t, 17), 500);
+    end
+    release_all_channels(2000);
 
     // more STARTs than guard entries on one tile
     tile = 2;
@@ -2465,6 +2655,10 @@ module lsg_tb;
     int unsigned start;
     int channel;
     bit victim_ok;
+    logic [25:0] set_lines [$];
+    logic [25:0] line;
+    int unsigned filler;
+    int victim;
 
     setup_functional();
 
@@ -2621,7 +2815,68 @@ module lsg_tb;
     drain(200, "parked loads after the long transfer");
 
     inv_ack_port[3] = -1;
+
+    // A victim leaves through every request tracker in turn. Misses of other
+    // lines hold the trackers below it open, and each victim must reach the
+    // home in exactly one evict flit with its sharer vector.
+    for (int j = 0; j < WAYS; j++) begin
+      line = victim_set_line(j);
+      send(2, j % PORTS, granule_address(line), OP_LOAD);
+      set_lines.push_back(line);
+    end
+    drain(1000, "four lines of one set for the victims");
+    filler = 0;
+    for (int k = 0; k < TRACKERS - 1; k++) begin
+      home_hold = 1'b1;
+      requests_before = home_requests;
+      evicts_before = evict_flits;
+      for (int m = 0; m < k; m++) begin
+        send(3, m % PORTS, 32'h0900_0C00 + 32'(filler) * 32'h40, OP_LOAD);
+        filler++;
+      end
+      start = cycle;
+      while (home_requests - requests_before < k) begin
+        @(negedge clk);
+        if (cycle - start > 400) begin
+          fail($sformatf("victim through tracker %0d: only %0d of %0d misses reached the home", k, home_requests - requests_before, k));
+          break;
+        end
+      end
+      line = victim_set_line(WAYS + k);
+      send(2, k % PORTS, granule_address(line), OP_LOAD);
+      start = cycle;
+      while (evict_flits == evicts_before || home_requests - requests_before < k + 1) begin
+        @(negedge clk);
+        if (cycle - start > 400) begin
+          fail($sformatf("victim through tracker %0d: %0d evict flits and %0d home requests, expected one evict and %0d requests",
+                         k, evict_flits - evicts_before, home_requests - requests_before, k + 1));
+          break;
+        end
+      end
+      home_hold = 1'b0;
+      drain(1000, $sformatf("victim through tracker %0d", k));
+      wait_cycles(50);
+      victim = -1;
+      for (int j = 0; j < set_lines.size(); j++) begin
+        if (set_lines[j] == last_evict_line) begin
+          victim = j;
+        end
+      end
+      if (evict_flits != evicts_before + 1 || victim < 0 || last_evict_sharers != 8'h04) begin
+        fail($sformatf("victim through tracker %0d: %0d evict flits, last line %h sharers %b; expected one of the set's four lines with sharer 2",
+                       k, evict_flits - evicts_before, last_evict_line, last_evict_sharers));
+      end
+      if (victim >= 0) begin
+        set_lines.delete(victim);
+      end
+      set_lines.push_back(line);
+    end
   endtask
+
+  // Lines of directory set 0x66, outside every window of the tests
+  function automatic logic [25:0] victim_set_line(int k);
+    return 26'h020_0066 + 26'(k) * 26'h100;
+  endfunction
 
   // DIRECTORY RATE
   task automatic test_directory_rate();
@@ -2712,6 +2967,49 @@ module lsg_tb;
   endtask
 
   // MEMORY BIST
+  // The SRAM models inject a stuck-at fault from +sram_fault_macro and their
+  // other plusargs. +fault_macros=HEX names the status indices of the macros
+  // that the fault reaches, and every other macro must pass.
+  logic [BIST_MACROS-1:0] fault_macros = '0;
+  int unsigned fault_addr = 0;
+  int unsigned fault_bit = 0;
+
+  function automatic void read_fault_plan(bit required);
+    string macro_name;
+    bit injected;
+    bit named;
+    injected = $value$plusargs("sram_fault_macro=%s", macro_name);
+    named = $value$plusargs("fault_macros=%h", fault_macros);
+    if (!injected && !named && !required) begin
+      fault_macros = '0;
+      return;
+    end
+    if (!injected || !named || fault_macros == 0 || !$value$plusargs("sram_fault_addr=%d", fault_addr)
+        || !$value$plusargs("sram_fault_bit=%d", fault_bit)) begin
+      fail("a BIST fault needs +sram_fault_macro, +sram_fault_addr, +sram_fault_bit and a nonzero +fault_macros");
+    end
+  endfunction
+
+  task automatic check_bist_status(input logic [BIST_STATUS_W-1:0] status, input bit diagnosis, input string what);
+    logic [7:0] expected_addr;
+    logic [5:0] expected_bit;
+    if (!status[0] || status[1] || status[2] != (fault_macros != 0)) begin
+      fail($sformatf("%0s: done %b refused %b failed %b, expected done and failed %b", what, status[0], status[1], status[2],
+                     fault_macros != 0));
+    end
+    for (int m = 0; m < BIST_MACROS; m++) begin
+      expected_addr = (diagnosis && fault_macros[m]) ? 8'(fault_addr) : 8'd0;
+      expected_bit = (diagnosis && fault_macros[m]) ? 6'(fault_bit) : 6'd0;
+      if (status[3 + m] != fault_macros[m]) begin
+        fail($sformatf("%0s: fail flag of macro %0d is %b, expected %b", what, m, status[3 + m], fault_macros[m]));
+      end
+      if (status[9 + 14 * m +: 8] != expected_addr || status[17 + 14 * m +: 6] != expected_bit) begin
+        fail($sformatf("%0s: macro %0d reports failing address %0d bit %0d, expected address %0d bit %0d", what, m,
+                       status[9 + 14 * m +: 8], status[17 + 14 * m +: 6], expected_addr, expected_bit));
+      end
+    end
+  endtask
+
   task automatic test_bist();
     logic [BIST_STATUS_W-1:0] status;
     logic [31:0] value;
@@ -2723,6 +3021,7 @@ module lsg_tb;
     bit done;
     bit interrupted;
 
+    read_fault_plan(1'b0);
     wait_directory_ready();
     check_tap_registers();
 
@@ -2745,6 +3044,9 @@ module lsg_tb;
     bist_status(status);
     if (!status[0] || !status[1]) begin
       fail($sformatf("BIST requested with a channel armed and a transaction open: done %b refused %b, expected both set", status[0], status[1]));
+    end
+    if (status[BIST_STATUS_W-1:2] != 0) begin
+      fail($sformatf("refused BIST reports fail fields %h, expected zero", status[BIST_STATUS_W-1:2]));
     end
     home_hold = 1'b0;
     dma_done(channel);
@@ -2784,10 +3086,7 @@ module lsg_tb;
     end
     bist_cycles = int'((tap_capture_time - started) / period_ns) + 1;
     bist_status(status);
-    if (!status[0] || status[1] || status[2] || status[8:3] != 0 || status[BIST_STATUS_W-1:9] != 0) begin
-      fail($sformatf("BIST on fault-free macros: done %b refused %b failed %b flags %b diagnosis %h, expected a pass with zero diagnosis fields",
-                     status[0], status[1], status[2], status[8:3], status[BIST_STATUS_W-1:9]));
-    end
+    check_bist_status(status, 1'b0, "BIST outside diagnosis mode");
     reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0002);
     if (cluster_req_ready != 0 || dma_msg_ready) begin
       fail($sformatf("after BIST cluster_req_ready %h and dma_msg_ready %b, expected all low until rst_n", cluster_req_ready, dma_msg_ready));
@@ -2831,22 +3130,27 @@ module lsg_tb;
     if (bist_cycles >= BIST_LIMIT_CYCLES) begin
       fail($sformatf("BIST took up to %0d cycles, limit %0d", bist_cycles, BIST_LIMIT_CYCLES));
     end
+
+    // a second run, in diagnosis mode
+    bist_control(2'b00);
+    ports_locked = 1'b1;
+    ports_locked_from = 32'hFFFF_FFFF;
+    bist_control(2'b11);
+    ports_locked_from = cycle;
+    bist_poll(400, done, interrupted);
+    if (!done) begin
+      fail("BIST in diagnosis mode did not report done");
+    end
+    bist_status(status);
+    check_bist_status(status, 1'b1, "BIST in diagnosis mode");
   endtask
 
   task automatic test_bist_fault();
     logic [BIST_STATUS_W-1:0] status;
-    string macro_name;
-    int unsigned fault_addr;
-    int unsigned fault_bit;
-    int unsigned macro;
     bit done;
     bit interrupted;
 
-    if (!$value$plusargs("sram_fault_macro=%s", macro_name) || !$value$plusargs("sram_fault_addr=%d", fault_addr)
-        || !$value$plusargs("sram_fault_bit=%d", fault_bit) || !$value$plusargs("fault_macro_index=%d", macro)) begin
-      fail("bist_fault needs +sram_fault_macro, +sram_fault_addr, +sram_fault_bit and +fault_macro_index");
-      return;
-    end
+    read_fault_plan(1'b1);
     wait_directory_ready();
     tap_reset();
     ports_locked = 1'b1;
@@ -2859,20 +3163,12 @@ module lsg_tb;
       fail("BIST in diagnosis mode did not report done");
     end
     bist_status(status);
-    if (!status[0] || status[1] || !status[2]) begin
-      fail($sformatf("BIST with a stuck-at fault: done %b refused %b failed %b", status[0], status[1], status[2]));
-    end
+    check_bist_status(status, 1'b1, "BIST with a stuck-at fault");
     for (int m = 0; m < BIST_MACROS; m++) begin
-      if (status[3 + m] != (m == macro)) begin
-        fail($sformatf("BIST fail flag of macro %0d is %b with the fault in macro %0d", m, status[3 + m], macro));
+      if (fault_macros[m]) begin
+        $display("bist_fault: macro %0d fails at address %0d bit %0d", m, status[9 + 14 * m +: 8], status[17 + 14 * m +: 6]);
       end
     end
-    if (status[9 + 14 * macro +: 8] != 8'(fault_addr) || status[17 + 14 * macro +: 6] != 6'(fault_bit)) begin
-      fail($sformatf("BIST diagnosis of macro %0d: first failing address %0d bit %0d, expected address %0d bit %0d", macro,
-                     status[9 + 14 * macro +: 8], status[17 + 14 * macro +: 6], fault_addr, fault_bit));
-    end
-    $display("bist_fault: macro %0d (%0s) fails at address %0d bit %0d", macro, macro_name, status[9 + 14 * macro +: 8],
-             status[17 + 14 * macro +: 6]);
   endtask
 
   // RESETS
