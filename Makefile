@@ -11,7 +11,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/$(BLOCK)/*.sdc))
 
 # The top places the tile as a macro, from its abstract.
 ifeq ($(BLOCK),lsg_top)
-VIEWS := build/lsg_tile/lsg_tile.lef build/lsg_tile/lsg_tile_SS.lib build/lsg_tile/lsg_tile_FF.lib
+VIEWS := build/lsg_tile/lsg_tile.lef build/lsg_tile/lsg_tile_SS.lib build/lsg_tile/lsg_tile_TT.lib build/lsg_tile/lsg_tile_FF.lib
 endif
 
 .PHONY: synth floorplan place abstract tile-place top-place cells check ci-flow check-floorplan images clean-block
@@ -33,7 +33,7 @@ place: floorplan
 abstract: place
 	@$(STAGE) $(OUT)/$(BLOCK).lef $(OUT)/3_place.odb flow/abstract.tcl $(LIBRARY) $(BLOCK_FLOW) $(CONSTRAINTS) -- \
 	  env VIEW=lef $(OPENROAD) flow/abstract.tcl
-	@for corner in SS FF; do \
+	@for corner in SS TT FF; do \
 	  $(STAGE) $(OUT)/$(BLOCK)_$$corner.lib $(OUT)/3_place.odb flow/abstract.tcl $(LIBRARY) $(BLOCK_FLOW) $(CONSTRAINTS) -- \
 	    env VIEW=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; \
 	done
@@ -84,7 +84,7 @@ CI_STEPS := \
   "reference model|/usr/bin/python3 -m pytest -q -p no:cacheprovider model" \
   "tile flow to placement with its checks|$(MAKE) --no-print-directory ci-flow" \
   "tile early sign-off on the placed database|signoff run signoff/lsg_tile.toml --early build/lsg_tile/3_place.odb -j 12" \
-  "top synthesis|$(MAKE) --no-print-directory synth BLOCK=lsg_top" \
+  "tile abstract and top synthesis|$(MAKE) --no-print-directory views && $(MAKE) --no-print-directory synth BLOCK=lsg_top" \
   "top early sign-off on the synthesized netlist|signoff run signoff/lsg_top.toml --early build/lsg_top/1_synth.v -j 12"
 
 .PHONY: ci

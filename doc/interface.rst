@@ -173,7 +173,7 @@ access until it is taken.
 Guard decision
 ~~~~~~~~~~~~~~
 
-Each tile holds 16 guard entries.
+Each tile holds 20 guard entries (``GUARD_ENTRIES`` in ``lsg_pkg``).
 An entry is armed for one DMA channel with a region given by base and limit
 (byte address bits [31:6], 64-byte granules, limit inclusive) and a direction.
 An inbound transfer writes the local store, and an outbound one reads it.

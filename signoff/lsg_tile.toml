@@ -63,10 +63,6 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 0.0]
-
-[[timing.port]]
 name = "*"
 input_ns = [0.0, 0.566]
 output_ns = [0.0, 0.566]

@@ -20,7 +20,7 @@ model = ["tb/models/fakeram7_256x34.sv"]
 name = "lsg_tile"
 lef = "build/lsg_tile/lsg_tile.lef"
 gds = "build/lsg_tile/6_final.gds"
-lib = { slow = "build/lsg_tile/lsg_tile_SS.lib", fast = "build/lsg_tile/lsg_tile_FF.lib" }
+lib = { slow = "build/lsg_tile/lsg_tile_SS.lib", typical = "build/lsg_tile/lsg_tile_TT.lib", fast = "build/lsg_tile/lsg_tile_FF.lib" }
 
 # MODES
 [[mode]]

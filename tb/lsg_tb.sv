@@ -2449,15 +2449,15 @@ module lsg_tb;
     set_generators(GENERATOR_WINDOW);
     sweep_redirect_period = 0;
 
-    // every tile arms sixteen channels while dma_ack_ready is low
+    // every tile fills its guard entries while dma_ack_ready is low
     ack_low_from = 0;
     ack_low_until = 32'hFFFF_FFFF;
-    for (int c = 18; c < 34; c++) begin
+    for (int c = GUARD_ENTRIES + 2; c < 2 * GUARD_ENTRIES + 2; c++) begin
       for (int t = 0; t < tile_total; t++) begin
         dma_start(channel_id(t, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
       end
     end
-    for (int c = 16; c < 18; c++) begin
+    for (int c = GUARD_ENTRIES; c < GUARD_ENTRIES + 2; c++) begin
       for (int t = 0; t < tile_total; t++) begin
         dma_start(channel_id(t, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
       end
@@ -2465,54 +2465,55 @@ module lsg_tb;
     wait_dma_idle(500);
     wait_cycles(100);
     for (int t = 0; t < tile_total; t++) begin
-      for (int c = 16; c < 34; c++) begin
+      for (int c = GUARD_ENTRIES; c < 2 * GUARD_ENTRIES + 2; c++) begin
         if (channel_state[channel_id(t, c)] != CHANNEL_STARTED) begin
           fail($sformatf("channel %h left the STARTED state while dma_ack_ready is low", channel_id(t, c)));
         end
       end
     end
 
-    // Channels 16 and 17 stay queued while every other ARMED goes out, so a
-    // START or DONE for 17 is dropped, and 17 takes the second entry freed.
+    // The two channels after the entries stay queued while every other ARMED
+    // goes out, so a START or DONE for the second is dropped, and it takes the
+    // second entry freed.
     ack_low_until = 0;
     for (int t = 0; t < tile_total; t++) begin
-      for (int c = 18; c < 34; c++) begin
+      for (int c = GUARD_ENTRIES + 2; c < 2 * GUARD_ENTRIES + 2; c++) begin
         wait_armed(channel_id(t, c), 500);
       end
     end
     for (int t = 0; t < tile_total; t++) begin
-      if (channel_state[channel_id(t, 16)] != CHANNEL_STARTED || channel_state[channel_id(t, 17)] != CHANNEL_STARTED) begin
-        fail($sformatf("tile %0d: channels 16 and 17 did not stay queued behind sixteen armed channels", t));
+      if (channel_state[channel_id(t, GUARD_ENTRIES)] != CHANNEL_STARTED || channel_state[channel_id(t, GUARD_ENTRIES + 1)] != CHANNEL_STARTED) begin
+        fail($sformatf("tile %0d: channels %0d and %0d did not stay queued behind %0d armed channels", t, GUARD_ENTRIES, GUARD_ENTRIES + 1, GUARD_ENTRIES));
       end
     end
     reg_expect(REG_ERROR_STATUS, 32'h0, 32'hFFFF_FFFF);
     for (int t = 0; t < tile_total; t++) begin
-      dma_illegal({DMA_START, 9'(channel_id(t, 17)), 1'b0, 26'h000_7A00, 26'h000_7AFF});
-      dma_illegal({DMA_DONE, 9'(channel_id(t, 17)), 53'b0});
+      dma_illegal({DMA_START, 9'(channel_id(t, GUARD_ENTRIES + 1)), 1'b0, 26'h000_7A00, 26'h000_7AFF});
+      dma_illegal({DMA_DONE, 9'(channel_id(t, GUARD_ENTRIES + 1)), 53'b0});
     end
     wait_dma_idle(100);
     wait_cycles(20);
     reg_expect(REG_ERROR_STATUS, 32'h0000_0003, 32'hFFFF_FFFF);
-    reg_expect(REG_ERROR_CHANNEL, 32'(channel_id(0, 17)), 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR_CHANNEL, 32'(channel_id(0, GUARD_ENTRIES + 1)), 32'hFFFF_FFFF);
     reg_write(REG_ERROR_STATUS, 32'h0000_001F);
     for (int t = 0; t < tile_total; t++) begin
-      dma_done(channel_id(t, 18));
-      dma_done(channel_id(t, 20));
+      dma_done(channel_id(t, GUARD_ENTRIES + 2));
+      dma_done(channel_id(t, GUARD_ENTRIES + 4));
     end
     for (int t = 0; t < tile_total; t++) begin
-      wait_armed(channel_id(t, 16), 500);
-      wait_armed(channel_id(t, 17), 500);
+      wait_armed(channel_id(t, GUARD_ENTRIES), 500);
+      wait_armed(channel_id(t, GUARD_ENTRIES + 1), 500);
     end
     release_all_channels(2000);
 
     // more STARTs than guard entries on one tile
     tile = 2;
-    for (int c = 0; c < 20; c++) begin
+    for (int c = 0; c < GUARD_ENTRIES + 4; c++) begin
       dma_start(channel_id(tile, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
     end
-    wait_tile_armed(tile, 16, 500);
+    wait_tile_armed(tile, GUARD_ENTRIES, 500);
     wait_cycles(50);
-    for (int c = 16; c < 20; c++) begin
+    for (int c = GUARD_ENTRIES; c < GUARD_ENTRIES + 4; c++) begin
       if (channel_state[channel_id(tile, c)] != CHANNEL_STARTED || channel_enforced[channel_id(tile, c)]) begin
         fail($sformatf("channel %h was ARMED although every guard entry of tile %0d is taken", channel_id(tile, c), tile));
       end
@@ -2522,7 +2523,7 @@ module lsg_tb;
     for (int gap = 0; gap <= 3; gap++) begin
       for (int pair = 0; pair < 4; pair++) begin
         done_channel = first_armed(tile, pair % 2);
-        start_channel = first_free(tile, pair < 2 ? pair % 2 : 1 - pair % 2, 20);
+        start_channel = first_free(tile, pair < 2 ? pair % 2 : 1 - pair % 2, GUARD_ENTRIES + 4);
         if (done_channel < 0 || start_channel < 0) begin
           fail("region table test ran out of channels");
           return;
@@ -2540,8 +2541,8 @@ module lsg_tb;
         if (channel_state[start_channel] != CHANNEL_STARTED || channel_enforced[start_channel]) begin
           fail($sformatf("START of %h %0d cycles after a DONE took the entry freed for a queued channel", start_channel, 1 + gap));
         end
-        if (armed_count[tile] != 16) begin
-          fail($sformatf("tile %0d holds %0d armed channels after DONE and START, expected 16", tile, armed_count[tile]));
+        if (armed_count[tile] != GUARD_ENTRIES) begin
+          fail($sformatf("tile %0d holds %0d armed channels after DONE and START, expected %0d", tile, armed_count[tile], GUARD_ENTRIES));
         end
       end
     end
@@ -2555,14 +2556,14 @@ module lsg_tb;
       channel_auto_done[channel_id(tile, c)] = 0;
     end
 
-    // sixteen armed and sixteen queued on every tile
-    for (int c = 0; c < 32; c++) begin
+    // every entry armed and as many channels queued on every tile
+    for (int c = 0; c < 2 * GUARD_ENTRIES; c++) begin
       for (int t = 0; t < tile_total; t++) begin
         dma_start(channel_id(t, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
       end
     end
     for (int t = 0; t < tile_total; t++) begin
-      wait_tile_armed(t, 16, 2000);
+      wait_tile_armed(t, GUARD_ENTRIES, 2000);
     end
     wait_dma_idle(2000);
     wait_cycles(20);
@@ -2570,19 +2571,19 @@ module lsg_tb;
     // one DONE for tile 5 every cycle, each with a queued successor
     @(negedge clk);
     at = cycle + 2;
-    for (int c = 0; c < 16; c++) begin
+    for (int c = 0; c < GUARD_ENTRIES; c++) begin
       dma_done(channel_id(5, c), at + c);
     end
     wait_dma_idle(300);
-    for (int c = 16; c < 32; c++) begin
+    for (int c = GUARD_ENTRIES; c < 2 * GUARD_ENTRIES; c++) begin
       wait_armed(channel_id(5, c), 300);
     end
-    $display("region_table: 16 DONEs for tile 5 taken in %0d cycles", channel_done_cycle[channel_id(5, 15)] - channel_done_cycle[channel_id(5, 0)] + 1);
+    $display("region_table: %0d DONEs for tile 5 taken in %0d cycles", GUARD_ENTRIES, channel_done_cycle[channel_id(5, GUARD_ENTRIES - 1)] - channel_done_cycle[channel_id(5, 0)] + 1);
 
     // DONE stream over the other tiles, one message per cycle
     stream_start = cycle;
     stream_taken = dma_taken;
-    for (int c = 0; c < 16; c++) begin
+    for (int c = 0; c < GUARD_ENTRIES; c++) begin
       for (int t = 0; t < tile_total; t++) begin
         if (t != 5) begin
           dma_done(channel_id(t, c));
@@ -2592,7 +2593,7 @@ module lsg_tb;
     wait_dma_idle(1000);
     $display("region_table: %0d DONEs with queued successors taken in %0d cycles", dma_taken - stream_taken, cycle - stream_start);
     for (int t = 0; t < tile_total; t++) begin
-      for (int c = 16; c < 32; c++) begin
+      for (int c = GUARD_ENTRIES; c < 2 * GUARD_ENTRIES; c++) begin
         wait_armed(channel_id(t, c), 500);
       end
     end
@@ -2609,11 +2610,11 @@ module lsg_tb;
     free_channel = channel_id(tile, 50);
     dma_illegal({DMA_DONE, 9'(free_channel), 53'b0});
     wait_dma_idle(100);
-    for (int c = 0; c < 17; c++) begin
+    for (int c = 0; c < GUARD_ENTRIES + 1; c++) begin
       dma_start(channel_id(tile, c), 1'b1, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
     end
-    wait_tile_armed(tile, 16, 500);
-    queued_channel = channel_id(tile, 16);
+    wait_tile_armed(tile, GUARD_ENTRIES, 500);
+    queued_channel = channel_id(tile, GUARD_ENTRIES);
     wait_cycles(20);
     if (channel_state[queued_channel] != CHANNEL_STARTED) begin
       fail($sformatf("channel %h should be queued", queued_channel));
@@ -2621,8 +2622,8 @@ module lsg_tb;
     dma_illegal({DMA_START, 9'(channel_id(tile, 0)), 1'b1, 26'h000_7800, 26'h000_78FF});
     dma_illegal({DMA_START, 9'(queued_channel), 1'b0, 26'h000_7900, 26'h000_79FF});
     dma_illegal({DMA_DONE, 9'(queued_channel), 53'b0});
-    dma_illegal({2'b00, 9'(channel_id(tile, 20)), 53'b0});
-    dma_illegal({2'b11, 9'(channel_id(tile, 21)), 53'b0});
+    dma_illegal({2'b00, 9'(channel_id(tile, GUARD_ENTRIES + 4)), 53'b0});
+    dma_illegal({2'b11, 9'(channel_id(tile, GUARD_ENTRIES + 5)), 53'b0});
     wait_dma_idle(200);
     wait_cycles(30);
     reg_expect(REG_ERROR_STATUS, 32'h0000_000B, 32'hFFFF_FFFF);

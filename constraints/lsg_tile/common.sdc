@@ -34,10 +34,11 @@ set_output_delay {*}$outside -max $spine_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESET
-# The raw reset is asynchronous to the tile's clock, so it is timed from the clock edge with no
-# budget outside. Its path to the synchronizer is bounded by one core period and has no hold
-# check; in test mode it passes the synchronizer's bypass and keeps its hold checks.
+# The raw reset comes from the top across the spine, so it has the spine budget. Its path to the
+# synchronizer is bounded by one core period and has no hold check, because it is asynchronous there.
+# In test mode it passes the synchronizer's bypass and is timed as a spine input.
 set reset_synchronizer [get_cells -hierarchical *reset_sync.u_sync.stage1*]
-set_input_delay {*}$outside 0 [get_ports rst_n]
+set_input_delay {*}$outside -max $spine_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n] -to $reset_synchronizer
 set_false_path -hold -from [get_ports rst_n] -to $reset_synchronizer

@@ -20,7 +20,11 @@ set channel 6.0
 set spine_minimum 60.0
 set end_minimum 20.0
 
-set die_height [expr {2 * $row_height * ceil((2 * $tile_height + $spine_minimum) / (2 * $row_height))}]
+# The height is set by the spine or, for a wider tile, by the width that the tiles and both ends
+# need at 3:1, whichever is more.
+set height_for_spine [expr {2 * $tile_height + $spine_minimum}]
+set height_for_ends [expr {(4 * $tile_width + 3 * $channel + 2 * $end_minimum) / 3.0}]
+set die_height [expr {2 * $row_height * ceil(max($height_for_spine, $height_for_ends) / (2 * $row_height))}]
 set die_width [expr {3 * $die_height}]
 set end_space [expr {($die_width - 4 * $tile_width - 3 * $channel) / 2}]
 if {$end_space < $end_minimum} {

@@ -8,7 +8,7 @@ package lsg_pkg;
   localparam int GRANULE_W = 26;       // address bits [31:6], 64-byte granules and lines
   localparam int PORTS = 4;
   localparam int TILES = 8;
-  localparam int GUARD_ENTRIES = 16;   // per tile, 12 to 20 accepted
+  localparam int GUARD_ENTRIES = 20;   // per tile, 12 to 20 accepted
 
   localparam logic [1:0] OP_LOAD = 2'd0;     // cmd[1:0]; cmd[3:2] is the access size, passed through
   localparam logic [1:0] OP_STORE = 2'd1;
