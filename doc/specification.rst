@@ -484,7 +484,11 @@ receiver along the spine edge.
      - 3,455 um2
 
 At the 54% utilization target the core needs 6,398 um2, about 114 x 57 um.
-The first synthesis replaces these figures.
+
+Synthesis at 20 entries replaces these figures.
+The flow sizes the core from the synthesized cell area, plus the scan flops'
+extra area and 8% for growth in the clock tree and repair, divided by 0.54.
+That gives a core of 124.2 x 61.0 um and a die of 126.4 x 63.2 um.
 
 The tile routes on M1 to M6.
 The third of its M6 tracks nearest the spine edge is one band, kept free of
@@ -501,6 +505,12 @@ With the tile above, four tiles and three channels take 486 um, and about
 20 um at each end hold the west (register port, JTAG, test) and east (DMA,
 NoC) interfaces, for a width of about 526 um.
 Two tile rows and a 60 um spine give a height of about 174 um.
+
+The 20-entry tile is wider, so at 3:1 a 60 um spine would leave only 18.5 um
+at each end.
+The height is therefore the larger of what the spine and what the width of
+four tiles, three 6 um channels and two 20 um ends need at 3:1.
+That gives a die of 563.8 x 187.9 um, a 61.6 um spine and 20.2 um ends.
 
 The spine holds, from west to east, the TAP, the register port and file and
 the BIST controller, then the directory at the centre, least distant from the
@@ -582,6 +592,15 @@ Port budgets
      - 8 ns on ``tck`` (4 ns in shift)
 
 Every budget counts from the mean clock arrival at the port registers.
+
+Every spine channel between a tile and the top is registered at both ends.
+The period is split into 40% (377 ps) for the top's register and logic, 20%
+(189 ps) for the route across the channel and the clock offset between the
+levels, and 40% inside the tile.
+The tile is therefore constrained with 566 ps of input and output delay on
+its spine ports (``guard_update_``, ``guard_ack_``, ``dir_req_``,
+``dir_rsp_``, ``window_``, ``tile_enable``, the scan and test ports and
+``rst_n``), and with the top's 400 ps on its cluster ports.
 Every port at the cluster, DMA and NoC edges is registered on the block's
 side, so a 400 ps budget leaves 943 - 400 - 28 = 515 ps, less the derate, for
 the wire and the register's setup.

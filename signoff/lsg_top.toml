@@ -58,3 +58,59 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n", "trst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers so that the tester drives the resets"
+
+# PORT BUDGETS IN SHIFT
+# The locked budgets hold in the other modes. In shift every clock runs at 10 ns, and the JTAG
+# budgets keep 40% of that period, because tdo launches on the falling edge.
+[[timing.port]]
+name = "cluster_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "local_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "dma_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "noc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "reg_port_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "tms"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tdi"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tdo"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# TEST PORTS AND RESETS, 40% of the core period
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.377]
+output_ns = [0.0, 0.377]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -61,13 +61,13 @@ set_output_delay {*}$jtag -max $jtag_budget [get_ports tdo]
 set_output_delay {*}$jtag -min 0 [get_ports tdo]
 
 # ASYNCHRONOUS RESETS
-# Each reset is asynchronous to its clock, so it is timed from its clock's edge with no budget
-# outside. Its path to its synchronizer (the tiles synchronize rst_n themselves) is bounded by one
-# core period and has no hold check; in test mode it passes the synchronizer's bypass and keeps its
-# hold checks.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$register 0 [get_ports reg_rst_n]
-set_input_delay {*}$jtag 0 [get_ports trst_n]
+# Each reset is asynchronous to its clock. Its path to its synchronizer (the tiles synchronize
+# rst_n themselves) is bounded by one core period and has no hold check. In test mode the tester
+# drives it through the synchronizer's bypass like a test input, so it has the test inputs' budget.
+foreach {reset clock} [list rst_n $core reg_rst_n $register trst_n $jtag] {
+  set_input_delay {*}$clock -max $test_budget [get_ports $reset]
+  set_input_delay {*}$clock -min 0 [get_ports $reset]
+}
 foreach {reset synchronizer} [list \
     rst_n [concat [get_cells u_core_reset_sync.u_sync.stage1*] [get_pins u_tile_*/rst_n]] \
     reg_rst_n [get_cells u_port_reset_sync.u_sync.stage1*] \

@@ -1,0 +1,194 @@
+Runs
+====
+
+Every run that decided something, in order.
+Flow runs use 8 threads, and their figures repeat exactly at that count.
+Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty,
+with ideal clocks before the clock tree, so hold figures are indicative only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - 1
+     - tile, 16 entries, first RTL
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 23,013
+     - 3,146
+   * - 2
+     - tile, 16 entries
+     - placement
+     - +50.3
+     - 0
+     - -10.1
+     - not routed
+     - not routed
+     - 22,595
+     - 3,418
+   * - 3
+     - top, 16 entries
+     - placement
+     - -7,102.7
+     - -635,026
+     - +4.3
+     - not routed
+     - not routed
+     - 47,527
+     - 6,475
+   * - 4
+     - top, 16 entries
+     - placement
+     - -4.8
+     - -15.9
+     - +4.8
+     - not routed
+     - not routed
+     - 46,223
+     - 6,352
+   * - 5
+     - tile, 17 to 20 entries
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 21,957 to 24,128
+     -
+   * - 6
+     - tile, 20 entries
+     - placement
+     - -1.6
+     - -1.6
+     - -9.0
+     - not routed
+     - not routed
+     - 25,541
+     - 3,821
+   * - 7
+     - top, 20 entries
+     - placement
+     - -16.2
+     - -80.1
+     - +6.3
+     - not routed
+     - not routed
+     - 47,649
+     - 6,525
+
+Run 1: first synthesis of the tile
+----------------------------------
+
+The first full tile RTL synthesized to 23,013 ASAP7 cells with 4,343 flops
+at 16 guard entries, against the estimate of 24,000 cells and 3,900 flops.
+The RTL then changed (gated T1 to T3 data registers, an input skid per port),
+and the same synthesis gave 21,237 cells and 4,656 flops.
+The extra flops are the skid registers, the acknowledge bookkeeping and the
+redirect and response buffers.
+
+Runs 2 to 4: both levels placed at 16 entries
+---------------------------------------------
+
+The tile placed at +50.3 ps with no negative slack, at 50.3% utilization.
+Its worst register paths run from the redirect FIFO's room flags to the
+ports' admission counts (+116 ps).
+
+The top's first placement read -7.1 ns on the TAP reset::
+
+    -7102.7  trst_n -> u_tap_reset_sync.u_sync.stage1$_DFF_P_/D
+    -1107.5  reg_rst_n -> u_port_reset_sync.u_sync.stage1$_DFF_P_/D
+
+The 8 ns JTAG and 2 ns register port budgets had been applied to the reset
+ports as well, on top of their one-period bound to the synchronizer.
+The resets are asynchronous, so their input delay is now zero and only the
+bound applies.
+The next run closed to -4.8 ps (run 4), with the rest of the worst paths in
+the directory's tracker response selection::
+
+    -4.8  noc_tx_credit -> u_directory.u_trackers.tx_credits[2]
+    -2.7  u_directory.tracker_wait_ack[40] -> dir_rsp_addr[193]
+    -2.7  u_directory.s4_same_set_previous -> u_directory.u_trackers.evict_pending[4]
+
+Run 5: setting the number of guard entries
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Tile cells after synthesis
+   * - 16
+     - 21,237
+   * - 17
+     - 21,957
+   * - 18
+     - 22,627
+   * - 20
+     - 24,128
+
+Each entry costs about 700 cells, and 20 entries come nearest the 24,000-cell
+estimate, so ``GUARD_ENTRIES`` was set to 20.
+The bench's region table run assumed 16 entries in its channel numbers and
+failed at 20 (a queued channel had armed).
+It now counts from ``GUARD_ENTRIES``, and every run passes at 20.
+
+Runs 6 and 7: both levels placed at 20 entries
+----------------------------------------------
+
+The tile grew to 126.4 x 63.2 um.
+At 3:1 with a 60 um spine, the top would then leave 18.5 um at each end, under
+the 20 um that the west and east interfaces need, and the floorplan stopped.
+The top's height is now the larger of the spine's need and the width that
+four tiles and both ends need at 3:1, which gives a 61.6 um spine and 20.2 um
+ends.
+
+The tile placed at -1.6 ps, within the -47 ps allowed at this stage.
+The top placed at -16.2 ps, within the same allowance.
+Its worst paths now end at the NoC output ports, whose registers sit in the
+directory's tracker logic rather than at the east edge::
+
+    -16.2  noc_tx_flit[115]$_DFF_P_/QN -> noc_tx_flit[115]
+    -14.4  noc_tx_flit[120]$_DFF_P_/QN -> noc_tx_flit[120]
+     -2.0  u_directory.tracker_wait_ack[18]$_SDFF_PP0_/QN -> dir_rsp_type[11]$_DFF_P_/D
+
+The cure for the next milestone is a region or placement guide that holds the
+NoC output registers at the east edge.
+
+Bench and mutants
+-----------------
+
+All twelve bench runs pass on the RTL in about 35 s under the sign-off
+command, including its Verilator build.
+The first mutant draw left five of 30 survivors over all modules and four of
+20 in control logic (replay slot addressing, region compares across the upper
+half, ARMED queues beyond eight entries, one evict flit per victim, BIST fault
+detection in macros that no fault reached).
+The bench gained distinct-address replays on every port, regions across the
+upper-half boundary, a held ARMED queue on every tile, victim checks through
+each tracker and faults in both macro types, and then caught 30 of 30 and 20 of
+20.
+At 20 entries the same draw caught 29 of 30 and 20 of 20, above the bars of
+26 and 14; the survivor is the region table's compare of an armed channel's
+bit 1 (``lsg_rt_channel_state.sv`` line 78), which the held-ARMED section no
+longer reaches with the new channel numbers. It needs a sharper test.
+
+What was not run
+----------------
+
+Clock trees, routing, GDS, parasitic extraction, IR drop, DRC and LVS, gate
+simulation and equivalence are the next milestone.
+Hold figures above are before the clock tree.
