@@ -80,7 +80,7 @@ clean-block:
 # Every step runs even after one fails, so the summary line counts them all.
 CI_STEPS := \
   "top lock, design, bench and mutants|signoff run signoff/lsg_top.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci_top" \
-  "tile lock, design and bench|signoff run signoff/lsg_tile.toml --only lock,design,bench -j 12 --out build/signoff/ci_tile" \
+  "tile lock, design, bench and mutants|signoff run signoff/lsg_tile.toml --only lock,design,bench,mutants -j 12 --out build/signoff/ci_tile" \
   "reference model|/usr/bin/python3 -m pytest -q -p no:cacheprovider model" \
   "tile flow to placement with its checks|$(MAKE) --no-print-directory ci-flow" \
   "tile early sign-off on the placed database|signoff run signoff/lsg_tile.toml --early build/lsg_tile/3_place.odb -j 12" \

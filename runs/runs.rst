@@ -186,6 +186,15 @@ At 20 entries the same draw caught 29 of 30 and 20 of 20, above the bars of
 bit 1 (``lsg_rt_channel_state.sv`` line 78), which the held-ARMED section no
 longer reaches with the new channel numbers. It needs a sharper test.
 
+The tile's own draw, judged by the same bench through ``u_tile_0`` to
+``u_tile_7``, caught 22 of 30 over all modules and 19 of 20 in control logic.
+The survivors are listed in ``signoff/pending`` and need sharper tests::
+
+    survivor 4:  lsg_reset_sync.sv:18 rst_n_in inverted in 'test_mode ? rst_n_in : synced'
+    survivor 11: lsg_tile_port.sv:316 g_entry[13].limit[20] stuck at 0 in the upper-half limit compare
+    survivor 12: lsg_tile_port.sv:342 't1_valid & fence_set' stuck at 1
+    survivor 22: lsg_tile_port.sv:201 '!replay_start' stuck at 1 in the admission ready
+
 What was not run
 ----------------
 

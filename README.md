@@ -37,7 +37,8 @@ placement uses ideal clocks; hold before the clock tree is indicative only.
 | scan chain lengths | within two flops | tile 8 x 627, top 6,102 to 6,103 | runs 6, 7 |
 | channels between tiles | at most 10 um | 6.0 um | run 7 |
 | outlines | tile 2:1, top 3:1 | tile 126.4 x 63.2 um, top 563.8 x 187.9 um | runs 6, 7 |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off on 4840d83 |
+| mutants at the top, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off on 4840d83 |
+| mutants in the tile, all / control | 26 of 30 / 14 of 20 | 22 of 30 / 19 of 20 (open, in `signoff/pending`) | sign-off on 4840d83 |
 | timing in every mode at SS and FF | closed | not run (needs the clock tree and routing) | |
 | static IR drop | 0.6% tile, 1.8% top | not run | |
 
@@ -56,7 +57,12 @@ meet the estimate.
   (counterexample C4).
 - The Murphi counterexamples are written as bench cases in
   `model/counterexamples.rst` but not yet run as bench tests.
-- One mutant survives at 20 entries (the region table's compare of an
+- The tile's own mutant draw leaves eight survivors over all modules (22 of
+  30 caught, the bar is 26): replay admission, the arm fence, an upper-half
+  limit compare, the window register, the guard table's reset and the
+  test-mode reset bypass, which no functional run reaches. Each needs a
+  sharper bench test; the row in `signoff/pending` keeps it open.
+- One mutant survives at the top at 20 entries (the region table's compare of an
   armed channel's bit 1); it needs a sharper test.
 - The top's `make check` still fails on two unconnected VSS rail pieces at the
   bottom edge of the end regions, and on unconstrained endpoints behind clock
@@ -93,7 +99,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest (installed by
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants, the reference model's tests, the tile through placement with its checks, `signoff run --early` on both levels |
+| `make ci` | the test command: lock, design, bench and mutants of both levels, the reference model's tests, the tile through placement with its checks, `signoff run --early` on both levels |
 | `make tile-place`, `make top-place` | a level from RTL to placed database in `build/LEVEL/` |
 | `make cells` | cell and flop counts of both synthesized netlists |
 | `make images BLOCK=LEVEL` | the placed layout picture |
