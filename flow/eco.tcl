@@ -27,8 +27,8 @@ report_stage eco_before $out/5_3_eco_before.rpt
 # Repair runs inside an incremental global route, whose callbacks drop the detailed wires of every
 # net that repair tries a move on. The database is therefore read again afresh, without the
 # router, and only the repair's threshold-voltage swaps are carried over to it, which keep each
-# cell's place and pin shapes and so every wire. A repair that needs any other change fails the
-# stage, since that would need new routing.
+# cell's place and pin shapes and so every wire. Any other change would need new routing, so it
+# is not applied but listed in 5_3_eco_skipped.rpt, and sign-off reports the paths that it left.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -55,10 +55,13 @@ foreach inst [$design getInsts] {
     lappend others "$name resized from $old_master to $master"
   }
 }
-if {[llength $others]} {
-  error "eco: [llength $others] changes need new routing: [join [lrange $others 0 9] {; }]"
+set skipped [open $out/5_3_eco_skipped.rpt w]
+puts $skipped "[llength $others] changes that need new routing, not applied"
+foreach change $others {
+  puts $skipped $change
 }
-puts "eco: [dict size $swaps] threshold-voltage swaps"
+close $skipped
+puts "eco: [dict size $swaps] threshold-voltage swaps, [llength $others] other changes not applied"
 
 # SWAPS ON THE ROUTED DATABASE
 set routed [odb::dbDatabase_create]

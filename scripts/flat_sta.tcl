@@ -216,5 +216,18 @@ if {[llength $channels]} {
   report_checks -path_delay $path_delay -from [get_property $worst_channel startpoint] -through $spine \
     -to [get_property $worst_channel endpoint] -format full_clock_expanded -digits 1
 }
+# TDO IN SHIFT
+# tdo launches on the falling edge of tck, and in shift its output delay keeps 4 ns of the 10 ns
+# period, so its slack is measured against that budget.
+if {$mode eq "shift"} {
+  set tdo_paths [find_timing_paths -path_delay $path_delay -to [get_ports tdo] -group_path_count 1]
+  if {![llength $tdo_paths]} {
+    fail "no timed path ends at tdo"
+  } else {
+    puts "\nworst $check path to tdo"
+    report_checks -path_delay $path_delay -to [get_ports tdo] -format full_clock_expanded -digits 1
+    puts [format "result %s %s tdo_%s_slack_ps %.1f" $mode $corner $check [get_property [lindex $tdo_paths 0] slack]]
+  }
+}
 puts [format "session took %d s" [expr {[clock seconds] - $started}]]
 finish
