@@ -131,10 +131,11 @@ signoff-top:
 	signoff run signoff/lsg_top.toml -j $(SIGNOFF_JOBS)
 
 # The project's own checks on the final views: scan shift through every chain, the four-state
-# reset simulation on the RTL and on the netlists, flat timing and the targets that the sign-off
-# command does not measure. Each runs even after one fails.
+# reset simulation on the RTL and on the netlists, memory BIST on the top's netlist with and without
+# an injected fault, flat timing and the targets that the sign-off command does not measure. Each
+# runs even after one fails.
 OWN_CHECKS := "scan-shift BLOCK=lsg_tile" "scan-shift BLOCK=lsg_top" "reset-x BLOCK=lsg_tile" "reset-x BLOCK=lsg_top" \
-  "reset-x-netlist BLOCK=lsg_tile" "reset-x-netlist BLOCK=lsg_top" "flat-sta" "check-targets"
+  "reset-x-netlist BLOCK=lsg_tile" "reset-x-netlist BLOCK=lsg_top" "bist-netlist" "flat-sta" "check-targets"
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \

@@ -19,11 +19,17 @@ TOP_DATABASE ?= build/lsg_top/6_final.odb
 STA_MODES ?= func shift capture bist
 STA_CLOCK_TREE ?= 1
 FORCE_X ?=
+# The BIST run links the tiles from their netlist, or from the tile RTL with BIST_TILE=rtl. Its fault
+# run sticks one bit of one macro, by the macro's index in the BIST status.
+BIST_TILE ?= netlist
+BIST_FAULT_MACRO ?= 4
+BIST_FAULT_ADDRESS ?= 177
+BIST_FAULT_BIT ?= 21
 
 SRAM_ARGUMENTS = $(if $(filter lsg_top,$(BLOCK)),$(addprefix --model ,$(SRAM_MODELS)))
 TILE_ARGUMENTS = $(if $(filter lsg_top,$(BLOCK)),--tile-netlist $(TILE_NETLIST))
 
-.PHONY: scan-shift reset-x reset-x-netlist flat-sta check-targets
+.PHONY: scan-shift reset-x reset-x-netlist flat-sta check-targets bist-netlist
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --block $(BLOCK) --netlist $(NETLIST) --chains $(CHAINS) $(SRAM_ARGUMENTS) \
@@ -36,6 +42,13 @@ reset-x:
 reset-x-netlist:
 	$(PYTHON) scripts/reset_x.py --block $(BLOCK) --netlist $(NETLIST) $(SRAM_ARGUMENTS) $(TILE_ARGUMENTS) \
 	  $(addprefix --force-x ,$(FORCE_X)) --out $(SCRIPTS_OUT)/reset_x_$(BLOCK)_netlist
+
+# BIST is a feature of the top, so the target sets BLOCK itself and NETLIST defaults to the top's.
+bist-netlist: override BLOCK = lsg_top
+bist-netlist:
+	$(PYTHON) scripts/bist_netlist.py --netlist $(NETLIST) --tile $(BIST_TILE) --tile-netlist $(TILE_NETLIST) \
+	  $(addprefix --model ,$(SRAM_MODELS)) --fault-macro $(BIST_FAULT_MACRO) --fault-address $(BIST_FAULT_ADDRESS) \
+	  --fault-bit $(BIST_FAULT_BIT) --out $(SCRIPTS_OUT)/bist_netlist
 
 # One sta session per mode and corner, four at a time on one thread each. Every session runs even
 # after one fails, and the figures of all of them are printed.
