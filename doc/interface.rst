@@ -366,6 +366,9 @@ holds a credit.
 A flit leaves two cycles after the directory picks it, because it passes a
 second register at the NoC edge, and a returned credit can be spent from the
 second cycle after ``noc_tx_credit`` is high.
+A received flit is registered at the NoC edge as well and enters the receive
+buffer one cycle after ``noc_rx_valid``; its credit is returned when the
+directory takes it from the buffer.
 
 .. list-table:: Flit fields
    :header-rows: 1

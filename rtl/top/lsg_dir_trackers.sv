@@ -288,9 +288,21 @@ module lsg_dir_trackers
   logic [GRANULE_W-1:0] rx_line [RX_DEPTH];
   logic [TILES-1:0]     rx_sharers [RX_DEPTH];
 
+  // The link leaves less than half the period inside, and the buffer's clock gates take their
+  // enable some 150 ps before the registers' clock, so the received flit is registered at the NoC
+  // edge first. A flit in this register holds a credit, so the buffer still never overflows.
+  localparam int RX_LINK_W = 4 + 3 + GRANULE_W + TILES;
+
+  logic                 rx_valid_q;
+  logic [RX_LINK_W-1:0] rx_link_q;
+
+  always_ff @(posedge clk) begin
+    rx_link_q <= noc_rx_flit[127:87];
+  end
+
   always_comb begin
     for (int e = 0; e < RX_DEPTH; e++) begin
-      rx_entry_write[e] = noc_rx_valid & (rx_write == 2'(e));
+      rx_entry_write[e] = rx_valid_q & (rx_write == 2'(e));
     end
   end
 
@@ -309,10 +321,7 @@ module lsg_dir_trackers
     );
 
     always_ff @(posedge entry_clk) begin
-      stored_type <= noc_rx_flit[127:124];
-      stored_id <= noc_rx_flit[123:121];
-      stored_line <= noc_rx_flit[120:95];
-      stored_sharers <= noc_rx_flit[94:87];
+      {stored_type, stored_id, stored_line, stored_sharers} <= rx_link_q;
     end
 
     assign rx_type[e] = stored_type;
@@ -357,16 +366,18 @@ module lsg_dir_trackers
       rx_write <= 2'd0;
       rx_read <= 2'd0;
       rx_count <= 3'd0;
+      rx_valid_q <= 1'b0;
       noc_rx_credit <= 1'b0;
     end else begin
-      rx_write <= rx_write + {1'b0, noc_rx_valid};
+      rx_write <= rx_write + {1'b0, rx_valid_q};
       rx_read <= rx_read + {1'b0, rx_pop};
-      rx_count <= rx_count + {2'b00, noc_rx_valid} - {2'b00, rx_pop};
+      rx_count <= rx_count + {2'b00, rx_valid_q} - {2'b00, rx_pop};
+      rx_valid_q <= noc_rx_valid;
       noc_rx_credit <= rx_pop;
     end
   end
 
-  assign rx_empty = (rx_count == 3'd0);
+  assign rx_empty = (rx_count == 3'd0) & ~rx_valid_q;
 
   always_ff @(posedge recall_line_clk) begin
     recall_line <= head_line;
