@@ -215,6 +215,13 @@ proc sink_arrival {net} {
   return [expr {$count ? $total / $count : 0.0}]
 }
 
+# The balance edits the tree between timing updates, and the incremental update then stopped on a
+# stale level at a lockup latch (STA-2300), so the graph is levelized again after each edit.
+proc relevelize {} {
+  sta::levelize
+  sta::arrivals_invalid
+}
+
 # A chain of delay buffers in front of a buffer's input.
 set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set pad_index 0
@@ -236,6 +243,7 @@ proc pad_input {buffer count} {
   }
   $input disconnect
   $input connect $net
+  relevelize
 }
 
 # BALANCE
@@ -259,6 +267,7 @@ set pad_delay 25.0
 # 35 ps after the top's: balanced, those ports read -34 ps after the tree. The spine channels
 # carry the offset inside their 189 ps share for the route and the clock offset between levels.
 set tile_lateness 35.0
+
 for {set pass 0} {$pass < 4} {incr pass} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -289,6 +298,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       if {[string match BUF* [[$feed_buffer getMaster] getName]] && [[$feed_buffer findITerm A] getNet] ne "NULL"} {
         [$tap findITerm A] disconnect
         [$tap findITerm A] connect [[$feed_buffer findITerm A] getNet]
+        relevelize
         set action ", one level up"
       }
     } elseif {$early > $pad_delay / 2} {
