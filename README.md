@@ -13,21 +13,25 @@ TAP and memory BIST, with six SRAM macros. The target is ASAP7 at 1.06 GHz
 
 The design is **not signed off**. The tile is routed to GDS and its sign-off
 run at commit c192021 gave **SIGNOFF PASS** (run 16 of `runs/runs.rst`,
-recorded in `runs/signoff.csv`). The top is placed at 0.0 ps, its clock tree
-is built and balanced, and it is globally routed with no overflow (run 17),
-but it is not yet detail-routed, so it has no GDS and no full sign-off run.
-The top after its clock tree is pictured in `runs/place_top.png`.
+recorded in `runs/signoff.csv`). The top, at the current RTL, has its clock
+tree built and balanced and is globally routed with no overflow (run 19), but
+it misses setup by 210.7 ps and hold by 73.9 ps on the global route's
+parasitics. Its one detailed route (run 18, at the previous RTL) was stopped
+by the kernel for lack of memory in its eighth iteration, at 24 violations.
+The top therefore has no GDS and no full sign-off run.
+The placed top is pictured in `runs/place_top.png`.
 
 The RTL was frozen at commit 3483484. The second review of the plan then found
-faults that changed it (see below), and the RTL as of commit b22fcb3 is the
-current freeze.
+faults that changed it (see below), and the clock-tree run 18 found that the
+received NoC flit was not registered at the edge, as the specification asks.
+The RTL as of commit a147dc5 is the current freeze.
 
 ## Targets and results
 
 Tile figures come from `signoff run signoff/lsg_tile.toml --record` on the
 tile that the flow builds at commit c192021 (run 16); the bench figures from
-the same run. Top figures come from run 17 at commits 270d573 (clock tree) and b162a8e
-(global route).
+the same run. Top figures come from run 19, the flow at commit 823b40f (merged into
+main as 1e418fd), whose clock tree and global route the README quotes.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,24 +41,25 @@ the same run. Top figures come from run 17 at commits 270d573 (clock tree) and b
 | directory lookups per cycle, read / write stream | stated in the specification | 1.0 / 0.502 | bench `directory_rate` |
 | BIST run | under 20,000 cycles | 17,927 by design; 18,007 as bounded by the bench's polling | bench `bist` |
 | tile cells | about 24,000 | 24,967 after synthesis, 31,952 placed after routing | run 16 |
-| top cells, own logic | about 16,000 | 40,037 after synthesis (2.5 times) | run 17 |
+| top cells, own logic | about 16,000 | 40,069 after synthesis (2.5 times) | run 19 |
 | tile setup slack, SS, func / shift / capture | 0 | +3.6 / +64.6 / +2.1 ps | run 16, sign-off |
 | tile hold slack, FF, every mode | 0 | +6.6 ps | run 16, sign-off |
 | tile utilization | 54% | 54.2% | run 16, sign-off |
-| SLVT share | at most 35% | tile 3.9%, top 4.2% placed | runs 16, 17 |
+| SLVT share | at most 35% | tile 3.9%, top 5.4% after global route | runs 16, 19 |
 | tile clock | | 246 ps latency at SS, 49 ps skew | run 16, sign-off |
 | scan chain lengths | within two flops | tile 8 x 627; top 6,315 and 6,314, placed | runs 16, 17 |
 | tile static IR drop | at most 0.6% | 0.28% on each rail | run 16, sign-off |
 | tile power, workload | | 5.38 mW | run 16, sign-off |
 | tile DRC, LVS, routing | clean | 0 violations, no open or short | run 16, sign-off |
-| coverage, lines / branches | 90% | tile 100% / 100%, top 99.7% / 99.5% | run 16, bench runs at c192021 |
-| mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20, top 30 of 30 / 20 of 20 | run 16, bench runs at c192021 |
+| coverage, lines / branches | 90% | tile 100% / 100%, top 99.5% / 99.3% | run 16; top bench run at a147dc5 |
+| mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20, top 100% / 100% | run 16; top bench run at a147dc5 |
 | setup slack at placement | no worse than -47 ps | tile -1.1 ps, top 0.0 ps | runs 16, 17 |
-| top setup after the clock tree | 0 | -54.7 ps (TNS -518 ps), hold -10.7 ps | run 17 |
-| top global route | no overflow | 0 overflow, 19.1% of tracks | run 17 |
-| top setup after global route and its repair | 0 | -78.4 ps (32 endpoints) | run 17 |
-| top hold on global-route parasitics, before repair | 0 | -122.5 ps (3,590 endpoints), repair stopped | run 17 |
-| channels between tiles | at most 10 um | 6.00 to 6.05 um | run 17 |
+| top setup after the clock tree | 0 | -29.4 ps (TNS -317 ps), hold +2.9 ps | run 19 |
+| top global route | no overflow | 0 overflow, 18.8% of tracks | run 19 |
+| top setup and hold after global route and its repair | 0 | setup -210.7 ps (TNS -88,205 ps), hold -73.9 ps | run 19 |
+| top detailed route | clean | stopped out of memory at 24 violations, iteration 8 | run 18 |
+| BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit | `make bist-netlist` on the synthesized, placed and globally routed top of the previous RTL |
+| channels between tiles | at most 10 um | 6.00 to 6.05 um | run 17 (same floorplan in run 19) |
 | top timing, power, IR, DRC, LVS | signed off | not run: the top is not routed | |
 
 Outlines with the tile at 54% utilization: the tile is 131.8 x 65.9 um (2:1)
@@ -99,34 +104,46 @@ freeze; later changes need a reason from a report, a review or a failing test.
   bench test; the protocol model has the cover range and an invariant that no
   access reaches a started transfer's region.
 - The top's `make check` passes in all four modes and the flow SDC, and
-  `make check-floorplan` passes on the placed top.
+  `make check-floorplan` passes on the placed top (run 17, at the previous
+  RTL; not run again on run 19's placement).
+- The received NoC flit passes a register at the east edge, as every NoC port
+  should (commit a147dc5). After the clock tree that took the top from
+  -62.9 ps (run 18) to -29.4 ps (run 19); the bench, coverage and mutants pass.
 - The flow SDC's relaxation of `test_mode`, `scan_en`, `scan_in` and the
   resets has a written proof by mode in `constraints/lsg_top/flow.sdc`:
   shift (10 ns) is the one sign-off mode that sensitizes those paths.
 - The project's own scripts: `make scan-shift`, `reset-x`, `reset-x-netlist`,
-  `flat-sta` and `check-targets`, each seen to fail on a bad input.
+  `bist-netlist`, `flat-sta` and `check-targets`, each seen to fail on a bad
+  input. `make bist-netlist` passes, clean and with a stuck bit, on the top's
+  synthesized, placed and globally routed netlists of the previous RTL.
 
 ## Open items
 
-- The top is not detail-routed. On global-route parasitics hold fails at
-  3,590 endpoints (-122.5 ps), and the run was stopped in hold repair. The
-  tile tree's long branches scale less with the corner than the register
-  tree, so the tiles, 38 ps after the top's registers at SS, come about 84 ps
-  after them at FF, and the cluster nets, which run untouched from the die
-  edge into the tiles, cannot be repaired at the top (-43 ps at
-  `u_tile_6/cluster_ack_addr[5]`). The tile tree's branches are now
-  buffered at most 50 um apart, which before repair brings that hold path to
-  -3.9 ps; that tree has not been routed yet. Detailed routing, GDS and sign-off of the
-  top, the top's scan shift and reset simulations on its final netlist, flat
-  timing, design review R10 (shift timing of `tdo`) and `make handoff` wait
-  for it; `make signoff` stops at the top's global route until then.
-- After global routing and its repair the top reads -78.4 ps setup at 32
-  endpoints; after the clock tree the worst paths ran from `noc_rx_valid` at
-  the east edge into the directory's receive-entry clock gates, whose clock
-  pins come about 100 ps before their registers.
-- The four-state reset simulation passes on the top's RTL and on its
-  synthesized netlist (with the routed tile's netlist) since `trst_n` is
-  synchronized into `clk`; it has not run on a final top netlist.
+- The top is not detail-routed, so its GDS, sign-off in every mode, the own
+  scripts on its final netlist (scan shift, four-state reset, BIST, flat
+  timing with the `tdo` report of design review R10) and `make handoff` wait
+  for it; `make signoff` stops at the top's detailed route until then.
+- The top's one detailed route (run 18, previous RTL) reached 24 violations in
+  seven iterations at 15 to 19 GB, then grew to 43 GB in its eighth and was
+  stopped by the kernel for lack of memory, with a global route and two BIST
+  simulations running beside it on the 47 GB machine.
+- The top's timing on the global route's parasitics (run 19): setup -210.7 ps
+  (TNS -88,205 ps) and hold -73.9 ps, against -29.4 ps and +2.9 ps after the
+  clock tree. Two causes are seen in the paths:
+  - hold buffers for the SRAMs' 50 ps input hold lie on setup-critical paths
+    into them (five of them, about 300 ps, on
+    `u_directory.u_trackers.recall_state[0]` to `u_way_2.u_macro/ce_in`);
+  - nets of the register read path span the spine on the global route
+    (a BUFx8 with 32 loads at 392 ps in run 18), and repair at global
+    route recovers only part of it (-289 to -126 ps before hold repair).
+  Hold repair at global route starts from -160.6 ps on scan-shift paths.
+- After the clock tree the worst path runs from `dma_msg_valid` into the
+  region table's input clock gate (-29.4 ps), the same pattern that the NoC
+  receive register removed: the gate takes its enable about 150 ps before the
+  registers' clock.
+- The four-state reset simulation passes on the top's RTL at a147dc5 and, at
+  the previous RTL, on its synthesized netlist (with the routed tile's
+  netlist); it has not run on a final top netlist.
 - In capture the top's resets are held inactive (`constraints/lsg_top/common.sdc`):
   `rst_n` runs about 400 um from its port to the farthest tile and missed its
   189 ps share of one core period by 103 ps. The tile alone still times it as
@@ -136,8 +153,9 @@ freeze; later changes need a reason from a report, a review or a failing test.
 - The reference model keeps 16 guard entries where the design has 20.
 - The full-size `messages_guard` Murphi run does not finish in 300 s at four
   threads; `make model` runs three cut guard runs instead (`model/README.rst`).
-- The tile's ECO stage handles only threshold-voltage swaps; a repair that
-  adds or moves cells fails the stage.
+- The ECO stage applies only threshold-voltage swaps. A repair that would add
+  or resize cells is listed in `5_3_eco_skipped.rpt` and not applied, and
+  sign-off reports the paths that it leaves.
 - Chip-level NoC wires over the tiles are not modelled at the top.
 
 ## Layout of the repository
@@ -170,7 +188,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest (installed by
 | `make tile-final`, `make top-final` | a level from RTL to GDS in `build/LEVEL/`, one database a stage (`make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` with `BLOCK=LEVEL` stop earlier) |
 | `make views` | the tile's LEF and its Liberty at SS, TT and FF, one corner a session, from the routed tile |
 | `make signoff` | both levels to GDS, `signoff run` on each and `make own-checks`; hours, outside CI |
-| `make own-checks` | scan shift through every chain, the four-state reset simulation on RTL and netlists, flat timing and the floorplan and scan targets on the final databases |
+| `make own-checks` | scan shift through every chain, the four-state reset simulation on RTL and netlists, memory BIST on the top's netlist (`make bist-netlist`, clean and with a stuck bit), flat timing with the `tdo` path in shift, and the floorplan and scan targets on the final databases |
 | `make handoff` | collects the hand-off views in `build/handoff/`: GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, scan chain definitions and the BIST procedure |
 | `make check BLOCK=LEVEL`, `make check-floorplan BLOCK=LEVEL` | the placed level against its constraints in every mode, legality and supplies, and against the floorplan and scan targets |
 | `make cells` | cell and flop counts of both synthesized netlists |
