@@ -151,6 +151,26 @@ detailed routing on the parasitics are extracted.
      - not routed
      - 56,277 after the tree
      - 7,528
+   * - 18
+     - top, tile tree buffered 50 um apart (7aef26b)
+     - detailed route, stopped out of memory
+     - -62.9 after the tree; -160.9 after global route
+     - -595 after the tree; -10,544 after global route
+     - -1.8 after the tree; -25.2 after global route
+     - 0 (19.1% of tracks)
+     - 24 in iteration 7
+     - 58,768 after global route
+     - 7,730
+   * - 19
+     - top, NoC receive register (a147dc5), tree re-levelized (823b40f)
+     - global route
+     - -29.4 after the tree; -210.7 after global route
+     - -317 after the tree; -88,205 after global route
+     - +2.9 after the tree; -73.9 after global route
+     - 0 (18.8% of tracks)
+     - not routed
+     - 58,905 after global route
+     - 7,749
    * - 16
      - tile, review changes, M5 straps 0.216 um at 2.7 um
      - GDS, sign-off PASS
@@ -561,11 +581,79 @@ Before repair, on placement parasitics of the same placement, that gives::
 at the cost of about 75 ps more insertion delay at SS.
 It has not yet been through repair, global routing or routing.
 
+Run 18: the buffered tile tree, repaired and routed
+---------------------------------------------------
+
+The tile tree of run 17 with its branches buffered at most 50 um apart went
+through the tree's repair, global routing and detailed routing.
+After the tree setup read -62.9 ps and hold -1.8 ps, with 5,110 hold buffers
+(hold started at -109.6 ps on scan-shift paths).
+The tiles' clock pins arrive at 352 ps and the top's registers, padded to
+match them, at 588 ps on average, spread from 534 to 665 ps.
+The worst paths ran from ``noc_rx_valid``, which went unregistered into the
+receive buffer's clock gates and counter::
+
+    input external delay             510.0   (link share, from the mean arrival)
+    port to the directory            ~135    (one 218 ps-slew wire)
+    clock gate clock pin             415 ps, 177 ps before the mean register
+    -62.9  noc_rx_valid -> u_directory.u_trackers.gen_rx_entry[3].u_gate.u_icg/ENA
+    -57.2  noc_rx_valid -> u_directory.u_trackers.rx_count[2]/D
+
+The specification asks for every NoC port to be registered on the block's
+side, so the received flit and its valid now pass an edge register
+(commit a147dc5; bench 17 of 17, coverage 99.5% and 99.3%, mutants 100%).
+
+Global routing left no overflow.
+Setup repair on its parasitics reached -66.0 ps; after hold repair the stage
+ended at -160.9 ps, led by the register read path, where one BUFx8 drives 32
+loads along the spine (392 ps on the route's parasitics, against 199 ps on
+placement estimates)::
+
+    -178.1  _66375_ (access_addr copy) -> access_rdata[19]/D
+    -17.5   cluster_req_cmd[29] -> u_tile_1/cluster_req_cmd[13]
+
+Detailed routing reached 24 violations after seven iterations at 15 to 19 GB.
+In the eighth (stubborn tiles) its memory rose to 43 GB, and the kernel
+stopped it; a global route and two gate-level simulations ran beside it on
+the 47 GB machine.
+
+Run 19: the top with the NoC receive register
+---------------------------------------------
+
+The tree builder then stopped in the first balance pass, on the first timing
+query after a pad was inserted (STA-2300, a lockup latch's level stale against
+the search's), on one thread as on eight.
+A full ``sta::levelize`` after each edit of the tree cured it (commit 823b40f).
+
+After the tree: setup -29.4 ps (TNS -317 ps), hold +2.9 ps, registers at
+599 ps and tiles at 614 ps in the balance passes::
+
+    -29.4  dma_msg_valid -> u_region_table.u_input_gate.u_icg/ENA
+    -18.6  u_directory.write_back_count[0] -> u_directory.u_way_1.u_macro/addr_in[3]
+    -12.4  cluster_req_cmd[13] -> u_tile_0/cluster_req_cmd[13]
+
+Global routing left no overflow (18.8% of tracks).
+Setup repair on its parasitics went from -289.0 ps to -126.3 ps, and hold
+repair from -160.6 ps on scan-shift paths; the stage ended at -210.7 ps
+(TNS -88,205 ps) and hold -73.9 ps.
+The worst path shows hold buffers for the SRAMs' 50 ps input hold on a
+setup-critical path (read again with the route rebuilt in a session of its
+own, at SS)::
+
+    u_directory.u_trackers.recall_state[0]/CLK           794.7
+    ... 14 cells of the way-enable logic                  1414.2
+    hold22153, hold21747 (BUFx2, 107 and 86 ps slew)      1583.6
+    _57792_ (OR3x1), hold21748, hold17593                 1738.5
+    u_directory.u_way_2.u_macro/ce_in, clock at 1689.2, setup 50
+    -62.0 slack in that session, -210.7 in the flow's two-corner report
+
+The top was not detail-routed at this RTL.
+
 What was not run
 ----------------
 
-The top has not been detail-routed, so its GDS, parasitic extraction, IR
-drop, DRC, LVS, gate simulation, equivalence and sign-off have not run, nor
-the own scripts on its final netlist.
+The top has not been detail-routed to the end, so its GDS, parasitic
+extraction, IR drop, DRC, LVS, gate simulation, equivalence and sign-off have
+not run, nor the own scripts on its final netlist.
 The tile's figures above are from its sign-off run (run 16); the top's are
 the flow's own reports.
