@@ -58,7 +58,7 @@ main as 1e418fd), whose clock tree and global route the README quotes.
 | top global route | no overflow | 0 overflow, 18.8% of tracks | run 19 |
 | top setup and hold after global route and its repair | 0 | setup -210.7 ps (TNS -88,205 ps), hold -73.9 ps | run 19 |
 | top detailed route | clean | stopped out of memory at 24 violations, iteration 8 | run 18 |
-| BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit | `make bist-netlist` on the synthesized, placed and globally routed top of the previous RTL |
+| BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit; done read 18,007 cycles after start | `make bist-netlist` on run 19's global-route netlist, and on the previous RTL's synthesized, placed and routed netlists |
 | channels between tiles | at most 10 um | 6.00 to 6.05 um | run 17 (same floorplan in run 19) |
 | top timing, power, IR, DRC, LVS | signed off | not run: the top is not routed | |
 
@@ -114,8 +114,9 @@ freeze; later changes need a reason from a report, a review or a failing test.
   shift (10 ns) is the one sign-off mode that sensitizes those paths.
 - The project's own scripts: `make scan-shift`, `reset-x`, `reset-x-netlist`,
   `bist-netlist`, `flat-sta` and `check-targets`, each seen to fail on a bad
-  input. `make bist-netlist` passes, clean and with a stuck bit, on the top's
-  synthesized, placed and globally routed netlists of the previous RTL.
+  input. `make bist-netlist` passes, clean and with a stuck bit, on run 19's
+  global-route netlist of the top and on the previous RTL's synthesized,
+  placed and globally routed netlists.
 
 ## Open items
 
