@@ -13,50 +13,43 @@ module lsg_rt_ack_queue #(
   output logic [WIDTH-1:0] head_data
 );
 
-  logic [DEPTH-1:0] valid;                       // thermometer, slot 0 is the head
-  logic [WIDTH-1:0] slot [DEPTH];
-  logic [DEPTH-1:0] remaining;
-  logic [DEPTH-1:0] first_free;
+  localparam int POINTER_W = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]     slot [DEPTH];
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W:0]   count;
+  logic [POINTER_W:0]   next_count;
 
   // The depth equals the guard entries of a tile. A channel stays unacknowledged until its ARMED
-  // is sent, and each one holds a guard entry, so the queue cannot overflow.
-  assign remaining = pop ? valid >> 1 : valid;
+  // is sent, and each one holds a guard entry, so the queue cannot overflow. The arbiter's grant
+  // reaches only the pointers and the count, never the slots.
+  assign next_count = count + (POINTER_W + 1)'(push) - (POINTER_W + 1)'(pop);
 
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      first_free[k] = !remaining[k] && (k == 0 || remaining[k-1]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (pop) begin
+        read_pointer <= read_pointer == POINTER_W'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      end
+      if (push) begin
+        write_pointer <= write_pointer == POINTER_W'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      end
+      count <= next_count;
+      head_valid <= next_count != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-    end else if (push) begin
-      valid <= remaining | first_free;
-    end else begin
-      valid <= remaining;
+    if (push) begin
+      slot[write_pointer] <= push_data;
     end
   end
 
-  for (genvar k = 0; k < DEPTH; k++) begin : gen_slot
-    if (k < DEPTH - 1) begin : gen_shift
-      always_ff @(posedge clk) begin
-        if (pop && valid[k+1]) begin
-          slot[k] <= slot[k+1];
-        end else if (push && first_free[k]) begin
-          slot[k] <= push_data;
-        end
-      end
-    end else begin : gen_last
-      always_ff @(posedge clk) begin
-        if (push && first_free[k]) begin
-          slot[k] <= push_data;
-        end
-      end
-    end
-  end
-
-  assign head_valid = valid[0];
-  assign head_data = slot[0];
+  assign head_data = slot[read_pointer];
 
 endmodule
