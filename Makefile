@@ -41,9 +41,11 @@ grt: cts
 	@$(STAGE) $(OUT)/5_1_grt.odb $(OUT)/4_cts.odb $(VIEWS) flow/global_route.tcl $(wildcard flow/$(BLOCK)/route.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
 	  $(OPENROAD) flow/global_route.tcl
 
+# The top routes with a script of its own (flow/lsg_top/detail_route.tcl).
+ROUTE_SCRIPT := $(firstword $(wildcard flow/$(BLOCK)/detail_route.tcl) flow/detail_route.tcl)
 route: grt
-	@$(STAGE) $(OUT)/5_2_route.odb $(OUT)/5_1_grt.odb flow/detail_route.tcl $(LIBRARY) -- \
-	  $(OPENROAD) flow/detail_route.tcl
+	@$(STAGE) $(OUT)/5_2_route.odb $(OUT)/5_1_grt.odb $(ROUTE_SCRIPT) $(LIBRARY) -- \
+	  $(OPENROAD) $(ROUTE_SCRIPT)
 
 eco: route
 	@$(STAGE) $(OUT)/5_3_eco.odb $(OUT)/5_2_route.odb flow/eco.tcl $(LIBRARY) $(CONSTRAINTS) -- \

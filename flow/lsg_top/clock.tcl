@@ -104,10 +104,16 @@ dict for {feed pins} $groups {
 puts "[dict size $groups] clock gate groups on the register tree"
 
 # SRAMS
-# Each SRAM goes on its nearest leaf, with the registers that drive and take its data.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the input of its nearest leaf,
+# so that it is clocked with the registers on that leaf. Hung on the leaf's own net (runs 17 to
+# 19), its pin and wire loaded the leaf to 35 fF. The SRAM then came 96 ps after the register
+# that drives bist_ce at FF, and each of its inputs took five hold buffers, which then sat on the
+# setup paths into it.
 foreach iterm $macro_pins {
   if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
-    $iterm connect [[[nearest_leaf $iterm] findITerm Y] getNet]
+    set leaf_input [[[nearest_leaf $iterm] findITerm A] getNet]
+    lassign [pin_center $iterm] x y
+    $iterm connect [add_tap $leaf_input $x $y]
   }
 }
 

@@ -1,0 +1,25 @@
+source flow/lib/kit.tcl
+
+set block $::env(BLOCK)
+set out build/$block
+source flow/$block/setup.tcl
+set_thread_count $threads
+
+read_db $out/5_1_grt.odb
+
+# DETAILED ROUTE
+# The router stops after its guide iterations. In run 18 the first stubborn-tile iteration grew
+# from 16 to 43 GB on the 47 GB machine without clearing any of the last 24 markers, so what is
+# left after eight iterations goes to 5_2_route_drc.rpt and is listed. The seed is fixed so that a
+# run at the block's thread count repeats exactly.
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+detailed_route -output_drc $out/5_2_route_drc.rpt -output_maze $out/5_2_maze.log \
+  -or_seed 1 -droute_end_iter 8 -verbose 1
+check_antennas -report_file $out/5_2_antennas.rpt
+write_db $out/5_2_route.odb
+
+# PARASITICS FOR THE ECO
+# Extraction drops the router's patches, so it runs after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $out/5_2_route.spef
