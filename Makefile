@@ -38,7 +38,7 @@ cts: place
 	  $(OPENROAD) flow/cts.tcl
 
 grt: cts
-	@$(STAGE) $(OUT)/5_1_grt.odb $(OUT)/4_cts.odb $(VIEWS) flow/global_route.tcl $(wildcard flow/$(BLOCK)/route.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
+	@$(STAGE) $(OUT)/5_1_grt.odb $(OUT)/4_cts.odb $(VIEWS) flow/global_route.tcl $(wildcard flow/$(BLOCK)/route.tcl flow/$(BLOCK)/route_balance.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
 	  $(OPENROAD) flow/global_route.tcl
 
 # The top routes with a script of its own (flow/lsg_top/detail_route.tcl).

@@ -25,6 +25,11 @@ pin_access
 global_route -congestion_report_file $out/5_1_congestion.rpt -congestion_iterations 100 -verbose
 write_db $out/5_1_grt_unrepaired.odb
 
+# A level may prepare its database on the routed estimates before repair.
+if {[file exists flow/$block/route_balance.tcl]} {
+  source flow/$block/route_balance.tcl
+}
+
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
 repair_design

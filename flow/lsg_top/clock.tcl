@@ -323,6 +323,14 @@ set_propagated_clock [all_clocks]
 # five stages, so the hold margin is the tile's.
 set clock_tree_built 1
 read_sdc_strict $flow_sdc
+
+# Gate cloning copied clock gates in run 19 and left the copies' clock pins unconnected, so the
+# gates are kept out of repair.
+foreach inst [$design getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100

@@ -1,0 +1,129 @@
+# CLOCK GATES KEPT OUT OF REPAIR
+# Gate cloning in run 19's repairs copied clock gates and left the copies' clock pins unconnected,
+# which sign-off's structure and equivalence checks found. Clock gates are therefore not touched.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# CLOCK BALANCE ON THE GLOBAL ROUTE
+# The tree is balanced on placement estimates. In run 19 the global route then put the tiles'
+# clock pins 130 ps later at FF and the top's registers 45 ps later, because the tile tree's
+# branches routed round the SRAMs at up to 2.4 times their estimated length, and every tile input
+# missed hold by up to 100 ps. So the balance of clock.tcl is measured again here, on the routed
+# estimates, and delay buffers go in front of whichever tree comes early.
+set design [ord::get_db_block]
+set view [open build/lsg_tile/lsg_tile_SS.lib r]
+set view_text [read $view]
+close $view
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view_text -> tile_insertion]} {
+  error "the tile's view gives no clock tree path"
+}
+
+proc pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Mean arrival at the registers and SRAMs fed by a net, through buffers and clock gates.
+proc sink_arrival {net} {
+  set total 0.0
+  set count 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} continue
+      set master [[$sink getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[[$sink getInst] findITerm Y] getNet]
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend nets [[[$sink getInst] findITerm GCLK] getNet]
+      } else {
+        set total [expr {$total + [pin_arrival $sink]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+# The register tree hangs from clkbuf_0_clk and the tile tree from the other buffer on the clock
+# port's net, each behind the delay buffers that clock.tcl put in front of it.
+set register_root [$design findInst clkbuf_0_clk]
+if {$register_root eq "NULL"} {
+  error "the register tree has no root buffer clkbuf_0_clk"
+}
+set tile_pins {}
+foreach inst [$design getInsts] {
+  if {[[$inst getMaster] getName] eq "lsg_tile"} {
+    lappend tile_pins [$inst findITerm clk]
+  }
+}
+proc tree_head {inst} {
+  set root [[ord::get_db_block] findNet clk]
+  while {[[$inst findITerm A] getNet] ne $root} {
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  }
+  return $inst
+}
+proc tile_driver {iterm} {
+  return [[[$iterm getNet] getFirstOutput] getInst]
+}
+set register_head [tree_head $register_root]
+set tile_head [tree_head [tile_driver [lindex $tile_pins 0]]]
+foreach iterm $tile_pins {
+  if {[tree_head [tile_driver $iterm]] ne $tile_head} {
+    error "the tiles' clock pins do not share one tree"
+  }
+}
+
+proc balance_offset {} {
+  global register_root tile_pins tile_insertion
+  set registers [sink_arrival [[$register_root findITerm Y] getNet]]
+  set tiles 0.0
+  foreach iterm $tile_pins {
+    set tiles [expr {$tiles + [pin_arrival $iterm] + $tile_insertion}]
+  }
+  set tiles [expr {$tiles / [llength $tile_pins]}]
+  puts [format "routed balance: registers %.1f ps, tiles %.1f ps" $registers $tiles]
+  return [expr {$tiles - $registers}]
+}
+
+# The tiles' registers come 35 ps after the top's, as in clock.tcl.
+set tile_lateness 35.0
+set pad_delay 25.0
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+estimate_parasitics -global_routing
+set offset [expr {[balance_offset] - $tile_lateness}]
+set pads [expr {int(round(abs($offset) / $pad_delay))}]
+if {$pads > 0} {
+  set head [expr {$offset > 0 ? $register_head : $tile_head}]
+  puts "routed balance: $pads delay buffers in front of [$head getName]"
+  global_route -start_incremental
+  set input [$head findITerm A]
+  set net [$input getNet]
+  lassign [$head getLocation] x y
+  for {set i 0} {$i < $pads} {incr i} {
+    set pad [odb::dbInst_create $design $pad_master clkbuf_route_pad_$i]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set padded [odb::dbNet_create $design clknet_route_pad_$i]
+    $padded setSigType CLOCK
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $padded
+    set net $padded
+  }
+  $input disconnect
+  $input connect $net
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/5_1_congestion_balance.rpt
+  sta::levelize
+  sta::arrivals_invalid
+  estimate_parasitics -global_routing
+  balance_offset
+}
