@@ -192,34 +192,7 @@ dict for {west members} $halves {
 puts "tile tree: [dict size $columns] columns over [llength $tile_pins] tiles"
 global_connect
 
-proc pin_arrival {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  return [get_property [get_pins $name] arrival_max_rise]
-}
-
-# Mean arrival at the registers and SRAMs fed by a net, through buffers and clock gates.
-proc sink_arrival {net} {
-  set total 0.0
-  set count 0
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach sink [$net getITerms] {
-      if {[$sink isOutputSignal]} continue
-      set master [[$sink getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        lappend nets [[[$sink getInst] findITerm Y] getNet]
-      } elseif {[string match ICG* [$master getName]]} {
-        lappend nets [[[$sink getInst] findITerm GCLK] getNet]
-      } else {
-        set total [expr {$total + [pin_arrival $sink]}]
-        incr count
-      }
-    }
-  }
-  return [expr {$count ? $total / $count : 0.0}]
-}
+source flow/lsg_top/clock_arrival.tcl
 
 # The balance edits the tree between timing updates, and the incremental update then stopped on a
 # stale level at a lockup latch (STA-2300), so the graph is levelized again after each edit.
@@ -256,12 +229,7 @@ proc pad_input {buffer count} {
 # The register tree, each gate group and the tile tree are brought together by delay buffers in
 # front of whichever comes early: a gate group against the registers of its nearest leaves, and the
 # tiles' registers (clock pin plus the tile's own tree, from its view at SS) against the top's.
-set view [open build/lsg_tile/lsg_tile_SS.lib r]
-set view_text [read $view]
-close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view_text -> tile_insertion]} {
-  error "the tile's view gives no clock tree path"
-}
+set tile_insertion [tile_insertion]
 set register_root [$design findInst clkbuf_0_clk]
 if {$register_root eq "NULL"} {
   error "the register tree has no root buffer clkbuf_0_clk"

@@ -10,45 +10,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 # CLOCK BALANCE ON THE GLOBAL ROUTE
 # The tree is balanced on placement estimates. In run 19 the global route then put the tiles'
 # clock pins 130 ps later at FF and the top's registers 45 ps later, because the tile tree's
-# branches routed round the SRAMs at up to 2.4 times their estimated length, and every tile input
-# missed hold by up to 100 ps. So the balance of clock.tcl is measured again here, on the routed
+# branch nets carried up to 2.4 times their estimated capacitance, and tile inputs missed hold by
+# up to 100 ps. So the balance of clock.tcl is measured again here, on the routed
 # estimates, and delay buffers go in front of whichever tree comes early.
+source flow/lsg_top/clock_arrival.tcl
+
 set design [ord::get_db_block]
-set view [open build/lsg_tile/lsg_tile_SS.lib r]
-set view_text [read $view]
-close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view_text -> tile_insertion]} {
-  error "the tile's view gives no clock tree path"
-}
-
-proc pin_arrival {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  return [get_property [get_pins $name] arrival_max_rise]
-}
-
-# Mean arrival at the registers and SRAMs fed by a net, through buffers and clock gates.
-proc sink_arrival {net} {
-  set total 0.0
-  set count 0
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach sink [$net getITerms] {
-      if {[$sink isOutputSignal]} continue
-      set master [[$sink getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        lappend nets [[[$sink getInst] findITerm Y] getNet]
-      } elseif {[string match ICG* [$master getName]]} {
-        lappend nets [[[$sink getInst] findITerm GCLK] getNet]
-      } else {
-        set total [expr {$total + [pin_arrival $sink]}]
-        incr count
-      }
-    }
-  }
-  return [expr {$count ? $total / $count : 0.0}]
-}
+set tile_insertion [tile_insertion]
 
 # The register tree hangs from clkbuf_0_clk and the tile tree from the other buffer on the clock
 # port's net, each behind the delay buffers that clock.tcl put in front of it.
