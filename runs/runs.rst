@@ -171,6 +171,26 @@ detailed routing on the parasitics are extracted.
      - not routed
      - 58,905 after global route
      - 7,749
+   * - 19R
+     - top, run 19 detail-routed by hand and taken to GDS
+     - GDS, first sign-off run (FAIL)
+     - -186.1 (sign-off, after route); -138.8 (flow, after ECO)
+     - -25,086 (flow, after ECO)
+     - -56.2 (sign-off, FF)
+     - 0
+     - 44 after 8 iterations
+     - 58,891 standard cells
+     - 7,749
+   * - 20
+     - top, pointer acknowledge queues (360fed7), SRAM clock buffers (2422e1e)
+     - global route, stopped unconverged
+     - -1.8 placed; -4.7 after the tree
+     - -12 after the tree
+     - -2.6 after the tree
+     - not converged after about 100 extra iterations
+     - not routed
+     - 57,128 after the tree
+     - 7,573
    * - 16
      - tile, review changes, M5 straps 0.216 um at 2.7 um
      - GDS, sign-off PASS
@@ -647,13 +667,148 @@ own, at SS)::
     u_directory.u_way_2.u_macro/ce_in, clock at 1689.2, setup 50
     -62.0 slack in that session, -210.7 in the flow's two-corner report
 
-The top was not detail-routed at this RTL.
+Run 19R: run 19 taken to GDS and through sign-off
+-------------------------------------------------
+
+Run 19's global route was detail-routed by a script of the same commands as
+the top's route stage of commit 2422e1e (eight iterations, 8 threads), run by
+hand, since the flow of run 19 still asked for 64.
+The ECO, final and GDS stages of commit 24c0e63 (run 19's flow and RTL) then
+ran on it by hand, and `signoff run signoff/lsg_top.toml` ran at that commit
+in a checkout of its own, with `drc` in a second run beside the rest.
+The own scripts ran there with `make own-checks`, and `make flat-sta` again
+with the sign-off run's parasitics.
+This is the top's first sign-off run, and it fails.
+
+The detailed route took two hours at a peak of 18.9 GB::
+
+    iteration      0       1      2     3     4    5    6    7
+    violations 32,994   6,859  5,460   590   127   58   45   44
+
+Of the 44 left, 28 are M3 spacing between a scan-enable buffer net and VSS,
+at the SE pins of scan flops beside the M2-to-M7 via stacks of the power grid,
+spread over the spine; 14 sit in one spot at (279, 70) um, with five shorts.
+The tile, whose rails reach its M5 straps through narrower stacks, routed
+clean.
+The ECO swapped 1,174 cells' threshold voltage and listed 669 changes that
+would need new routing.
+The flow's final report reads setup -138.8 ps (TNS -25,086 ps) and hold
+-54.8 ps.
+
+Sign-off, by check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - lock, size, placement, design, grid, bench, coverage, macros, mutants, corners
+     - pass
+     -
+   * - structure
+     - fail
+     - 66 scan lockup latches, 88 constant and 87 unread NoC flit bits not listed under ``[[allow]]``; 8 undriven clock pins of cloned clock gates
+   * - crossings
+     - fail
+     - 182 crossings of the TAP, BIST and register port with no ``[[crossing]]`` entry; 20 registers clocked through cloned clock gates take no clock
+   * - equiv, rtl
+     - fail
+     - 14 registers clocked through the cloned gates; 64 tile scan inputs that the chains rewired; 2,519 next states differ from the RTL (not yet read apart from the clones)
+   * - gatesim
+     - fail on the final netlist (16 of 24 pass)
+     - region-table tests stop with channels never ARMED; guard-update registers behind the cloned gates take no clock, which fits, though the failure was not traced
+   * - power, ir
+     - error
+     - the workload test fails on the final netlist, as above
+   * - parasitics
+     - fail
+     - 3,768 cluster-port nets join the tiles' pins by abutment at the die edge and have no wire, so no parasitics
+   * - electrical
+     - fail
+     - 359 pins over the 320 ps slew limit at SS, the worst on clock leaf inputs (510 ps)
+   * - slack
+     - fail
+     - see below
+   * - lvs
+     - fail
+     - the five shorts of the detailed route
+   * - routing
+     - fail
+     - the 44 routing violations
+
+Sign-off's timing, with its own extraction::
+
+    setup func SS   -186.1 ps  recall_state[0] -> u_way_2 ce_in (hold buffers on the path)
+                    -210.7 ps  scan_in[0] -> tdo/SI, a crossing into tck whose
+                               input delay carries the mean latency
+    hold func FF     -56.2 ps  1,512 endpoints; tile inputs to -40 ps
+    hold shift SS   -416.2 ps  reg_clk to clk data paths, timed as synchronous
+                               in shift although scan enable deselects them
+    output setup       -56.8 ps  noc_rx_credit
+
+The global route's estimate for the worst setup path (-210.7 ps) was within
+25 ps of sign-off's, so judging at global route holds for this top.
+The one-corner session that read -62.0 ps on it had routed afresh.
+
+The tile trees arrive late on the routed parasitics.
+On the global route of run 19, a probe read the tiles' clock pins 130 ps later
+at FF than the placement estimates that balanced the tree, and the top's
+registers 45 ps later.
+The tile tree's branch nets carried up to 2.4 times their estimated
+capacitance.
+
+The own scripts on this netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scan-shift, top
+     - fail: chains 0 to 4, 6 and 7 shift out X (chain 5 passes); not traced, the unclocked flops behind the cloned gates are the likely cause
+   * - scan-shift, reset-x and reset-x-netlist, tile
+     - pass
+   * - reset-x and reset-x-netlist, top
+     - pass
+   * - bist-netlist
+     - pass, clean and with the stuck bit
+   * - flat-sta
+     - fail: setup -251.3 ps (func SS), hold -56.2 ps (FF), -272.2 ps (shift FF); tdo in shift has +605.5 ps of its 4 ns budget (review R10)
+   * - check-targets
+     - pass: SLVT 7.4%, channels 6.00 to 6.05 um, chains 8 x 6,320
+
+Fixes in the flow since (not yet run through a detailed route):
+
+- Clock gates are marked do-not-touch ahead of the repairs after the tree
+  and at global route (commit 1bd1382), so repair can no longer clone them.
+- The global-route stage measures the register and tile trees again on the
+  routed estimates and pads the early one (commit 1bd1382).
+- Each SRAM's clock pin has a buffer of its own (commit 2422e1e).
+
+Run 20: the acknowledge queues and the SRAM clock buffers
+---------------------------------------------------------
+
+The acknowledge queues of the region table now read by pointer, so the
+arbiter's grant reaches eleven registers of a queue instead of 120 slot
+multiplexers (commit 360fed7, bench 17 of 17, coverage and mutants pass).
+Each SRAM's clock pin got a buffer of its own, fed from its nearest leaf's
+input, where run 19 had clocked a directory way 96 ps after the register that
+drives its BIST enable at FF, on a leaf net loaded to 35 fF (commit 2422e1e).
+
+After the tree setup was -4.7 ps (TNS -12 ps) and hold -2.6 ps, against
+-29.4 ps (TNS -317 ps) and +2.9 ps in run 19.
+The global route, with the routed clock balance of commit 1bd1382, had not
+removed its overflow after about 100 extra iterations and 90 minutes, where
+run 19's ended in 18, and FastRoute had dropped the non-default rule of some
+clock nets. It was stopped. Its cause has not been read from a congestion map
+yet.
 
 What was not run
 ----------------
 
-The top has not been detail-routed to the end, so its GDS, parasitic
-extraction, IR drop, DRC, LVS, gate simulation, equivalence and sign-off have
-not run, nor the own scripts on its final netlist.
-The tile's figures above are from its sign-off run (run 16); the top's are
-the flow's own reports.
+The top at the current RTL (run 20) has not passed global routing, so no
+final database of the current RTL exists.
+Run 19R's sign-off is at the previous RTL and flow, and the drc check of that
+run is recorded separately above.
+The tile's figures above are from its sign-off run (run 16).

@@ -13,25 +13,30 @@ TAP and memory BIST, with six SRAM macros. The target is ASAP7 at 1.06 GHz
 
 The design is **not signed off**. The tile is routed to GDS and its sign-off
 run at commit c192021 gave **SIGNOFF PASS** (run 16 of `runs/runs.rst`,
-recorded in `runs/signoff.csv`). The top, at the current RTL, has its clock
-tree built and balanced and is globally routed with no overflow (run 19), but
-it misses setup by 210.7 ps and hold by 73.9 ps on the global route's
-parasitics. Its one detailed route (run 18, at the previous RTL) was stopped
-by the kernel for lack of memory in its eighth iteration, at 24 violations.
-The top therefore has no GDS and no full sign-off run.
-The placed top is pictured in `runs/place_top.png`.
+recorded in `runs/signoff.csv`). The top has been taken to GDS once, at the
+previous RTL and flow (commit 24c0e63, run 19R), and its first sign-off run
+fails: timing (setup -186 ps, hold -56 ps), 44 routing violations, cloned
+clock gates left unclocked by repair, and 3,768 abutted cluster-port nets
+without parasitics, among others (the table in run 19R). The flow has been
+changed for the clones, the clock balance and the SRAM clocks since, but the
+top at the current RTL (run 20) has not passed its global route yet.
+The routed top of run 19R is pictured in `runs/route_top.png`.
 
 The RTL was frozen at commit 3483484. The second review of the plan then found
 faults that changed it (see below), and the clock-tree run 18 found that the
 received NoC flit was not registered at the edge, as the specification asks.
-The RTL as of commit a147dc5 is the current freeze.
+Run 19's global route then showed the region table's acknowledge queues
+shifting all their slots on each grant; they now read by pointer, cycle for
+cycle the same at their ports. The RTL as of commit 360fed7 is the current
+freeze.
 
 ## Targets and results
 
 Tile figures come from `signoff run signoff/lsg_tile.toml --record` on the
 tile that the flow builds at commit c192021 (run 16); the bench figures from
-the same run. Top figures come from run 19, the flow at commit 823b40f (merged into
-main as 1e418fd), whose clock tree and global route the README quotes.
+the same run. Top figures come from run 19R, the top of commit 24c0e63 (RTL
+a147dc5) routed and signed off once, and from run 20 (commit 1bd1382, RTL
+360fed7) up to its clock tree, as the rows say.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -45,22 +50,23 @@ main as 1e418fd), whose clock tree and global route the README quotes.
 | tile setup slack, SS, func / shift / capture | 0 | +3.6 / +64.6 / +2.1 ps | run 16, sign-off |
 | tile hold slack, FF, every mode | 0 | +6.6 ps | run 16, sign-off |
 | tile utilization | 54% | 54.2% | run 16, sign-off |
-| SLVT share | at most 35% | tile 3.9%, top 5.4% after global route | runs 16, 19 |
+| SLVT share | at most 35% | tile 3.9%, top 7.4% at the final database | runs 16, 19R |
 | tile clock | | 246 ps latency at SS, 49 ps skew | run 16, sign-off |
-| scan chain lengths | within two flops | tile 8 x 627; top 6,315 and 6,314, placed | runs 16, 17 |
+| scan chain lengths | within two flops | tile 8 x 644 or 645; top 8 x 6,320 at the final database | run 19R (`make check-targets`) |
 | tile static IR drop | at most 0.6% | 0.28% on each rail | run 16, sign-off |
 | tile power, workload | | 5.38 mW | run 16, sign-off |
 | tile DRC, LVS, routing | clean | 0 violations, no open or short | run 16, sign-off |
 | coverage, lines / branches | 90% | tile 100% / 100%, top 99.5% / 99.3% | run 16; top bench run at a147dc5 |
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20, top 100% / 100% | run 16; top bench run at a147dc5 |
 | setup slack at placement | no worse than -47 ps | tile -1.1 ps, top 0.0 ps | runs 16, 17 |
-| top setup after the clock tree | 0 | -29.4 ps (TNS -317 ps), hold +2.9 ps | run 19 |
-| top global route | no overflow | 0 overflow, 18.8% of tracks | run 19 |
-| top setup and hold after global route and its repair | 0 | setup -210.7 ps (TNS -88,205 ps), hold -73.9 ps | run 19 |
-| top detailed route | clean | stopped out of memory at 24 violations, iteration 8 | run 18 |
-| BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit; done read 18,007 cycles after start | `make bist-netlist` on run 19's global-route netlist, and on the previous RTL's synthesized, placed and routed netlists |
-| channels between tiles | at most 10 um | 6.00 to 6.05 um | run 17 (same floorplan in run 19) |
-| top timing, power, IR, DRC, LVS | signed off | not run: the top is not routed | |
+| top setup after the clock tree | 0 | -4.7 ps (TNS -12 ps), hold -2.6 ps | run 20 |
+| top global route | no overflow | run 19: 0 overflow, 18.8% of tracks; run 20: not converged after about 100 extra iterations, stopped | runs 19, 20 |
+| top setup and hold, sign-off | 0 | setup -186.1 ps (func, SS), -210.7 ps on a scan_in crossing; hold -56.2 ps (FF), -416.2 ps in shift on reg_clk to clk data paths | run 19R, sign-off |
+| top detailed route | clean | 44 violations after 8 iterations (2 h, 18.9 GB), five of them shorts | run 19R |
+| BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit; done read 18,007 cycles after start | `make bist-netlist` on run 19R's final netlist, and on earlier netlists |
+| channels between tiles | at most 10 um | 6.00 to 6.05 um | run 19R (`make check-targets`) |
+| `tdo` in shift (review R10) | within its 4 ns | +605.5 ps of slack at SS | run 19R (`make flat-sta`) |
+| top sign-off | SIGNOFF PASS | FAIL: 10 checks pass, 12 fail, power and IR stop on the failing workload test; drc below | run 19R |
 
 Outlines with the tile at 54% utilization: the tile is 131.8 x 65.9 um (2:1)
 and the top 586.4 x 195.5 um (3:1), with 6.0 um channels between tiles and
@@ -120,31 +126,47 @@ freeze; later changes need a reason from a report, a review or a failing test.
 
 ## Open items
 
-- The top is not detail-routed, so its GDS, sign-off in every mode, the own
-  scripts on its final netlist (scan shift, four-state reset, BIST, flat
-  timing with the `tdo` report of design review R10) and `make handoff` wait
-  for it; `make signoff` stops at the top's detailed route until then.
-- The top's one detailed route (run 18, previous RTL) reached 24 violations in
-  seven iterations at 15 to 19 GB, then grew to 43 GB in its eighth and was
-  stopped by the kernel for lack of memory, with a global route and two BIST
-  simulations running beside it on the 47 GB machine.
-- The top's timing on the global route's parasitics (run 19): setup -210.7 ps
-  (TNS -88,205 ps) and hold -73.9 ps, against -29.4 ps and +2.9 ps after the
-  clock tree. Two causes are seen in the paths:
-  - hold buffers for the SRAMs' 50 ps input hold lie on setup-critical paths
-    into them (five of them, about 300 ps, on
-    `u_directory.u_trackers.recall_state[0]` to `u_way_2.u_macro/ce_in`);
-  - nets of the register read path span the spine on the global route
-    (a BUFx8 with 32 loads at 392 ps in run 18), and repair at global
-    route recovers only part of it (-289 to -126 ps before hold repair).
-  Hold repair at global route starts from -160.6 ps on scan-shift paths.
-- After the clock tree the worst path runs from `dma_msg_valid` into the
-  region table's input clock gate (-29.4 ps), the same pattern that the NoC
-  receive register removed: the gate takes its enable about 150 ps before the
-  registers' clock.
-- The four-state reset simulation passes on the top's RTL at a147dc5 and, at
-  the previous RTL, on its synthesized netlist (with the routed tile's
-  netlist); it has not run on a final top netlist.
+- The top's sign-off (run 19R, previous RTL and flow) fails. By cause:
+  - Repair at the tree and at global route cloned clock gates and left the
+    copies' clock pins unconnected. Sign-off's structure, crossings, equiv
+    and rtl checks name the registers behind them; the final netlist fails
+    the region-table bench tests (gatesim) and so power and IR, and the top's
+    scan chains shift out X. Clock gates are now do-not-touch ahead of both
+    repairs (commit 1bd1382); no run has passed through that change yet.
+  - Setup -186.1 ps into the directory ways: hold buffers for the SRAMs'
+    50 ps input hold sit on the setup paths, because a way was clocked 96 ps
+    after its drivers at FF. The SRAM clock buffers of commit 2422e1e answer
+    this; run 20's tree reads -4.7 ps.
+  - Hold -56.2 ps at FF (1,512 endpoints), tile inputs to -40 ps: the tile
+    tree arrives about 130 ps later at FF on routed parasitics than on the
+    estimates that balanced it. The global-route stage now measures and pads
+    the balance again (commit 1bd1382); not yet run to the end.
+  - Slew: 359 pins over 320 ps at SS, clock leaf inputs to 510 ps, on the
+    same long clock branches.
+  - 3,768 cluster-port nets join the tiles' pins by abutment at the die edge
+    and have no wire, so sign-off's parasitics check finds none. A short gap
+    between tile and die edge, or port buffers, is needed; not decided.
+  - 44 routing violations after eight route iterations, 28 of them M3
+    spacing at scan-enable pins beside the M2-to-M7 via stacks of the top's
+    grid, and five shorts (the LVS failure). The tile's grid steps through
+    M5 and routed clean.
+  - Constraints: `scan_in[0]` into the tck-domain `tdo` flop is a crossing
+    whose input delay carries the mean clock latency (-210.7 ps against its
+    943 ps bound), and in shift the reg_clk to clk data paths are timed as
+    synchronous although scan enable deselects them (-416.2 ps hold).
+    `noc_rx_credit` misses its output budget by 56.8 ps.
+  - Listings: lockup latches and unused NoC flit bits under `[[allow]]`, and
+    the TAP, BIST and register-port crossings under `[[crossing]]`, are not
+    written yet.
+  Each stands in `signoff/pending`.
+- Run 20 (current RTL) did not finish its global route: about 100 extra
+  iterations in 90 minutes left overflow, where run 19 needed 18. The
+  congestion map has not been read.
+- The top is not signed off at the current RTL, so `make handoff` has not run,
+  and `make signoff` stops at the top's global route.
+- The top's detailed route script stops after eight iterations: run 18's
+  first stubborn-tile iteration grew from 16 to 43 GB without clearing its
+  markers.
 - In capture the top's resets are held inactive (`constraints/lsg_top/common.sdc`):
   `rst_n` runs about 400 um from its port to the farthest tile and missed its
   189 ps share of one core period by 103 ps. The tile alone still times it as
@@ -155,8 +177,8 @@ freeze; later changes need a reason from a report, a review or a failing test.
 - The full-size `messages_guard` Murphi run does not finish in 300 s at four
   threads; `make model` runs three cut guard runs instead (`model/README.rst`).
 - The ECO stage applies only threshold-voltage swaps. A repair that would add
-  or resize cells is listed in `5_3_eco_skipped.rpt` and not applied, and
-  sign-off reports the paths that it leaves.
+  or resize cells is listed in `5_3_eco_skipped.rpt` and not applied (669 in
+  run 19R), and sign-off reports the paths that it leaves.
 - Chip-level NoC wires over the tiles are not modelled at the top.
 
 ## Layout of the repository
