@@ -703,15 +703,15 @@ Sign-off, by check:
    * - check
      - result
      - cause
-   * - lock, size, placement, design, grid, bench, coverage, macros, mutants, corners
+   * - lock, size, placement, design, grid, bench, coverage, macros, mutants, corners, sdc, exceptions, goals
      - pass
      -
    * - structure
      - fail
-     - 66 scan lockup latches, 88 constant and 87 unread NoC flit bits not listed under ``[[allow]]``; 8 undriven clock pins of cloned clock gates
+     - 66 scan lockup latches, 88 constant and 87 unread NoC flit bits not listed under ``[[allow]]`` (listed since, with reasons); 8 undriven clock pins of cloned clock gates
    * - crossings
      - fail
-     - 182 crossings of the TAP, BIST and register port with no ``[[crossing]]`` entry; 20 registers clocked through cloned clock gates take no clock
+     - 182 crossings of the TAP, BIST and register port with no ``[[crossing]]`` entry (listed since); 20 registers clocked through cloned clock gates take no clock
    * - equiv, rtl
      - fail
      - 14 registers clocked through the cloned gates; 64 tile scan inputs that the chains rewired; 2,519 next states differ from the RTL (not yet read apart from the clones)
@@ -736,6 +736,18 @@ Sign-off, by check:
    * - routing
      - fail
      - the 44 routing violations
+   * - drc (a run of its own, 6,536 s)
+     - fail
+     - 82,559 V6 spacing markers in the 236 windows that the deck ran (of 1,180), in the via arrays of the grid's M2-to-M7 stacks, which have no cut pitch
+   * - clocks
+     - fail
+     - port skew: the NoC register ``tx_credit_q`` is clocked 164 ps after the port registers' mean at SS (limit 47 ps)
+   * - constrained
+     - fail
+     - the 20 registers and the enables behind the cloned clock gates have no clock
+   * - levels, record
+     - fail, error
+     - the checkout of run 19R held no sign-off run of the tile, and the top has no row in ``runs/signoff.csv``
 
 Sign-off's timing, with its own extraction::
 
@@ -778,6 +790,11 @@ The own scripts on this netlist:
    * - check-targets
      - pass: SLVT 7.4%, channels 6.00 to 6.05 um, chains 8 x 6,320
 
+With the ``[[allow]]`` and ``[[crossing]]`` entries now in
+``signoff/lsg_top.toml``, ``--only structure,crossings`` on the same final
+netlist leaves only the cloned gates' undriven pins and unclocked registers.
+Sign-off ends at 13 checks passed and 16 failed, with drc run apart.
+
 Fixes in the flow since (not yet run through a detailed route):
 
 - Clock gates are marked do-not-touch ahead of the repairs after the tree
@@ -801,8 +818,13 @@ After the tree setup was -4.7 ps (TNS -12 ps) and hold -2.6 ps, against
 The global route, with the routed clock balance of commit 1bd1382, had not
 removed its overflow after about 100 extra iterations and 90 minutes, where
 run 19's ended in 18, and FastRoute had dropped the non-default rule of some
-clock nets. It was stopped. Its cause has not been read from a congestion map
-yet.
+clock nets. It was stopped.
+A global route of the same tree with five extra iterations, in a session of
+its own, left 96 overflowing edges (M2 14, M4 36, M6 46). Most sit in one
+place, x 370 to 385 um and y 70 to 128 um, across the spine beside the region
+table's SRAM pair, among the region table's gated clock nets, its banks' read
+data and repair buffers; 28 lie within 20 um of (370, 105) um.
+The cause there has not been found yet.
 
 What was not run
 ----------------

@@ -66,7 +66,7 @@ a147dc5) routed and signed off once, and from run 20 (commit 1bd1382, RTL
 | BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit; done read 18,007 cycles after start | `make bist-netlist` on run 19R's final netlist, and on earlier netlists |
 | channels between tiles | at most 10 um | 6.00 to 6.05 um | run 19R (`make check-targets`) |
 | `tdo` in shift (review R10) | within its 4 ns | +605.5 ps of slack at SS | run 19R (`make flat-sta`) |
-| top sign-off | SIGNOFF PASS | FAIL: 10 checks pass, 12 fail, power and IR stop on the failing workload test; drc below | run 19R |
+| top sign-off | SIGNOFF PASS | FAIL: 13 checks pass, 16 fail (power and IR stop on the failing workload test); drc fails on V6 spacing in the grid's via stacks | run 19R |
 
 Outlines with the tile at 54% utilization: the tile is 131.8 x 65.9 um (2:1)
 and the top 586.4 x 195.5 um (3:1), with 6.0 um channels between tiles and
@@ -155,13 +155,15 @@ freeze; later changes need a reason from a report, a review or a failing test.
     943 ps bound), and in shift the reg_clk to clk data paths are timed as
     synchronous although scan enable deselects them (-416.2 ps hold).
     `noc_rx_credit` misses its output budget by 56.8 ps.
-  - Listings: lockup latches and unused NoC flit bits under `[[allow]]`, and
-    the TAP, BIST and register-port crossings under `[[crossing]]`, are not
-    written yet.
+  - DRC: 82,559 V6 spacing markers in the via arrays of the grid's M2-to-M7
+    stacks, which are drawn without a cut pitch.
+  - Clocks: the NoC register `tx_credit_q` is clocked 164 ps after the port
+    registers' mean at SS, against a 47 ps limit.
   Each stands in `signoff/pending`.
 - Run 20 (current RTL) did not finish its global route: about 100 extra
-  iterations in 90 minutes left overflow, where run 19 needed 18. The
-  congestion map has not been read.
+  iterations in 90 minutes left overflow, where run 19 needed 18. A short
+  probe puts most of it across the spine beside the region table's SRAM pair
+  (x 370 to 385 um); its cause has not been found.
 - The top is not signed off at the current RTL, so `make handoff` has not run,
   and `make signoff` stops at the top's global route.
 - The top's detailed route script stops after eight iterations: run 18's
