@@ -194,36 +194,6 @@ global_connect
 
 source flow/lsg_top/clock_arrival.tcl
 
-# The balance edits the tree between timing updates, and the incremental update then stopped on a
-# stale level at a lockup latch (STA-2300), so the graph is levelized again after each edit.
-proc relevelize {} {
-  sta::levelize
-  sta::arrivals_invalid
-}
-
-# A chain of delay buffers in front of a buffer's input.
-set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set pad_index 0
-proc pad_input {buffer count} {
-  global design pad_master pad_index
-  set input [$buffer findITerm A]
-  set net [$input getNet]
-  lassign [$buffer getLocation] x y
-  for {set i 0} {$i < $count} {incr i} {
-    set pad [odb::dbInst_create $design $pad_master clkbuf_pad_$pad_index]
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    set padded [odb::dbNet_create $design clknet_pad_$pad_index]
-    $padded setSigType CLOCK
-    [$pad findITerm A] connect $net
-    [$pad findITerm Y] connect $padded
-    set net $padded
-    incr pad_index
-  }
-  $input disconnect
-  $input connect $net
-  relevelize
-}
 
 # BALANCE
 # The register tree, each gate group and the tile tree are brought together by delay buffers in

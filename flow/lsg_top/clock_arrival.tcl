@@ -1,4 +1,4 @@
-# CLOCK ARRIVALS
+# CLOCK ARRIVALS AND DELAY BUFFERS
 proc pin_arrival {iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   return [get_property [get_pins $name] arrival_max_rise]
@@ -37,4 +37,39 @@ proc tile_insertion {} {
     error "the tile's view gives no clock tree path"
   }
   return $insertion
+}
+
+# The balance edits the tree between timing updates, and the incremental update then stopped on a
+# stale level at a lockup latch (STA-2300), so the graph is levelized again after each edit.
+proc relevelize {} {
+  sta::levelize
+  sta::arrivals_invalid
+}
+
+# A chain of delay buffers in front of a buffer's input.
+# The pads are named on from the ones already in the tree.
+proc pad_input {buffer count} {
+  set design [ord::get_db_block]
+  set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set pad_index 0
+  while {[$design findInst clkbuf_pad_$pad_index] ne "NULL"} {
+    incr pad_index
+  }
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  lassign [$buffer getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set pad [odb::dbInst_create $design $pad_master clkbuf_pad_$pad_index]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set padded [odb::dbNet_create $design clknet_pad_$pad_index]
+    $padded setSigType CLOCK
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $padded
+    set net $padded
+    incr pad_index
+  }
+  $input disconnect
+  $input connect $net
+  relevelize
 }

@@ -63,7 +63,6 @@ proc balance_offset {} {
 # The tiles' registers come 35 ps after the top's, as in clock.tcl.
 set tile_lateness 35.0
 set pad_delay 25.0
-set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 estimate_parasitics -global_routing
 set offset [expr {[balance_offset] - $tile_lateness}]
@@ -72,26 +71,10 @@ if {$pads > 0} {
   set head [expr {$offset > 0 ? $register_head : $tile_head}]
   puts "routed balance: $pads delay buffers in front of [$head getName]"
   global_route -start_incremental
-  set input [$head findITerm A]
-  set net [$input getNet]
-  lassign [$head getLocation] x y
-  for {set i 0} {$i < $pads} {incr i} {
-    set pad [odb::dbInst_create $design $pad_master clkbuf_route_pad_$i]
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    set padded [odb::dbNet_create $design clknet_route_pad_$i]
-    $padded setSigType CLOCK
-    [$pad findITerm A] connect $net
-    [$pad findITerm Y] connect $padded
-    set net $padded
-  }
-  $input disconnect
-  $input connect $net
+  pad_input $head $pads
   global_connect
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/5_1_congestion_balance.rpt
-  sta::levelize
-  sta::arrivals_invalid
   estimate_parasitics -global_routing
   balance_offset
 }
