@@ -56,8 +56,8 @@ a147dc5) routed and signed off once, and from run 20 (commit 1bd1382, RTL
 | tile static IR drop | at most 0.6% | 0.28% on each rail | run 16, sign-off |
 | tile power, workload | | 5.38 mW | run 16, sign-off |
 | tile DRC, LVS, routing | clean | 0 violations, no open or short | run 16, sign-off |
-| coverage, lines / branches | 90% | tile 100% / 100%, top 99.5% / 99.3% | run 16; top bench run at a147dc5 |
-| mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20, top 100% / 100% | run 16; top bench run at a147dc5 |
+| coverage, lines / branches | 90% | tile 100% / 100%, top 99.5% / 99.3% | run 16; top bench run at 360fed7 |
+| mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20, top 100% / 100% | run 16; top bench run at 360fed7 |
 | setup slack at placement | no worse than -47 ps | tile -1.1 ps, top 0.0 ps | runs 16, 17 |
 | top setup after the clock tree | 0 | -4.7 ps (TNS -12 ps), hold -2.6 ps | run 20 |
 | top global route | no overflow | run 19: 0 overflow, 18.8% of tracks; run 20: not converged after about 100 extra iterations, stopped | runs 19, 20 |
@@ -124,6 +124,20 @@ freeze; later changes need a reason from a report, a review or a failing test.
   global-route netlist of the top and on the previous RTL's synthesized,
   placed and globally routed netlists.
 
+- The top has been taken to GDS and through a full sign-off run once
+  (run 19R, previous RTL and flow), and the own scripts ran on its final
+  netlist: memory BIST passes clean and finds the stuck bit, the four-state
+  reset simulation passes, the floorplan and scan targets hold, and `tdo` in
+  shift keeps 605.5 ps of slack within its 4 ns (review R10). The failures
+  are listed below and in `signoff/pending`.
+- The region table's acknowledge queues read by pointer (commit 360fed7):
+  bench 17 of 17, coverage 99.5% of lines and 99.3% of branches, mutants
+  100% and 100% (`signoff run --only lock,design,bench,coverage,mutants`).
+- Lockup latches, the zero NoC flit bits and the TAP, BIST and register-port
+  crossings are listed in `signoff/lsg_top.toml` with their reasons;
+  structure and crossings on run 19R's netlist then fail only on the cloned
+  clock gates.
+
 ## Open items
 
 - The top's sign-off (run 19R, previous RTL and flow) fails. By cause:
@@ -165,7 +179,7 @@ freeze; later changes need a reason from a report, a review or a failing test.
   probe puts most of it across the spine beside the region table's SRAM pair
   (x 370 to 385 um); its cause has not been found.
 - The top is not signed off at the current RTL, so `make handoff` has not run,
-  and `make signoff` stops at the top's global route.
+  and `make signoff` would stop at the top's global route as run 20 did.
 - The top's detailed route script stops after eight iterations: run 18's
   first stubborn-tile iteration grew from 16 to 43 GB without clearing its
   markers.
@@ -182,6 +196,9 @@ freeze; later changes need a reason from a report, a review or a failing test.
   or resize cells is listed in `5_3_eco_skipped.rpt` and not applied (669 in
   run 19R), and sign-off reports the paths that it leaves.
 - Chip-level NoC wires over the tiles are not modelled at the top.
+- `flow/lsg_top/detail_route.tcl` repeats the common route script with
+  eight iterations in place of 64, so that the tile's route stage stays up to
+  date.
 
 ## Layout of the repository
 
