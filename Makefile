@@ -34,11 +34,11 @@ place: floorplan
 	  $(OPENROAD) flow/place.tcl
 
 cts: place
-	@$(STAGE) $(OUT)/4_cts.odb $(OUT)/3_place.odb $(VIEWS) flow/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/clock_arrival.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
+	@$(STAGE) $(OUT)/4_cts.odb $(OUT)/3_place.odb $(VIEWS) flow/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/clock_arrival.tcl flow/$(BLOCK)/lockup_clocks.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
 	  $(OPENROAD) flow/cts.tcl
 
 grt: cts
-	@$(STAGE) $(OUT)/5_1_grt.odb $(OUT)/4_cts.odb $(VIEWS) flow/global_route.tcl $(wildcard flow/$(BLOCK)/route.tcl flow/$(BLOCK)/route_balance.tcl flow/$(BLOCK)/no_cloning.tcl flow/$(BLOCK)/clock_arrival.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
+	@$(STAGE) $(OUT)/5_1_grt.odb $(OUT)/4_cts.odb $(VIEWS) flow/global_route.tcl $(wildcard flow/$(BLOCK)/route.tcl flow/$(BLOCK)/route_balance.tcl flow/$(BLOCK)/no_cloning.tcl flow/$(BLOCK)/clock_arrival.tcl flow/$(BLOCK)/port_clocks.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
 	  $(OPENROAD) flow/global_route.tcl
 
 # The top routes with a script of its own (flow/lsg_top/detail_route.tcl).

@@ -210,6 +210,12 @@ dict for {west members} $halves {
 }
 puts "tile tree: [dict size $columns] columns over [llength $tile_pins] tiles"
 
+# LOCKUP LATCHES INTO THE TILES
+# A latch from a core-clock segment into a tile takes that tile's clock net now, on the tree, so
+# that the route and its repair see it there. In run 23 this was left to the ECO, and before it the
+# routed top missed setup by 82.5 ps on such a latch's path.
+source flow/lsg_top/lockup_clocks.tcl
+
 # LOCKUP LATCHES
 # A lockup latch sits at the first flop or tile pin of the next domain and takes the clock of the
 # flop before it, so the builder reached two of them from leaves of their own domain 190 and 260 um
@@ -230,6 +236,28 @@ foreach inst [$design getInsts] {
   incr far_latches
 }
 puts "lockup latches given a branch of their own: $far_latches"
+
+# TEST AND REGISTER-PORT CLOCK ROOTS
+# The tree builder put tck's root buffer at the centre of its sinks, 300 um and more from the port,
+# and the bare wire between them reached 547 ps of slew at SS in run 23 (limit 320). A root buffer
+# that far from its port is fed by a chain of buffers at most 50 um apart from the port.
+foreach clock_port {tck reg_clk} {
+  set port_net [$design findNet $clock_port]
+  set root [$design findInst clkbuf_0_$clock_port]
+  if {$port_net eq "NULL" || $root eq "NULL"} {
+    error "clock port $clock_port has no root buffer clkbuf_0_$clock_port"
+  }
+  set box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+  set from_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set from_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set root_pin [$root findITerm A]
+  lassign [pin_center $root_pin] x y
+  set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  if {$distance <= $repeater_pitch} continue
+  $root_pin disconnect
+  $root_pin connect [add_branch $port_net $from_x $from_y $x $y]
+  puts [format "%s root buffer: fed by a branch over %.1f um" $clock_port [expr {double($distance) / [$design getDbUnitsPerMicron]}]]
+}
 global_connect
 
 source flow/lsg_top/clock_arrival.tcl

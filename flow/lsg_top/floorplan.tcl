@@ -200,6 +200,32 @@ foreach row [$block_handle getRows] {
   }
 }
 
+# DIRECTORY BANDS
+# Between the directory's SRAMs and each tile row lies a band some 15 um high that carries the
+# directory's logic, the tiles' spine pins above it and the clock and reset from the middle channel.
+# Run 23's detailed route left 79 of its 95 markers in the north band, at x = 295 to 355 um, most of
+# them signal wires on M3 against the supply vias stacked from the rails to the M7 straps. Placement
+# blockages over two fifths of each band, in strips 1.08 um wide at a 2.7 um pitch, keep its cells
+# to three fifths of the area, so that their pins leave the router tracks beside the via stacks.
+set first_way [[$block_handle findInst u_directory.u_way_0.u_macro] getBBox]
+set last_way [[$block_handle findInst u_directory.u_way_3.u_macro] getBBox]
+set band_x0 [expr {[$first_way xMin] - round(10.0 * $dbu)}]
+set band_x1 [expr {[$last_way xMax] + round(10.0 * $dbu)}]
+set strip [expr {round(1.08 * $dbu)}]
+set strip_pitch [expr {round(2.7 * $dbu)}]
+set bands [list \
+  [list [expr {[$first_way yMax] + round(2.0 * $dbu)}] [expr {round($spine_top * $dbu)}]] \
+  [list [expr {round($spine_bottom * $dbu)}] [expr {[$first_way yMin] - round(2.0 * $dbu)}]]]
+set strips 0
+foreach band $bands {
+  lassign $band y0 y1
+  for {set x $band_x0} {$x + $strip <= $band_x1} {incr x $strip_pitch} {
+    odb::dbBlockage_create $block_handle $x $y0 [expr {$x + $strip}] $y1
+    incr strips
+  }
+}
+puts "directory bands: $strips placement blockage strips"
+
 # POWER GRID
 # M7 straps run over the whole die and land on the tiles' M6 pins and, through stacked vias, on the
 # cells' rails; M8 and M9 carry the supply from the bumps. The SRAMs get M5 and M6 straps of their

@@ -76,6 +76,17 @@ if {$pads > 0} {
   balance_offset
 }
 
+# PORT REGISTER CLOCKS
+# Port registers that come early on the routed estimates get their clock buffer here, so that the
+# route and its repair see them. In run 23 this was left to the ECO, and five registers then stood
+# 42 to 61 ps before the port registers' mean on the routed top.
+global_route -start_incremental
+source flow/lsg_top/port_clocks.tcl
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_port_clocks.rpt
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
 # SLEW MARGIN
 # Run 21 left 126 pins over the slew limit at SS once routed and extracted, up to 601 ps against
 # 320, after a repair on the global route's estimates at the limit. So the repair that follows
