@@ -44,13 +44,13 @@ grt: cts
 # The top routes with a script of its own (flow/lsg_top/detail_route.tcl).
 ROUTE_SCRIPT := $(firstword $(wildcard flow/$(BLOCK)/detail_route.tcl) flow/detail_route.tcl)
 route: grt
-	@$(STAGE) $(OUT)/5_2_route.odb $(OUT)/5_1_grt.odb $(ROUTE_SCRIPT) $(LIBRARY) -- \
+	@$(STAGE) $(OUT)/5_2_route.odb $(OUT)/5_1_grt.odb $(ROUTE_SCRIPT) $(wildcard flow/$(BLOCK)/supply_vias.tcl) $(LIBRARY) -- \
 	  $(OPENROAD) $(ROUTE_SCRIPT)
 
 # The top's ECO repairs with a script of its own (flow/lsg_top/eco.tcl).
 ECO_SCRIPT := $(firstword $(wildcard flow/$(BLOCK)/eco.tcl) flow/eco.tcl)
 eco: route
-	@$(STAGE) $(OUT)/5_3_eco.odb $(OUT)/5_2_route.odb $(ECO_SCRIPT) $(wildcard flow/$(BLOCK)/lockup_clocks.tcl flow/$(BLOCK)/port_clocks.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
+	@$(STAGE) $(OUT)/5_3_eco.odb $(OUT)/5_2_route.odb $(ECO_SCRIPT) $(wildcard flow/$(BLOCK)/lockup_clocks.tcl flow/$(BLOCK)/port_clocks.tcl flow/$(BLOCK)/supply_vias.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
 	  $(OPENROAD) $(ECO_SCRIPT)
 
 final: eco

@@ -21,6 +21,8 @@ read_db $out/5_1_grt.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 detailed_route -output_drc $out/5_2_route_drc.rpt -output_maze $out/5_2_maze.log \
   -or_seed 1 -droute_end_iter 7 -repair_pdn_vias M3 -verbose 1
+source flow/lsg_top/supply_vias.tcl
+remove_supply_vias_at_markers $out/5_2_route_drc.rpt
 check_antennas -report_file $out/5_2_antennas.rpt
 write_db $out/5_2_route.odb
 
