@@ -216,11 +216,28 @@ set strip_pitch [expr {round(2.7 * $dbu)}]
 set bands [list \
   [list [expr {[$first_way yMax] + round(2.0 * $dbu)}] [expr {round($spine_top * $dbu)}]] \
   [list [expr {round($spine_bottom * $dbu)}] [expr {[$first_way yMin] - round(2.0 * $dbu)}]]]
+# A strip that would cover a tap column starts beside it, since a tap under a blockage fails the
+# placement check.
+set tap_columns {}
+foreach inst [$block_handle getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    if {[$box xMax] > $band_x0 && [$box xMin] < $band_x1} {
+      dict set tap_columns [$box xMin] [$box xMax]
+    }
+  }
+}
 set strips 0
 foreach band $bands {
   lassign $band y0 y1
   for {set x $band_x0} {$x + $strip <= $band_x1} {incr x $strip_pitch} {
-    odb::dbBlockage_create $block_handle $x $y0 [expr {$x + $strip}] $y1
+    set strip_x $x
+    dict for {tap_x0 tap_x1} $tap_columns {
+      if {$tap_x0 < $strip_x + $strip && $tap_x1 > $strip_x} {
+        set strip_x $tap_x1
+      }
+    }
+    odb::dbBlockage_create $block_handle $strip_x $y0 [expr {$strip_x + $strip}] $y1
     incr strips
   }
 }
