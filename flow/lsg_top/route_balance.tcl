@@ -56,25 +56,28 @@ proc balance_offset {} {
 # The tiles' registers come tile_lateness after the top's, as in clock.tcl.
 set pad_delay 25.0
 
-estimate_parasitics -global_routing
-set offset [expr {[balance_offset] - $tile_lateness}]
-set pads [expr {int(round(abs($offset) / $pad_delay))}]
-if {$pads > 0} {
+# The pads and their supply pins leave parasitics that an estimate from the global routes does
+# not clear, and repair then stopped with EST-0104 (run 23). An estimate from placement first
+# clears them. The balance is read after the same two estimates each time: in run 23 the first
+# reading, from the global routes alone, put the registers 50 ps later than every later one did,
+# so one pad went in front of the tiles where two belonged in front of the registers.
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  set offset [expr {[balance_offset] - $tile_lateness}]
+  set pads [expr {int(round(abs($offset) / $pad_delay))}]
+  if {$pads == 0} break
   set head [expr {$offset > 0 ? $register_head : $tile_head}]
   puts "routed balance: $pads delay buffers in front of [$head getName]"
   global_route -start_incremental
   pad_input $head $pads
   global_connect
   detailed_placement
-  global_route -end_incremental -congestion_report_file $out/5_1_congestion_balance.rpt
-
-  # The pads and their supply pins leave parasitics that an estimate from the global routes does
-  # not clear, and repair then stopped with EST-0104 (run 23). An estimate from placement first
-  # clears them.
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
-  balance_offset
+  global_route -end_incremental -congestion_report_file $out/5_1_congestion_balance_$round.rpt
 }
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+balance_offset
 
 # PORT REGISTER CLOCKS
 # Port registers that come early on the routed estimates get their clock buffer here, so that the
