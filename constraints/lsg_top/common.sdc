@@ -10,6 +10,12 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
 set_timing_derate -late 1.10 -cell_delay [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
 
+# TILE PINS
+# The tile's timing view carries no slew limit on its pins, so the kit's 320 ps limit is set on the
+# whole design. Without it, run 23 left spine nets of up to 480 um unbuffered, and flat timing read
+# 1.8 ns of slew at a tile's first buffer and -187.7 ps of setup behind it.
+set_max_transition 320 [current_design]
+
 # CORE CLOCK: CLUSTERS
 set core [at_mean_arrival clk]
 set cluster_inputs [get_ports -filter "direction == input" {cluster_req_* cluster_ack_* local_req_* cluster_rsp_*}]

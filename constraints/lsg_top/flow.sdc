@@ -5,6 +5,11 @@ create_clock -name tck -period 20000 [get_ports tck]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The tile's timing view reads hold at its inputs some 14 ps short of flat timing (run 23:
+# window_base into u_tile_5, 91.7 ps in the view and 105 ps flat), so the flow repairs hold into
+# the tiles with that much more uncertainty at their clock pins.
+set_clock_uncertainty -hold 22 [get_pins u_tile_*/clk]
+
 set jtag_budget 8000
 
 # Scan enable and test mode stay free, so that shift paths get hold repair too.
