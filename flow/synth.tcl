@@ -23,6 +23,14 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $block
 
+# MEMORIES
+# A level may map its arrays to flip-flops ahead of generic synthesis, so that each word keeps the
+# RTL's name and bits.
+if {[info exists memory_options]} {
+  yosys proc
+  memory {*}$memory_options
+}
+
 # GENERIC SYNTHESIS
 # Yosys maps arithmetic to plain gates here; the kit's adder cells are left out because they made
 # long carry chains that placement could not repair at this clock. A level may add options of its

@@ -10,6 +10,12 @@ set blackbox_libs [list $kit_dir/lib/NLDM/fakeram7_256x34.lib $kit_dir/lib/NLDM/
 # registers behind them to the RTL.
 set synth_options {-nordff}
 
+# Arrays become flip-flops word by word before generic synthesis. Left to synth, the region table's
+# per-tile arrays were merged into wide words of four tiles each, so that the flop free_count[1][3]
+# held tile 4's bit where the RTL's free_count[1][3] is tile 1's, and in run 23 the RTL check found
+# 2,474 registers that it could not match.
+set memory_options {-nordff -nowiden}
+
 set vts {LVT RVT SLVT}
 set corners {SS FF}
 set threads 8
