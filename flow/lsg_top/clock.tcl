@@ -237,6 +237,33 @@ foreach inst [$design getInsts] {
 }
 puts "lockup latches given a branch of their own: $far_latches"
 
+# FAR SINKS
+# In run 24's first tree the builder hung the leaf buffer of the NoC receive registers, in the
+# die's south-east corner, and one register beside it on a level buffer 320 um away with a bare
+# wire. The registers were clocked 400 ps late at FF, and hold at their inputs stayed at -236.9 ps
+# after repair. A leaf buffer or sink more than 100 um from its tree driver is fed by a chain of
+# buffers from that driver.
+set far_limit [expr {100 * [$design getDbUnitsPerMicron]}]
+set far_sinks 0
+foreach net [$design getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^clkbuf_(leaf_)?[0-9]} [[$driver getInst] getName]]} continue
+  lassign [pin_center $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || [regexp {^clkbuf_[0-9]} [$sink getName]]} continue
+    lassign [pin_center $iterm] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $far_limit} continue
+    $iterm disconnect
+    $iterm connect [add_branch $net $driver_x $driver_y $x $y]
+    incr far_sinks
+    puts [format "far clock sink %s: %.1f um from %s" [$sink getName] \
+      [expr {double($distance) / [$design getDbUnitsPerMicron]}] [[$driver getInst] getName]]
+  }
+}
+puts "far clock sinks given a branch: $far_sinks"
+
 # TEST AND REGISTER-PORT CLOCK ROOTS
 # The tree builder put tck's root buffer at the centre of its sinks, 300 um and more from the port,
 # and the bare wire between them reached 547 ps of slew at SS in run 23 (limit 320). A root buffer
