@@ -1,5 +1,24 @@
 source flow/lsg_top/no_cloning.tcl
 
+# CLOCK GATE COPIES WITHOUT SINKS
+# Some copies that the tree builder made of clock gates clocked only lockup latches, which now take
+# the tiles' clock nets, so four copies of run 24's tree drive nothing and are removed.
+set design [ord::get_db_block]
+set idle_copies 0
+global_route -start_incremental
+foreach inst [$design getInsts] {
+  if {![string match clone_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  incr idle_copies
+}
+global_route -end_incremental
+puts "clock gate copies without sinks removed: $idle_copies"
+
 # CLOCK BALANCE ON THE GLOBAL ROUTE
 # The tree is balanced on placement estimates. In run 19 the global route then put the tiles'
 # clock pins 130 ps later at FF and the top's registers 45 ps later, because the tile tree's
