@@ -44,6 +44,32 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# CLOCK GATE COPIES
+# Gate cloning, which only this repair allows, can copy a clock gate without connecting the copy's
+# clock pin (runs 19 and 21). Such a copy takes the clock net of the gate that shares its enable.
+set hooked_copies 0
+foreach inst [$design getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} continue
+  set gate_clock ""
+  set enable [[$inst findITerm ENA] getNet]
+  if {$enable ne "NULL"} {
+    foreach iterm [$enable getITerms] {
+      set other [$iterm getInst]
+      if {[$other getName] ne [$inst getName] && [string match ICG* [[$other getMaster] getName]] &&
+          [[$other findITerm CLK] getNet] ne "NULL"} {
+        set gate_clock [[$other findITerm CLK] getNet]
+        break
+      }
+    }
+  }
+  if {$gate_clock eq ""} {
+    error "clock gate [$inst getName] has no clock, and no gate shares its enable"
+  }
+  [$inst findITerm CLK] connect $gate_clock
+  incr hooked_copies
+}
+puts "clock gate copies given their gate's clock: $hooked_copies"
+
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every cell that repair left alone is locked while the new and resized ones are legalized.
 set changed_nets {}
