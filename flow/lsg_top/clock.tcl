@@ -239,15 +239,16 @@ puts "lockup latches given a branch of their own: $far_latches"
 
 # FAR SINKS
 # In run 24's first tree the builder hung the leaf buffer of the NoC receive registers, in the
-# die's south-east corner, and one register beside it on a level buffer 320 um away with a bare
+# die's south-east corner, and one register beside it on a level buffer 342 um away with a bare
 # wire. The registers were clocked 400 ps late at FF, and hold at their inputs stayed at -236.9 ps
 # after repair. A leaf buffer or sink more than 100 um from its tree driver is fed by a chain of
-# buffers from that driver.
+# buffers from that driver. That holds for the taps added here too: in run 24 two gate copies
+# hung on their gates' tap nets had 371 and 478 ps of clock slew at SS.
 set far_limit [expr {100 * [$design getDbUnitsPerMicron]}]
 set far_sinks 0
 foreach net [$design getNets] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^clkbuf_(leaf_)?[0-9]} [[$driver getInst] getName]]} continue
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
   lassign [pin_center $driver] driver_x driver_y
   foreach iterm [$net getITerms] {
     set sink [$iterm getInst]
