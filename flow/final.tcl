@@ -10,6 +10,11 @@ read_kit_libraries $corners $vts $macro_libs
 read_db $out/5_3_eco.odb
 
 # FILL
+# Placement blockages only steer the placer. They go before fill, so that fill covers every row
+# and each n-well reaches a tap.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 set fill_cells {}
 foreach vt $vts {
   foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
