@@ -28,7 +28,7 @@ set macro_lefs [list $kit_dir/lef/fakeram7_256x34.lef $kit_dir/lef/fakeram_256x6
 set macro_libs [list \
   [list any $kit_dir/lib/NLDM/fakeram7_256x34.lib] \
   [list any $kit_dir/lib/NLDM/fakeram_256x64.lib] \
-  [list SS build/lsg_tile/lsg_tile_SS.lib FF build/lsg_tile/lsg_tile_FF.lib]]
+  [list SS build/lsg_tile/lsg_tile_SS.lib TT build/lsg_tile/lsg_tile_TT.lib FF build/lsg_tile/lsg_tile_FF.lib]]
 
 set min_layer M2
 set max_layer M7
