@@ -136,10 +136,12 @@ foreach inst [$design getInsts] {
     }
   }
 }
+# Their clock nets keep their wires: run 24's ECO rerouted the tile clock net that also clocks the
+# lockup latches beside u_tile_0's scan inputs, and left one latch's clock pin open.
 dict for {name inst} $touched {
   if {[[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK}} {
       dict set changed_nets [[$iterm getNet] getName] 1
     }
   }
