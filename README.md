@@ -14,16 +14,15 @@ TAP and memory BIST, with six SRAM macros. The target is ASAP7 at 1.06 GHz
 The design is **not signed off**. The tile was routed again with margin at
 its cluster inputs for the top (run 23 of `runs/runs.rst`), and its sign-off
 at commit d2aad38 gave **SIGNOFF PASS**; `runs/signoff.csv` still holds the
-row of run 16, which check record finds within its 2%. The top at the
-current RTL was taken to GDS again (run 23): every cluster port now has a
-buffer in a band of cell rows at the die edge, and the cluster inputs and
-`rst_n` in shift meet hold. Its sign-off before the ECO stage (flow at
-commit 38b2357) fails: three clock gates copied by the tree builder have no
-clock, a lockup latch clocked late by a branch of repeaters misses setup by
-82.5 ps, hold misses by 8.3 ps, 85 edge-band cells lack a tap within 30 um,
-and the route leaves 59 markers. The ECO stage, which now buffers and routes
-its changes, stopped in its detailed route (DRT-1231), so no figure of a
-routed ECO is given. `runs/route_top.png` pictures the top before the ECO.
+row of run 16, which check record finds within its 2%. The top was taken to
+GDS through its ECO in run 24 (flow at commit e2f35ca, with the clock-tree
+script of commit bae90bc) and signed off before and after the ECO. Placement,
+structure, crossings, equivalence, the RTL comparison, the netlist bench and
+power now pass, and the route has no marker left. The top still fails on
+setup (-29.6 ps at SS) and hold (-19.0 ps at FF), on one clock pin that the
+ECO's route left open, on the clock slew of two clock-gate copies, on the NoC
+receive registers' clock skew and on static IR drop (3.58% against 1.8%).
+`runs/route_top.png` pictures run 24's route before the ECO.
 
 The RTL was frozen at commit 3483484. The second review of the plan then found
 faults that changed it (see below), and the clock-tree run 18 found that the
@@ -37,9 +36,9 @@ freeze.
 
 Tile figures come from the tile's sign-off at commit d2aad38 (run 23 of
 `runs/runs.rst`, the tile with input margin); the bench figures from run 16's
-recorded run, at the same RTL. Top figures come from run 23 (flow at commit
-38b2357, RTL 360fed7): its stage reports, and its sign-off and own scripts on
-the routed database before the ECO, as the rows say.
+recorded run, at the same RTL. Top figures come from run 24 (flow at commit
+e2f35ca with the clock-tree script of commit bae90bc, RTL 360fed7): its stage
+reports, and its sign-off and own scripts after the ECO, as the rows say.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,27 +48,29 @@ the routed database before the ECO, as the rows say.
 | directory lookups per cycle, read / write stream | stated in the specification | 1.0 / 0.502 | bench `directory_rate` |
 | BIST run | under 20,000 cycles | 17,927 by design; 18,007 as bounded by the bench's polling | bench `bist` |
 | tile cells | about 24,000 | 24,967 after synthesis, 32,436 placed after routing | run 23 (tile) |
-| top cells, own logic | about 16,000 | 40,069 after synthesis (2.5 times) | run 19 |
+| top cells, own logic | about 16,000 | 39,765 after synthesis (2.5 times) | run 24, sign-off |
 | tile setup slack, SS, func / shift / capture | 0 | +18.8 / +47.0 / +2.3 ps | run 23 (tile), sign-off |
 | tile hold slack, FF, every mode | 0 | +6.9 ps | run 23 (tile), sign-off |
 | tile utilization | 54% | 54.6% | run 23 (tile), sign-off |
-| SLVT share | at most 35% | tile 3.9%, top 3.5% at the final database | run 23 (`make check-targets`) |
+| SLVT share | at most 35% | tile 3.9%, top 3.5% at the final database | run 24 (`make check-targets`) |
 | tile clock | | 250 ps latency at SS, 51 ps skew | run 23 (tile), sign-off |
-| scan chain lengths | within two flops | tile 8 x 644 or 645; top 8 x 6,316 or 6,317 at the final database | run 23 (`make check-targets`) |
+| scan chain lengths | within two flops | tile 8 x 644 or 645; top 8 x 6,316 or 6,317 at the final database, each shifted through | run 24 (`make check-targets`, `make scan-shift`) |
 | tile static IR drop | at most 0.6% | 0.36% | run 23 (tile), sign-off |
 | tile power, workload | | 5.36 mW | run 23 (tile), sign-off |
 | tile DRC, LVS, routing | clean | 0 violations, no open or short | run 23 (tile), sign-off |
 | coverage, lines / branches | 90% | tile 100% / 100%, top 99.5% / 99.3% | run 16; top bench run at 360fed7 |
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20, top 100% / 100% | run 16; top bench run at 360fed7 |
-| setup slack at placement | no worse than -47 ps | tile +2.5 ps (against its input margin), top -2.2 ps | run 23 |
-| top setup after the clock tree | 0 | -173.0 ps on one lockup latch's path, -9.5 ps on the rest; hold +2.7 ps | run 23 |
-| top global route | no overflow | 0 overflow, 14.8% of tracks; setup -154.2 ps on the same latch, -60.0 ps on the rest; hold -43.4 ps on its estimates | run 23 |
-| top setup and hold, sign-off | 0 | setup -82.5 ps (func, SS, 47 endpoints); hold -8.3 ps (FF, 29 endpoints) | run 23 before the ECO, sign-off |
-| top detailed route | clean | 95 markers after 8 iterations (70 min at 12 threads, 23.2 GB); sign-off reads 59, nine of them shorts | run 23 |
-| BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit | `make bist-netlist` on run 23's netlist before the ECO |
-| channels between tiles | at most 10 um | 6.00 to 6.05 um | run 23 (`make check-targets`) |
-| `tdo` in shift (review R10) | within its 4 ns | +461.8 ps of slack at SS | run 23 (`make flat-sta`) |
-| top sign-off | SIGNOFF PASS | FAIL before the ECO, on placement's taps and drc's two M4 markers; the other failures are open rows (record, bench, coverage and mutants not in this run, seven timing checks unfinished) | run 23 |
+| setup slack at placement | no worse than -47 ps | tile +2.5 ps (against its input margin, run 23), top -4.8 ps | run 24 |
+| top setup after the clock tree | 0 | -27.2 ps (`dma_msg_valid` into the region table's input clock gate), -8.6 ps on the rest; hold -4.0 ps | run 24 |
+| top global route | no overflow | 0 overflow, 14.5% of tracks; setup -57.8 ps on the same gate, -7.8 ps on the rest; hold -0.7 ps on its estimates | run 24 |
+| top setup and hold, sign-off | 0 | setup -29.6 ps (func, SS, 22 endpoints), -34.9 ps in bist; hold -19.0 ps (FF, 17 endpoints) | run 24 after the ECO, sign-off |
+| top detailed route | clean | 31 markers after 8 iterations (55 min at 12 threads, 22.7 GB), none after the ECO's route; sign-off reads no marker and one open | run 24 |
+| BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit | `make bist-netlist` on run 24's final netlist |
+| channels between tiles | at most 10 um | 6.00 to 6.05 um | run 24 (`make check-targets`) |
+| `tdo` in shift (review R10) | within its 4 ns | +439.9 ps of slack at SS | run 24 (`make flat-sta`) |
+| top static IR drop | at most 1.8% | 3.58% on VDD, 2.73% on VSS | run 24, sign-off |
+| top power, workload | | 93.4 mW | run 24 before the ECO, sign-off |
+| top sign-off | SIGNOFF PASS | FAIL; every failure is an open row: slack, electrical, clocks, routing, lvs, parasitics, ir and record | run 24 after the ECO, sign-off |
 
 Outlines with the tile at 54% utilization: the tile is 131.8 x 65.9 um (2:1)
 and the top 623.7 x 207.9 um (3:1), with a 72.4 um spine, 6.0 um channels
@@ -171,60 +172,57 @@ freeze; later changes need a reason from a report, a review or a failing test.
   unnamed registers gone); the four-state reset simulation of the top's
   netlist passes (`dma_ack_valid` had been unknown).
 
+- Run 24 took the top to GDS through its ECO (the ECO's route ended with
+  no marker) and signed it off before and after the ECO with every check.
+  The tree builder's clock-gate copies are clocked or removed, the edge band
+  keeps its taps, the lockup latches into the tiles take the tiles' clock
+  nets, and arrays keep their RTL names through synthesis, so placement,
+  structure, crossings, equivalence, the RTL comparison, the netlist bench
+  and power pass, and the top's eight chains shift through.
+- The top's constraints set the kit's slew limit on every pin, so that
+  repair and sign-off see the tiles' input pins, where run 23's spine nets
+  reached 1.8 ns in flat timing; hold into the tiles is
+  repaired with 14 ps more uncertainty than the tile's view asks: across the
+  tile boundary flat hold went from -22.4 ps to +6.9 ps.
+- Strips of placement blockage hold the bands between the directory SRAMs
+  and the tile rows to three fifths, and run 24's route has no cluster of
+  markers there, where run 23 had 79 of its 95; the final stage removes the
+  strips before fill.
+
 ## Open items
 
-- The top's sign-off (run 23 before the ECO, flow at commit 38b2357, RTL
-  360fed7) fails. By cause:
-  - The tree builder copies clock gates whose registers lie far apart and
-    connects each copy's clock pin to its gate's clock net, which is empty
-    while the top's gates are off the clock net, so three copies have no
-    clock and ten registers behind them none either. This fails structure,
-    crossings, equiv, constrained and part of rtl; the final netlist fails
-    seven bench tests (gatesim), and so power and IR, and chains 0, 4 and 6
-    shift out X. clock.tcl now hangs each copy on its gate's tap net
-    (commit 560be6c); no tree has been built with it yet.
-  - Setup -82.5 ps at SS on 47 endpoints, worst `scan_lockup_24` into
-    `u_tile_0`'s scan input, clocked 1,002 ps after the edge by a branch of
-    repeaters; `bist_enable` into the directory SRAMs' address inputs next.
-    The ECO clocks such latches from the tile's clock net; its result is not
-    signed off. Hold -8.3 ps at FF on 29 endpoints from `u_reg_file` into
-    the tiles' `window_base`.
-  - The routed balance put the tiles 87.1 ps after the top's registers at
-    SS, 52 ps later than intended, because the registers' estimate moved by
-    50 ps when the global route was updated around its pad.
-  - 50 pins over the slew limit at SS, worst the tck root buffer's input at
-    547 ps.
-  - 59 routing markers and nine shorts (five in LVS), 42 of them at x = 300
-    to 310 um under `u_tile_1`'s spine edge, beside the channel where the
-    clock and reset enter.
-  - 85 cells of the south edge band are up to 49.8 um from a tap (limit
-    30): the outermost row went with its taps after tapcell. The floorplan
-    now removes it first (commit 560be6c), not yet run.
-  - The RTL comparison finds 2,493 registers' next states different, with
-    425 registers of the RTL and 136 of the netlist unmatched in the memories
-    that synthesis maps to registers; not yet read apart.
-  - Flat timing (`make flat-sta`) fails in seven of eight sessions: setup
-    -187.7 ps at SS on `guard_update_base` into `u_tile_0`, where one of the
-    tile's hold buffers reads 854 ps of delay (not traced), and hold -22.4 ps
-    at FF.
-  - drc (run on its own) finds two M4 spacing markers in the same spot
-    under `u_tile_1`. Record was not run, and clocks, constrained, sdc,
-    exceptions, levels, goals and faults had not finished their timing
-    audit at the lowest priority when this was written, so their rows keep
-    run 21's text.
+- The top's sign-off after run 24's ECO (flow at commit e2f35ca, clock.tcl
+  of commit bae90bc, RTL 360fed7) fails. By cause:
+  - Setup -29.6 ps at SS in func on 22 endpoints (-34.9 ps in bist), from
+    `scan_in[7]` into a channel-state scan input; hold -19.0 ps at FF on 17
+    endpoints, a scan path between two `dir_rsp_source` registers. Both come
+    after the ECO's reroute: before it, setup read -42.4 ps and hold -33.3 ps.
+  - The ECO's route left `scan_lockup_16`'s clock pin off `u_tile_0`'s
+    column clock net (routing, lvs, parasitics). The ECO now keeps the
+    clock wires of the cells beside its changes (commit cbb9308), not yet
+    run.
+  - Two clock-gate copies of the tree builder hang on their gates' tap nets
+    250 to 440 um away, with 604 and 481 ps of clock slew at SS; 22 data
+    pins reach up to 394 ps after the ECO's route. The far-sink chain now
+    covers those taps (commit 3881154), not yet run.
+  - The NoC receive registers in the die's south-east corner are fed by a
+    chain of buffers from a level buffer 342 um away, which clocks them
+    246 ps after the port registers' mean at SS (before the ECO), and
+    74 clock pins exceed 60 ps of slew at TT. The chain should start nearer
+    the root; not yet changed.
+  - Static IR drop is 3.58% on VDD at the directory SRAM `u_way_1` and
+    2.73% on VSS, against 1.8%, gathered over the spine's centre at the
+    SRAMs. The grid there needs strengthening; not yet changed.
+  - Flat timing (`make flat-sta`) finds setup -95.8 ps at SS from
+    `cluster_req_cmd` through the top's port and hold buffers into the
+    tiles' input clock gates, which the top's sign-off, timed through the
+    tile's view, does not show.
   Each stands in `signoff/pending`.
-- Run 23's ECO stage (repair with buffering on the extracted parasitics,
-  the lockup and port-register clock edits, a full detailed route and the
-  supply-via step) reached setup 0.0 ps and hold +5.0 ps on its mixed
-  parasitics with 2,160 cells added, but its detailed route stopped in its
-  third iteration with DRT-1231 at a register's scan input that repair had
-  not touched. The ECO now also reroutes the nets of every cell within
-  0.5 um of a changed one (10,767 nets where 4,410 had been); a run with it
-  was stopped by hand in its first route iteration, for lack of time.
-- The committed flow differs from run 23's in the top's floorplan and clock
-  tree (commit 560be6c, the two fixes above), so `make top-final` rebuilds the
-  top from its floorplan; run 23's figures come from the flow before them.
-- The top is not signed off at the current RTL, so `make handoff` has not run.
+- The committed flow differs from run 24's in its clock tree, ECO and the
+  top's tile views (commits 3881154, cbb9308, 93f507f), so `make top-final`
+  rebuilds the top from its clock tree.
+- `make handoff` ran once on run 24 and stopped at the top's TT view, which
+  commit 93f507f fixes; it has not run through since.
 - The top's detailed route script stops after eight iterations: run 18's
   first stubborn-tile iteration grew from 16 to 43 GB without clearing its
   markers.
