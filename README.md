@@ -69,8 +69,8 @@ reports, and its sign-off and own scripts after the ECO, as the rows say.
 | channels between tiles | at most 10 um | 6.00 to 6.05 um | run 24 (`make check-targets`) |
 | `tdo` in shift (review R10) | within its 4 ns | +439.9 ps of slack at SS | run 24 (`make flat-sta`) |
 | top static IR drop | at most 1.8% | 3.58% on VDD, 2.73% on VSS | run 24, sign-off |
-| top power, workload | | 93.4 mW | run 24 before the ECO, sign-off |
-| top sign-off | SIGNOFF PASS | FAIL; every failure is an open row: slack, electrical, clocks, routing, lvs, parasitics, ir and record | run 24 after the ECO, sign-off |
+| top power, workload | | 93.4 mW | run 24, sign-off |
+| top sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, routing, lvs, parasitics, ir and record; nine more checks failed only on run 23's pending rows, which no longer matched, and are now removed | run 24 after the ECO, sign-off |
 
 Outlines with the tile at 54% utilization: the tile is 131.8 x 65.9 um (2:1)
 and the top 623.7 x 207.9 um (3:1), with a 72.4 um spine, 6.0 um channels
@@ -207,9 +207,9 @@ freeze; later changes need a reason from a report, a review or a failing test.
     covers those taps (commit 3881154), not yet run.
   - The NoC receive registers in the die's south-east corner are fed by a
     chain of buffers from a level buffer 342 um away, which clocks them
-    246 ps after the port registers' mean at SS (before the ECO), and
-    74 clock pins exceed 60 ps of slew at TT. The chain should start nearer
-    the root; not yet changed.
+    245 ps after the port registers' mean at SS, and 90 clock pins exceed
+    60 ps of slew at TT. The chain should start nearer the root; not yet
+    changed.
   - Static IR drop is 3.58% on VDD at the directory SRAM `u_way_1` and
     2.73% on VSS, against 1.8%, gathered over the spine's centre at the
     SRAMs. The grid there needs strengthening; not yet changed.
