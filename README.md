@@ -220,7 +220,8 @@ freeze; later changes need a reason from a report, a review or a failing test.
   Each stands in `signoff/pending`.
 - The committed flow differs from run 24's in its clock tree, ECO and the
   top's tile views (commits 3881154, cbb9308, 93f507f), so `make top-final`
-  rebuilds the top from its clock tree.
+  rebuilds the top from its synthesis, since the top's
+  setup file feeds every stage.
 - `make handoff` ran once on run 24 and stopped at the top's TT view, which
   commit 93f507f fixes; it has not run through since.
 - The top's detailed route script stops after eight iterations: run 18's
