@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 131.76 x 65.88 um, the 2:1 die that 54% utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 8681

@@ -121,3 +121,8 @@ max = 8
 [[goal]]
 figure = "bench_bist_cycles"
 max = 19999
+
+# Outline at RTL freeze: 623.7 x 207.9 um, the 3:1 die around the tiles at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 129668
