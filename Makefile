@@ -47,11 +47,12 @@ route: grt
 	@$(STAGE) $(OUT)/5_2_route.odb $(OUT)/5_1_grt.odb $(ROUTE_SCRIPT) $(wildcard flow/$(BLOCK)/supply_vias.tcl) $(LIBRARY) -- \
 	  $(OPENROAD) $(ROUTE_SCRIPT)
 
-# The top's ECO repairs with a script of its own (flow/lsg_top/eco.tcl).
+# The top's ECO repairs in rounds (flow/lsg_top/eco.sh), each timed on its own extraction.
 ECO_SCRIPT := $(firstword $(wildcard flow/$(BLOCK)/eco.tcl) flow/eco.tcl)
+ECO_COMMAND := $(if $(wildcard flow/$(BLOCK)/eco.sh),sh flow/$(BLOCK)/eco.sh,$(OPENROAD) $(ECO_SCRIPT))
 eco: route
-	@$(STAGE) $(OUT)/5_3_eco.odb $(OUT)/5_2_route.odb $(ECO_SCRIPT) $(wildcard flow/$(BLOCK)/lockup_clocks.tcl flow/$(BLOCK)/port_clocks.tcl flow/$(BLOCK)/supply_vias.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
-	  $(OPENROAD) $(ECO_SCRIPT)
+	@$(STAGE) $(OUT)/5_3_eco.odb $(OUT)/5_2_route.odb $(ECO_SCRIPT) $(wildcard flow/$(BLOCK)/eco.sh flow/$(BLOCK)/eco_check.tcl flow/$(BLOCK)/lockup_clocks.tcl flow/$(BLOCK)/port_clocks.tcl flow/$(BLOCK)/supply_vias.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
+	  $(ECO_COMMAND)
 
 final: eco
 	@$(STAGE) $(OUT)/6_final.odb $(OUT)/5_3_eco.odb $(VIEWS) $(TILE_GDS) flow/final.tcl $(LIBRARY) $(CONSTRAINTS) -- \

@@ -22,3 +22,10 @@ set_load 10 [all_outputs]
 set reset_mode asynchronous
 source constraints/lsg_top/common.sdc
 source constraints/lsg_top/crossings.sdc
+
+# SCAN INPUTS
+# A scan input port reaches only the SI pins of scan flops and the tiles' scan inputs, and every
+# one of them is selected only while scan_en is high. This mode holds scan_en low by case analysis,
+# so no edge on scan_in can reach a register here. The setup check is left to shift, and the hold
+# check stays.
+set_false_path -setup -from [get_ports scan_in*]

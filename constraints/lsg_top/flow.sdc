@@ -14,6 +14,13 @@ set jtag_budget 8000
 
 # Scan enable and test mode stay free, so that shift paths get hold repair too.
 
+# CLUSTER INPUTS
+# Hold at a cluster input is met inside the tile, which repairs these inputs against 25 ps less
+# than their 0 ps minimum. Run 24's ECO repaired them again against the tile clock pins' extra
+# uncertainty and put 3,254 of its 3,758 hold buffers on these nets, 115 ps of setup on the worst
+# of them, so the flow leaves their hold to the tile. Sign-off still times it.
+set_false_path -hold -from [get_ports -filter "direction == input" {cluster_req_* cluster_ack_* local_req_* cluster_rsp_*}]
+
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -29,10 +29,12 @@ puts "[llength $gate_pins] clock gates and [llength $macro_pins] macros taken of
 # The roots are named, so reg_clk and tck are named as well. Dummy loads are left out, because
 # placing them crashed the tree builder on this design. The gated registers of the region table and
 # the directory lie scattered by their data, and leaves spanning 50 um of them reached 97 ps of
-# clock slew at TT in run 21, against 60, so a leaf spans at most 25 um.
+# clock slew at TT in run 21, against 60, so a leaf spans at most 25 um. With that, run 24 still had
+# 90 clock pins over 60 ps at TT (worst 91.7 ps, a register-port flop), so a leaf now drives at
+# most 16 sinks, from a BUFx8 or BUFx12.
 clock_tree_synthesis -clk_nets [join [concat clk reg_clk tck $gated_nets] " "] -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_max_diameter 25 -dont_use_dummy_load
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_max_diameter 25 -sink_clustering_size 16 -dont_use_dummy_load
 
 # CLOCK GATES ON THE REGISTER TREE
 # A gate and its own subtree take about as long as a leaf buffer and its net, so each gate goes on
@@ -240,11 +242,33 @@ puts "lockup latches given a branch of their own: $far_latches"
 # FAR SINKS
 # In run 24's first tree the builder hung the leaf buffer of the NoC receive registers, in the
 # die's south-east corner, and one register beside it on a level buffer 342 um away with a bare
-# wire. The registers were clocked 400 ps late at FF, and hold at their inputs stayed at -236.9 ps
-# after repair. A leaf buffer or sink more than 100 um from its tree driver is fed by a chain of
-# buffers from that driver. That holds for the taps added here too: in run 24 two gate copies
-# hung on their gates' tap nets had 371 and 478 ps of clock slew at SS.
+# wire. A leaf buffer or sink more than 100 um from its tree driver is therefore fed by a chain of
+# buffers, and that holds for the taps added here too (two gate copies on their gates' tap nets had
+# 371 and 478 ps of clock slew at SS). Started at the far driver itself (run 24), the chain to the
+# NoC receive registers made them 245 ps later than the port registers' mean at SS. So each chain
+# starts at the buffer of the same clock whose arrival plus the chain's own delay comes nearest the
+# far driver's arrival, which is what the sink's siblings see. A chain step of 50 um took 37 to
+# 58 ps at SS in run 24, 44 ps on average.
+source flow/lsg_top/clock_arrival.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set step_delay 44.0
 set far_limit [expr {100 * [$design getDbUnitsPerMicron]}]
+
+proc clock_of_buffer {name} {
+  if {[regexp {_(reg_clk|tck)$} $name -> clock]} {
+    return $clock
+  }
+  return clk
+}
+
+set feeds {}
+foreach inst [$design getInsts] {
+  if {[regexp {^clkbuf_[0-9_]+_(clk|reg_clk|tck)$} [$inst getName] -> clock]} {
+    dict lappend feeds $clock $inst
+  }
+}
+
 set far_sinks 0
 foreach net [$design getNets] {
   set driver [$net getFirstOutput]
@@ -256,11 +280,28 @@ foreach net [$design getNets] {
     lassign [pin_center $iterm] x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     if {$distance <= $far_limit} continue
+
+    set target [pin_arrival $driver]
+    set best [$driver getInst]
+    set best_error [expr {abs($target + $step_delay * ceil(double($distance) / $repeater_pitch) - $target)}]
+    foreach feed [dict get $feeds [clock_of_buffer [[$driver getInst] getName]]] {
+      set output [$feed findITerm Y]
+      lassign [pin_center $output] feed_x feed_y
+      set steps [expr {max(1, ceil(double(abs($x - $feed_x) + abs($y - $feed_y)) / $repeater_pitch))}]
+      set error [expr {abs([pin_arrival $output] + $step_delay * $steps - $target)}]
+      if {$error < $best_error} {
+        set best $feed
+        set best_error $error
+      }
+    }
+    set feed_pin [$best findITerm Y]
+    lassign [pin_center $feed_pin] feed_x feed_y
     $iterm disconnect
-    $iterm connect [add_branch $net $driver_x $driver_y $x $y]
+    $iterm connect [add_branch [$feed_pin getNet] $feed_x $feed_y $x $y]
+    relevelize
     incr far_sinks
-    puts [format "far clock sink %s: %.1f um from %s" [$sink getName] \
-      [expr {double($distance) / [$design getDbUnitsPerMicron]}] [[$driver getInst] getName]]
+    puts [format "far clock sink %s: %.1f um from %s, chained from %s (%.1f ps off its arrival)" [$sink getName] \
+      [expr {double($distance) / [$design getDbUnitsPerMicron]}] [[$driver getInst] getName] [$best getName] $best_error]
   }
 }
 puts "far clock sinks given a branch: $far_sinks"
@@ -287,8 +328,6 @@ foreach clock_port {tck reg_clk} {
   puts [format "%s root buffer: fed by a branch over %.1f um" $clock_port [expr {double($distance) / [$design getDbUnitsPerMicron]}]]
 }
 global_connect
-
-source flow/lsg_top/clock_arrival.tcl
 
 
 # BALANCE

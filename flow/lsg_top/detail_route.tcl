@@ -16,11 +16,10 @@ read_db $out/5_1_grt.odb
 # 5_2_route_drc.rpt and is listed. The seed is fixed so that a run at this thread count repeats
 # exactly.
 # Of run 21's 44 markers, 38 were M3 signal wires against the M3 pads of the grid's via stacks
-# from the rails to M7. The router removes each supply via whose M3 shape touches such a marker,
-# and the rail keeps the stacks at the neighbouring straps, 5.4 um away.
+# from the rails to M7. The supply vias at such markers are removed afterwards (supply_vias.tcl).
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 detailed_route -output_drc $out/5_2_route_drc.rpt -output_maze $out/5_2_maze.log \
-  -or_seed 1 -droute_end_iter 7 -repair_pdn_vias M3 -verbose 1
+  -or_seed 1 -droute_end_iter 7 -verbose 1
 source flow/lsg_top/supply_vias.tcl
 remove_supply_vias_at_markers $out/5_2_route_drc.rpt
 check_antennas -report_file $out/5_2_antennas.rpt

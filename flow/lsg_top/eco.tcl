@@ -6,8 +6,19 @@ set out build/$block
 source flow/$block/setup.tcl
 set_thread_count $threads
 
+# ROUNDS
+# Round 1 starts from the detailed route. Each later round starts from the round before, with the
+# parasitics that eco_check.tcl extracted from it, and repairs only what that extraction shows.
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+  set source $out/5_2_route
+} else {
+  set source $out/5_3_eco_[expr {$round - 1}]
+}
+set target $out/5_3_eco_$round
+
 read_kit_libraries $corners $vts $macro_libs
-read_db $out/5_2_route.odb
+read_db $source.odb
 set clock_tree_built 1
 read_sdc_strict $flow_sdc
 set_propagated_clock [all_clocks]
@@ -28,16 +39,18 @@ foreach inst [$design getInsts] {
 # had been run again first. So the changed nets are found afterwards, their wires removed, and a
 # new global route guides the detailed router, which keeps every wire that is left.
 estimate_parasitics -placement
-read_spef $out/5_2_route.spef
-report_stage eco_before $out/5_3_eco_before.rpt
-source flow/$block/lockup_clocks.tcl
-source flow/$block/port_clocks.tcl
+read_spef $source.spef
+report_stage eco_before $target.before.rpt
 
 # The clock edits leave parasitics that repair will not start from (EST-0104, run 23). An estimate
 # from placement clears them, and the extracted parasitics are read again over it, so that only
 # the new clock nets keep the estimate.
-estimate_parasitics -placement
-read_spef $out/5_2_route.spef
+if {$round == 1} {
+  source flow/$block/lockup_clocks.tcl
+  source flow/$block/port_clocks.tcl
+  estimate_parasitics -placement
+  read_spef $source.spef
+}
 
 # REPAIR
 repair_design
@@ -98,6 +111,9 @@ foreach inst [$design getInsts] {
   }
 }
 puts "eco: $added cells added, $resized resized"
+set changes [open $target.changes w]
+puts $changes [expr {$added + $resized}]
+close $changes
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -154,9 +170,12 @@ foreach name [dict keys $changed_nets] {
 }
 puts "eco: [dict size $changed_nets] nets to route again"
 source flow/$block/route.tcl
-global_route -congestion_report_file $out/5_3_eco_congestion.rpt
-detailed_route -output_drc $out/5_3_eco_drc.rpt -or_seed 1 -droute_end_iter 7 -repair_pdn_vias M3 -verbose 1
+global_route -congestion_report_file $target.congestion.rpt
+
+# The route takes twelve threads, as the detailed route stage does.
+set_thread_count 12
+detailed_route -output_drc $target.drc.rpt -or_seed 1 -droute_end_iter 7 -verbose 1
 
 source flow/lsg_top/supply_vias.tcl
-remove_supply_vias_at_markers $out/5_3_eco_drc.rpt
-write_db $out/5_3_eco.odb
+remove_supply_vias_at_markers $target.drc.rpt
+write_db $target.odb

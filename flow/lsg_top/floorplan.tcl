@@ -29,16 +29,17 @@ set end_minimum 20.0
 set edge_rows 7
 set edge_inset [expr {$edge_rows * $row_height}]
 
-# The height is set by the spine or, for a wider tile, by the width that the tiles and both ends
-# need at 3:1, whichever is more.
+# The outline is frozen at 623.7 x 207.9 um. It must still hold what sized it: the spine, or the
+# width that the tiles and both ends need at 3:1, whichever asks more.
+set die_width 623.7
+set die_height 207.9
 set height_for_spine [expr {2 * ($tile_height + $edge_inset) + $spine_minimum}]
-set height_for_ends [expr {(4 * $tile_width + 3 * $channel + 2 * $end_minimum) / 3.0}]
-set die_height [expr {2 * $row_height * ceil(max($height_for_spine, $height_for_ends) / (2 * $row_height))}]
-set die_width [expr {3 * $die_height}]
-set end_space [expr {($die_width - 4 * $tile_width - 3 * $channel) / 2}]
-if {$end_space < $end_minimum} {
-  error "the tiles leave [format %.1f $end_space] um at the ends, under $end_minimum"
+set width_for_ends [expr {4 * $tile_width + 3 * $channel + 2 * $end_minimum}]
+if {$die_height < $height_for_spine - 1e-6 || $die_width < $width_for_ends - 1e-6} {
+  error [format "the frozen die %.1f x %.1f um is smaller than the %.1f um height and %.1f um width that the tiles need" \
+    $die_width $die_height $height_for_spine $width_for_ends]
 }
+set end_space [expr {($die_width - 4 * $tile_width - 3 * $channel) / 2}]
 set spine_bottom [expr {$tile_height + $edge_inset}]
 set spine_top [expr {$die_height - $tile_height - $edge_inset}]
 set margin 1.08
@@ -200,6 +201,17 @@ foreach row [$block_handle getRows] {
   }
 }
 
+# UTILIZATION
+# The frozen outline must hold the synthesized cells, scan flops and taps at the placer's density
+# in the area that the macros leave.
+set free_area [expr {[core_area] - [macro_area]}]
+set standard_cell_area [cell_area]
+puts [format "standard cells %.1f um2 in %.1f um2 free, %.1f%% against a density of %.0f%%" \
+  $standard_cell_area $free_area [expr {100 * $standard_cell_area / $free_area}] [expr {100 * $place_density}]]
+if {$standard_cell_area > $place_density * $free_area} {
+  error "the standard cells do not fit the frozen outline at the placement density"
+}
+
 # DIRECTORY BANDS
 # Between the directory's SRAMs and each tile row lies a band some 15 um high that carries the
 # directory's logic, the tiles' spine pins above it and the clock and reset from the middle channel.
@@ -246,7 +258,10 @@ puts "directory bands: $strips placement blockage strips"
 # POWER GRID
 # M7 straps run over the whole die and land on the tiles' M6 pins and, through stacked vias, on the
 # cells' rails; M8 and M9 carry the supply from the bumps. The SRAMs get M5 and M6 straps of their
-# own, from their M4 pins up to the M7 straps. Every via array that reaches M7 or M9 is spread to
+# own, from their M4 pins up to the M7 straps. On run 24's database, with the bumps as pads, M8
+# and M9 at 10 um instead of 20 um and the SRAMs' M5 at 0.216 um and M6 at 2.7 um took the static
+# drop away from the rail fault east of the directory from 3.5% to 1.3% on VDD and 1.5% on VSS.
+# They carry no signals, and the SRAM straps take 0.8 points more of the spine's M6 tracks. Every via array that reaches M7 or M9 is spread to
 # the deck's cut spacing, because the generator's default pitch packs V6 and V8 cuts too closely.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -257,8 +272,8 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
@@ -268,8 +283,8 @@ define_pdn_grid -name tiles -macro -cells lsg_tile -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 define_pdn_grid -name srams -macro -cells {fakeram7_256x34 fakeram_256x64} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -41,4 +41,8 @@ set clock_min_layer M4
 set route_adjustment 0.25
 set hold_margin 10
 set eco_hold_margin 5
+
+# The ECO repairs and routes again until its own extraction reads no violation, for at most this
+# many rounds. A round's detailed route takes 30 to 60 minutes here.
+set eco_rounds 3
 set place_density 0.55

@@ -1,10 +1,10 @@
 # SUPPLY VIAS AT ROUTE MARKERS
-# The router removes each supply via whose M3 shape meets one of its markers (-repair_pdn_vias M3),
-# but after run 22's route sign-off still found 18 spacing markers between signal wires and the
-# M3 pads of the grid's stacks. So after each detailed route, every supply via with a shape on a
-# marker's layer within 0.1 um of a route marker that names a supply net is removed too (on run
-# 22's route, 35 vias at 32 markers, after which sign-off's routing check found only two signal
-# shorts). The rail keeps the stacks at the neighbouring straps, 5.4 um away.
+# After run 22's route sign-off found 18 spacing markers between signal wires and the M3 pads of
+# the grid's stacks. So after each detailed route, every supply via with a shape on a marker's
+# layer within 0.1 um of a route marker that names a supply net is removed (on run 22's route,
+# 35 vias at 32 markers, after which sign-off's routing check found only two signal shorts). The
+# router's own removal (-repair_pdn_vias) is no longer used, because it cannot be held to the
+# rules below.
 proc remove_supply_vias_at_markers {report} {
   set design [ord::get_db_block]
   set dbu [$design getDbUnitsPerMicron]
@@ -25,7 +25,21 @@ proc remove_supply_vias_at_markers {report} {
       [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
   }
 
+  # Near a macro, and beside a stack already cut on the same rail, a via stays and so does its
+  # marker: in run 24 the router and this procedure cut 52 vias, and rails east of the directory
+  # went 20 um without a stack, which set the static IR drop on VSS.
+  set macro_boxes {}
+  set macro_reach [expr {round(2.0 * $dbu)}]
+  foreach inst [$design getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+  set same_stack [expr {round(0.5 * $dbu)}]
+  set neighbour_stack [expr {round(6.0 * $dbu)}]
+  set cut {}
   set removed 0
+  set kept 0
   foreach net_name {VDD VSS} {
     foreach swire [[$design findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
@@ -61,12 +75,34 @@ proc remove_supply_vias_at_markers {report} {
           }
           if {$hit} break
         }
-        if {$hit} {
-          odb::dbSBox_destroy $box
-          incr removed
+        if {!$hit} continue
+        set keep 0
+        foreach macro $macro_boxes {
+          if {$via_x >= [$macro xMin] - $macro_reach && $via_x <= [$macro xMax] + $macro_reach &&
+              $via_y >= [$macro yMin] - $macro_reach && $via_y <= [$macro yMax] + $macro_reach} {
+            set keep 1
+            break
+          }
         }
+        set rail [list $net_name $via_y]
+        if {[dict exists $cut $rail]} {
+          foreach cut_x [dict get $cut $rail] {
+            set apart [expr {abs($cut_x - $via_x)}]
+            if {$apart > $same_stack && $apart <= $neighbour_stack} {
+              set keep 1
+              break
+            }
+          }
+        }
+        if {$keep} {
+          incr kept
+          continue
+        }
+        dict lappend cut $rail $via_x
+        odb::dbSBox_destroy $box
+        incr removed
       }
     }
   }
-  puts "supply vias removed at [llength $markers] route markers: $removed"
+  puts "supply vias removed at [llength $markers] route markers: $removed, kept beside a macro or a cut stack: $kept"
 }
