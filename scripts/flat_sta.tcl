@@ -144,6 +144,54 @@ puts [format "annotation checked after %d s" [expr {[clock seconds] - $started}]
 if {[setting CLOCK_TREE 1]} {
   set clock_tree_built 1
 }
+# PORT REFERENCE
+# Sign-off times the top with the tiles as macros, so its port budgets count from the register
+# nearest the mean clock arrival of the top's own registers. In the flat netlist the tiles'
+# registers count as well, and in run 24 the cluster budgets then counted from a tile register
+# 63 ps after sign-off's reference. So each time an SDC file has been read, at_mean_arrival is
+# replaced by the same rule over the top's registers alone.
+proc top_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set totals {}
+  set counts {}
+  dict for {pin corners} $pins {
+    if {[string match u_tile_* [sta::get_full_name $pin]]} continue
+    dict for {corner time} $corners {
+      dict set totals $corner [expr {[dict exists $totals $corner] ? [dict get $totals $corner] + $time : $time}]
+      dict incr counts $corner
+    }
+  }
+  if {![dict size $totals]} {
+    error "top_reference: $name reaches no register of the top"
+  }
+  set ranked {}
+  dict for {pin corners} $pins {
+    if {[string match u_tile_* [sta::get_full_name $pin]]} continue
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set mean [expr {[dict get $totals $corner] / [dict get $counts $corner]}]
+      set off [expr {max($off, abs($time - $mean))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts "port reference for $name: $label"
+  return [list -clock $name -reference_pin $pin]
+}
+proc use_top_reference {args} {
+  if {[info procs ::at_mean_arrival] ne ""} {
+    proc ::at_mean_arrival {clock} {
+      return [top_reference $clock]
+    }
+  }
+}
+trace add execution source leave use_top_reference
+
 sta::redirect_string_begin
 set sdc_failed [catch {read_sdc $sdc} message]
 set sdc_log [sta::redirect_string_end]

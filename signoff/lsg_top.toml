@@ -23,11 +23,264 @@ gds = "build/lsg_tile/6_final.gds"
 lib = { slow = "build/lsg_tile/lsg_tile_SS.lib", typical = "build/lsg_tile/lsg_tile_TT.lib", fast = "build/lsg_tile/lsg_tile_FF.lib" }
 
 # SUPPLY
-# One source a bump of the 40 um VDD/VSS checkerboard, on the nearest M9 strap of its net
-# (printed by scripts/bump_sources.tcl from the floorplan).
+# The bumps of the 40 um VDD/VSS checkerboard, each as points 1.6 um apart along every M9 strap of
+# its net under its 16 um pad (printed by scripts/bump_sources.tcl from the floorplan).
 [power]
-sources.VDD = [["M9", 29.280, 23.950], ["M9", 109.280, 23.950], ["M9", 189.280, 23.950], ["M9", 269.280, 23.950], ["M9", 349.280, 23.950], ["M9", 429.280, 23.950], ["M9", 509.280, 23.950], ["M9", 589.280, 23.950], ["M9", 69.280, 63.950], ["M9", 149.280, 63.950], ["M9", 229.280, 63.950], ["M9", 309.280, 63.950], ["M9", 389.280, 63.950], ["M9", 469.280, 63.950], ["M9", 549.280, 63.950], ["M9", 29.280, 103.950], ["M9", 109.280, 103.950], ["M9", 189.280, 103.950], ["M9", 269.280, 103.950], ["M9", 349.280, 103.950], ["M9", 429.280, 103.950], ["M9", 509.280, 103.950], ["M9", 589.280, 103.950], ["M9", 69.280, 143.950], ["M9", 149.280, 143.950], ["M9", 229.280, 143.950], ["M9", 309.280, 143.950], ["M9", 389.280, 143.950], ["M9", 469.280, 143.950], ["M9", 549.280, 143.950], ["M9", 29.280, 183.950], ["M9", 109.280, 183.950], ["M9", 189.280, 183.950], ["M9", 269.280, 183.950], ["M9", 349.280, 183.950], ["M9", 429.280, 183.950], ["M9", 509.280, 183.950], ["M9", 589.280, 183.950]]
-sources.VSS = [["M9", 66.080, 23.950], ["M9", 146.080, 23.950], ["M9", 226.080, 23.950], ["M9", 306.080, 23.950], ["M9", 386.080, 23.950], ["M9", 466.080, 23.950], ["M9", 546.080, 23.950], ["M9", 26.080, 63.950], ["M9", 106.080, 63.950], ["M9", 186.080, 63.950], ["M9", 266.080, 63.950], ["M9", 346.080, 63.950], ["M9", 426.080, 63.950], ["M9", 506.080, 63.950], ["M9", 586.080, 63.950], ["M9", 66.080, 103.950], ["M9", 146.080, 103.950], ["M9", 226.080, 103.950], ["M9", 306.080, 103.950], ["M9", 386.080, 103.950], ["M9", 466.080, 103.950], ["M9", 546.080, 103.950], ["M9", 26.080, 143.950], ["M9", 106.080, 143.950], ["M9", 186.080, 143.950], ["M9", 266.080, 143.950], ["M9", 346.080, 143.950], ["M9", 426.080, 143.950], ["M9", 506.080, 143.950], ["M9", 586.080, 143.950], ["M9", 66.080, 183.950], ["M9", 146.080, 183.950], ["M9", 226.080, 183.950], ["M9", 306.080, 183.950], ["M9", 386.080, 183.950], ["M9", 466.080, 183.950], ["M9", 546.080, 183.950]]
+sources.VDD = [
+  ["M9", 29.280, 16.750], ["M9", 29.280, 18.350], ["M9", 29.280, 19.950], ["M9", 29.280, 21.550], ["M9", 29.280, 23.150], ["M9", 29.280, 24.750],
+  ["M9", 29.280, 26.350], ["M9", 29.280, 27.950], ["M9", 29.280, 29.550], ["M9", 29.280, 31.150], ["M9", 39.280, 16.750], ["M9", 39.280, 18.350],
+  ["M9", 39.280, 19.950], ["M9", 39.280, 21.550], ["M9", 39.280, 23.150], ["M9", 39.280, 24.750], ["M9", 39.280, 26.350], ["M9", 39.280, 27.950],
+  ["M9", 39.280, 29.550], ["M9", 39.280, 31.150], ["M9", 109.280, 16.750], ["M9", 109.280, 18.350], ["M9", 109.280, 19.950], ["M9", 109.280, 21.550],
+  ["M9", 109.280, 23.150], ["M9", 109.280, 24.750], ["M9", 109.280, 26.350], ["M9", 109.280, 27.950], ["M9", 109.280, 29.550], ["M9", 109.280, 31.150],
+  ["M9", 119.280, 16.750], ["M9", 119.280, 18.350], ["M9", 119.280, 19.950], ["M9", 119.280, 21.550], ["M9", 119.280, 23.150], ["M9", 119.280, 24.750],
+  ["M9", 119.280, 26.350], ["M9", 119.280, 27.950], ["M9", 119.280, 29.550], ["M9", 119.280, 31.150], ["M9", 189.280, 16.750], ["M9", 189.280, 18.350],
+  ["M9", 189.280, 19.950], ["M9", 189.280, 21.550], ["M9", 189.280, 23.150], ["M9", 189.280, 24.750], ["M9", 189.280, 26.350], ["M9", 189.280, 27.950],
+  ["M9", 189.280, 29.550], ["M9", 189.280, 31.150], ["M9", 199.280, 16.750], ["M9", 199.280, 18.350], ["M9", 199.280, 19.950], ["M9", 199.280, 21.550],
+  ["M9", 199.280, 23.150], ["M9", 199.280, 24.750], ["M9", 199.280, 26.350], ["M9", 199.280, 27.950], ["M9", 199.280, 29.550], ["M9", 199.280, 31.150],
+  ["M9", 269.280, 16.750], ["M9", 269.280, 18.350], ["M9", 269.280, 19.950], ["M9", 269.280, 21.550], ["M9", 269.280, 23.150], ["M9", 269.280, 24.750],
+  ["M9", 269.280, 26.350], ["M9", 269.280, 27.950], ["M9", 269.280, 29.550], ["M9", 269.280, 31.150], ["M9", 279.280, 16.750], ["M9", 279.280, 18.350],
+  ["M9", 279.280, 19.950], ["M9", 279.280, 21.550], ["M9", 279.280, 23.150], ["M9", 279.280, 24.750], ["M9", 279.280, 26.350], ["M9", 279.280, 27.950],
+  ["M9", 279.280, 29.550], ["M9", 279.280, 31.150], ["M9", 349.280, 16.750], ["M9", 349.280, 18.350], ["M9", 349.280, 19.950], ["M9", 349.280, 21.550],
+  ["M9", 349.280, 23.150], ["M9", 349.280, 24.750], ["M9", 349.280, 26.350], ["M9", 349.280, 27.950], ["M9", 349.280, 29.550], ["M9", 349.280, 31.150],
+  ["M9", 359.280, 16.750], ["M9", 359.280, 18.350], ["M9", 359.280, 19.950], ["M9", 359.280, 21.550], ["M9", 359.280, 23.150], ["M9", 359.280, 24.750],
+  ["M9", 359.280, 26.350], ["M9", 359.280, 27.950], ["M9", 359.280, 29.550], ["M9", 359.280, 31.150], ["M9", 429.280, 16.750], ["M9", 429.280, 18.350],
+  ["M9", 429.280, 19.950], ["M9", 429.280, 21.550], ["M9", 429.280, 23.150], ["M9", 429.280, 24.750], ["M9", 429.280, 26.350], ["M9", 429.280, 27.950],
+  ["M9", 429.280, 29.550], ["M9", 429.280, 31.150], ["M9", 439.280, 16.750], ["M9", 439.280, 18.350], ["M9", 439.280, 19.950], ["M9", 439.280, 21.550],
+  ["M9", 439.280, 23.150], ["M9", 439.280, 24.750], ["M9", 439.280, 26.350], ["M9", 439.280, 27.950], ["M9", 439.280, 29.550], ["M9", 439.280, 31.150],
+  ["M9", 509.280, 16.750], ["M9", 509.280, 18.350], ["M9", 509.280, 19.950], ["M9", 509.280, 21.550], ["M9", 509.280, 23.150], ["M9", 509.280, 24.750],
+  ["M9", 509.280, 26.350], ["M9", 509.280, 27.950], ["M9", 509.280, 29.550], ["M9", 509.280, 31.150], ["M9", 519.280, 16.750], ["M9", 519.280, 18.350],
+  ["M9", 519.280, 19.950], ["M9", 519.280, 21.550], ["M9", 519.280, 23.150], ["M9", 519.280, 24.750], ["M9", 519.280, 26.350], ["M9", 519.280, 27.950],
+  ["M9", 519.280, 29.550], ["M9", 519.280, 31.150], ["M9", 589.280, 16.750], ["M9", 589.280, 18.350], ["M9", 589.280, 19.950], ["M9", 589.280, 21.550],
+  ["M9", 589.280, 23.150], ["M9", 589.280, 24.750], ["M9", 589.280, 26.350], ["M9", 589.280, 27.950], ["M9", 589.280, 29.550], ["M9", 589.280, 31.150],
+  ["M9", 599.280, 16.750], ["M9", 599.280, 18.350], ["M9", 599.280, 19.950], ["M9", 599.280, 21.550], ["M9", 599.280, 23.150], ["M9", 599.280, 24.750],
+  ["M9", 599.280, 26.350], ["M9", 599.280, 27.950], ["M9", 599.280, 29.550], ["M9", 599.280, 31.150], ["M9", 69.280, 56.750], ["M9", 69.280, 58.350],
+  ["M9", 69.280, 59.950], ["M9", 69.280, 61.550], ["M9", 69.280, 63.150], ["M9", 69.280, 64.750], ["M9", 69.280, 66.350], ["M9", 69.280, 67.950],
+  ["M9", 69.280, 69.550], ["M9", 69.280, 71.150], ["M9", 79.280, 56.750], ["M9", 79.280, 58.350], ["M9", 79.280, 59.950], ["M9", 79.280, 61.550],
+  ["M9", 79.280, 63.150], ["M9", 79.280, 64.750], ["M9", 79.280, 66.350], ["M9", 79.280, 67.950], ["M9", 79.280, 69.550], ["M9", 79.280, 71.150],
+  ["M9", 149.280, 56.750], ["M9", 149.280, 58.350], ["M9", 149.280, 59.950], ["M9", 149.280, 61.550], ["M9", 149.280, 63.150], ["M9", 149.280, 64.750],
+  ["M9", 149.280, 66.350], ["M9", 149.280, 67.950], ["M9", 149.280, 69.550], ["M9", 149.280, 71.150], ["M9", 159.280, 56.750], ["M9", 159.280, 58.350],
+  ["M9", 159.280, 59.950], ["M9", 159.280, 61.550], ["M9", 159.280, 63.150], ["M9", 159.280, 64.750], ["M9", 159.280, 66.350], ["M9", 159.280, 67.950],
+  ["M9", 159.280, 69.550], ["M9", 159.280, 71.150], ["M9", 229.280, 56.750], ["M9", 229.280, 58.350], ["M9", 229.280, 59.950], ["M9", 229.280, 61.550],
+  ["M9", 229.280, 63.150], ["M9", 229.280, 64.750], ["M9", 229.280, 66.350], ["M9", 229.280, 67.950], ["M9", 229.280, 69.550], ["M9", 229.280, 71.150],
+  ["M9", 239.280, 56.750], ["M9", 239.280, 58.350], ["M9", 239.280, 59.950], ["M9", 239.280, 61.550], ["M9", 239.280, 63.150], ["M9", 239.280, 64.750],
+  ["M9", 239.280, 66.350], ["M9", 239.280, 67.950], ["M9", 239.280, 69.550], ["M9", 239.280, 71.150], ["M9", 309.280, 56.750], ["M9", 309.280, 58.350],
+  ["M9", 309.280, 59.950], ["M9", 309.280, 61.550], ["M9", 309.280, 63.150], ["M9", 309.280, 64.750], ["M9", 309.280, 66.350], ["M9", 309.280, 67.950],
+  ["M9", 309.280, 69.550], ["M9", 309.280, 71.150], ["M9", 319.280, 56.750], ["M9", 319.280, 58.350], ["M9", 319.280, 59.950], ["M9", 319.280, 61.550],
+  ["M9", 319.280, 63.150], ["M9", 319.280, 64.750], ["M9", 319.280, 66.350], ["M9", 319.280, 67.950], ["M9", 319.280, 69.550], ["M9", 319.280, 71.150],
+  ["M9", 389.280, 56.750], ["M9", 389.280, 58.350], ["M9", 389.280, 59.950], ["M9", 389.280, 61.550], ["M9", 389.280, 63.150], ["M9", 389.280, 64.750],
+  ["M9", 389.280, 66.350], ["M9", 389.280, 67.950], ["M9", 389.280, 69.550], ["M9", 389.280, 71.150], ["M9", 399.280, 56.750], ["M9", 399.280, 58.350],
+  ["M9", 399.280, 59.950], ["M9", 399.280, 61.550], ["M9", 399.280, 63.150], ["M9", 399.280, 64.750], ["M9", 399.280, 66.350], ["M9", 399.280, 67.950],
+  ["M9", 399.280, 69.550], ["M9", 399.280, 71.150], ["M9", 469.280, 56.750], ["M9", 469.280, 58.350], ["M9", 469.280, 59.950], ["M9", 469.280, 61.550],
+  ["M9", 469.280, 63.150], ["M9", 469.280, 64.750], ["M9", 469.280, 66.350], ["M9", 469.280, 67.950], ["M9", 469.280, 69.550], ["M9", 469.280, 71.150],
+  ["M9", 479.280, 56.750], ["M9", 479.280, 58.350], ["M9", 479.280, 59.950], ["M9", 479.280, 61.550], ["M9", 479.280, 63.150], ["M9", 479.280, 64.750],
+  ["M9", 479.280, 66.350], ["M9", 479.280, 67.950], ["M9", 479.280, 69.550], ["M9", 479.280, 71.150], ["M9", 549.280, 56.750], ["M9", 549.280, 58.350],
+  ["M9", 549.280, 59.950], ["M9", 549.280, 61.550], ["M9", 549.280, 63.150], ["M9", 549.280, 64.750], ["M9", 549.280, 66.350], ["M9", 549.280, 67.950],
+  ["M9", 549.280, 69.550], ["M9", 549.280, 71.150], ["M9", 559.280, 56.750], ["M9", 559.280, 58.350], ["M9", 559.280, 59.950], ["M9", 559.280, 61.550],
+  ["M9", 559.280, 63.150], ["M9", 559.280, 64.750], ["M9", 559.280, 66.350], ["M9", 559.280, 67.950], ["M9", 559.280, 69.550], ["M9", 559.280, 71.150],
+  ["M9", 29.280, 96.750], ["M9", 29.280, 98.350], ["M9", 29.280, 99.950], ["M9", 29.280, 101.550], ["M9", 29.280, 103.150], ["M9", 29.280, 104.750],
+  ["M9", 29.280, 106.350], ["M9", 29.280, 107.950], ["M9", 29.280, 109.550], ["M9", 29.280, 111.150], ["M9", 39.280, 96.750], ["M9", 39.280, 98.350],
+  ["M9", 39.280, 99.950], ["M9", 39.280, 101.550], ["M9", 39.280, 103.150], ["M9", 39.280, 104.750], ["M9", 39.280, 106.350], ["M9", 39.280, 107.950],
+  ["M9", 39.280, 109.550], ["M9", 39.280, 111.150], ["M9", 109.280, 96.750], ["M9", 109.280, 98.350], ["M9", 109.280, 99.950], ["M9", 109.280, 101.550],
+  ["M9", 109.280, 103.150], ["M9", 109.280, 104.750], ["M9", 109.280, 106.350], ["M9", 109.280, 107.950], ["M9", 109.280, 109.550], ["M9", 109.280, 111.150],
+  ["M9", 119.280, 96.750], ["M9", 119.280, 98.350], ["M9", 119.280, 99.950], ["M9", 119.280, 101.550], ["M9", 119.280, 103.150], ["M9", 119.280, 104.750],
+  ["M9", 119.280, 106.350], ["M9", 119.280, 107.950], ["M9", 119.280, 109.550], ["M9", 119.280, 111.150], ["M9", 189.280, 96.750], ["M9", 189.280, 98.350],
+  ["M9", 189.280, 99.950], ["M9", 189.280, 101.550], ["M9", 189.280, 103.150], ["M9", 189.280, 104.750], ["M9", 189.280, 106.350], ["M9", 189.280, 107.950],
+  ["M9", 189.280, 109.550], ["M9", 189.280, 111.150], ["M9", 199.280, 96.750], ["M9", 199.280, 98.350], ["M9", 199.280, 99.950], ["M9", 199.280, 101.550],
+  ["M9", 199.280, 103.150], ["M9", 199.280, 104.750], ["M9", 199.280, 106.350], ["M9", 199.280, 107.950], ["M9", 199.280, 109.550], ["M9", 199.280, 111.150],
+  ["M9", 269.280, 96.750], ["M9", 269.280, 98.350], ["M9", 269.280, 99.950], ["M9", 269.280, 101.550], ["M9", 269.280, 103.150], ["M9", 269.280, 104.750],
+  ["M9", 269.280, 106.350], ["M9", 269.280, 107.950], ["M9", 269.280, 109.550], ["M9", 269.280, 111.150], ["M9", 279.280, 96.750], ["M9", 279.280, 98.350],
+  ["M9", 279.280, 99.950], ["M9", 279.280, 101.550], ["M9", 279.280, 103.150], ["M9", 279.280, 104.750], ["M9", 279.280, 106.350], ["M9", 279.280, 107.950],
+  ["M9", 279.280, 109.550], ["M9", 279.280, 111.150], ["M9", 349.280, 96.750], ["M9", 349.280, 98.350], ["M9", 349.280, 99.950], ["M9", 349.280, 101.550],
+  ["M9", 349.280, 103.150], ["M9", 349.280, 104.750], ["M9", 349.280, 106.350], ["M9", 349.280, 107.950], ["M9", 349.280, 109.550], ["M9", 349.280, 111.150],
+  ["M9", 359.280, 96.750], ["M9", 359.280, 98.350], ["M9", 359.280, 99.950], ["M9", 359.280, 101.550], ["M9", 359.280, 103.150], ["M9", 359.280, 104.750],
+  ["M9", 359.280, 106.350], ["M9", 359.280, 107.950], ["M9", 359.280, 109.550], ["M9", 359.280, 111.150], ["M9", 429.280, 96.750], ["M9", 429.280, 98.350],
+  ["M9", 429.280, 99.950], ["M9", 429.280, 101.550], ["M9", 429.280, 103.150], ["M9", 429.280, 104.750], ["M9", 429.280, 106.350], ["M9", 429.280, 107.950],
+  ["M9", 429.280, 109.550], ["M9", 429.280, 111.150], ["M9", 439.280, 96.750], ["M9", 439.280, 98.350], ["M9", 439.280, 99.950], ["M9", 439.280, 101.550],
+  ["M9", 439.280, 103.150], ["M9", 439.280, 104.750], ["M9", 439.280, 106.350], ["M9", 439.280, 107.950], ["M9", 439.280, 109.550], ["M9", 439.280, 111.150],
+  ["M9", 509.280, 96.750], ["M9", 509.280, 98.350], ["M9", 509.280, 99.950], ["M9", 509.280, 101.550], ["M9", 509.280, 103.150], ["M9", 509.280, 104.750],
+  ["M9", 509.280, 106.350], ["M9", 509.280, 107.950], ["M9", 509.280, 109.550], ["M9", 509.280, 111.150], ["M9", 519.280, 96.750], ["M9", 519.280, 98.350],
+  ["M9", 519.280, 99.950], ["M9", 519.280, 101.550], ["M9", 519.280, 103.150], ["M9", 519.280, 104.750], ["M9", 519.280, 106.350], ["M9", 519.280, 107.950],
+  ["M9", 519.280, 109.550], ["M9", 519.280, 111.150], ["M9", 589.280, 96.750], ["M9", 589.280, 98.350], ["M9", 589.280, 99.950], ["M9", 589.280, 101.550],
+  ["M9", 589.280, 103.150], ["M9", 589.280, 104.750], ["M9", 589.280, 106.350], ["M9", 589.280, 107.950], ["M9", 589.280, 109.550], ["M9", 589.280, 111.150],
+  ["M9", 599.280, 96.750], ["M9", 599.280, 98.350], ["M9", 599.280, 99.950], ["M9", 599.280, 101.550], ["M9", 599.280, 103.150], ["M9", 599.280, 104.750],
+  ["M9", 599.280, 106.350], ["M9", 599.280, 107.950], ["M9", 599.280, 109.550], ["M9", 599.280, 111.150], ["M9", 69.280, 136.750], ["M9", 69.280, 138.350],
+  ["M9", 69.280, 139.950], ["M9", 69.280, 141.550], ["M9", 69.280, 143.150], ["M9", 69.280, 144.750], ["M9", 69.280, 146.350], ["M9", 69.280, 147.950],
+  ["M9", 69.280, 149.550], ["M9", 69.280, 151.150], ["M9", 79.280, 136.750], ["M9", 79.280, 138.350], ["M9", 79.280, 139.950], ["M9", 79.280, 141.550],
+  ["M9", 79.280, 143.150], ["M9", 79.280, 144.750], ["M9", 79.280, 146.350], ["M9", 79.280, 147.950], ["M9", 79.280, 149.550], ["M9", 79.280, 151.150],
+  ["M9", 149.280, 136.750], ["M9", 149.280, 138.350], ["M9", 149.280, 139.950], ["M9", 149.280, 141.550], ["M9", 149.280, 143.150], ["M9", 149.280, 144.750],
+  ["M9", 149.280, 146.350], ["M9", 149.280, 147.950], ["M9", 149.280, 149.550], ["M9", 149.280, 151.150], ["M9", 159.280, 136.750], ["M9", 159.280, 138.350],
+  ["M9", 159.280, 139.950], ["M9", 159.280, 141.550], ["M9", 159.280, 143.150], ["M9", 159.280, 144.750], ["M9", 159.280, 146.350], ["M9", 159.280, 147.950],
+  ["M9", 159.280, 149.550], ["M9", 159.280, 151.150], ["M9", 229.280, 136.750], ["M9", 229.280, 138.350], ["M9", 229.280, 139.950], ["M9", 229.280, 141.550],
+  ["M9", 229.280, 143.150], ["M9", 229.280, 144.750], ["M9", 229.280, 146.350], ["M9", 229.280, 147.950], ["M9", 229.280, 149.550], ["M9", 229.280, 151.150],
+  ["M9", 239.280, 136.750], ["M9", 239.280, 138.350], ["M9", 239.280, 139.950], ["M9", 239.280, 141.550], ["M9", 239.280, 143.150], ["M9", 239.280, 144.750],
+  ["M9", 239.280, 146.350], ["M9", 239.280, 147.950], ["M9", 239.280, 149.550], ["M9", 239.280, 151.150], ["M9", 309.280, 136.750], ["M9", 309.280, 138.350],
+  ["M9", 309.280, 139.950], ["M9", 309.280, 141.550], ["M9", 309.280, 143.150], ["M9", 309.280, 144.750], ["M9", 309.280, 146.350], ["M9", 309.280, 147.950],
+  ["M9", 309.280, 149.550], ["M9", 309.280, 151.150], ["M9", 319.280, 136.750], ["M9", 319.280, 138.350], ["M9", 319.280, 139.950], ["M9", 319.280, 141.550],
+  ["M9", 319.280, 143.150], ["M9", 319.280, 144.750], ["M9", 319.280, 146.350], ["M9", 319.280, 147.950], ["M9", 319.280, 149.550], ["M9", 319.280, 151.150],
+  ["M9", 389.280, 136.750], ["M9", 389.280, 138.350], ["M9", 389.280, 139.950], ["M9", 389.280, 141.550], ["M9", 389.280, 143.150], ["M9", 389.280, 144.750],
+  ["M9", 389.280, 146.350], ["M9", 389.280, 147.950], ["M9", 389.280, 149.550], ["M9", 389.280, 151.150], ["M9", 399.280, 136.750], ["M9", 399.280, 138.350],
+  ["M9", 399.280, 139.950], ["M9", 399.280, 141.550], ["M9", 399.280, 143.150], ["M9", 399.280, 144.750], ["M9", 399.280, 146.350], ["M9", 399.280, 147.950],
+  ["M9", 399.280, 149.550], ["M9", 399.280, 151.150], ["M9", 469.280, 136.750], ["M9", 469.280, 138.350], ["M9", 469.280, 139.950], ["M9", 469.280, 141.550],
+  ["M9", 469.280, 143.150], ["M9", 469.280, 144.750], ["M9", 469.280, 146.350], ["M9", 469.280, 147.950], ["M9", 469.280, 149.550], ["M9", 469.280, 151.150],
+  ["M9", 479.280, 136.750], ["M9", 479.280, 138.350], ["M9", 479.280, 139.950], ["M9", 479.280, 141.550], ["M9", 479.280, 143.150], ["M9", 479.280, 144.750],
+  ["M9", 479.280, 146.350], ["M9", 479.280, 147.950], ["M9", 479.280, 149.550], ["M9", 479.280, 151.150], ["M9", 549.280, 136.750], ["M9", 549.280, 138.350],
+  ["M9", 549.280, 139.950], ["M9", 549.280, 141.550], ["M9", 549.280, 143.150], ["M9", 549.280, 144.750], ["M9", 549.280, 146.350], ["M9", 549.280, 147.950],
+  ["M9", 549.280, 149.550], ["M9", 549.280, 151.150], ["M9", 559.280, 136.750], ["M9", 559.280, 138.350], ["M9", 559.280, 139.950], ["M9", 559.280, 141.550],
+  ["M9", 559.280, 143.150], ["M9", 559.280, 144.750], ["M9", 559.280, 146.350], ["M9", 559.280, 147.950], ["M9", 559.280, 149.550], ["M9", 559.280, 151.150],
+  ["M9", 29.280, 176.750], ["M9", 29.280, 178.350], ["M9", 29.280, 179.950], ["M9", 29.280, 181.550], ["M9", 29.280, 183.150], ["M9", 29.280, 184.750],
+  ["M9", 29.280, 186.350], ["M9", 29.280, 187.950], ["M9", 29.280, 189.550], ["M9", 29.280, 191.150], ["M9", 39.280, 176.750], ["M9", 39.280, 178.350],
+  ["M9", 39.280, 179.950], ["M9", 39.280, 181.550], ["M9", 39.280, 183.150], ["M9", 39.280, 184.750], ["M9", 39.280, 186.350], ["M9", 39.280, 187.950],
+  ["M9", 39.280, 189.550], ["M9", 39.280, 191.150], ["M9", 109.280, 176.750], ["M9", 109.280, 178.350], ["M9", 109.280, 179.950], ["M9", 109.280, 181.550],
+  ["M9", 109.280, 183.150], ["M9", 109.280, 184.750], ["M9", 109.280, 186.350], ["M9", 109.280, 187.950], ["M9", 109.280, 189.550], ["M9", 109.280, 191.150],
+  ["M9", 119.280, 176.750], ["M9", 119.280, 178.350], ["M9", 119.280, 179.950], ["M9", 119.280, 181.550], ["M9", 119.280, 183.150], ["M9", 119.280, 184.750],
+  ["M9", 119.280, 186.350], ["M9", 119.280, 187.950], ["M9", 119.280, 189.550], ["M9", 119.280, 191.150], ["M9", 189.280, 176.750], ["M9", 189.280, 178.350],
+  ["M9", 189.280, 179.950], ["M9", 189.280, 181.550], ["M9", 189.280, 183.150], ["M9", 189.280, 184.750], ["M9", 189.280, 186.350], ["M9", 189.280, 187.950],
+  ["M9", 189.280, 189.550], ["M9", 189.280, 191.150], ["M9", 199.280, 176.750], ["M9", 199.280, 178.350], ["M9", 199.280, 179.950], ["M9", 199.280, 181.550],
+  ["M9", 199.280, 183.150], ["M9", 199.280, 184.750], ["M9", 199.280, 186.350], ["M9", 199.280, 187.950], ["M9", 199.280, 189.550], ["M9", 199.280, 191.150],
+  ["M9", 269.280, 176.750], ["M9", 269.280, 178.350], ["M9", 269.280, 179.950], ["M9", 269.280, 181.550], ["M9", 269.280, 183.150], ["M9", 269.280, 184.750],
+  ["M9", 269.280, 186.350], ["M9", 269.280, 187.950], ["M9", 269.280, 189.550], ["M9", 269.280, 191.150], ["M9", 279.280, 176.750], ["M9", 279.280, 178.350],
+  ["M9", 279.280, 179.950], ["M9", 279.280, 181.550], ["M9", 279.280, 183.150], ["M9", 279.280, 184.750], ["M9", 279.280, 186.350], ["M9", 279.280, 187.950],
+  ["M9", 279.280, 189.550], ["M9", 279.280, 191.150], ["M9", 349.280, 176.750], ["M9", 349.280, 178.350], ["M9", 349.280, 179.950], ["M9", 349.280, 181.550],
+  ["M9", 349.280, 183.150], ["M9", 349.280, 184.750], ["M9", 349.280, 186.350], ["M9", 349.280, 187.950], ["M9", 349.280, 189.550], ["M9", 349.280, 191.150],
+  ["M9", 359.280, 176.750], ["M9", 359.280, 178.350], ["M9", 359.280, 179.950], ["M9", 359.280, 181.550], ["M9", 359.280, 183.150], ["M9", 359.280, 184.750],
+  ["M9", 359.280, 186.350], ["M9", 359.280, 187.950], ["M9", 359.280, 189.550], ["M9", 359.280, 191.150], ["M9", 429.280, 176.750], ["M9", 429.280, 178.350],
+  ["M9", 429.280, 179.950], ["M9", 429.280, 181.550], ["M9", 429.280, 183.150], ["M9", 429.280, 184.750], ["M9", 429.280, 186.350], ["M9", 429.280, 187.950],
+  ["M9", 429.280, 189.550], ["M9", 429.280, 191.150], ["M9", 439.280, 176.750], ["M9", 439.280, 178.350], ["M9", 439.280, 179.950], ["M9", 439.280, 181.550],
+  ["M9", 439.280, 183.150], ["M9", 439.280, 184.750], ["M9", 439.280, 186.350], ["M9", 439.280, 187.950], ["M9", 439.280, 189.550], ["M9", 439.280, 191.150],
+  ["M9", 509.280, 176.750], ["M9", 509.280, 178.350], ["M9", 509.280, 179.950], ["M9", 509.280, 181.550], ["M9", 509.280, 183.150], ["M9", 509.280, 184.750],
+  ["M9", 509.280, 186.350], ["M9", 509.280, 187.950], ["M9", 509.280, 189.550], ["M9", 509.280, 191.150], ["M9", 519.280, 176.750], ["M9", 519.280, 178.350],
+  ["M9", 519.280, 179.950], ["M9", 519.280, 181.550], ["M9", 519.280, 183.150], ["M9", 519.280, 184.750], ["M9", 519.280, 186.350], ["M9", 519.280, 187.950],
+  ["M9", 519.280, 189.550], ["M9", 519.280, 191.150], ["M9", 589.280, 176.750], ["M9", 589.280, 178.350], ["M9", 589.280, 179.950], ["M9", 589.280, 181.550],
+  ["M9", 589.280, 183.150], ["M9", 589.280, 184.750], ["M9", 589.280, 186.350], ["M9", 589.280, 187.950], ["M9", 589.280, 189.550], ["M9", 589.280, 191.150],
+  ["M9", 599.280, 176.750], ["M9", 599.280, 178.350], ["M9", 599.280, 179.950], ["M9", 599.280, 181.550], ["M9", 599.280, 183.150], ["M9", 599.280, 184.750],
+  ["M9", 599.280, 186.350], ["M9", 599.280, 187.950], ["M9", 599.280, 189.550], ["M9", 599.280, 191.150],
+]
+sources.VSS = [
+  ["M9", 66.080, 16.750], ["M9", 66.080, 18.350], ["M9", 66.080, 19.950], ["M9", 66.080, 21.550], ["M9", 66.080, 23.150], ["M9", 66.080, 24.750],
+  ["M9", 66.080, 26.350], ["M9", 66.080, 27.950], ["M9", 66.080, 29.550], ["M9", 66.080, 31.150], ["M9", 76.080, 16.750], ["M9", 76.080, 18.350],
+  ["M9", 76.080, 19.950], ["M9", 76.080, 21.550], ["M9", 76.080, 23.150], ["M9", 76.080, 24.750], ["M9", 76.080, 26.350], ["M9", 76.080, 27.950],
+  ["M9", 76.080, 29.550], ["M9", 76.080, 31.150], ["M9", 146.080, 16.750], ["M9", 146.080, 18.350], ["M9", 146.080, 19.950], ["M9", 146.080, 21.550],
+  ["M9", 146.080, 23.150], ["M9", 146.080, 24.750], ["M9", 146.080, 26.350], ["M9", 146.080, 27.950], ["M9", 146.080, 29.550], ["M9", 146.080, 31.150],
+  ["M9", 156.080, 16.750], ["M9", 156.080, 18.350], ["M9", 156.080, 19.950], ["M9", 156.080, 21.550], ["M9", 156.080, 23.150], ["M9", 156.080, 24.750],
+  ["M9", 156.080, 26.350], ["M9", 156.080, 27.950], ["M9", 156.080, 29.550], ["M9", 156.080, 31.150], ["M9", 226.080, 16.750], ["M9", 226.080, 18.350],
+  ["M9", 226.080, 19.950], ["M9", 226.080, 21.550], ["M9", 226.080, 23.150], ["M9", 226.080, 24.750], ["M9", 226.080, 26.350], ["M9", 226.080, 27.950],
+  ["M9", 226.080, 29.550], ["M9", 226.080, 31.150], ["M9", 236.080, 16.750], ["M9", 236.080, 18.350], ["M9", 236.080, 19.950], ["M9", 236.080, 21.550],
+  ["M9", 236.080, 23.150], ["M9", 236.080, 24.750], ["M9", 236.080, 26.350], ["M9", 236.080, 27.950], ["M9", 236.080, 29.550], ["M9", 236.080, 31.150],
+  ["M9", 306.080, 16.750], ["M9", 306.080, 18.350], ["M9", 306.080, 19.950], ["M9", 306.080, 21.550], ["M9", 306.080, 23.150], ["M9", 306.080, 24.750],
+  ["M9", 306.080, 26.350], ["M9", 306.080, 27.950], ["M9", 306.080, 29.550], ["M9", 306.080, 31.150], ["M9", 316.080, 16.750], ["M9", 316.080, 18.350],
+  ["M9", 316.080, 19.950], ["M9", 316.080, 21.550], ["M9", 316.080, 23.150], ["M9", 316.080, 24.750], ["M9", 316.080, 26.350], ["M9", 316.080, 27.950],
+  ["M9", 316.080, 29.550], ["M9", 316.080, 31.150], ["M9", 386.080, 16.750], ["M9", 386.080, 18.350], ["M9", 386.080, 19.950], ["M9", 386.080, 21.550],
+  ["M9", 386.080, 23.150], ["M9", 386.080, 24.750], ["M9", 386.080, 26.350], ["M9", 386.080, 27.950], ["M9", 386.080, 29.550], ["M9", 386.080, 31.150],
+  ["M9", 396.080, 16.750], ["M9", 396.080, 18.350], ["M9", 396.080, 19.950], ["M9", 396.080, 21.550], ["M9", 396.080, 23.150], ["M9", 396.080, 24.750],
+  ["M9", 396.080, 26.350], ["M9", 396.080, 27.950], ["M9", 396.080, 29.550], ["M9", 396.080, 31.150], ["M9", 466.080, 16.750], ["M9", 466.080, 18.350],
+  ["M9", 466.080, 19.950], ["M9", 466.080, 21.550], ["M9", 466.080, 23.150], ["M9", 466.080, 24.750], ["M9", 466.080, 26.350], ["M9", 466.080, 27.950],
+  ["M9", 466.080, 29.550], ["M9", 466.080, 31.150], ["M9", 476.080, 16.750], ["M9", 476.080, 18.350], ["M9", 476.080, 19.950], ["M9", 476.080, 21.550],
+  ["M9", 476.080, 23.150], ["M9", 476.080, 24.750], ["M9", 476.080, 26.350], ["M9", 476.080, 27.950], ["M9", 476.080, 29.550], ["M9", 476.080, 31.150],
+  ["M9", 546.080, 16.750], ["M9", 546.080, 18.350], ["M9", 546.080, 19.950], ["M9", 546.080, 21.550], ["M9", 546.080, 23.150], ["M9", 546.080, 24.750],
+  ["M9", 546.080, 26.350], ["M9", 546.080, 27.950], ["M9", 546.080, 29.550], ["M9", 546.080, 31.150], ["M9", 556.080, 16.750], ["M9", 556.080, 18.350],
+  ["M9", 556.080, 19.950], ["M9", 556.080, 21.550], ["M9", 556.080, 23.150], ["M9", 556.080, 24.750], ["M9", 556.080, 26.350], ["M9", 556.080, 27.950],
+  ["M9", 556.080, 29.550], ["M9", 556.080, 31.150], ["M9", 26.080, 56.750], ["M9", 26.080, 58.350], ["M9", 26.080, 59.950], ["M9", 26.080, 61.550],
+  ["M9", 26.080, 63.150], ["M9", 26.080, 64.750], ["M9", 26.080, 66.350], ["M9", 26.080, 67.950], ["M9", 26.080, 69.550], ["M9", 26.080, 71.150],
+  ["M9", 36.080, 56.750], ["M9", 36.080, 58.350], ["M9", 36.080, 59.950], ["M9", 36.080, 61.550], ["M9", 36.080, 63.150], ["M9", 36.080, 64.750],
+  ["M9", 36.080, 66.350], ["M9", 36.080, 67.950], ["M9", 36.080, 69.550], ["M9", 36.080, 71.150], ["M9", 106.080, 56.750], ["M9", 106.080, 58.350],
+  ["M9", 106.080, 59.950], ["M9", 106.080, 61.550], ["M9", 106.080, 63.150], ["M9", 106.080, 64.750], ["M9", 106.080, 66.350], ["M9", 106.080, 67.950],
+  ["M9", 106.080, 69.550], ["M9", 106.080, 71.150], ["M9", 116.080, 56.750], ["M9", 116.080, 58.350], ["M9", 116.080, 59.950], ["M9", 116.080, 61.550],
+  ["M9", 116.080, 63.150], ["M9", 116.080, 64.750], ["M9", 116.080, 66.350], ["M9", 116.080, 67.950], ["M9", 116.080, 69.550], ["M9", 116.080, 71.150],
+  ["M9", 186.080, 56.750], ["M9", 186.080, 58.350], ["M9", 186.080, 59.950], ["M9", 186.080, 61.550], ["M9", 186.080, 63.150], ["M9", 186.080, 64.750],
+  ["M9", 186.080, 66.350], ["M9", 186.080, 67.950], ["M9", 186.080, 69.550], ["M9", 186.080, 71.150], ["M9", 196.080, 56.750], ["M9", 196.080, 58.350],
+  ["M9", 196.080, 59.950], ["M9", 196.080, 61.550], ["M9", 196.080, 63.150], ["M9", 196.080, 64.750], ["M9", 196.080, 66.350], ["M9", 196.080, 67.950],
+  ["M9", 196.080, 69.550], ["M9", 196.080, 71.150], ["M9", 266.080, 56.750], ["M9", 266.080, 58.350], ["M9", 266.080, 59.950], ["M9", 266.080, 61.550],
+  ["M9", 266.080, 63.150], ["M9", 266.080, 64.750], ["M9", 266.080, 66.350], ["M9", 266.080, 67.950], ["M9", 266.080, 69.550], ["M9", 266.080, 71.150],
+  ["M9", 276.080, 56.750], ["M9", 276.080, 58.350], ["M9", 276.080, 59.950], ["M9", 276.080, 61.550], ["M9", 276.080, 63.150], ["M9", 276.080, 64.750],
+  ["M9", 276.080, 66.350], ["M9", 276.080, 67.950], ["M9", 276.080, 69.550], ["M9", 276.080, 71.150], ["M9", 346.080, 56.750], ["M9", 346.080, 58.350],
+  ["M9", 346.080, 59.950], ["M9", 346.080, 61.550], ["M9", 346.080, 63.150], ["M9", 346.080, 64.750], ["M9", 346.080, 66.350], ["M9", 346.080, 67.950],
+  ["M9", 346.080, 69.550], ["M9", 346.080, 71.150], ["M9", 356.080, 56.750], ["M9", 356.080, 58.350], ["M9", 356.080, 59.950], ["M9", 356.080, 61.550],
+  ["M9", 356.080, 63.150], ["M9", 356.080, 64.750], ["M9", 356.080, 66.350], ["M9", 356.080, 67.950], ["M9", 356.080, 69.550], ["M9", 356.080, 71.150],
+  ["M9", 426.080, 56.750], ["M9", 426.080, 58.350], ["M9", 426.080, 59.950], ["M9", 426.080, 61.550], ["M9", 426.080, 63.150], ["M9", 426.080, 64.750],
+  ["M9", 426.080, 66.350], ["M9", 426.080, 67.950], ["M9", 426.080, 69.550], ["M9", 426.080, 71.150], ["M9", 436.080, 56.750], ["M9", 436.080, 58.350],
+  ["M9", 436.080, 59.950], ["M9", 436.080, 61.550], ["M9", 436.080, 63.150], ["M9", 436.080, 64.750], ["M9", 436.080, 66.350], ["M9", 436.080, 67.950],
+  ["M9", 436.080, 69.550], ["M9", 436.080, 71.150], ["M9", 506.080, 56.750], ["M9", 506.080, 58.350], ["M9", 506.080, 59.950], ["M9", 506.080, 61.550],
+  ["M9", 506.080, 63.150], ["M9", 506.080, 64.750], ["M9", 506.080, 66.350], ["M9", 506.080, 67.950], ["M9", 506.080, 69.550], ["M9", 506.080, 71.150],
+  ["M9", 516.080, 56.750], ["M9", 516.080, 58.350], ["M9", 516.080, 59.950], ["M9", 516.080, 61.550], ["M9", 516.080, 63.150], ["M9", 516.080, 64.750],
+  ["M9", 516.080, 66.350], ["M9", 516.080, 67.950], ["M9", 516.080, 69.550], ["M9", 516.080, 71.150], ["M9", 586.080, 56.750], ["M9", 586.080, 58.350],
+  ["M9", 586.080, 59.950], ["M9", 586.080, 61.550], ["M9", 586.080, 63.150], ["M9", 586.080, 64.750], ["M9", 586.080, 66.350], ["M9", 586.080, 67.950],
+  ["M9", 586.080, 69.550], ["M9", 586.080, 71.150], ["M9", 596.080, 56.750], ["M9", 596.080, 58.350], ["M9", 596.080, 59.950], ["M9", 596.080, 61.550],
+  ["M9", 596.080, 63.150], ["M9", 596.080, 64.750], ["M9", 596.080, 66.350], ["M9", 596.080, 67.950], ["M9", 596.080, 69.550], ["M9", 596.080, 71.150],
+  ["M9", 66.080, 96.750], ["M9", 66.080, 98.350], ["M9", 66.080, 99.950], ["M9", 66.080, 101.550], ["M9", 66.080, 103.150], ["M9", 66.080, 104.750],
+  ["M9", 66.080, 106.350], ["M9", 66.080, 107.950], ["M9", 66.080, 109.550], ["M9", 66.080, 111.150], ["M9", 76.080, 96.750], ["M9", 76.080, 98.350],
+  ["M9", 76.080, 99.950], ["M9", 76.080, 101.550], ["M9", 76.080, 103.150], ["M9", 76.080, 104.750], ["M9", 76.080, 106.350], ["M9", 76.080, 107.950],
+  ["M9", 76.080, 109.550], ["M9", 76.080, 111.150], ["M9", 146.080, 96.750], ["M9", 146.080, 98.350], ["M9", 146.080, 99.950], ["M9", 146.080, 101.550],
+  ["M9", 146.080, 103.150], ["M9", 146.080, 104.750], ["M9", 146.080, 106.350], ["M9", 146.080, 107.950], ["M9", 146.080, 109.550], ["M9", 146.080, 111.150],
+  ["M9", 156.080, 96.750], ["M9", 156.080, 98.350], ["M9", 156.080, 99.950], ["M9", 156.080, 101.550], ["M9", 156.080, 103.150], ["M9", 156.080, 104.750],
+  ["M9", 156.080, 106.350], ["M9", 156.080, 107.950], ["M9", 156.080, 109.550], ["M9", 156.080, 111.150], ["M9", 226.080, 96.750], ["M9", 226.080, 98.350],
+  ["M9", 226.080, 99.950], ["M9", 226.080, 101.550], ["M9", 226.080, 103.150], ["M9", 226.080, 104.750], ["M9", 226.080, 106.350], ["M9", 226.080, 107.950],
+  ["M9", 226.080, 109.550], ["M9", 226.080, 111.150], ["M9", 236.080, 96.750], ["M9", 236.080, 98.350], ["M9", 236.080, 99.950], ["M9", 236.080, 101.550],
+  ["M9", 236.080, 103.150], ["M9", 236.080, 104.750], ["M9", 236.080, 106.350], ["M9", 236.080, 107.950], ["M9", 236.080, 109.550], ["M9", 236.080, 111.150],
+  ["M9", 306.080, 96.750], ["M9", 306.080, 98.350], ["M9", 306.080, 99.950], ["M9", 306.080, 101.550], ["M9", 306.080, 103.150], ["M9", 306.080, 104.750],
+  ["M9", 306.080, 106.350], ["M9", 306.080, 107.950], ["M9", 306.080, 109.550], ["M9", 306.080, 111.150], ["M9", 316.080, 96.750], ["M9", 316.080, 98.350],
+  ["M9", 316.080, 99.950], ["M9", 316.080, 101.550], ["M9", 316.080, 103.150], ["M9", 316.080, 104.750], ["M9", 316.080, 106.350], ["M9", 316.080, 107.950],
+  ["M9", 316.080, 109.550], ["M9", 316.080, 111.150], ["M9", 386.080, 96.750], ["M9", 386.080, 98.350], ["M9", 386.080, 99.950], ["M9", 386.080, 101.550],
+  ["M9", 386.080, 103.150], ["M9", 386.080, 104.750], ["M9", 386.080, 106.350], ["M9", 386.080, 107.950], ["M9", 386.080, 109.550], ["M9", 386.080, 111.150],
+  ["M9", 396.080, 96.750], ["M9", 396.080, 98.350], ["M9", 396.080, 99.950], ["M9", 396.080, 101.550], ["M9", 396.080, 103.150], ["M9", 396.080, 104.750],
+  ["M9", 396.080, 106.350], ["M9", 396.080, 107.950], ["M9", 396.080, 109.550], ["M9", 396.080, 111.150], ["M9", 466.080, 96.750], ["M9", 466.080, 98.350],
+  ["M9", 466.080, 99.950], ["M9", 466.080, 101.550], ["M9", 466.080, 103.150], ["M9", 466.080, 104.750], ["M9", 466.080, 106.350], ["M9", 466.080, 107.950],
+  ["M9", 466.080, 109.550], ["M9", 466.080, 111.150], ["M9", 476.080, 96.750], ["M9", 476.080, 98.350], ["M9", 476.080, 99.950], ["M9", 476.080, 101.550],
+  ["M9", 476.080, 103.150], ["M9", 476.080, 104.750], ["M9", 476.080, 106.350], ["M9", 476.080, 107.950], ["M9", 476.080, 109.550], ["M9", 476.080, 111.150],
+  ["M9", 546.080, 96.750], ["M9", 546.080, 98.350], ["M9", 546.080, 99.950], ["M9", 546.080, 101.550], ["M9", 546.080, 103.150], ["M9", 546.080, 104.750],
+  ["M9", 546.080, 106.350], ["M9", 546.080, 107.950], ["M9", 546.080, 109.550], ["M9", 546.080, 111.150], ["M9", 556.080, 96.750], ["M9", 556.080, 98.350],
+  ["M9", 556.080, 99.950], ["M9", 556.080, 101.550], ["M9", 556.080, 103.150], ["M9", 556.080, 104.750], ["M9", 556.080, 106.350], ["M9", 556.080, 107.950],
+  ["M9", 556.080, 109.550], ["M9", 556.080, 111.150], ["M9", 26.080, 136.750], ["M9", 26.080, 138.350], ["M9", 26.080, 139.950], ["M9", 26.080, 141.550],
+  ["M9", 26.080, 143.150], ["M9", 26.080, 144.750], ["M9", 26.080, 146.350], ["M9", 26.080, 147.950], ["M9", 26.080, 149.550], ["M9", 26.080, 151.150],
+  ["M9", 36.080, 136.750], ["M9", 36.080, 138.350], ["M9", 36.080, 139.950], ["M9", 36.080, 141.550], ["M9", 36.080, 143.150], ["M9", 36.080, 144.750],
+  ["M9", 36.080, 146.350], ["M9", 36.080, 147.950], ["M9", 36.080, 149.550], ["M9", 36.080, 151.150], ["M9", 106.080, 136.750], ["M9", 106.080, 138.350],
+  ["M9", 106.080, 139.950], ["M9", 106.080, 141.550], ["M9", 106.080, 143.150], ["M9", 106.080, 144.750], ["M9", 106.080, 146.350], ["M9", 106.080, 147.950],
+  ["M9", 106.080, 149.550], ["M9", 106.080, 151.150], ["M9", 116.080, 136.750], ["M9", 116.080, 138.350], ["M9", 116.080, 139.950], ["M9", 116.080, 141.550],
+  ["M9", 116.080, 143.150], ["M9", 116.080, 144.750], ["M9", 116.080, 146.350], ["M9", 116.080, 147.950], ["M9", 116.080, 149.550], ["M9", 116.080, 151.150],
+  ["M9", 186.080, 136.750], ["M9", 186.080, 138.350], ["M9", 186.080, 139.950], ["M9", 186.080, 141.550], ["M9", 186.080, 143.150], ["M9", 186.080, 144.750],
+  ["M9", 186.080, 146.350], ["M9", 186.080, 147.950], ["M9", 186.080, 149.550], ["M9", 186.080, 151.150], ["M9", 196.080, 136.750], ["M9", 196.080, 138.350],
+  ["M9", 196.080, 139.950], ["M9", 196.080, 141.550], ["M9", 196.080, 143.150], ["M9", 196.080, 144.750], ["M9", 196.080, 146.350], ["M9", 196.080, 147.950],
+  ["M9", 196.080, 149.550], ["M9", 196.080, 151.150], ["M9", 266.080, 136.750], ["M9", 266.080, 138.350], ["M9", 266.080, 139.950], ["M9", 266.080, 141.550],
+  ["M9", 266.080, 143.150], ["M9", 266.080, 144.750], ["M9", 266.080, 146.350], ["M9", 266.080, 147.950], ["M9", 266.080, 149.550], ["M9", 266.080, 151.150],
+  ["M9", 276.080, 136.750], ["M9", 276.080, 138.350], ["M9", 276.080, 139.950], ["M9", 276.080, 141.550], ["M9", 276.080, 143.150], ["M9", 276.080, 144.750],
+  ["M9", 276.080, 146.350], ["M9", 276.080, 147.950], ["M9", 276.080, 149.550], ["M9", 276.080, 151.150], ["M9", 346.080, 136.750], ["M9", 346.080, 138.350],
+  ["M9", 346.080, 139.950], ["M9", 346.080, 141.550], ["M9", 346.080, 143.150], ["M9", 346.080, 144.750], ["M9", 346.080, 146.350], ["M9", 346.080, 147.950],
+  ["M9", 346.080, 149.550], ["M9", 346.080, 151.150], ["M9", 356.080, 136.750], ["M9", 356.080, 138.350], ["M9", 356.080, 139.950], ["M9", 356.080, 141.550],
+  ["M9", 356.080, 143.150], ["M9", 356.080, 144.750], ["M9", 356.080, 146.350], ["M9", 356.080, 147.950], ["M9", 356.080, 149.550], ["M9", 356.080, 151.150],
+  ["M9", 426.080, 136.750], ["M9", 426.080, 138.350], ["M9", 426.080, 139.950], ["M9", 426.080, 141.550], ["M9", 426.080, 143.150], ["M9", 426.080, 144.750],
+  ["M9", 426.080, 146.350], ["M9", 426.080, 147.950], ["M9", 426.080, 149.550], ["M9", 426.080, 151.150], ["M9", 436.080, 136.750], ["M9", 436.080, 138.350],
+  ["M9", 436.080, 139.950], ["M9", 436.080, 141.550], ["M9", 436.080, 143.150], ["M9", 436.080, 144.750], ["M9", 436.080, 146.350], ["M9", 436.080, 147.950],
+  ["M9", 436.080, 149.550], ["M9", 436.080, 151.150], ["M9", 506.080, 136.750], ["M9", 506.080, 138.350], ["M9", 506.080, 139.950], ["M9", 506.080, 141.550],
+  ["M9", 506.080, 143.150], ["M9", 506.080, 144.750], ["M9", 506.080, 146.350], ["M9", 506.080, 147.950], ["M9", 506.080, 149.550], ["M9", 506.080, 151.150],
+  ["M9", 516.080, 136.750], ["M9", 516.080, 138.350], ["M9", 516.080, 139.950], ["M9", 516.080, 141.550], ["M9", 516.080, 143.150], ["M9", 516.080, 144.750],
+  ["M9", 516.080, 146.350], ["M9", 516.080, 147.950], ["M9", 516.080, 149.550], ["M9", 516.080, 151.150], ["M9", 586.080, 136.750], ["M9", 586.080, 138.350],
+  ["M9", 586.080, 139.950], ["M9", 586.080, 141.550], ["M9", 586.080, 143.150], ["M9", 586.080, 144.750], ["M9", 586.080, 146.350], ["M9", 586.080, 147.950],
+  ["M9", 586.080, 149.550], ["M9", 586.080, 151.150], ["M9", 596.080, 136.750], ["M9", 596.080, 138.350], ["M9", 596.080, 139.950], ["M9", 596.080, 141.550],
+  ["M9", 596.080, 143.150], ["M9", 596.080, 144.750], ["M9", 596.080, 146.350], ["M9", 596.080, 147.950], ["M9", 596.080, 149.550], ["M9", 596.080, 151.150],
+  ["M9", 66.080, 176.750], ["M9", 66.080, 178.350], ["M9", 66.080, 179.950], ["M9", 66.080, 181.550], ["M9", 66.080, 183.150], ["M9", 66.080, 184.750],
+  ["M9", 66.080, 186.350], ["M9", 66.080, 187.950], ["M9", 66.080, 189.550], ["M9", 66.080, 191.150], ["M9", 76.080, 176.750], ["M9", 76.080, 178.350],
+  ["M9", 76.080, 179.950], ["M9", 76.080, 181.550], ["M9", 76.080, 183.150], ["M9", 76.080, 184.750], ["M9", 76.080, 186.350], ["M9", 76.080, 187.950],
+  ["M9", 76.080, 189.550], ["M9", 76.080, 191.150], ["M9", 146.080, 176.750], ["M9", 146.080, 178.350], ["M9", 146.080, 179.950], ["M9", 146.080, 181.550],
+  ["M9", 146.080, 183.150], ["M9", 146.080, 184.750], ["M9", 146.080, 186.350], ["M9", 146.080, 187.950], ["M9", 146.080, 189.550], ["M9", 146.080, 191.150],
+  ["M9", 156.080, 176.750], ["M9", 156.080, 178.350], ["M9", 156.080, 179.950], ["M9", 156.080, 181.550], ["M9", 156.080, 183.150], ["M9", 156.080, 184.750],
+  ["M9", 156.080, 186.350], ["M9", 156.080, 187.950], ["M9", 156.080, 189.550], ["M9", 156.080, 191.150], ["M9", 226.080, 176.750], ["M9", 226.080, 178.350],
+  ["M9", 226.080, 179.950], ["M9", 226.080, 181.550], ["M9", 226.080, 183.150], ["M9", 226.080, 184.750], ["M9", 226.080, 186.350], ["M9", 226.080, 187.950],
+  ["M9", 226.080, 189.550], ["M9", 226.080, 191.150], ["M9", 236.080, 176.750], ["M9", 236.080, 178.350], ["M9", 236.080, 179.950], ["M9", 236.080, 181.550],
+  ["M9", 236.080, 183.150], ["M9", 236.080, 184.750], ["M9", 236.080, 186.350], ["M9", 236.080, 187.950], ["M9", 236.080, 189.550], ["M9", 236.080, 191.150],
+  ["M9", 306.080, 176.750], ["M9", 306.080, 178.350], ["M9", 306.080, 179.950], ["M9", 306.080, 181.550], ["M9", 306.080, 183.150], ["M9", 306.080, 184.750],
+  ["M9", 306.080, 186.350], ["M9", 306.080, 187.950], ["M9", 306.080, 189.550], ["M9", 306.080, 191.150], ["M9", 316.080, 176.750], ["M9", 316.080, 178.350],
+  ["M9", 316.080, 179.950], ["M9", 316.080, 181.550], ["M9", 316.080, 183.150], ["M9", 316.080, 184.750], ["M9", 316.080, 186.350], ["M9", 316.080, 187.950],
+  ["M9", 316.080, 189.550], ["M9", 316.080, 191.150], ["M9", 386.080, 176.750], ["M9", 386.080, 178.350], ["M9", 386.080, 179.950], ["M9", 386.080, 181.550],
+  ["M9", 386.080, 183.150], ["M9", 386.080, 184.750], ["M9", 386.080, 186.350], ["M9", 386.080, 187.950], ["M9", 386.080, 189.550], ["M9", 386.080, 191.150],
+  ["M9", 396.080, 176.750], ["M9", 396.080, 178.350], ["M9", 396.080, 179.950], ["M9", 396.080, 181.550], ["M9", 396.080, 183.150], ["M9", 396.080, 184.750],
+  ["M9", 396.080, 186.350], ["M9", 396.080, 187.950], ["M9", 396.080, 189.550], ["M9", 396.080, 191.150], ["M9", 466.080, 176.750], ["M9", 466.080, 178.350],
+  ["M9", 466.080, 179.950], ["M9", 466.080, 181.550], ["M9", 466.080, 183.150], ["M9", 466.080, 184.750], ["M9", 466.080, 186.350], ["M9", 466.080, 187.950],
+  ["M9", 466.080, 189.550], ["M9", 466.080, 191.150], ["M9", 476.080, 176.750], ["M9", 476.080, 178.350], ["M9", 476.080, 179.950], ["M9", 476.080, 181.550],
+  ["M9", 476.080, 183.150], ["M9", 476.080, 184.750], ["M9", 476.080, 186.350], ["M9", 476.080, 187.950], ["M9", 476.080, 189.550], ["M9", 476.080, 191.150],
+  ["M9", 546.080, 176.750], ["M9", 546.080, 178.350], ["M9", 546.080, 179.950], ["M9", 546.080, 181.550], ["M9", 546.080, 183.150], ["M9", 546.080, 184.750],
+  ["M9", 546.080, 186.350], ["M9", 546.080, 187.950], ["M9", 546.080, 189.550], ["M9", 546.080, 191.150], ["M9", 556.080, 176.750], ["M9", 556.080, 178.350],
+  ["M9", 556.080, 179.950], ["M9", 556.080, 181.550], ["M9", 556.080, 183.150], ["M9", 556.080, 184.750], ["M9", 556.080, 186.350], ["M9", 556.080, 187.950],
+  ["M9", 556.080, 189.550], ["M9", 556.080, 191.150],
+]
 
 # MODES
 [[mode]]
