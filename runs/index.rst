@@ -1,0 +1,495 @@
+Runs
+====
+
+``lsg_top`` is the local-store guard and fallback directory for eight
+vector-core clusters, built on ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V,
+100 C. It places one hardened guard tile, ``lsg_tile``, eight times, and holds
+the DMA region table, the directory, the register port, the TAP and memory
+BIST with six SRAM macros at the top. These notes keep one record for every
+run that decided something, failed runs included, in order.
+
+Flow runs use 8 threads, and their figures repeat exactly at that count.
+Timing is at SS (0.63 V, 100 C) with 5% derates and 28 ps setup uncertainty,
+hold at FF. Before the clock tree the clocks are ideal, so hold figures there
+are indicative only. From the clock tree on they are propagated, and from
+detailed routing on the parasitics are extracted.
+
+Run list
+--------
+
+The commit is given where a record names one. Runs that a record mentions
+only in passing share the file of the run they belong to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Change
+     - Outcome
+     - Commit
+     - Record
+   * - 1
+     - tile
+     - first full RTL, 16 guard entries
+     - synthesis, 23,013 cells and 4,343 flops
+     -
+     - `run_01.rst <run_01.rst>`__
+   * - 2
+     - tile
+     - placement at 16 entries
+     - placed at +50.3 ps
+     -
+     - `run_02.rst <run_02.rst>`__
+   * - 3
+     - top
+     - first placement at 16 entries
+     - -7,102.7 ps on the TAP reset, whose port carried the JTAG budget
+     -
+     - `run_02.rst <run_02.rst>`__
+   * - 4
+     - top
+     - reset ports with zero input delay
+     - placed at -4.8 ps
+     -
+     - `run_02.rst <run_02.rst>`__
+   * - 5
+     - tile
+     - synthesis at 16 to 20 guard entries
+     - ``GUARD_ENTRIES`` set to 20
+     -
+     - `run_05.rst <run_05.rst>`__
+   * - 6
+     - tile
+     - placement at 20 entries
+     - placed at -1.6 ps
+     -
+     - `run_06.rst <run_06.rst>`__
+   * - 7
+     - top
+     - placement at 20 entries, height from the spine and the ends
+     - placed at -16.2 ps, worst at the NoC outputs
+     -
+     - `run_06.rst <run_06.rst>`__
+   * - 8
+     - tile
+     - clock tree and global route, core for 8% growth
+     - 56.6% utilization, stopped before the detailed route
+     -
+     - `run_08.rst <run_08.rst>`__
+   * - 9
+     - tile
+     - to GDS, core for 13% growth
+     - GDS at +0.5 ps, ECO carries only threshold-voltage swaps
+     -
+     - `run_09.rst <run_09.rst>`__
+   * - 10
+     - top
+     - placement on the placed tile's views
+     - ``make check`` passes in all four modes, -25.7 ps at the NoC transmit port
+     -
+     - `run_10.rst <run_10.rst>`__
+   * - 11
+     - top
+     - routed tile views, NoC edge registers
+     - placed at -0.2 ps
+     -
+     - `run_11.rst <run_11.rst>`__
+   * - 12
+     - top
+     - resets timed as test inputs, tree built with ``-no_insertion_delay``
+     - placed at -25.8 ps, hold -265 ps after the tree
+     -
+     - `run_11.rst <run_11.rst>`__
+   * - 13
+     - top
+     - tiles' clock pins off the clock net, gates on register leaves
+     - hold -214 ps, repair stopped at 10,129 buffers
+     -
+     - `run_11.rst <run_11.rst>`__
+   * - 14
+     - top
+     - tiles' clock pins on the first H-tree buffer
+     - repair from -500.7 ps, stopped
+     -
+     - `run_11.rst <run_11.rst>`__
+   * - 15
+     - top
+     - cloned clock gates merged back, tiles nearer their depth
+     - repair from -454.6 ps, stopped, not routed
+     -
+     - `run_11.rst <run_11.rst>`__
+   * - 16
+     - tile
+     - second review changes, M5 straps 0.216 um at 2.7 um
+     - GDS, SIGNOFF PASS, static IR drop 0.28%
+     -
+     - `run_16.rst <run_16.rst>`__
+   * - 17
+     - top
+     - review changes, clock built as three trees and balanced by script
+     - -54.7 ps after the tree, stopped in hold repair at the global route
+     -
+     - `run_17.rst <run_17.rst>`__
+   * - 18
+     - top
+     - tile tree buffered at most 50 um apart
+     - detailed route stopped out of memory, NoC flit found unregistered
+     - 7aef26b
+     - `run_18.rst <run_18.rst>`__
+   * - 19
+     - top
+     - NoC receive register, tree re-levelized
+     - global route at -210.7 ps
+     - a147dc5, 823b40f
+     - `run_19.rst <run_19.rst>`__
+   * - 19R
+     - top
+     - run 19 detail-routed and taken to GDS
+     - first sign-off run, FAIL (13 checks passed, 16 failed)
+     - 24c0e63
+     - `run_19.rst <run_19.rst>`__
+   * - 20
+     - top
+     - acknowledge queues by pointer, SRAM clock buffers
+     - global route unconverged, stopped
+     - 360fed7, 2422e1e
+     - `run_20.rst <run_20.rst>`__
+   * - 21
+     - top
+     - 72 um spine, port registers at the east edge
+     - GDS, sign-off FAIL at setup -32.8 ps and hold -14.0 ps
+     - d262aa5, c00d1e9, f579ca1
+     - `run_21.rst <run_21.rst>`__
+   * - 22
+     - top
+     - cluster port buffers in the edge bands
+     - detailed route with 34 markers, went no further
+     - 2b36345 to 7b6b65e
+     - `run_22.rst <run_22.rst>`__
+   * - 23
+     - tile
+     - repair with margin at the cluster inputs
+     - GDS, SIGNOFF PASS
+     - ce288c1, d2aad38
+     - `run_23.rst <run_23.rst>`__
+   * - 23
+     - top
+     - the new tile, clock gates of port registers at their centre
+     - GDS before the ECO, sign-off FAIL, no ECO database
+     - cd122f9 and later, 38b2357
+     - `run_23.rst <run_23.rst>`__
+   * - 24
+     - top
+     - clock edits before the route, directory bands
+     - GDS after the ECO, sign-off FAIL at setup -29.6 ps and hold -19.0 ps
+     - e2f35ca, bae90bc
+     - `run_24.rst <run_24.rst>`__
+
+Figures by run
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - 1
+     - tile, 16 entries, first RTL
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 23,013
+     - 3,146
+   * - 2
+     - tile, 16 entries
+     - placement
+     - +50.3
+     - 0
+     - -10.1
+     - not routed
+     - not routed
+     - 22,595
+     - 3,418
+   * - 3
+     - top, 16 entries
+     - placement
+     - -7,102.7
+     - -635,026
+     - +4.3
+     - not routed
+     - not routed
+     - 47,527
+     - 6,475
+   * - 4
+     - top, 16 entries
+     - placement
+     - -4.8
+     - -15.9
+     - +4.8
+     - not routed
+     - not routed
+     - 46,223
+     - 6,352
+   * - 5
+     - tile, 17 to 20 entries
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 21,957 to 24,128
+     -
+   * - 6
+     - tile, 20 entries
+     - placement
+     - -1.6
+     - -1.6
+     - -9.0
+     - not routed
+     - not routed
+     - 25,541
+     - 3,821
+   * - 7
+     - top, 20 entries
+     - placement
+     - -16.2
+     - -80.1
+     - +6.3
+     - not routed
+     - not routed
+     - 47,649
+     - 6,525
+   * - 8
+     - tile, 20 entries, core for 8% growth
+     - global route
+     - +0.3
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 30,373
+     - 4,288
+   * - 9
+     - tile, 20 entries, core for 13% growth
+     - GDS
+     - +0.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 30,749
+     - 4,311
+   * - 10
+     - top, placed tile views
+     - placement
+     - -25.7
+     - -106.1
+     - -54.1
+     - not routed
+     - not routed
+     - 48,626
+     - 6,623
+   * - 11
+     - top, routed tile views, NoC edge registers
+     - placement
+     - -0.2
+     - -0.2
+     - -6.3
+     - not routed
+     - not routed
+     - 48,630
+     - 6,639
+   * - 12 to 15
+     - top, resets timed by mode
+     - placement, then clock tree (repair stopped)
+     - -25.8 placed; -454.6 after the tree (run 15)
+     - -150,603 after the tree (run 15)
+     - -265 (run 12), -214 (run 13)
+     - not routed
+     - not routed
+     - 48,637
+     - 6,636
+   * - 17
+     - top, review changes, clock as three trees
+     - global route, hold repair stopped
+     - 0.0 placed; -54.7 after the tree; -78.4 after global route
+     - -518 after the tree
+     - -10.7 after the tree; -122.5 on the global route
+     - 0 (at 0.2 adjustment; 401 at 0.25)
+     - not routed
+     - 56,277 after the tree
+     - 7,528
+   * - 18
+     - top, tile tree buffered 50 um apart (7aef26b)
+     - detailed route, stopped out of memory
+     - -62.9 after the tree; -160.9 after global route
+     - -595 after the tree; -10,544 after global route
+     - -1.8 after the tree; -25.2 after global route
+     - 0 (19.1% of tracks)
+     - 24 in iteration 7
+     - 58,768 after global route
+     - 7,730
+   * - 19
+     - top, NoC receive register (a147dc5), tree re-levelized (823b40f)
+     - global route
+     - -29.4 after the tree; -210.7 after global route
+     - -317 after the tree; -88,205 after global route
+     - +2.9 after the tree; -73.9 after global route
+     - 0 (18.8% of tracks)
+     - not routed
+     - 58,905 after global route
+     - 7,749
+   * - 19R
+     - top, run 19 detail-routed by hand and taken to GDS
+     - GDS, first sign-off run (FAIL)
+     - -186.1 (sign-off, after route); -138.8 (flow, after ECO)
+     - -25,086 (flow, after ECO)
+     - -56.2 (sign-off, FF)
+     - 0
+     - 44 after 8 iterations
+     - 58,891 standard cells
+     - 7,749
+   * - 20
+     - top, pointer acknowledge queues (360fed7), SRAM clock buffers (2422e1e)
+     - global route, stopped unconverged
+     - -1.8 placed; -4.7 after the tree
+     - -12 after the tree
+     - -2.6 after the tree
+     - not converged after about 100 extra iterations
+     - not routed
+     - 57,128 after the tree
+     - 7,573
+   * - 16
+     - tile, review changes, M5 straps 0.216 um at 2.7 um
+     - GDS, sign-off PASS
+     - +2.1 (sign-off, capture)
+     - 0
+     - +6.6 (sign-off)
+     - 0
+     - 0
+     - 31,952
+     - 4,444
+   * - 21
+     - top, 72 um spine, east-edge port registers (c00d1e9)
+     - GDS, sign-off (FAIL)
+     - -59.1 after global route; -32.8 (sign-off)
+     - not recorded
+     - -14.0 (sign-off, FF)
+     - 0
+     - 44 after 8 iterations
+     - not recorded
+     - not recorded
+   * - 22
+     - top, cluster port buffers in edge bands (2b36345 to 7b6b65e)
+     - detailed route
+     - -5.7 after global route
+     - not recorded
+     - -4.4 after global route
+     - 0 (14.2% of tracks)
+     - 34 after 8 iterations
+     - not recorded
+     - not recorded
+   * - 23
+     - tile, input margin (d2aad38)
+     - GDS, sign-off PASS
+     - +2.3 (sign-off, capture)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 32,436
+     - not recorded
+   * - 23
+     - top, new tile (38b2357)
+     - GDS before the ECO, sign-off (FAIL)
+     - -154.2 after global route; -82.5 (sign-off)
+     - -364.5 after global route
+     - -43.4 after global route; -8.3 (sign-off, FF)
+     - 0 (14.8% of tracks)
+     - 95 after 8 iterations; 59 in sign-off
+     - not recorded
+     - not recorded
+   * - 24
+     - top, clock edits before the route, directory bands (e2f35ca)
+     - GDS after the ECO, sign-off (FAIL)
+     - -57.8 after global route; -29.6 (sign-off)
+     - -75.9 after global route; -154.6 (sign-off, func)
+     - -0.7 after global route; -19.0 (sign-off, FF)
+     - 0 (14.5% of tracks)
+     - 31 after 8 iterations; none after the ECO's route
+     - 66,550 after global route
+     - 8,549 after global route
+
+RTL freeze and the second review
+--------------------------------
+
+The RTL was frozen at commit 3483484.
+A second review of the plan worked six cases through it (R11 to R16 in the
+Design review, section Second review), each run as a directed bench test on
+the design as it stood.
+Four needed RTL changes, at commits b5d7bb5 to b22fcb3:
+
+- a queued transfer's region is guarded from its START by a cover register in
+  the tile (R11);
+- evict and invalidate acknowledge have their own channel from the cluster,
+  ``cluster_ack_``, so a recall is answered while every request port is held
+  (R16, which also closes the last case of R7);
+- ``trst_n`` is synchronized into ``clk`` and blocks BIST start (R14);
+- a store to a shared line asks the home for exclusive, as the protocol model
+  does, where the RTL had granted it at once.
+
+The other two cases held (R12, R13), and R15 is a rule for the home, which
+the bench's home model now follows.
+The RTL as of b22fcb3 became the freeze, and later changes need a reason from
+a report, a review or a failing test.
+Two such changes followed.
+The clock-tree run 18 found that the received NoC flit was not registered at
+the edge, as the specification asks (commit a147dc5, run 18).
+Run 19's global route showed the region table's acknowledge queues shifting
+all their slots on each grant, and they now read by pointer (commit 360fed7,
+run 20).
+The RTL as of commit 360fed7 is the current freeze.
+
+Outlines
+--------
+
+With the tile at 54% utilization, the tile is 131.8 x 65.9 um (2:1) and the
+top 623.7 x 207.9 um (3:1), with a 72.4 um spine, 6.0 um channels between
+tiles, 39.3 um at each end and each tile row 1.89 um inside its die edge
+(run 23).
+Run 21's top was 615.6 x 205.2 um, with the tiles 0.54 um inside the edge and
+no top buffer at the cluster ports.
+
+The top's own logic is 2.5 times its estimate of about 16,000 cells (39,765
+after run 24's synthesis).
+The region table alone maps to about 16,000 cells (1,024 flops of channel
+state, eight ARMED queues of up to 20 entries, the read-ahead scanners), and
+the directory to about 12,800 (3,544 flops, most in the per-tile request
+queues).
+No function was cut to meet the estimate.
+
+What was not run
+----------------
+
+Run 23's top was signed off before its ECO only, without drc, bench,
+coverage, mutants and record, and its ECO stage wrote no database; run 24
+covers both. Run 24's pre-ECO sign-off ran in a copy of the build with the
+final stage of commit a9cd669, before the final stage removed placement
+blockages. The fixes after run 24 (commits 3881154, cbb9308 and 93f507f)
+have not been through a run, and the committed flow therefore rebuilds the
+top from its synthesis, since the top's setup file feeds every stage. The
+tile's figures are from its sign-off at commit
+d2aad38.
