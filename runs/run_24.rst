@@ -242,3 +242,138 @@ rule covers the taps that clock.tcl adds, so the gate copies get a chain
 changes (commit cbb9308); and the top's tile views include TT. The NoC
 receive registers' clock and the static drop at the spine's centre need a
 change of their own that is not yet made.
+
+Diagnosis of the boundary miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the 20 worst flat setup paths into the tiles again with ``sta`` on
+run 24's netlists and sign-off parasitics, and the same paths through the
+tile's SS view. The flat run repeated the flat-sta figures (-95.8, -89.8,
+-82.8 ps). The top's own sign-off had flagged the worst of them at -23.0 ps,
+below its worst path. Three things made up the difference:
+
+- The top's ECO repaired hold on the cluster nets again, against the 22 ps
+  hold uncertainty at the tiles' clock pins, where the tile had already
+  repaired them against 25 ps less than the 0 ps minimum. 3,254 of the ECO's
+  3,758 hold buffers sit between a cluster or local port and its tile pin.
+  On ``cluster_req_cmd[21]`` four of them cost 115.0 ps of setup at SS.
+  The 20 worst flat hold paths from cluster ports at FF keep +35.9 to
+  +37.3 ps.
+- Without them the top adds 21.4 ps of port buffer and 1.4 ps of wire ahead
+  of the tile pin. The view's setup at a tile pin is one number, written at
+  zero input slew (185.5 ps rise at ``cluster_req_cmd[5]``); the 12 to 21 ps
+  of slew that the port buffer gives costs 3.6 ps more inside the tile.
+- ``at_mean_arrival`` in a flat ``sta`` session counts the tiles' registers,
+  so flat timing took its cluster budgets from a tile register at 629.8 ps,
+  where sign-off takes them from
+  ``u_region_table.gen_tile[0].u_scanner.channel[0]`` at 566.7 ps.
+
+.. list-table:: The worst boundary paths at SS in func, flat and through the view
+   :header-rows: 1
+
+   * - tile pin
+     - start
+     - flat
+     - view
+   * - ``u_tile_1/cluster_req_cmd[5]``
+     - ``cluster_req_cmd[21]``
+     - -95.8 ps (six endpoints to -73.3 ps)
+     - -22.7 ps
+   * - ``u_tile_0/cluster_req_cmd[5]``
+     - ``cluster_req_cmd[5]``
+     - -82.8 ps, -76.8 ps
+     - -7.8 ps
+   * - ``u_tile_4/cluster_req_cmd[5]``
+     - ``cluster_req_cmd[69]``
+     - -82.4 ps, -76.4 ps
+     - -7.4 ps
+   * - ``u_tile_1/cluster_req_cmd[13]``
+     - ``cluster_req_cmd[29]``
+     - -75.6 ps, -71.0 ps
+     - +2.4 ps
+   * - ``u_tile_5/cluster_req_cmd[5]``
+     - ``cluster_req_cmd[85]``
+     - -73.0 ps
+     - +1.8 ps
+   * - ``u_tile_1/cluster_rsp_ready``
+     - ``cluster_rsp_ready[1]``
+     - -72.0 to -70.7 ps (eight endpoints)
+     - +13.3 ps
+
+The flow now leaves hold at the cluster inputs to the tile (commit 0e47ca2),
+and flat timing counts the port budgets from the top's own registers
+(commit f4bd87e). Rerun on run 24's data with the second change alone, flat
+setup read -32.8 ps at SS in func on 97 endpoints, 10.1 ps below the view,
+with the ECO's hold buffers still in place. The tile's 40 ps of cluster
+input margin covers the port buffer, the wire and the slew (26.4 ps).
+
+Static drop by layer
+~~~~~~~~~~~~~~~~~~~~
+
+We followed the current from the worst pin of each rail to its nearest
+source in sign-off's segment currents (an own script, with a rough model of
+the via cuts, which over-reads the SRAM paths by a quarter to a half):
+
+.. list-table:: Drop along the current's path, mV
+   :header-rows: 1
+
+   * - point
+     - at the pin
+     - M9
+     - V8, M8, V7
+     - M7
+     - V6 to V4, M6, M5
+     - M4 to M1
+   * - VDD, ``u_directory.u_way_1``
+     - 25.1
+     - 14.7
+     - 4.0
+     - 4.5
+     - 7.0
+     - 0.8
+   * - VSS, ``clkbuf_tap_7`` (399.6, 125.3 um)
+     - 19.1
+     - 5.6
+     - 0.3
+     - 0.0
+     - 0.2
+     - 13.0
+   * - VDD, spine cells (150, 104 um)
+     - 2.1
+     - 1.2
+     - 0.7
+     - 0.4
+     - 0.0
+     - 0.0
+
+VDD loses most on M9 next to its point source, and VSS at a spot east of the
+directory (x 385 to 407 um, y 125 um) where the rails have no stack to M7 for
+about 20 um. The route and the flow's marker repair cut 52 supply vias in
+this run (14 by the router, 38 by the flow). We rebuilt the grid on run 24's
+final database and solved it with the same instance power (93.37 mW) and the
+kit's resistances; unchanged, it read 3.46% and 2.72%, against sign-off's
+3.58% and 2.73%:
+
+.. list-table:: Grid variants on run 24's database
+   :header-rows: 1
+
+   * - variant
+     - VDD
+     - VSS
+   * - as built
+     - 3.46%
+     - 2.72%
+   * - each bump as its 16 um pad on the M9 straps beneath it
+     - 2.64%
+     - 2.57%
+   * - and M8, M9 at 10 um
+     - 2.08% (1.43% away from the spot)
+     - 2.07% (1.54% away from the spot)
+   * - and the SRAMs' M5 at 0.216 um, M6 at 2.7 um
+     - 2.07% (1.32% away from the spot)
+     - 2.07% (1.51% away from the spot)
+
+Full-die M5 straps over the spine displaced the SRAM straps and rail stacks
+and broke the grid's connectivity, so they were not taken. The last variant
+went into the flow (commit 0e47ca2), and the flow no longer cuts a stack
+beside a macro or next to one already cut on the same rail.
