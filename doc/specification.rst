@@ -596,25 +596,209 @@ M8 and M9 carry power only.
 The NoC bands over each tile row stay free of top M6 wiring across the
 channels too.
 
+Clock plan
+^^^^^^^^^^
+
+The core clock ``clk`` and the core reset ``rst_n`` enter on the north edge
+through the middle channel of the north row, at the centre of the die, where
+the register tree and the tile tree start.
+``reg_clk`` and ``tck`` enter on the west edge with the register port and the
+JTAG ports.
+Clock wiring runs on M4 to M7.
+The clock tree script (``flow/lsg_top/clock.tcl``) builds the trees in this
+order:
+
+- The clock gates, the SRAMs and the tiles are taken off ``clk``.
+  With the gates on the net, the tree builder balanced each gate's subtree
+  below the gate and left the gates' clock pins some 440 ps before their
+  registers (runs 11 to 15).
+- The register tree is one call of the tree builder over ``clk``,
+  ``reg_clk``, ``tck`` and every gated net.
+  Its root is a BUFx12, and its leaves span at most 25 um and drive at most
+  16 sinks from a BUFx8 or BUFx12.
+  No dummy loads are used.
+- Each clock gate then hangs on the net that feeds its nearest leaf buffer.
+  The gates that share such a net are fed together through one buffer at
+  their centre.
+  A gate and its own subtree take about as long as a leaf buffer and its net,
+  so the gated registers come with the registers of the leaves around them.
+  A copy that the tree builder makes of a gate takes the gate's clock net,
+  and a copy left without sinks is removed at the global route.
+- Each SRAM clock pin has a buffer of its own beside it, fed from the input
+  net of the SRAM's nearest leaf buffer, so that the SRAM is clocked with that
+  leaf's registers.
+- The tile tree starts at the clock port.
+  A branch runs to the centre of the spine, and from there one runs to the
+  centre of each half.
+  From each half's centre a branch runs to each of its columns and ends in one
+  buffer midway between the column's north and south tile, which drives the
+  clock pins of both.
+  Every branch is a chain of buffers at most 50 um apart, as in the register
+  tree, so that the tile tree scales with the corner as the register tree
+  does.
+- A lockup latch from a core-clock segment into a tile takes that tile's
+  clock net, which reaches the tile's clock pin beside it.
+  Any other lockup latch more than 50 um from the buffer that drives it is fed
+  by a chain of buffers from that buffer.
+- A leaf buffer or sink more than 100 um from its driver is fed by a chain of
+  buffers at most 50 um apart.
+  The chain starts at the buffer of the same clock whose arrival, plus 44 ps
+  for each 50 um step of the chain, comes nearest the driver's own arrival,
+  which is what the sink's siblings see.
+- The tree builder places the root buffers of ``tck`` and ``reg_clk`` at the
+  centre of their sinks, so each is fed from its west-edge port by a chain of
+  buffers at most 50 um apart.
+
+Delay buffers (BUFx4, taken as 25 ps each) then bring the trees together, in
+front of whichever comes early.
+Each gate group is balanced against the registers of its gates' nearest
+leaves, and a group more than half a buffer late moves one level up the tree.
+The tiles' registers, taken as the clock pin plus the tile's own insertion from
+its SS view, are balanced against the top's registers, so that they come
+35 ps later.
+The balance runs at SS in three passes on placement estimates, and the balance
+between the tiles and the registers is read again on the global route's
+estimates.
+The tiles come late because the tile's worst input path (``cluster_req_cmd``
+into a port's input clock gate) leaves it little setup at SS.
+Balanced to the top's registers, those inputs read -34 ps after the tree.
+The spine channels carry the offset inside their 189 ps share for the route
+and the clock offset between the levels (see Port budgets).
+
+The registers on the paths of the DMA and NoC ports stand at the east edge.
+At the global route, each one more than 30 ps before those registers' mean
+arrival at SS gets a clock buffer of its own, and each one more than 30 ps
+late is reported.
+Sign-off holds the registers of every port path within 5% of the period of
+their mean at every corner, which is 47 ps on ``clk``, 0.2 ns on ``reg_clk``
+and 1 ns on ``tck``.
+
+The targets follow.
+Run 24's figures are sign-off's after the ECO, unless a stage is named.
+
+.. list-table:: Clock arrival targets at SS and FF
+   :header-rows: 1
+
+   * - Sinks
+     - Target
+     - Run 24
+   * - top registers on ``clk``
+     - their mean, with tiles and SRAMs taken as macros, is the reference of
+       the port budgets
+     - 532.9 ps at SS, 328.7 ps at FF
+   * - clock gates
+     - earlier than their registers by their own subtree, so that the gated
+       registers come with those of the nearest leaves
+     - Not read per group, because the clock tree log ends before the
+       balance.
+       The DMA input gate ``u_region_table.u_input_gate`` was 215 ps before
+       the registers' mean at the global route.
+   * - SRAM clock pins
+     - with the registers of their nearest leaf
+     - not read
+   * - tiles, clock pin plus the tile's own insertion
+     - 35 ps after the top's registers, balanced at SS only
+     - 35.5 ps at SS on the global route (registers 628.8 ps, tiles
+       664.3 ps), so no delay buffer went in, and FF not read
+   * - lockup latches into tiles
+     - with the clock pin of the tile that they feed
+     - seven latches on ``u_tile_0``'s clock net, one of them
+       (``scan_lockup_16``) left off it by the ECO's route
+   * - far sinks
+     - with the other sinks of their driver
+     - eight sinks of the register tree, 105.8 to 399.6 um from their drivers,
+       chained from the driver itself
+   * - ``clk`` port registers (DMA and NoC, east edge)
+     - within 47 ps of their mean
+     - 244.7 ps after the mean at SS (``rx_link_q[12]``, 15 of 253 over)
+       and 159.1 ps at FF (14 over).
+       At the global route 41 registers, 43.5 to 53.8 ps early, got a clock
+       buffer each.
+   * - ``tck`` port registers (TAP, west edge)
+     - own tree, within 1 ns of their mean
+     - 38.0 ps at SS and 12.8 ps at FF (``tdo``), 0 of 22 over
+   * - ``reg_clk`` port registers (register port, west edge)
+     - own tree, within 0.2 ns of their mean
+     - 12.6 ps at SS and 10.9 ps at FF, 0 of 84 over
+   * - every clock pin
+     - slew at most 60 ps at TT
+     - 91.7 ps worst (``u_reg_port.addr_in[9]``), 90 of 9,351 pins over
+
 Power
 -----
 
 The tile grid has M1 and M2 rails, M5 vertical straps and M6 horizontal
 straps outside the NoC band, with the tile's power pins on M6.
-The top grid has M7 vertical straps down to the tiles' M6 pins, M8
-horizontal and M9 vertical straps, fed from a bump array at 40 um pitch with
-VDD and VSS alternating.
+
+The supply enters the top from a checkerboard of VDD and VSS bumps at 40 um
+pitch.
+We take each bump as a 16 um square pad that lands on every M9 strap of its
+net beneath it, which the package must confirm.
+Sign-off's IR analysis takes each pad as source points 1.6 um apart along
+those straps.
+With one strap of each net every 10 um, a pad covers one or two straps of its
+net.
+
+.. list-table:: Top supply grid (``flow/lsg_top/floorplan.tcl``)
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um, on the cell rows
+     - rails
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - vertical straps over the whole die, on the tiles' M6 pins and by via
+       stacks on the rails
+   * - M8
+     - 1.6 um
+     - 10 um
+     - horizontal straps
+   * - M9
+     - 1.6 um
+     - 10 um
+     - vertical straps under the bumps
+   * - M5 over each SRAM
+     - 0.216 um
+     - 2.16 um
+     - on the macro's M4 supply pins
+   * - M6 over each SRAM
+     - 0.288 um
+     - 2.7 um
+     - up to the M7 straps
+
+The pitch is that of the straps of one net.
+Every via array that reaches M7 or M9 is spread to the rule deck's cut
+spacing.
+Run 24 measured 3.58% of static drop on VDD, at the directory SRAM
+``u_way_1``, and 2.73% on VSS, with M8 and M9 at 20 um, narrower SRAM straps
+and each bump as one source point.
+The grid above replaces that one.
 
 The static IR-drop target is 3% per rail at 1.25 times the heaviest load's
 power.
 Static drop is linear in current, so at the workload's own power, which is
 what sign-off uses, the limit is 3% / 1.25 = 2.4%.
 The drops of the two levels add, so 0.6% is given to the tile and 1.8% to the
-top.
+top, and sign-off's limits for each level hold these shares.
 SRAM power for the analysis is 5 mW per ``fakeram_256x64`` and 3 mW per
 ``fakeram7_256x34``, both estimates.
 The heaviest load is the bench's workload run: every port busy, every guard
 entry live and addresses sweeping.
+
+Where a detailed route leaves a marker between a signal and a supply, the flow
+cuts the supply vias within 0.1 um of it (``flow/lsg_top/supply_vias.tcl``).
+A via within 2 um of a macro is never cut, and neither is one within 6 um of a
+stack already cut on the same rail, so that no rail loses neighbouring
+stacks.
+The router's own via removal is not used.
+In run 24 the router and the flow cut 52 vias, and rails east of the
+directory went 20 um without a stack, which set the static drop on VSS.
 
 Test
 ----
@@ -633,6 +817,19 @@ Scan ports are declared in the RTL, with outputs tied low there.
 
 Clock gates with their test enable on ``scan_en`` stand on the guard entries,
 the replay queues and the top's wide registers, behind a wrapper.
+
+In capture the tester must hold the top's resets inactive.
+``rst_n``, ``reg_rst_n`` and ``trst_n`` must be high from the last shift
+cycle of the load, before ``scan_en`` falls, until ``scan_en`` has risen again
+for the unload, so that no reset changes while any capture clock pulses.
+Pattern generation must therefore constrain the three resets to 1 in every
+capture cycle.
+The top's capture constraints (``constraints/lsg_top/capture.sdc``, with the
+held reset mode of ``constraints/lsg_top/common.sdc``) time capture with the
+three resets held high, so a pattern that pulses a reset in capture is not
+covered by timing.
+In shift the tester may drive the resets, which are then timed as test inputs
+(see Port budgets).
 
 Port budgets
 ------------
@@ -659,7 +856,14 @@ Port budgets
      - top
      - 8 ns on ``tck`` (4 ns in shift)
 
-Every budget counts from the mean clock arrival at the port registers.
+Every budget counts from one reference register per clock, the register
+whose clock arrival lies nearest the mean arrival of the top's own registers
+at every corner.
+Tiles and SRAMs are macros here and do not count in the mean.
+Flat timing of the whole block uses the same reference.
+In run 24 it still counted the tiles' registers, which put its reference
+63.1 ps later than sign-off's at SS.
+Each tile's own budgets count in the same way from the tile's registers.
 
 Every spine channel between a tile and the top is registered at both ends.
 The period is split into 40% (377 ps) for the top's register and logic, 20%
@@ -673,6 +877,42 @@ Every port at the cluster, DMA and NoC edges is registered on the block's
 side, so a 400 ps budget leaves 943 - 400 - 28 = 515 ps, less the derate, for
 the wire and the register's setup.
 
+At the cluster edge the top has no register.
+A cluster input passes the top through its port buffer in the edge band and a
+short wire to the tile pin, and both levels time it with 400 ps and 0 ps.
+The tile's flow repairs its cluster inputs against 440 ps and -25 ps
+(``constraints/lsg_tile/flow.sdc``), so the tile keeps 40 ps of setup and
+25 ps of hold in reserve for the top's segment and the clock offset between
+the levels.
+Without hold buffers, run 24's flat timing at SS shows how much of the setup
+allowance the top uses:
+
+.. list-table:: Setup allowance at a cluster input
+   :header-rows: 1
+
+   * - Item
+     - Delay
+   * - port buffer
+     - 21.4 ps
+   * - wire from the port buffer to the tile pin
+     - 1.4 ps
+   * - slew of 12 to 21 ps at the tile pin, inside the tile beyond the view
+     - 3.6 ps
+   * - used
+     - 26.4 ps
+   * - left of the 40 ps
+     - 13.6 ps
+
+The tile view's setup constraint at a pin is a scalar, written at zero input
+slew, so the cost of the pin's real slew shows only in flat timing.
+
+Hold at a cluster input is the tile's to meet, with its own 25 ps margin.
+The top's flow constraints do not repair hold on those nets.
+Run 24's ECO, which still did, put 3,254 of its 3,758 hold buffers there,
+and on one path they took 115 ps of setup.
+Sign-off still times hold at the cluster inputs, and their minimum input delay
+stays 0 ps.
+
 The resets are timed by mode.
 In the functional modes (``func``, ``bist``) each reset is asynchronous and
 is bounded by one period from its port to its synchronizer and to the tiles'
@@ -680,9 +920,9 @@ is bounded by one period from its port to its synchronizer and to the tiles'
 In ``shift`` the tester drives the resets through the synchronizers' bypass,
 with the test inputs' budget, and they are timed to every register and tile
 pin that they reach.
-In ``capture`` the tester holds every reset of the top inactive, as it holds
-``scan_en``.
-``rst_n`` is not registered at the top, so one core period would leave
+In ``capture`` the resets are held inactive (see Test), because a timed
+``rst_n`` would not fit.
+It is not registered at the top, so one core period would leave
 566 - 377 = 189 ps for the route from its port to the farthest tile, about
 400 um away, which the placed top missed by 103 ps.
 The tile on its own still times ``rst_n`` as a test input in ``capture``.
