@@ -1,6 +1,7 @@
 import argparse
 import os
 import random
+import re
 import subprocess
 import sys
 import time
@@ -65,6 +66,33 @@ def compare_chain(k, definition, traced, inversions, error, tile_lengths):
     if inversions:
         problems.append(f"chain {k}: {inversions} inverters in the scan path change the polarity of its flops")
     return problems
+
+
+# SCAN INPUT FAN-OUT
+def fan_out(module, bit, through, driver=None):
+    """Pins and output ports that a net reaches through the cells matched by through, and its nets on the
+    way. The netlist lists output pins among a net's loads, so the pin that drives each net is left out;
+    any other output on it is reported as reached."""
+    start = module.net(bit)
+    nets = {start}
+    pending = [(start, driver)]
+    reached = []
+    ports = []
+    while pending:
+        current, driver = pending.pop()
+        port = module.output_port(current)
+        if port is not None:
+            ports.append(port)
+        for index, pin in module.loads().get(current, []):
+            master, _, pins = module.instances[index]
+            if (index, pin) == driver:
+                continue
+            if not (re.match(through, master) and pin == "A"):
+                reached.append((index, pin))
+            elif "Y" in pins and module.net(pins["Y"]) not in nets:
+                nets.add(module.net(pins["Y"]))
+                pending.append((module.net(pins["Y"]), (index, "Y")))
+    return reached, ports, nets
 
 
 # STIMULUS
@@ -152,9 +180,58 @@ def main():
     print(f"parsed {arguments.netlist}: {len(design.instances)} instances, {chain_count} chains "
           f"({time.time() - started:.0f} s)")
 
+    # SCAN INPUT FAN-OUT
+    # The func, capture and bist constraints cut setup paths from scan_in*, since those modes hold
+    # scan_en low. That holds only while every pin a scan input reaches is selected by scan_en high:
+    # the SI pin of an SDFH whose SE is on scan_en (the cell's next state is SI while SE is high), the
+    # scan input of a tile whose scan_en is on scan_en, or a lockup latch that feeds only such pins.
+    # A tile is a black box here; its own run of this check shows that its scan inputs reach only SI pins.
+    fan_out_started = time.time()
+    blocks = {name for name in modules if name != arguments.block}
+    if design.directions.get("scan_en") != "input":
+        sys.exit(f"scan_shift: {arguments.block} has no scan_en input, so its scan input fan-out cannot be checked")
+    _, _, enable_nets = fan_out(design, "scan_en", r"^(BUF|HB)")
+    counts = {"scan flop SI": 0, "tile scan_in": 0, "lockup latch D": 0}
+    fan_out_problems = []
+    for bit in design.bits("scan_in"):
+        reached, ports, _ = fan_out(design, bit, r"^(BUF|HB|INV)")
+        if not reached:
+            fan_out_problems.append(f"{bit} reaches no pin")
+        fan_out_problems += [f"{bit} reaches the output port {port}" for port in ports]
+        pending = [(index, pin, None) for index, pin in reached]
+        while pending:
+            index, pin, latch = pending.pop()
+            master, name, pins = design.instances[index]
+            through = f" through the lockup latch {netlist.plain(latch)}" if latch else ""
+            where = f"{bit}{through} reaches {netlist.plain(name)}/{pin} ({master})"
+            if master.startswith("SDFH") and pin == "SI":
+                counts["scan flop SI"] += 1
+                if design.net(pins.get("SE", "")) not in enable_nets:
+                    fan_out_problems.append(f"{where}, whose SE is on {pins.get('SE', 'no net')}, "
+                                            f"not on scan_en through buffers")
+            elif master in blocks and re.match(r"^scan_in\[\d+\]$", pin):
+                counts["tile scan_in"] += 1
+                if design.net(pins.get("scan_en", "")) not in enable_nets:
+                    fan_out_problems.append(f"{where}, whose scan_en is on {pins.get('scan_en', 'no net')}, "
+                                            f"not on scan_en through buffers")
+            elif re.match(r"^(DLL|DHL)", master) and pin == "D" and latch is None:
+                counts["lockup latch D"] += 1
+                latch_reached, latch_ports, _ = fan_out(design, pins.get("Q", ""), r"^(BUF|HB|INV)", (index, "Q"))
+                fan_out_problems += [f"{where}, which reaches the output port {port}" for port in latch_ports]
+                pending += [(load, load_pin, name) for load, load_pin in latch_reached]
+            else:
+                fan_out_problems.append(f"{where}, which scan_en does not select")
+    reached_counts = ", ".join(f"{count} {kind} pins" for kind, count in counts.items())
+    print(f"scan input fan-out: {reached_counts} reached from {chain_count} scan inputs, {len(fan_out_problems)} "
+          f"problems ({time.time() - fan_out_started:.1f} s)")
+    if fan_out_problems:
+        for problem in fan_out_problems:
+            print(f"FAIL {problem}")
+        sys.exit(f"scan_shift: the scan inputs of {arguments.block} reach pins that scan_en does not select, so "
+                 f"the setup false path from scan_in* in modes func, capture and bist does not hold")
+
     # NETLIST TRACE
     problems = []
-    blocks = {name for name in modules if name != arguments.block}
     block_chains = {}
     for name in blocks:
         for k in tile_chains:
