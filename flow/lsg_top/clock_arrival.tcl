@@ -1,12 +1,11 @@
 # TILE LATENESS
-# The tile's worst input path (cluster_req_cmd into a port's input gate) leaves the tile little
-# setup at SS, so the tiles' registers come 35 ps after the top's: balanced, those ports read
-# -34 ps after the tree. Even so run 21 read -3.7 ps of setup at SS and -10.7 ps of hold at FF on
-# cluster_req_cmd, a window that no clock offset opens, so the tile now repairs its cluster inputs
-# with 40 ps of setup and 25 ps of hold to spare, for the top's port buffers and clock variation.
-# The spine channels carry the offset inside their 189 ps share for the route and the clock offset
-# between levels.
-set tile_lateness 35.0
+# The tiles' registers come 15 ps after the top's. Run 24 took them 35 ps late, for the setup of
+# the tile's cluster inputs (cluster_req_cmd into a port's input clock gate). Since the tile now
+# repairs those inputs against 440 ps and -25 ps, run 24's flat timing without the top's hold
+# buffers would have left them about 0 ps of hold at FF and some 80 ps of setup at SS. 20 ps less
+# moves that much from setup to hold, and the spine channels, whose 189 ps share carries the
+# offset, gain 20 ps of hold into the tiles and of setup out of them.
+set tile_lateness 15.0
 
 # CLOCK ARRIVALS AND DELAY BUFFERS
 proc pin_arrival {iterm} {
