@@ -655,13 +655,16 @@ Each gate group is balanced against the registers of its gates' nearest
 leaves, and a group more than half a buffer late moves one level up the tree.
 The tiles' registers, taken as the clock pin plus the tile's own insertion from
 its SS view, are balanced against the top's registers, so that they come
-35 ps later.
+15 ps later.
 The balance runs at SS in three passes on placement estimates, and the balance
 between the tiles and the registers is read again on the global route's
 estimates.
-The tiles come late because the tile's worst input path (``cluster_req_cmd``
-into a port's input clock gate) leaves it little setup at SS.
-Balanced to the top's registers, those inputs read -34 ps after the tree.
+The offset moves time from hold to setup at every input of the tile.
+It was 35 ps up to run 24, for the setup of the tile's worst input path
+(``cluster_req_cmd`` into a port's input clock gate).
+Since the tile repairs its cluster inputs against 440 ps and -25 ps, run 24's
+flat timing without the top's hold buffers would have left those inputs about
+0 ps of hold at FF and some 80 ps of setup at SS, so the offset is now 15 ps.
 The spine channels carry the offset inside their 189 ps share for the route
 and the clock offset between the levels (see Port budgets).
 
@@ -697,7 +700,8 @@ Run 24's figures are sign-off's after the ECO, unless a stage is named.
      - with the registers of their nearest leaf
      - not read
    * - tiles, clock pin plus the tile's own insertion
-     - 35 ps after the top's registers, balanced at SS only
+     - 15 ps after the top's registers (35 ps up to run 24), balanced at SS
+       only
      - 35.5 ps at SS on the global route (registers 628.8 ps, tiles
        664.3 ps), so no delay buffer went in, and FF not read
    * - lockup latches into tiles
