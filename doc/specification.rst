@@ -910,6 +910,10 @@ allowance the top uses:
 The tile view's setup constraint at a pin is a scalar, written at zero input
 slew, so the cost of the pin's real slew shows only in flat timing.
 
+The tiles' clock offset of 15 ps (see Clock plan) adds to that setup and takes
+15 ps of the 25 ps hold reserve, which the port buffer's minimum delay (about
+9 ps at FF) gives back.
+
 Hold at a cluster input is the tile's to meet, with its own 25 ps margin.
 The top's flow constraints do not repair hold on those nets.
 Run 24's ECO, which still did, put 3,254 of its 3,758 hold buffers there,
