@@ -1,14 +1,16 @@
 import os
+import re
 import sys
 
 import pytest
 
 sys.path.insert(0, os.path.dirname(__file__))
 
+import lsg_reference  # noqa: E402
 from lsg_reference import (  # noqa: E402
     ACK_INV_ACK, DIR_EVICT, DIR_INV_ACK, DIR_READ_EXCLUSIVE, DIR_READ_SHARED, ERROR_DESCRIPTOR_PARITY,
     ERROR_DONE_NOT_ARMED, ERROR_MESSAGE_TYPE, ERROR_START_BUSY, FLIT_EVICT, FLIT_GRANT_EXCLUSIVE,
-    FLIT_GRANT_SHARED, FLIT_RECALL, FLIT_RECALL_DONE, FLIT_REQ_EXCLUSIVE, FLIT_REQ_SHARED, OP_INV_ACK,
+    FLIT_GRANT_SHARED, FLIT_RECALL, FLIT_RECALL_DONE, FLIT_REQ_EXCLUSIVE, FLIT_REQ_SHARED, GUARD_ENTRIES, OP_INV_ACK,
     OP_LOAD, OP_STORE, PASS, PORTS, QUEUED, REDIRECT, REDIRECT_DEPTH, REPLAY_DEPTH, RSP_GRANT_EXCLUSIVE,
     RSP_GRANT_SHARED, RSP_INVALIDATE, RSP_RETRY, STALL, UPDATE_ARM, UPDATE_COVER, UPDATE_DEPTH, UPDATE_RELEASE,
     UPDATE_RELEASE_ARM, Block, Directory, GuardTile, Range, Update, decide, dma_done_message, dma_start_message,
@@ -53,6 +55,18 @@ def drain(tile, port):
         while tile.local_accept(port) is not None:
             pass
     return left
+
+
+# SIZES OF THE DESIGN
+PACKAGE = os.path.join(os.path.dirname(__file__), "..", "rtl", "common", "lsg_pkg.sv")
+
+
+@pytest.mark.parametrize("name", ["GUARD_ENTRIES", "PORTS", "TILES", "SETS", "WAYS", "TRACKERS"])
+def test_sizes_match_the_package(name):
+    with open(PACKAGE) as package:
+        found = re.search(rf"localparam int {name} = (\d+);", package.read())
+    assert found, f"{name} not in the package"
+    assert getattr(lsg_reference, name) == int(found.group(1))
 
 
 # GUARD DECISION
@@ -181,11 +195,11 @@ def test_r4_done_then_start_on_a_full_tile(steps_between):
     block = Block()
     tile = 2
     armed = []
-    for channel in range(20):
+    for channel in range(GUARD_ENTRIES + 4):
         assert block.dma_message(dma_start_message(tile * 64 + channel, True, channel * 64, channel * 64 + 63))
         armed += block.step()
     armed += block.settle()
-    assert sorted(armed) == [tile * 64 + c for c in range(16)]
+    assert sorted(armed) == [tile * 64 + c for c in range(GUARD_ENTRIES)]
 
     block.dma_message(dma_done_message(tile * 64 + 0))
     for _ in range(steps_between):
@@ -194,8 +208,8 @@ def test_r4_done_then_start_on_a_full_tile(steps_between):
     assert block.regions.state[tile * 64 + 40] == QUEUED
     for _ in range(64):
         armed += block.step()
-        assert block.tiles[tile].armed_count() <= 16
-    assert len(armed) == len(set(armed)) == 17
+        assert block.tiles[tile].armed_count() <= GUARD_ENTRIES
+    assert len(armed) == len(set(armed)) == GUARD_ENTRIES + 1
 
 
 def test_r4_reservation_only_for_queued_channels_without_one():

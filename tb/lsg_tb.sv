@@ -2227,9 +2227,10 @@ module lsg_tb;
     // every port busy every cycle
     sweep_redirect_period = 128;
     set_generators(GENERATOR_SWEEP);
+    // Sign-off's power and IR average the whole run, so the window takes most of it.
     wait_cycles(100);
     window_start = cycle;
-    window_cycles = 1000;
+    window_cycles = 4000;
     accepts_start = cluster_accepts;
     taken_start = dma_taken;
     latency_from = cycle;
@@ -2301,8 +2302,6 @@ module lsg_tb;
     end
     drain(2000, "stores to lines shared with a neighbour");
     ack_channel_percent = 0;
-    probe_guard_bounds(0);
-    probe_guard_bounds(1);
 
     $display("workload: %0d accesses in %0d cycles of the window, %0d latency samples", accepts_end - accepts_start, window_cycles, latency_samples);
     $display("FIGURE guard_decisions_per_cycle %0.3f", decisions);
@@ -2348,7 +2347,7 @@ module lsg_tb;
   // port is decided on its own, so each entry takes two rounds, with ports 0
   // and 1 on the base and ports 2 and 3 on the limit, then the other way round.
   // The entry is released to replay the stalled probes and armed again, so
-  // every round sees all sixteen entries armed.
+  // every round sees all GUARD_ENTRIES entries armed.
   task automatic probe_guard_bounds(int family);
     int channel [TILES][GUARD_ENTRIES];
     logic [25:0] base;
@@ -2489,6 +2488,11 @@ module lsg_tb;
       check_fence_scope(p, ports_per_tile - 1 - p);
       check_fence_split(p);
     end
+
+    // The guard bound probes run here rather than in the workload, whose whole run sign-off
+    // averages for power and IR.
+    probe_guard_bounds(0);
+    probe_guard_bounds(1);
   endtask
 
   // REPLAY
@@ -3998,6 +4002,7 @@ module lsg_tb;
     check_everything_works("traffic after the reset sweeps");
 
     check_reset_with_arms_waiting();
+    check_reset_with_arms_covered();
     check_test_mode_reset();
   endtask
 
@@ -4367,6 +4372,71 @@ module lsg_tb;
     wait_cycles(80);
     wait_directory_ready();
     set_all_windows(WINDOW_LOW, WINDOW_HIGH);
+  endtask
+
+  // RESET WITH ARMS COVERED
+  // Two held ports keep two fences open in turn, so that entry 4 and those above it are covered when
+  // rst_n comes at its minimum length. A covered state that the reset misses sends a stale ARMED at
+  // the first fence after it, so one START after the reset must give the tile's only ARMED.
+  task automatic check_reset_with_arms_covered();
+    int tile;
+    int count;
+    int first;
+    int second;
+    int fresh;
+
+    tile = int'(random_below(TILES));
+    count = 5 + int'(random_below(GUARD_ENTRIES - 4));
+    first = tile * PORTS + int'(random_below(PORTS));
+    second = tile * PORTS + (first % PORTS + 1 + int'(random_below(PORTS - 1))) % PORTS;
+
+    // first fence, held at one port
+    @(negedge clk);
+    local_low_from[first] = cycle + 2;
+    local_low_until[first] = 32'hFFFF_FFFF;
+    send(tile, first % PORTS, granule_address(26'h000_6F00), OP_LOAD);
+    wait_cycles(12);
+    for (int c = 0; c < count; c++) begin
+      dma_start(channel_id(tile, 30 + c), 1'b1, 26'h000_5000 + 26'(c * 16), 26'h000_500F + 26'(c * 16));
+    end
+    wait_dma_idle(200);
+    wait_cycles(30);
+
+    // second fence over the waiting arms, held at another port
+    @(negedge clk);
+    local_low_from[second] = cycle + 2;
+    local_low_until[second] = 32'hFFFF_FFFF;
+    send(tile, second % PORTS, granule_address(26'h000_6F40), OP_LOAD);
+    wait_cycles(12);
+    local_low_from[first] = 0;
+    local_low_until[first] = 0;
+    wait_armed(channel_id(tile, 30), 200);
+    wait_cycles(20);
+    if (channel_state[channel_id(tile, 34)] != CHANNEL_STARTED) begin
+      fail($sformatf("tile %0d: channel %h ARMED before the reset, so entry 4 held no arm at it", tile, channel_id(tile, 34)));
+    end
+
+    // minimum reset, then one START
+    wait_cycles(random_below(20));
+    core_reset(CORE_RESET_CYCLES);
+    local_low_from[second] = 0;
+    local_low_until[second] = 0;
+    while (!rst_n) begin
+      @(negedge clk);
+    end
+    wait_cycles(80);
+    wait_directory_ready();
+    set_all_windows(WINDOW_LOW, WINDOW_HIGH);
+    fresh = channel_id(tile, 60);
+    dma_start(fresh, 1'b0, 26'h000_5800, 26'h000_580F);
+    wait_armed(fresh, 500);
+    wait_cycles(100);
+    if (armed_count[tile] != 1) begin
+      fail($sformatf("tile %0d holds %0d armed channels after a minimum reset and one START, expected 1", tile, armed_count[tile]));
+    end
+    $display("resets: tile %0d, %0d arms, entry 4 covered at a %0d-cycle reset, one ARMED after it", tile, count, CORE_RESET_CYCLES);
+    release_all_channels(1000);
+    wait_dma_idle(500);
   endtask
 
   // TEST-MODE RESET
