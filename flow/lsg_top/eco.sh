@@ -24,7 +24,7 @@ while :; do
     echo "eco check of round $round failed (log in $out/5_3_eco_${round}_check.log)" >&2
     exit 1
   fi
-  cat $out/5_3_eco_$round.check.rpt | head -6
+  head -7 $out/5_3_eco_$round.check.rpt
   if [ $status -eq 0 ]; then
     echo "eco: no violation after round $round"
     break

@@ -162,6 +162,22 @@ dict for {name inst} $touched {
     }
   }
 }
+# The signal nets at the last route's markers go too, because a supply via kept beside an SRAM or a
+# cut stack leaves its marker, and so do the clock nets that port_clocks.tcl moved a register
+# between.
+set drc_report [expr {$round == 1 ? "$out/5_2_route_drc.rpt" : "$source.drc.rpt"}]
+set marker_file [open $drc_report r]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $marker_file]] {
+  if {$name ni {VDD VSS}} {
+    dict set changed_nets $name 1
+  }
+}
+close $marker_file
+if {$round == 1} {
+  foreach name $port_clock_nets {
+    dict set changed_nets $name 1
+  }
+}
 foreach name [dict keys $changed_nets] {
   set net [$design findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -177,5 +193,8 @@ set_thread_count 12
 detailed_route -output_drc $target.drc.rpt -or_seed 1 -droute_end_iter 7 -verbose 1
 
 source flow/lsg_top/supply_vias.tcl
-remove_supply_vias_at_markers $target.drc.rpt
+set markers_left [remove_supply_vias_at_markers $target.drc.rpt]
+set marker_count [open $target.markers w]
+puts $marker_count $markers_left
+close $marker_count
 write_db $target.odb

@@ -30,7 +30,10 @@ set capacitances [sta::max_capacitance_violation_count]
 sta::redirect_string_begin
 report_check_types -max_fanout -violators
 set fanouts [regexp -all {VIOLATED} [sta::redirect_string_end]]
-set violations [expr {($setup < 0) + ($hold < 0) + $slews + $capacitances + $fanouts}]
+set marker_file [open $target.markers r]
+set markers [string trim [read $marker_file]]
+close $marker_file
+set violations [expr {($setup < 0) + ($hold < 0) + $slews + $capacitances + $fanouts + $markers}]
 
 set report [open $target.check.rpt w]
 foreach line [list \
@@ -39,7 +42,8 @@ foreach line [list \
     [format "hold worst slack %.1f ps" $hold] \
     "slew violations $slews" \
     "capacitance violations $capacitances" \
-    "fanout violations $fanouts"] {
+    "fanout violations $fanouts" \
+    "route markers left $markers"] {
   puts $line
   puts $report $line
 }

@@ -2,8 +2,10 @@
 # Sign-off holds the clock of every register on a core-clock port path within 5% of the period
 # (47 ps) of those registers' mean at SS. Run 21 left the NoC register rx_valid_q, alone in the
 # die's corner, 52 ps early. So on the routed database each such register that comes more than
-# 30 ps early gets a clock buffer of its own in front of its clock pin, and one that comes more
-# than 30 ps late is reported.
+# 30 ps early gets a clock buffer of its own in front of its clock pin. One that comes more than
+# 30 ps late moves to the input net of the buffer that drives it, one level up the tree (run 24
+# left the NoC receive registers 245 ps late with no remedy), and its old and new clock nets are
+# listed in port_clock_nets, so that a routed database routes them again.
 set port_clock_limit 30.0
 set design [ord::get_db_block]
 set port_registers {}
@@ -64,10 +66,27 @@ puts [format "port registers: %d, mean clock arrival %.1f ps" [dict size $arriva
 
 set port_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set port_clock_index 0
+set port_clock_nets {}
+set raised 0
 dict for {name arrival} $arrivals {
   set offset [expr {$arrival - $mean}]
   if {$offset > $port_clock_limit} {
-    puts [format "port register %s: %.1f ps after the mean, left as it is" $name $offset]
+    set clock_iterm [[$design findInst $name] findITerm CLK]
+    set leaf_net [$clock_iterm getNet]
+    set driver [$leaf_net getFirstOutput]
+    set feed NULL
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$feed eq "NULL"} {
+      puts [format "port register %s: %.1f ps after the mean, with no buffer above it" $name $offset]
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $feed
+    lappend port_clock_nets [$leaf_net getName] [$feed getName]
+    incr raised
+    puts [format "port register %s: %.1f ps after the mean, moved above %s" $name $offset [[$driver getInst] getName]]
     continue
   }
   if {$offset >= -$port_clock_limit} continue
@@ -87,5 +106,5 @@ dict for {name arrival} $arrivals {
   incr port_clock_index
   puts [format "port register %s: %.1f ps before the mean, one clock buffer" $name [expr {-$offset}]]
 }
-puts "port registers given a clock buffer: $port_clock_index"
+puts "port registers given a clock buffer: $port_clock_index, moved one level up: $raised"
 global_connect

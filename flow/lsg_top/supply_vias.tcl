@@ -12,26 +12,44 @@ proc remove_supply_vias_at_markers {report} {
 
   set markers {}
   if {![file exists $report]} {
-    puts "supply vias: no route report to read"
-    return
+    error "supply vias: the route report $report is missing"
   }
   set file [open $report r]
   set text [read $file]
   close $file
+  # The report can list a marker more than once. Signal nets at markers that stay are listed in
+  # ::route_marker_nets, for the ECO to route again.
+  set signal_markers {}
+  set marker_nets {}
+  set ::route_marker_nets {}
   foreach {match sources x0 y0 x1 y1 layer} [regexp -all -inline \
       {srcs: ([^\n]*)\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $text] {
-    if {![regexp {net:(VDD|VSS)\M} $sources]} continue
-    lappend markers [list $layer [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+    set nets {}
+    foreach {match net} [regexp -all -inline {net:(\S+)} $sources] {
+      if {$net ni {VDD VSS}} {
+        lappend nets $net
+      }
+    }
+    if {![regexp {net:(VDD|VSS)\M} $sources]} {
+      dict set signal_markers [list $layer $x0 $y0 $x1 $y1] $nets
+      continue
+    }
+    set marker [list $layer [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
       [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+    if {$marker ni $markers} {
+      lappend markers $marker
+      lappend marker_nets $nets
+    }
   }
+  set cleared [lrepeat [llength $markers] 0]
 
-  # Near a macro, and beside a stack already cut on the same rail, a via stays and so does its
+  # Near an SRAM, and beside a stack already cut on the same rail, a via stays and so does its
   # marker: in run 24 the router and this procedure cut 52 vias, and rails east of the directory
   # went 20 um without a stack, which set the static IR drop on VSS.
   set macro_boxes {}
   set macro_reach [expr {round(2.0 * $dbu)}]
   foreach inst [$design getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
       lappend macro_boxes [$inst getBBox]
     }
   }
@@ -58,7 +76,7 @@ proc remove_supply_vias_at_markers {report} {
           set via [$box getBlockVia]
         }
         lassign [$box getViaXY] via_x via_y
-        set hit 0
+        set hits {}
         foreach shape [$via getBoxes] {
           set layer [$shape getTechLayer]
           if {$layer eq "NULL"} continue
@@ -66,16 +84,16 @@ proc remove_supply_vias_at_markers {report} {
           set sy0 [expr {[$shape yMin] + $via_y}]
           set sx1 [expr {[$shape xMax] + $via_x}]
           set sy1 [expr {[$shape yMax] + $via_y}]
+          set index 0
           foreach marker $markers {
             lassign $marker marker_layer mx0 my0 mx1 my1
             if {$marker_layer eq [$layer getName] && $sx0 <= $mx1 && $sx1 >= $mx0 && $sy0 <= $my1 && $sy1 >= $my0} {
-              set hit 1
-              break
+              lappend hits $index
             }
+            incr index
           }
-          if {$hit} break
         }
-        if {!$hit} continue
+        if {![llength $hits]} continue
         set keep 0
         foreach macro $macro_boxes {
           if {$via_x >= [$macro xMin] - $macro_reach && $via_x <= [$macro xMax] + $macro_reach &&
@@ -101,8 +119,24 @@ proc remove_supply_vias_at_markers {report} {
         dict lappend cut $rail $via_x
         odb::dbSBox_destroy $box
         incr removed
+        foreach index $hits {
+          lset cleared $index 1
+        }
       }
     }
   }
-  puts "supply vias removed at [llength $markers] route markers: $removed, kept beside a macro or a cut stack: $kept"
+  set left [dict size $signal_markers]
+  dict for {marker nets} $signal_markers {
+    lappend ::route_marker_nets {*}$nets
+  }
+  foreach flag $cleared nets $marker_nets {
+    if {!$flag} {
+      incr left
+      lappend ::route_marker_nets {*}$nets
+    }
+  }
+  set ::route_marker_nets [lsort -unique $::route_marker_nets]
+  puts "supply vias removed at [llength $markers] supply markers: $removed, kept beside an SRAM or a cut stack: $kept"
+  puts "route markers left: $left ([dict size $signal_markers] between signal wires), on [llength $::route_marker_nets] signal nets"
+  return $left
 }
