@@ -207,3 +207,131 @@ again after any fix.
        FIFO and waits for nothing but the FIFO.
      - bench ``directory`` (recall done before the DMA channel's DONE);
        failed before the fix
+
+Review of the clock plan, the grid and the cluster edge
+-------------------------------------------------------
+
+The clock plan, the supply and grid, the cluster edge's allowance and the
+test constraints were changed after run 24 and reviewed once more, from the
+requirements and the changed plan alone, by a reviewer with no part in them.
+The reviewer read the plan as it stood with the tiles 35 ps after the top's
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The tiles' clock offset is balanced on estimates only.
+       Run 24's flat reference moved 63.1 ps when the tiles' registers were
+       counted, so after routing they came well over 35 ps after the top's.
+       With 25 ps of hold reserve in the tile, 22.8 ps of port buffer and wire
+       and the top not repairing those nets, hold at a cluster input is about
+       25 + 0.95 x 22.8 - 63.1 = -16.4 ps at SS.
+     - high
+     - The offset is now 15 ps.
+       Flat timing prints the tiles' mean clock offset from the top's
+       registers at each corner.
+     - ``make flat-sta`` hold at FF and sign-off hold (run 25)
+   * - R18
+     - The tile tree and the register tree share only the clock port, so 5%
+       of derate on some 630 ps of clock each side (about 65 ps) falls on
+       every top-to-tile path, and the 189 ps channel share does not count it.
+     - medium
+     - None to the split.
+       Sign-off and flat timing apply the derates to the whole clock paths,
+       so a shortfall shows there.
+     - sign-off slack and ``make flat-sta`` at SS and FF (run 25)
+   * - R19
+     - A port register that comes late has no remedy, since a buffer only adds
+       delay (run 24: ``rx_link_q[12]`` 244.7 ps after the mean at SS against
+       47 ps).
+     - high
+     - A port register more than 30 ps late moves onto the input net of its
+       driving buffer at the global route, and far sinks are chained from the
+       buffer whose arrival suits them.
+     - sign-off clocks, port skew at every corner (run 25)
+   * - R20
+     - Far sinks were chained from their own driver, 88 to 352 ps after their
+       siblings at SS.
+     - high
+     - The chain starts at the buffer whose arrival plus 44 ps a step comes
+       nearest the driver's own.
+     - run 25's tree (16 far sinks, each chained from a higher level) and
+       sign-off clocks
+   * - R21
+     - The clock-slew limit is stated at TT, where slew is lowest, and run 24
+       was 91.7 ps over 60 ps.
+     - high
+     - The limit is sign-off's own, read at the typical corner, so it stands.
+       Leaves now drive at most 16 sinks from a BUFx8 or BUFx12.
+     - sign-off clocks, slew at TT (run 25)
+   * - R22
+     - Run 24 missed the top's 1.8% (3.58% on VDD), and the fix counts on each
+       bump landing as a 16 um pad.
+     - high
+     - M8 and M9 at 10 um and stronger SRAM straps.
+       The pad is an assumption that the package must confirm, and the
+       integration notes say so.
+     - sign-off ir (run 25)
+   * - R23
+     - A via kept beside a macro or a cut stack keeps its marker, nothing
+       routes that net again, and every stack in the cluster edge band is
+       within 2 um of a tile.
+     - medium
+     - Only SRAMs keep their vias.
+       The ECO routes the signal nets at the last route's markers again and
+       counts the markers left as violations.
+     - run 25's route and ECO marker counts, sign-off routing
+   * - R24
+     - The plan's die figures did not add up (four tiles of 126.4 um and 39.3
+       um ends give 602.2 um, not 623.7 um).
+     - medium
+     - The figures were those of the 16-entry tile and are replaced by the
+       frozen outline's own sums.
+     - ``make check-targets`` (channels) and the floorplan's outline check
+   * - R25
+     - The tile's core was said to be sized with 8% of growth where the
+       estimate takes 15%.
+     - medium
+     - The text was out of date; the flow sizes with 13% (3% to placement,
+       10% after).
+     - tile utilization at sign-off, 54.6% (run 23)
+   * - R26
+     - The DMA input gate ``u_region_table.u_input_gate`` is clocked 215 ps
+       early, so a port-fed enable has 943 - 28 - 470 - 215 = 230 ps.
+     - medium
+     - None yet; the path misses at the global route.
+     - sign-off setup (run 25)
+   * - R27
+     - Resets held only through capture leave load and unload open to a reset
+       that clears the chains.
+     - none
+     - No scan flop has an asynchronous reset and every flop takes SI while
+       ``scan_en`` is high, so a reset in shift changes no chain bit.
+       Only capture needs them held.
+     - ``make scan-shift`` on both levels
+   * - R28
+     - The port budget table had no row for the test ports, and the 4 ns of
+       JTAG in shift had no reason.
+     - low
+     - Rows and reasons added (377 ps, 40% of the core period; 40% of the
+       10 ns shift clock).
+     - sign-off sdc and slack in shift
+   * - R29
+     - The tile times ``rst_n`` in capture, which the top holds.
+     - low
+     - The tile's capture constraints are to hold it too.
+       The tile's own check is stricter, so its sign-off stands meanwhile.
+     - open, with the next tile build
+   * - R30
+     - A register nearest the mean at every corner need not exist.
+     - low
+     - The plan now states the rule as the reference register whose largest
+       distance from the mean over the corners is least.
+     - sign-off timing (the reference in each mode's report)

@@ -539,8 +539,10 @@ At the 54% utilization target the core needs 6,398 um2, about 114 x 57 um.
 
 Synthesis at 20 entries replaces these figures.
 The flow sizes the core from the synthesized cell area, plus the scan flops'
-extra area and 8% for growth in the clock tree and repair, divided by 0.54.
-That gives a core of 124.2 x 61.0 um and a die of 126.4 x 63.2 um.
+extra area and 13% for growth (3% up to placement and 10% for the clock tree
+and hold buffers after it), divided by 0.54.
+At RTL freeze that gave a core of 129.6 x 63.7 um and a die of
+131.76 x 65.88 um (run 16), which is the tile's frozen outline.
 
 The tile routes on M1 to M6.
 The third of its M6 tracks nearest the spine edge is one band, kept free of
@@ -560,13 +562,10 @@ The band has five usable rows, because the outermost row would put a rail on
 the die edge and the row next to the tile is cut by the tile's halo.
 A tile has 471 cluster ports, whose buffers fill about a quarter of the band
 over it.
-With the tile above, four tiles and three channels take 486 um, and about
-20 um at each end hold the west (register port, JTAG, test) and east (DMA,
-NoC) interfaces, for a width of about 526 um.
-Two tile rows and a 60 um spine give a height of about 174 um.
-
-The 20-entry tile is wider, so at 3:1 a 60 um spine would leave only 18.5 um
-at each end.
+The ends hold the west (register port, JTAG, test) and east (DMA, NoC)
+interfaces and need at least 20 um each.
+With the 20-entry tile, four tiles, three 6 um channels and two such ends take
+585.0 um, which needs a height of 195.0 um at 3:1.
 The spine must also carry the wiring that runs along it past the SRAM row.
 The macros block M1 to M4, so at every macro that wiring crosses on M6 or in
 the strips above and below the 42 um row.
@@ -575,7 +574,11 @@ its overflow over the region table's first macro (run 20).
 The spine is therefore at least 72 um, which gives strips of 15.2 um.
 The height is the larger of what the spine and what the width of four tiles,
 three 6 um channels and two 20 um ends need at 3:1.
-That gives a die of 623.7 x 207.9 um, a 72.4 um spine and 39.3 um ends.
+Two tile rows of 65.88 um, their two 1.89 um bands and a 72 um spine take
+207.54 um, rounded up to an even number of rows, which gives a die of
+623.7 x 207.9 um, a 72.36 um spine and 39.33 um ends.
+That is the top's frozen outline, which the floorplan sets and checks against
+the tiles' needs and the placement density.
 
 The spine holds, from west to east, the TAP, the register port and file and
 the BIST controller, then the directory at the centre, least distant from the
@@ -858,11 +861,16 @@ Port budgets
      - 2 ns on ``reg_clk``
    * - ``tms``, ``tdi``, ``tdo``
      - top
-     - 8 ns on ``tck`` (4 ns in shift)
+     - 8 ns on ``tck``, 40% of its period (4 ns of the 10 ns shift clock)
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, and the resets
+       in shift
+     - top (the tile's are spine ports)
+     - 377 ps on ``clk``, 40% of the core period, since the tester drives
+       them from registers of its own
 
 Every budget counts from one reference register per clock, the register
-whose clock arrival lies nearest the mean arrival of the top's own registers
-at every corner.
+whose largest distance from the mean clock arrival of the top's own
+registers, over the corners, is least.
 Tiles and SRAMs are macros here and do not count in the mean.
 Flat timing of the whole block uses the same reference.
 In run 24 it still counted the tiles' registers, which put its reference
