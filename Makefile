@@ -152,19 +152,46 @@ own-checks:
 
 # HAND-OFF
 # The views that chip integration takes, collected from a finished sign-off build.
+# The parasitics are sign-off's own extraction at each corner. Each mode's SDC is read on the final
+# netlist and its parasitics and written flat, with the reference pins of its port budgets
+# resolved, so that it reads into sta without this tree.
 HANDOFF := build/handoff
+HANDOFF_CHECK_DIR ?= $(HANDOFF)
+HANDOFF_JOBS ?= 4
 handoff:
 	@$(MAKE) --no-print-directory abstract BLOCK=lsg_top
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lsg_top $(HANDOFF)/lsg_tile $(HANDOFF)/sdc
-	cp build/lsg_top/6_final.gds build/lsg_top/6_final.v build/lsg_top/6_final.spef build/lsg_top/6_final.def \
-	  build/lsg_top/lsg_top.lef build/lsg_top/lsg_top_SS.lib build/lsg_top/lsg_top_TT.lib build/lsg_top/lsg_top_FF.lib \
-	  build/lsg_top/scan_chains.txt $(HANDOFF)/lsg_top/
-	cp build/lsg_tile/6_final.gds build/lsg_tile/6_final.v build/lsg_tile/6_final.spef \
-	  build/lsg_tile/lsg_tile.lef build/lsg_tile/lsg_tile_SS.lib build/lsg_tile/lsg_tile_TT.lib build/lsg_tile/lsg_tile_FF.lib \
-	  build/lsg_tile/scan_chains.txt $(HANDOFF)/lsg_tile/
-	cp -r constraints/lsg_top constraints/lsg_tile $(HANDOFF)/sdc/
-	cp doc/bist_procedure.rst $(HANDOFF)/
+	rm -rf $(HANDOFF) $(SCRIPTS_OUT)/handoff && mkdir -p $(HANDOFF)/lsg_top $(HANDOFF)/lsg_tile $(SCRIPTS_OUT)/handoff
+	@for block in lsg_tile lsg_top; do \
+	  for corner in SS TT FF; do \
+	    test -f build/signoff/$$block/parasitics/$$corner.spef || { echo "handoff: sign-off has no $$corner parasitics of $$block"; exit 1; }; \
+	    cp build/signoff/$$block/parasitics/$$corner.spef $(HANDOFF)/$$block/$${block}_$$corner.spef || exit 1; \
+	    cp build/$$block/$${block}_$$corner.lib $(HANDOFF)/$$block/ || exit 1; \
+	  done; \
+	  cp build/$$block/6_final.gds $(HANDOFF)/$$block/$$block.gds && cp build/$$block/6_final.v $(HANDOFF)/$$block/$$block.v && \
+	    cp build/$$block/$$block.lef $(HANDOFF)/$$block/ || exit 1; \
+	done
+	@for mode in func shift capture bist; do echo "lsg_top $$mode"; done > $(SCRIPTS_OUT)/handoff/modes
+	@for mode in func shift capture; do echo "lsg_tile $$mode"; done >> $(SCRIPTS_OUT)/handoff/modes
+	@xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'env BLOCK=$$0 CORNER=SS NETLIST=$(HANDOFF)/$$0/$$0.v SPEF=$(HANDOFF)/$$0/$${0}_SS.spef \
+	    SDC=constraints/$$0/$$1.sdc WRITE_SDC=$(HANDOFF)/$$0/$${0}_$$1.sdc \
+	    MACRO_LIBS="$$(test $$0 = lsg_top && echo $(HANDOFF)/lsg_tile/lsg_tile_SS.lib)" \
+	    sta -no_init -exit scripts/handoff_check.tcl > $(SCRIPTS_OUT)/handoff/sdc_$${0}_$$1.log 2>&1; \
+	  status=$$?; echo "$$0 $$1 SDC exit $$status"; test -f $(HANDOFF)/$$0/$${0}_$$1.sdc' < $(SCRIPTS_OUT)/handoff/modes
+	$(PYTHON) scripts/handoff_check.py chains --block lsg_tile --netlist $(HANDOFF)/lsg_tile/lsg_tile.v \
+	  --chains build/lsg_tile/scan_chains.txt --shift-sdc $(HANDOFF)/lsg_tile/lsg_tile_shift.sdc \
+	  --capture-sdc $(HANDOFF)/lsg_tile/lsg_tile_capture.sdc --out $(HANDOFF)/lsg_tile/lsg_tile_scan.json
+	$(PYTHON) scripts/handoff_check.py chains --block lsg_top --netlist $(HANDOFF)/lsg_top/lsg_top.v \
+	  --chains build/lsg_top/scan_chains.txt --tile-netlist $(HANDOFF)/lsg_tile/lsg_tile.v --tile-chains build/lsg_tile/scan_chains.txt \
+	  --shift-sdc $(HANDOFF)/lsg_top/lsg_top_shift.sdc --capture-sdc $(HANDOFF)/lsg_top/lsg_top_capture.sdc \
+	  --out $(HANDOFF)/lsg_top/lsg_top_scan.json
+	cp doc/bist_procedure.rst doc/integration.rst $(HANDOFF)/
 	@ls -R $(HANDOFF)
+
+# Every view of a hand-off tree read back by its consumer, with HANDOFF_CHECK_DIR=<tree> for another.
+.PHONY: handoff-check
+handoff-check:
+	$${PYTHON_EXE:?names no Python with the klayout module} scripts/handoff_check.py tree --dir $(HANDOFF_CHECK_DIR) --logs $(SCRIPTS_OUT)/handoff_check \
+	  --jobs $(HANDOFF_JOBS)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after one fails, so the summary line counts them all.
