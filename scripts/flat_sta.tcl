@@ -157,15 +157,29 @@ proc top_reference {clock} {
   }
   set totals {}
   set counts {}
+  set tile_totals {}
+  set tile_counts {}
   dict for {pin corners} $pins {
-    if {[string match u_tile_* [sta::get_full_name $pin]]} continue
+    set in_tile [string match u_tile_* [sta::get_full_name $pin]]
     dict for {corner time} $corners {
-      dict set totals $corner [expr {[dict exists $totals $corner] ? [dict get $totals $corner] + $time : $time}]
-      dict incr counts $corner
+      if {$in_tile} {
+        dict set tile_totals $corner [expr {[dict exists $tile_totals $corner] ? [dict get $tile_totals $corner] + $time : $time}]
+        dict incr tile_counts $corner
+      } else {
+        dict set totals $corner [expr {[dict exists $totals $corner] ? [dict get $totals $corner] + $time : $time}]
+        dict incr counts $corner
+      }
     }
   }
   if {![dict size $totals]} {
     error "top_reference: $name reaches no register of the top"
+  }
+
+  # The tiles' clock offset, which the clock tree sets on estimates
+  dict for {corner total} $tile_totals {
+    set offset [expr {$total / [dict get $tile_counts $corner] - [dict get $totals $corner] / [dict get $counts $corner]}]
+    puts [format "result tile_clock_offset %s %s %.1f ps (%d tile and %d top registers)" $name $corner \
+      [sta::time_sta_ui $offset] [dict get $tile_counts $corner] [dict get $counts $corner]]
   }
   set ranked {}
   dict for {pin corners} $pins {
