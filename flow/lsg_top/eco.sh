@@ -33,6 +33,23 @@ while :; do
     echo "eco: round $round changed no cell, violations remain"
     break
   fi
+
+  # Setup alone, not better by 2 ps than the round before, is left to the report: repair on the
+  # routed database has nothing more to give it.
+  setup=$(sed -n 's/^setup worst slack \(.*\) ps$/\1/p' $out/5_3_eco_$round.check.rpt)
+  others=$(sed -n 's/^\(slew\|capacitance\|fanout\) violations \([0-9]*\)$/\2/p; s/^route markers left \([0-9]*\)$/\1/p' \
+    $out/5_3_eco_$round.check.rpt | awk '{ total += $1 } END { print total + 0 }')
+  hold=$(sed -n 's/^hold worst slack \(.*\) ps$/\1/p' $out/5_3_eco_$round.check.rpt)
+  if [ -z "$setup" ] || [ -z "$hold" ]; then
+    echo "eco: the check of round $round gives no slack" >&2
+    exit 1
+  fi
+  if [ $round -gt 1 ] && [ "$others" = 0 ] && awk -v hold="$hold" -v now="$setup" -v before="$previous_setup" \
+      'BEGIN { exit !(hold >= 0 && now < before + 2) }'; then
+    echo "eco: round $round leaves only setup ($setup ps, $previous_setup ps before), which repair no longer improves"
+    break
+  fi
+  previous_setup=$setup
   if [ $round -ge $rounds ]; then
     echo "eco: violations remain after $rounds rounds"
     break
