@@ -86,51 +86,68 @@ scripts after the ECO, as the rows say.
   bad input.
 - Lockup latches, the zero NoC flit bits and the TAP, BIST and register-port
   crossings are listed in `signoff/lsg_top.toml` with their reasons.
+- The reference model has the design's 20 guard entries, and its tests
+  compare its sizes with the RTL package.
+- `make handoff` collects every view at each corner, one flat SDC a mode and
+  the scan chain files, and `make handoff-check` reads each back with the tool
+  that consumes it (tried on the tile and on run 24's top, and seen to fail on
+  bad inputs). `doc/integration.rst` holds the integration notes.
+- The clock plan, the grid and the cluster edge's allowance are written in
+  the specification and were reviewed again (R17 to R30 of
+  `doc/design_review.rst`).
 
 ## Open
 
-- The top's sign-off after run 24's ECO fails. Each cause stands in
-  `signoff/pending`:
-  - setup -29.6 ps at SS in func on 22 endpoints (-34.9 ps in bist), from
-    `scan_in[7]` into a channel-state scan input, and hold -19.0 ps at FF on
-    17 endpoints, a scan path between two `dir_rsp_source` registers. Before
-    the ECO's reroute, setup read -42.4 ps and hold -33.3 ps.
-  - `scan_lockup_16`'s clock pin is off `u_tile_0`'s column clock net after
-    the ECO's route (routing, lvs, parasitics). The ECO now keeps the clock
-    wires of the cells beside its changes (commit cbb9308), not yet run.
-  - Two clock-gate copies hang on their gates' tap nets 250 to 440 um away,
-    with 604 and 481 ps of clock slew at SS, and 22 data pins reach up to
-    394 ps. The far-sink chain now covers those taps (commit 3881154), not
-    yet run.
-  - The NoC receive registers are clocked 245 ps after the port registers'
-    mean at SS, through a chain from a level buffer 342 um away, and 90 clock
-    pins exceed 60 ps of slew at TT. The chain should start nearer the root,
-    which is not yet changed.
-  - Static IR drop is 3.58% on VDD at the directory SRAM `u_way_1` and 2.73%
-    on VSS, against 1.8%. The grid at the spine's centre needs strengthening.
-    Not yet changed.
-- Flat timing (`make flat-sta`) finds setup -95.8 ps at SS from
-  `cluster_req_cmd` into the tiles' input clock gates, which the top's
-  sign-off, timed through the tile's view, does not show. It stands in
-  `signoff/pending` as well.
-- The committed flow differs from run 24's in its clock tree, ECO and the
-  top's tile views (commits 3881154, cbb9308, 93f507f), so `make top-final`
-  rebuilds the top from its synthesis.
-- `make handoff` stopped at the top's TT view in run 24. Commit 93f507f fixes
-  it, and it has not run through since.
+- The top's sign-off after run 24's ECO failed. Each cause stands in
+  `signoff/pending` with run 24's figure, and each has a fix in the committed
+  flow that run 25 is the first to use:
+  - setup -29.6 ps at SS in func (-34.9 ps in bist), from `scan_in[7]` into a
+    channel-state scan input. func, capture and bist now take the setup paths
+    from `scan_in` as false, since those modes hold `scan_en` low, and
+    `make scan-shift` proves on the netlist that a scan input reaches only
+    pins that `scan_en` selects;
+  - hold -19.0 ps at FF on a scan path that the ECO's own route made, and 22
+    data pins over the slew limit after it. The ECO now repairs in rounds, each
+    timed on its own extraction, until it reads no violation (at most three);
+  - `scan_lockup_16`'s clock pin left open by the ECO's route (routing, lvs,
+    parasitics). The ECO keeps the clock wires beside its changes;
+  - two clock-gate copies at 604 and 481 ps of clock slew, the NoC receive
+    registers 245 ps after the port registers' mean and 90 clock pins over
+    60 ps at TT. Far sinks are now chained from the buffer whose arrival suits
+    them, late port registers move one level up the tree, and leaves drive at
+    most 16 sinks from BUFx8 or BUFx12;
+  - static IR drop of 3.58% on VDD and 2.73% on VSS against 1.8%. M8 and M9
+    are at 10 um, the SRAM straps are stronger, each bump is taken as its
+    16 um pad (an assumption that the package must confirm), and supply vias
+    are no longer cut beside an SRAM or next to a stack already cut on the
+    same rail.
+- Flat timing on run 24 read -95.8 ps at SS into the tiles' input clock
+  gates. The causes were the top's hold repair on the cluster nets, which the
+  tile already covers (3,254 of the ECO's 3,758 hold buffers), and a flat
+  reference 63 ps later than sign-off's. The flow no longer repairs hold at the
+  cluster inputs, flat timing takes sign-off's reference, and the tiles come
+  15 ps after the top's registers instead of 35 ps. On run 24's data the new
+  reference alone gives -32.8 ps.
+- The DMA input gate `u_region_table.u_input_gate` is clocked 215 ps early,
+  and its enable from `dma_msg_valid` misses setup at the global route
+  (review R26).
+- The tile's floorplan still derives its outline from the synthesized area,
+  and the tile's capture constraints still time `rst_n`, which the top holds.
+  Both change with the next tile build, which gives the same outline
+  (131.76 x 65.88 um) and the same placement.
+- The workload's busy window now takes 4,000 of its 6,448 cycles, so that
+  power and IR, which average the whole run, see the heaviest load. The
+  tile's sign-off with it passes every check but record (power 9.74 mW where
+  5.38 mW is recorded, IR 0.39%); the top has not been signed off with it.
 - The top's detailed route stops after eight iterations, because run 18's
   first stubborn-tile iteration grew from 16 to 43 GB without clearing its
-  markers. `flow/lsg_top/detail_route.tcl` repeats the common route script
-  with eight iterations in place of 64, so that the tile's route stage stays
-  up to date.
-- In capture the top's resets are held inactive
-  (`constraints/lsg_top/common.sdc`), because `rst_n` missed its 189 ps share
-  of one core period by 103 ps. The tile alone still times it as a test input
-  in capture.
-- One tile mutant survives, a lost reset of guard entry 4's acknowledge
-  state, which only a one-cycle reset shows (the minimum `rst_n` is 20
-  cycles).
-- The reference model keeps 16 guard entries where the design has 20.
+  markers. The markers left go to the ECO, which routes their nets again.
+  `flow/lsg_top/detail_route.tcl` repeats the common route script with eight
+  iterations in place of 64, so that the tile's route stage stays up to date.
+- One tile mutant survives. It is a single gate on entry 4's move to covered,
+  equivalent for any reset of two cycles or more, and the guard table's reset
+  proof (`make formal-reset`, model README, section Reset proof of the guard
+  table) shows every acknowledge state rewritten within the 20-cycle minimum.
 - The full-size `messages_guard` Murphi run does not finish in 300 s at four
   threads, so `make model` runs three cut guard runs instead (Protocol
   models, section Results).
@@ -167,7 +184,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest (installed by
 | `make views` | the tile's LEF and its Liberty at SS, TT and FF, one corner a session, from the routed tile |
 | `make signoff` | both levels to GDS, `signoff run` on each and `make own-checks`; hours, outside CI |
 | `make own-checks` | scan shift through every chain, the four-state reset simulation on RTL and netlists, memory BIST on the top's netlist (`make bist-netlist`, clean and with a stuck bit), flat timing with the `tdo` path in shift, and the floorplan and scan targets on the final databases |
-| `make handoff` | collects the hand-off views in `build/handoff/`: GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode, scan chain definitions and the BIST procedure |
+| `make handoff` | collects the hand-off views in `build/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlists, a flat SDC per mode, scan chain definitions, the BIST procedure and the integration notes |
+| `make handoff-check` | reads every hand-off view back with its consumer (sta, KLayout, the netlist parser) |
+| `make formal-reset` | the guard table's reset proof (sby), outside CI |
 | `make check BLOCK=LEVEL`, `make check-floorplan BLOCK=LEVEL` | the placed level against its constraints in every mode, legality and supplies, and against the floorplan and scan targets |
 | `make cells` | cell and flop counts of both synthesized netlists |
 | `make images BLOCK=LEVEL STAGE=6_final` | the layout picture of a stage |
