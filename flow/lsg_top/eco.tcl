@@ -188,9 +188,10 @@ puts "eco: [dict size $changed_nets] nets to route again"
 source flow/$block/route.tcl
 global_route -congestion_report_file $target.congestion.rpt
 
-# The route takes twelve threads, as the detailed route stage does.
+# The route takes twelve threads, as the detailed route stage does, and stops before the
+# stubborn-tile iteration for the same reason. The next round routes the nets at its markers again.
 set_thread_count 12
-detailed_route -output_drc $target.drc.rpt -or_seed 1 -droute_end_iter 7 -verbose 1
+detailed_route -output_drc $target.drc.rpt -or_seed 1 -droute_end_iter 6 -verbose 1
 
 source flow/lsg_top/supply_vias.tcl
 set markers_left [remove_supply_vias_at_markers $target.drc.rpt]
