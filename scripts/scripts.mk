@@ -75,3 +75,9 @@ check-targets:
 	BLOCK=lsg_tile DATABASE=$(TILE_DATABASE) $(OPENROAD) scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
 	BLOCK=lsg_top DATABASE=$(TOP_DATABASE) TILE_CHAINS=$(SCAN_TILE_CHAINS) $(OPENROAD) scripts/check_floorplan.tcl || failed=$$((failed + 1)); \
 	test $$failed -eq 0
+
+# The top's static drop at each rail's worst pin, split by layer along the current's path, from the
+# sign-off run's segment currents.
+.PHONY: ir-layers
+ir-layers:
+	$${PYTHON_EXE:?names no Python with pandas} scripts/ir_layers.py build/signoff/lsg_top/ir --config signoff/lsg_top.toml
