@@ -11,14 +11,14 @@ set_thread_count $threads
 # parasitics that eco_check.tcl extracted from it, and repairs only what that extraction shows.
 set round $::env(ECO_ROUND)
 if {$round == 1} {
-  set source $out/5_2_route
+  set round_input $out/5_2_route
 } else {
-  set source $out/5_3_eco_[expr {$round - 1}]
+  set round_input $out/5_3_eco_[expr {$round - 1}]
 }
 set target $out/5_3_eco_$round
 
 read_kit_libraries $corners $vts $macro_libs
-read_db $source.odb
+read_db $round_input.odb
 set clock_tree_built 1
 read_sdc_strict $flow_sdc
 set_propagated_clock [all_clocks]
@@ -39,7 +39,7 @@ foreach inst [$design getInsts] {
 # had been run again first. So the changed nets are found afterwards, their wires removed, and a
 # new global route guides the detailed router, which keeps every wire that is left.
 estimate_parasitics -placement
-read_spef $source.spef
+read_spef $round_input.spef
 report_stage eco_before $target.before.rpt
 
 # The clock edits leave parasitics that repair will not start from (EST-0104, run 23). An estimate
@@ -49,7 +49,7 @@ if {$round == 1} {
   source flow/$block/lockup_clocks.tcl
   source flow/$block/port_clocks.tcl
   estimate_parasitics -placement
-  read_spef $source.spef
+  read_spef $round_input.spef
 }
 
 # REPAIR
@@ -165,7 +165,7 @@ dict for {name inst} $touched {
 # The signal nets at the last route's markers go too, because a supply via kept beside an SRAM or a
 # cut stack leaves its marker, and so do the clock nets that port_clocks.tcl moved a register
 # between.
-set drc_report [expr {$round == 1 ? "$out/5_2_route_drc.rpt" : "$source.drc.rpt"}]
+set drc_report [expr {$round == 1 ? "$out/5_2_route_drc.rpt" : "$round_input.drc.rpt"}]
 set marker_file [open $drc_report r]
 foreach {match name} [regexp -all -inline {net:(\S+)} [read $marker_file]] {
   if {$name ni {VDD VSS}} {
