@@ -9,25 +9,24 @@ set scan_area [expr {[cell_area] - $synthesized_area}]
 read_sdc_strict $flow_sdc
 
 # CORE SIZE
-# The die is twice as wide as it is tall. Taps are counted from a first estimate of the rows.
+# The die is frozen at 131.76 x 65.88 um, twice as wide as it is tall. The synthesized cells, the
+# scan flops' extra area, the growth allowance and the taps must fit its core at the utilization
+# target.
 set row_height 0.27
 set site_width 0.054
 set margin 1.08
 set tap_distance 25
 set tap_area [expr {0.108 * $row_height}]
+set die_width 131.76
+set die_height 65.88
+set core_height [expr {$die_height - 2 * $margin}]
+set core_width [expr {$site_width * floor(($die_width - 2 * $margin) / $site_width)}]
 
 set grown_area [expr {($synthesized_area + $scan_area) * (1 + $growth_allowance)}]
-set core_height [expr {sqrt($grown_area / $core_utilization / 2)}]
-set tap_count [expr {int($core_height / $row_height * (2 + 2 * $core_height / $tap_distance))}]
+set tap_count [expr {int($core_height / $row_height * (2 + $core_width / $tap_distance))}]
 set taps_area [expr {$tap_count * $tap_area}]
 set planned_area [expr {$grown_area + $taps_area}]
-set core_target [expr {$planned_area / $core_utilization}]
-
-set core_height [expr {(-2 * $margin + sqrt(4 * $margin * $margin + 8 * $core_target)) / 4}]
-set core_height [expr {2 * $row_height * round($core_height / (2 * $row_height))}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {2 * $die_height}]
-set core_width [expr {$site_width * floor(($die_width - 2 * $margin) / $site_width)}]
+set planned_utilization [expr {$planned_area / ($core_width * $core_height)}]
 
 puts [format "synthesized cells  %9.1f um2" $synthesized_area]
 puts [format "scan flops         %9d (+%.1f um2)" $flop_count $scan_area]
@@ -35,8 +34,12 @@ puts [format "growth allowance   %9.1f um2 (%.0f%%)" [expr {$grown_area - $synth
 puts [format "taps, estimated    %9.1f um2 (%d)" $taps_area $tap_count]
 puts [format "planned cells      %9.1f um2" $planned_area]
 puts [format "core               %9.3f x %.3f um (%.1f um2, %.1f%% planned)" $core_width $core_height \
-  [expr {$core_width * $core_height}] [expr {100 * $planned_area / ($core_width * $core_height)}]]
+  [expr {$core_width * $core_height}] [expr {100 * $planned_utilization}]]
 puts [format "die                %9.3f x %.3f um" $die_width $die_height]
+if {$planned_utilization > $core_utilization + 0.005} {
+  error [format "the planned cells take %.1f%% of the frozen core, over the %.0f%% target" \
+    [expr {100 * $planned_utilization}] [expr {100 * $core_utilization}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
