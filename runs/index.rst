@@ -185,6 +185,12 @@ only in passing share the file of the run they belong to.
      - GDS after the ECO, sign-off FAIL at setup -29.6 ps and hold -19.0 ps
      - e2f35ca, bae90bc
      - `run_24.rst <run_24.rst>`__
+   * - 25
+     - top
+     - run 24's fixes: scan-in exceptions, far-sink chains, ECO rounds, M8 and M9 at 10 um
+     - stopped in the first ECO round when its machine was shut down, build lost
+     - 3b35078
+     - `run_25.rst <run_25.rst>`__
 
 Figures by run
 --------------
@@ -432,6 +438,16 @@ Figures by run
      - 31 after 8 iterations; none after the ECO's route
      - 66,550 after global route
      - 8,549 after global route
+   * - 25
+     - top, run 24's fixes (3b35078)
+     - ECO round 1, stopped
+     - -47.8 after global route; -24.2 after the route; -9.5 after the first ECO repair
+     - -848.6 after global route; -301.9 after the route
+     - +3.3 after global route; -18.1 after the route
+     - 0 (14.5% of tracks)
+     - 57 after 7 iterations
+     - not recorded
+     - not recorded
 
 RTL freeze and the second review
 --------------------------------
