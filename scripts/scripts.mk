@@ -81,3 +81,23 @@ check-targets:
 .PHONY: ir-layers
 ir-layers:
 	$${PYTHON_EXE:?names no Python with pandas} scripts/ir_layers.py build/signoff/lsg_top/ir --config signoff/lsg_top.toml
+
+# The tiles' input pins timed in each mode, setup at SS and hold at FF, once with the tiles as cells
+# of their timing view and once flat with each tile's own parasitics. The pins with the worst flat
+# slack are listed with both slacks. Sessions run four at a time on one thread each.
+TILE_LIB_SS ?= build/lsg_tile/lsg_tile_SS.lib
+TILE_LIB_FF ?= build/lsg_tile/lsg_tile_FF.lib
+BOUNDARY_PINS ?= 20
+.PHONY: boundary-sta
+boundary-sta:
+	@mkdir -p $(SCRIPTS_OUT)/boundary_sta
+	@rm -f $(SCRIPTS_OUT)/boundary_sta/*.log $(SCRIPTS_OUT)/boundary_sta/boundary_sta.*
+	@for session in flat view; do for mode in $(STA_MODES); do for corner in SS FF; do \
+	  echo "$$session $$mode $$corner"; done; done; done | \
+	  xargs -P 4 -L 1 sh -c 'log=$(SCRIPTS_OUT)/boundary_sta/$$1_$$2_$$0.log; \
+	    env SESSION=$$0 MODE=$$1 CORNER=$$2 THREADS=1 CLOCK_TREE=$(STA_CLOCK_TREE) PINS=$(BOUNDARY_PINS) \
+	    TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) \
+	    TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) TILE_SPEF_SS=$(TILE_SPEF_SS) TILE_SPEF_FF=$(TILE_SPEF_FF) \
+	    sta -no_init -exit scripts/boundary_sta.tcl > $$log 2>&1; \
+	    echo "$$0 $$1 $$2 exit $$?" >> $$log; exit 0'
+	$(PYTHON) scripts/boundary_sta.py --logs $(SCRIPTS_OUT)/boundary_sta --modes $(STA_MODES) --pins $(BOUNDARY_PINS)
