@@ -96,11 +96,17 @@ scripts after the ECO, as the rows say.
   the specification and were reviewed again (R17 to R30 of
   `doc/design_review.rst`).
 
+- The tile's floorplan takes the frozen outline (131.76 x 65.88 um) as fixed
+  figures and fails when the planned cells exceed its utilization target
+  (53.6% planned), and its capture constraints hold `rst_n` inactive, as the
+  top's do (commit 05ddebd).
+
 ## Open
 
 - The top's sign-off after run 24's ECO failed. Each cause stands in
   `signoff/pending` with run 24's figure, and each has a fix in the committed
-  flow that run 25 is the first to use:
+  flow that run 25 was the first to use. Run 25 stopped in its ECO when its
+  machine was shut down (`runs/run_25.rst`), and run 26 rebuilds both levels:
   - setup -29.6 ps at SS in func (-34.9 ps in bist), from `scan_in[7]` into a
     channel-state scan input. func, capture and bist now take the setup paths
     from `scan_in` as false, since those modes hold `scan_en` low, and
@@ -131,19 +137,14 @@ scripts after the ECO, as the rows say.
 - The DMA input gate `u_region_table.u_input_gate` is clocked 215 ps early,
   and its enable from `dma_msg_valid` misses setup at the global route
   (review R26).
-- The tile's floorplan still derives its outline from the synthesized area,
-  and the tile's capture constraints still time `rst_n`, which the top holds.
-  Both change with the next tile build, which gives the same outline
-  (131.76 x 65.88 um) and the same placement.
 - The workload's busy window now takes 4,000 of its 6,448 cycles, so that
   power and IR, which average the whole run, see the heaviest load. The
   tile's sign-off with it passes every check but record (power 9.74 mW where
   5.38 mW is recorded, IR 0.39%); the top has not been signed off with it.
-- The top's detailed route stops after eight iterations, because run 18's
+- The top's detailed route stops after seven iterations, because run 18's
   first stubborn-tile iteration grew from 16 to 43 GB without clearing its
-  markers. The markers left go to the ECO, which routes their nets again.
-  `flow/lsg_top/detail_route.tcl` repeats the common route script with eight
-  iterations in place of 64, so that the tile's route stage stays up to date.
+  markers and run 25's was stopped at 42.7 GB. The markers left go to the
+  ECO, which routes their nets again.
 - One tile mutant survives. It is a single gate on entry 4's move to covered,
   equivalent for any reset of two cycles or more, and the guard table's reset
   proof (`make formal-reset`, model README, section Reset proof of the guard
