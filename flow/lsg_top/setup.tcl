@@ -43,7 +43,6 @@ set hold_margin 10
 set eco_hold_margin 5
 
 # The ECO repairs and routes again until its own extraction reads no violation, for at most this
-# many rounds. A round takes 45 to 70 minutes here, and in run 25 the first one recovered 14.7 ps of
-# the route's 24.2 ps, so two rounds are allowed before the rest goes to the report.
-set eco_rounds 2
+# many rounds. A round's detailed route takes 30 to 60 minutes here.
+set eco_rounds 3
 set place_density 0.55
