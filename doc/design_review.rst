@@ -237,7 +237,7 @@ registers.
      - The offset is now 15 ps.
        Flat timing prints the tiles' mean clock offset from the top's
        registers at each corner.
-     - ``make flat-sta`` hold at FF and sign-off hold (run 25)
+     - ``make flat-sta`` hold at FF and sign-off hold (not yet run)
    * - R18
      - The tile tree and the register tree share only the clock port, so 5%
        of derate on some 630 ps of clock each side (about 65 ps) falls on
@@ -246,7 +246,7 @@ registers.
      - None to the split.
        Sign-off and flat timing apply the derates to the whole clock paths,
        so a shortfall shows there.
-     - sign-off slack and ``make flat-sta`` at SS and FF (run 25)
+     - sign-off slack and ``make flat-sta`` at SS and FF (not yet run)
    * - R19
      - A port register that comes late has no remedy, since a buffer only adds
        delay (run 24: ``rx_link_q[12]`` 244.7 ps after the mean at SS against
@@ -255,22 +255,22 @@ registers.
      - A port register more than 30 ps late moves onto the input net of its
        driving buffer at the global route, and far sinks are chained from the
        buffer whose arrival suits them.
-     - sign-off clocks, port skew at every corner (run 25)
+     - sign-off clocks, port skew at every corner (not yet run)
    * - R20
      - Far sinks were chained from their own driver, 88 to 352 ps after their
        siblings at SS.
      - high
      - The chain starts at the buffer whose arrival plus 44 ps a step comes
        nearest the driver's own.
-     - run 25's tree (16 far sinks, each chained from a higher level) and
-       sign-off clocks
+     - run 25's tree (16 far sinks, each chained from a higher level);
+       sign-off clocks not yet run
    * - R21
      - The clock-slew limit is stated at TT, where slew is lowest, and run 24
        was 91.7 ps over 60 ps.
      - high
      - The limit is sign-off's own, read at the typical corner, so it stands.
        Leaves now drive at most 16 sinks from a BUFx8 or BUFx12.
-     - sign-off clocks, slew at TT (run 25)
+     - sign-off clocks, slew at TT (not yet run)
    * - R22
      - Run 24 missed the top's 1.8% (3.58% on VDD), and the fix counts on each
        bump landing as a 16 um pad.
@@ -278,7 +278,7 @@ registers.
      - M8 and M9 at 10 um and stronger SRAM straps.
        The pad is an assumption that the package must confirm, and the
        integration notes say so.
-     - sign-off ir (run 25)
+     - sign-off ir (not yet run)
    * - R23
      - A via kept beside a macro or a cut stack keeps its marker, nothing
        routes that net again, and every stack in the cluster edge band is
@@ -287,7 +287,8 @@ registers.
      - Only SRAMs keep their vias.
        The ECO routes the signal nets at the last route's markers again and
        counts the markers left as violations.
-     - run 25's route and ECO marker counts, sign-off routing
+     - run 25's route (57 markers after seven iterations, 102 supply vias
+       removed); the ECO's marker count and sign-off routing not yet run
    * - R24
      - The plan's die figures did not add up (four tiles of 126.4 um and 39.3
        um ends give 602.2 um, not 623.7 um).
@@ -307,7 +308,7 @@ registers.
        early, so a port-fed enable has 943 - 28 - 470 - 215 = 230 ps.
      - medium
      - None yet; the path misses at the global route.
-     - sign-off setup (run 25)
+     - sign-off setup (not yet run)
    * - R27
      - Resets held only through capture leave load and unload open to a reset
        that clears the chains.
