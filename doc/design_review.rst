@@ -307,8 +307,10 @@ registers.
      - The DMA input gate ``u_region_table.u_input_gate`` is clocked 215 ps
        early, so a port-fed enable has 943 - 28 - 470 - 215 = 230 ps.
      - medium
-     - None yet; the path misses at the global route.
-     - sign-off setup (not yet run)
+     - The input registers load by enable on the register tree, so the
+       enable has the whole cycle less the port budget (RTL change after run
+       24's global-route report).
+     - global-route setup (run 26), sign-off setup (not yet run)
    * - R27
      - Resets held only through capture leave load and unload open to a reset
        that clears the chains.

@@ -620,6 +620,9 @@ order:
   Its root is a BUFx12, and its leaves span at most 25 um and drive at most
   16 sinks from a BUFx8 or BUFx12.
   No dummy loads are used.
+- A register whose load enable comes from an input port within the cycle
+  loads by enable, not through a clock gate, because a gate's clock comes its
+  subtree early. The region table's DMA input registers are such registers.
 - Each clock gate then hangs on the net that feeds its nearest leaf buffer.
   The gates that share such a net are fed together through one buffer at
   their centre.
@@ -698,7 +701,9 @@ Run 24's figures are sign-off's after the ECO, unless a stage is named.
      - Not read per group, because the clock tree log ends before the
        balance.
        The DMA input gate ``u_region_table.u_input_gate`` was 215 ps before
-       the registers' mean at the global route.
+       the registers' mean at the global route, and its enable from
+       ``dma_msg_valid`` missed setup there. Its registers now load by
+       enable on the register tree (run 26).
    * - SRAM clock pins
      - with the registers of their nearest leaf
      - not read

@@ -61,7 +61,6 @@ module lsg_region_table
   logic [63:0]               input_message;
   logic [TILES-1:0]          input_tile;                          // one-hot
   logic [CHANNELS-1:0]       input_channel;                       // one-hot, channel within the tile
-  logic                      input_clk;
   logic [DMA_CHANNEL_W-1:0]  input_number;
   logic                      input_start;
   logic                      input_done;
@@ -202,18 +201,15 @@ module lsg_region_table
     end
   end
 
-  lsg_clock_gate u_input_gate (
-    .clk(clk),
-    .enable(take),
-    .scan_en(scan_en),
-    .gated_clk(input_clk)
-  );
-
   // Channel decoded at the port, so the state lookup starts from one-hot selects.
-  always_ff @(posedge input_clk) begin
-    input_message <= dma_msg_data;
-    input_tile <= {{(TILES-1){1'b0}}, 1'b1} << dma_msg_data[61:59];
-    input_channel <= {{(CHANNELS-1){1'b0}}, 1'b1} << dma_msg_data[58:53];
+  // The input registers load by enable rather than through a clock gate. A gate's clock comes a
+  // subtree early, and take, which starts at the DMA port, missed setup into its enable.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      input_message <= dma_msg_data;
+      input_tile <= {{(TILES-1){1'b0}}, 1'b1} << dma_msg_data[61:59];
+      input_channel <= {{(CHANNELS-1){1'b0}}, 1'b1} << dma_msg_data[58:53];
+    end
   end
 
   assign dma_msg_ready = ready_q;
