@@ -477,7 +477,11 @@ the edge, as the specification asks (commit a147dc5, run 18).
 Run 19's global route showed the region table's acknowledge queues shifting
 all their slots on each grant, and they now read by pointer (commit 360fed7,
 run 20).
-The RTL as of commit 360fed7 is the current freeze.
+Run 24's global route showed the region table's DMA input gate clocked
+215 ps early, with its enable from ``dma_msg_valid`` missing setup (review
+R26), and its registers now load by enable on the register tree (commit
+5668d5e, run 26).
+The RTL as of commit 5668d5e is the current freeze.
 
 Outlines
 --------

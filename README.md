@@ -14,7 +14,9 @@ TAP and memory BIST, with six SRAM macros. The target is ASAP7 at 1.06 GHz
 
 The design is **not signed off**. The tile passes its sign-off, and the top
 fails on setup and hold, clock slew and skew, one open clock pin and static
-IR drop. The RTL as of commit 360fed7 is the current freeze. Every run is
+IR drop. The RTL as of commit 5668d5e, where the region table's DMA input registers
+load by enable instead of through a clock gate (review R26), is the current
+freeze. Every run is
 listed in `runs/index.rst`, with the record that tells its cause and fix.
 
 ## Targets and results
