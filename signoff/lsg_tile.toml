@@ -43,11 +43,8 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous to clk at the tile's synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizer so that the tester drives the reset"
+# In capture the tester holds rst_n inactive, as at the top, so the reset crosses only in func.
+# Shift is not searched for crossings.
 
 # PORT BUDGETS
 # The cluster edge keeps the top's 400 ps. Spine channels are registered at both ends, and the
