@@ -9,13 +9,13 @@ lsg_tile,bench_region_updates_per_cycle,1
 lsg_tile,cell_area_um2,4478.93
 lsg_tile,core_area_um2,8258.11
 lsg_tile,die_area_um2,8680.35
-lsg_tile,excepted_endpoints,6
-lsg_tile,exceptions,8
+lsg_tile,excepted_endpoints,4
+lsg_tile,exceptions,9
 lsg_tile,hold_slack_ns,0.006885
 lsg_tile,max_delays_ns,0.943
 lsg_tile,period_ns,0.943
 lsg_tile,power_mw,9.74383
-lsg_tile,setup_slack_ns,0.002295
+lsg_tile,setup_slack_ns,0.018799
 lsg_tile,synth_cells,24967
-lsg_tile,timed_endpoints,32028
+lsg_tile,timed_endpoints,32027
 lsg_tile,wire_length_um,199336
