@@ -191,6 +191,18 @@ only in passing share the file of the run they belong to.
      - stopped in the first ECO round when its machine was shut down, build lost
      - 3b35078
      - `run_25.rst <run_25.rst>`__
+   * - 26
+     - tile
+     - empty build on a new machine, frozen outline as fixed figures, capture holds rst_n
+     - GDS, SIGNOFF PASS, the same figures as run 23
+     - 05ddebd, 7cd01bb
+     - `run_26.rst <run_26.rst>`__
+   * - 26
+     - top
+     - DMA input registers load by enable (R26)
+     - clock tree at -6.2 ps, hold +5.3 ps
+     - 5668d5e
+     - `run_26.rst <run_26.rst>`__
 
 Figures by run
 --------------
@@ -447,6 +459,26 @@ Figures by run
      - 0 (14.5% of tracks)
      - 57 after 7 iterations
      - not recorded
+     - not recorded
+   * - 26
+     - tile, empty build (7cd01bb)
+     - GDS, sign-off PASS
+     - +18.8 (sign-off, func and capture)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 31,369
+     - 4,479
+   * - 26
+     - top, DMA input registers by enable (5668d5e)
+     - clock tree
+     - -10.1 placed; -6.2 after the tree
+     - not recorded
+     - +5.3 after the tree
+     - not routed
+     - not routed
+     - 40,045 after synthesis
      - not recorded
 
 RTL freeze and the second review
