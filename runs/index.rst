@@ -540,8 +540,7 @@ Run 23's top was signed off before its ECO only, without drc, bench,
 coverage, mutants and record, and its ECO stage wrote no database; run 24
 covers both. Run 24's pre-ECO sign-off ran in a copy of the build with the
 final stage of commit a9cd669, before the final stage removed placement
-blockages. The fixes after run 24 (commits 3881154, cbb9308 and 93f507f)
-have not been through a run, and the committed flow therefore rebuilds the
-top from its synthesis, since the top's setup file feeds every stage. The
-tile's figures are from its sign-off at commit
-d2aad38.
+blockages. The fixes after run 24 went first into run 25, which stopped in
+its ECO, and then into run 26, whose top has not reached its detailed route
+and sign-off (`run_26.rst`). The top's sign-off figures are therefore still
+run 24's. The tile's figures are from run 26's sign-off at commit 7cd01bb.
