@@ -258,16 +258,16 @@ The drops of the two levels add, and each level's sign-off holds its share.
      - Run
    * - tile
      - 0.6%
-     - 0.36%
-     - run 23, sign-off
+     - 0.39% on the heaviest workload
+     - run 26, sign-off
    * - top
      - 1.8%
      - 3.58% on VDD at the directory SRAM ``u_way_1``, 2.73% on VSS
      - run 24, sign-off, estimate
    * - both levels
      - 2.4%
-     - 3.94% on VDD, the sum of the rows above
-     - runs 23 and 24, estimate
+     - 3.97% on VDD, the sum of the rows above
+     - runs 26 and 24, estimate
 
 The top fails its share in run 24.
 The grid above replaces run 24's, with M8 and M9 at 10 um in place of 20 um,
@@ -276,8 +276,9 @@ On run 24's database that grid read 1.3% on VDD and 1.5% on VSS, which the
 final run must confirm.
 The top's figures are estimates, because the SRAM power behind them is an
 estimate (5 mW per ``fakeram_256x64`` and 3 mW per ``fakeram7_256x34``).
-Power on the workload is 93.4 mW for the block (run 24, sign-off, estimate)
-and 5.36 mW for a tile (run 23).
+Power on the workload is 93.4 mW for the block (run 24, sign-off, estimate,
+on the lighter workload of that run) and 9.74 mW for a tile on the heaviest
+workload (run 26, sign-off).
 
 Clock
 -----
@@ -315,9 +316,9 @@ reference of every port budget.
      - 201.5 and 263.9 ps
      - sign-off
    * - tile clock latency, pin to register
-     - 250 ps, 51 ps skew
-     -
-     - run 23, tile sign-off
+     - 250.2 ps, 51.0 ps skew
+     - 147.5 ps
+     - run 26, tile sign-off
 
 The latest ``clk`` sinks are the NoC receive registers, which run 24's tree
 clocks 245 ps after the port registers' mean at SS (see Open items).
