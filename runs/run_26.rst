@@ -94,3 +94,25 @@ a far sink 256 um from its gate's tap and chained from a higher level. Repair
 took it to -6.2 ps. The worst paths are now the directory's response registers
 (``tracker_wait_ack`` into ``dir_rsp_addr``) and the trackers' recall line,
 and no DMA input path is among them.
+
+The global route ran 19 extra iterations and left no overflow, on 14.72% of
+the tracks (M2 22.5%, M4 22.5%, M6 13.8%). The routed balance read the
+registers at 687.7 ps and the tiles at 692.7 ps, 5 ps apart where the plan
+asks for 15 ps, so no delay buffer went in. Of the 245 port registers, mean
+arrival 650.8 ps, one (``region_idle``, 43.8 ps late) moved one level up.
+
+On the routed estimates, setup repair started from -213.1 ps on 1,812
+endpoints (worst ``dir_rsp_type[14]``, the directory's response registers,
+which read -4.9 ps after the tree) and ended with no violating endpoint on
+its own estimate. Hold repair then started from -80.6 ps on 1,560 endpoints,
+scan inputs first (``u_directory.tracker_sent[2]``), with a 10 ps margin.
+
+What was not run
+----------------
+
+On this machine the tile's detailed route took 2.4 times as long as run 23's,
+and the top's global route with its repair more than an hour and a half, so
+the top's detailed route, ECO and sign-off could not follow within the run's
+machine time. The top's flat timing, boundary comparison, IR by layer and
+own scripts on the final netlist were therefore not run, and the top's
+sign-off figures stay run 24's.
