@@ -107,6 +107,27 @@ which read -4.9 ps after the tree) and ended with no violating endpoint on
 its own estimate. Hold repair then started from -80.6 ps on 1,560 endpoints,
 scan inputs first (``u_directory.tracker_sent[2]``), with a 10 ps margin.
 
+The start of that repair was traced on the unrepaired database, routed
+again with the same settings in a session of its own. The worst path is
+skew, not logic::
+
+    759.3  759.3   clock network delay (propagated)       bist_enable/CLK
+                  1690.5   data arrival time
+    558.2 1501.2   clock network delay (propagated)       dir_rsp_type[14]/CLK
+                  -218.6   slack (VIOLATED)
+
+The launching register is clocked 759.3 ps after the edge and the response
+register 558.2 ps after it, against a register mean of 687.7 ps, so 201 ps of
+the cycle go to skew. The same shape showed after the tree on the placement
+estimates, where ``tx_line_q`` was clocked 76 ps before ``recall_state``. The
+clock tree's balance moved all sixteen gate groups one level up the tree in
+each of its passes, since each read late by 21 to 133 ps, and a whole level
+is a coarse step. On the routed estimates the gated registers then come well
+before the mean. The next run needs the gate groups balanced in finer steps
+and checked again on the routed estimates, before repair has to cover the
+skew with cells. The hold misses on scan inputs have the same cause from the
+other side.
+
 What was not run
 ----------------
 
