@@ -158,6 +158,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Python 3 with pytest (installed by
 | `make views` | the tile's LEF and its Liberty at SS, TT and FF, one corner a session, from the routed tile |
 | `make signoff` | both levels to GDS, `signoff run` on each and `make own-checks`; hours, outside CI |
 | `make own-checks` | scan shift through every chain, the four-state reset simulation on RTL and netlists, memory BIST on the top's netlist (`make bist-netlist`, clean and with a stuck bit), flat timing with the `tdo` path in shift, and the floorplan and scan targets on the final databases |
+| `make boundary-sta` | each tile input pin's slack through the tile's view beside its flat slack, every mode at SS and FF, for the 20 worst pins (a comparison for the run record; it fails only when it cannot run) |
 | `make handoff` | collects the hand-off views in `build/handoff/`: GDS, LEF, Liberty and SPEF per corner, netlists, a flat SDC per mode, scan chain definitions, the BIST procedure and the integration notes |
 | `make handoff-check` | reads every hand-off view back with its consumer (sta, KLayout, the netlist parser) |
 | `make formal-reset` | the guard table's reset proof (sby), outside CI |
