@@ -122,8 +122,9 @@ the cycle go to skew. The same shape showed after the tree on the placement
 estimates, where ``tx_line_q`` was clocked 76 ps before ``recall_state``. The
 clock tree's balance moved all sixteen gate groups one level up the tree in
 each of its passes, since each read late by 21 to 133 ps, and a whole level
-is a coarse step. On the routed estimates the gated registers then come well
-before the mean. The next run needs the gate groups balanced in finer steps
+is a coarse step. On the routed estimates some gated registers then come
+well before the mean: ``dir_rsp_type[14]`` is clocked through its response
+gate. Which group each of the early registers belongs to was not read. The next run needs the gate groups balanced in finer steps
 and checked again on the routed estimates, before repair has to cover the
 skew with cells. The hold misses on scan inputs have the same cause from the
 other side.
