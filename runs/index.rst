@@ -200,7 +200,7 @@ only in passing share the file of the run they belong to.
    * - 26
      - top
      - DMA input registers load by enable (R26)
-     - global route with 0 overflow, setup repaired from -213.1 ps; not detail-routed in the run's time
+     - global route at -26.2 ps, hold +2.1 ps, 0 overflow; not detail-routed in the run's time
      - 5668d5e
      - `run_26.rst <run_26.rst>`__
 
@@ -472,10 +472,10 @@ Figures by run
      - 4,479
    * - 26
      - top, DMA input registers by enable (5668d5e)
-     - global route, in hold repair
-     - -10.1 placed; -6.2 after the tree; -213.1 on the routed estimates before repair
-     - -317,258 on the routed estimates before repair
-     - +5.3 after the tree; -80.6 on the routed estimates before repair
+     - global route
+     - -10.1 placed; -6.2 after the tree; -26.2 after global route (-213.1 before its repair)
+     - -171.8 after global route
+     - +5.3 after the tree; +2.1 after global route
      - 0 (14.72% of tracks)
      - not routed
      - 40,045 after synthesis
@@ -541,6 +541,6 @@ coverage, mutants and record, and its ECO stage wrote no database; run 24
 covers both. Run 24's pre-ECO sign-off ran in a copy of the build with the
 final stage of commit a9cd669, before the final stage removed placement
 blockages. The fixes after run 24 went first into run 25, which stopped in
-its ECO, and then into run 26, whose top reached its global route's hold repair
-within the run's machine time (`run_26.rst`). The top's sign-off figures are therefore still
+its ECO, and then into run 26, whose top reached its global route within the run's
+machine time (`run_26.rst`). The top's sign-off figures are therefore still
 run 24's. The tile's figures are from run 26's sign-off at commit 7cd01bb.

@@ -105,7 +105,38 @@ On the routed estimates, setup repair started from -213.1 ps on 1,812
 endpoints (worst ``dir_rsp_type[14]``, the directory's response registers,
 which read -4.9 ps after the tree) and ended with no violating endpoint on
 its own estimate. Hold repair then started from -80.6 ps on 1,560 endpoints,
-scan inputs first (``u_directory.tracker_sent[2]``), with a 10 ps margin.
+scan inputs first (``u_directory.tracker_sent[2]``), with a 10 ps margin, and
+ended 9.9 ps inside the margin. After the incremental route the stage's own
+report reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - run 24
+     - run 25
+     - run 26
+   * - setup WNS
+     - -57.8 ps
+     - -47.8 ps
+     - -26.2 ps
+   * - setup TNS
+     - -75.9 ps
+     - -848.6 ps
+     - -171.8 ps
+   * - hold WNS
+     - -0.7 ps
+     - +3.3 ps
+     - +2.1 ps
+   * - SLVT
+     -
+     -
+     - 3.8%
+
+Every setup path under -2.5 ps runs from the trackers' ``to_send`` and
+``tracker_wait_ack`` into the response registers ``dir_rsp_source`` and
+``dir_rsp_addr`` (worst -26.2 ps, ``to_send[59]`` into
+``dir_rsp_source[89]``). The global route took 2 h 5 min with its repair.
 
 The start of that repair was traced on the unrepaired database, routed
 again with the same settings in a session of its own. The worst path is
@@ -133,8 +164,8 @@ What was not run
 ----------------
 
 On this machine the tile's detailed route took 2.4 times as long as run 23's,
-and the top's global route with its repair more than an hour and a half, so
-the top's detailed route, ECO and sign-off could not follow within the run's
-machine time. The top's flat timing, boundary comparison, IR by layer and
+and the top's global route with its repair 2 h 5 min, so the top's detailed
+route, ECO and sign-off could not follow within the run's machine time. The
+detailed route was started on the saved global route. The top's flat timing, boundary comparison, IR by layer and
 own scripts on the final netlist were therefore not run, and the top's
 sign-off figures stay run 24's.

@@ -49,7 +49,7 @@ the rows say.
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 26, 7cd01bb); top 30 of 30 / 20 of 20 (5668d5e) | sign-off mutants |
 | setup slack at placement | no worse than -47 ps | tile +2.5 ps, top -10.1 ps | run 26 |
 | top after the clock tree | 0 | setup -6.2 ps, hold +5.3 ps | run 26, 5668d5e |
-| top global route | no overflow | 0 overflow on 14.72% of tracks; setup -213.1 ps before repair, no violating endpoint after it; hold -80.6 ps before its repair | run 26, 5668d5e |
+| top global route | no overflow | 0 overflow on 14.72% of tracks; setup -26.2 ps (TNS -171.8 ps, directory response registers), hold +2.1 ps | run 26, 5668d5e |
 | top setup and hold, sign-off | 0 | setup -29.6 ps (func, SS), -34.9 ps in bist; hold -19.0 ps (FF) | run 24 after the ECO |
 | top detailed route | clean | 31 markers after 8 iterations, none after the ECO's route; one open in sign-off | run 24 |
 | BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit | run 24 (`make bist-netlist`) |
@@ -105,8 +105,8 @@ the rows say.
   machine was shut down (`runs/run_25.rst`). Run 26 rebuilt the top on a
   machine on which the tile's detailed route took 2.4 times as long as
   before, and reached the global route (no overflow on 14.72% of tracks,
-  setup repaired from -213.1 ps, hold repair from -80.6 ps on scan inputs)
-  within its time. A rebuild of both levels with sign-off takes longer than
+  setup -26.2 ps, hold +2.1 ps) within its time. The setup misses are clock
+  skew at the directory's gated response registers (`runs/run_26.rst`). A rebuild of both levels with sign-off takes longer than
   one working session on this machine, so the top's stages have to carry
   over from one session's build to the next.
 - Flat timing on run 24 read -95.8 ps at SS into the tiles' input clock
