@@ -16,7 +16,8 @@ fi
 # not run again: each finished round leaves a stamp with the hash of the inputs and its round
 # number, and the check's verdict. A missing input stops the stage.
 inputs="$out/5_2_route.odb $out/5_2_route.spef $out/5_2_route_drc.rpt flow/$BLOCK/eco.sh flow/$BLOCK/eco.tcl
-  flow/$BLOCK/eco_check.tcl flow/$BLOCK/lockup_clocks.tcl flow/$BLOCK/port_clocks.tcl flow/$BLOCK/supply_vias.tcl
+  flow/$BLOCK/eco_check.tcl flow/$BLOCK/lockup_clocks.tcl flow/$BLOCK/port_clocks.tcl flow/$BLOCK/extracted_balance.tcl
+  flow/$BLOCK/clock_arrival.tcl flow/$BLOCK/supply_vias.tcl
   flow/$BLOCK/route.tcl flow/$BLOCK/setup.tcl $(ls flow/lib/* constraints/$BLOCK/*.sdc)
   $(ls build/lsg_tile/lsg_tile.lef build/lsg_tile/lsg_tile_*.lib 2>/dev/null || true)"
 for file in $inputs; do

@@ -32,6 +32,21 @@ foreach inst [$design getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The SDC counts its port budgets from the register nearest the mean clock arrival, chosen when it
+# is read. Read before the extraction, it chose by placement estimates, and on run 27's route the
+# cluster ports' hold at FF read -52.5 ps against -35.1 ps with the SDC read after the extraction
+# (sign-off: -33.1 ps). So it is read again once the extraction is in.
+# The SDC's extra hold uncertainty on the tiles' clock pins replaces the clock's own uncertainty
+# there, setup too, since the timer keeps one set a pin: every path into a tile was timed without
+# its 28 ps of setup uncertainty (run 27's route: 128.2 ps of setup at u_tile_1's cluster_req_cmd[5]
+# where sign-off's SDC gives 100.2 ps). So the setup uncertainty is set on those pins again.
+proc read_extracted_constraints {} {
+  global flow_sdc
+  read_sdc_strict $flow_sdc
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -setup 28 [get_pins u_tile_*/clk]
+}
+
 # PARASITICS
 # Repair estimates the nets that it changes from placement, and every other net keeps its
 # extracted parasitics. The incremental global route cannot follow repair on a database read from
@@ -40,6 +55,7 @@ foreach inst [$design getInsts] {
 # new global route guides the detailed router, which keeps every wire that is left.
 estimate_parasitics -placement
 read_spef $round_input.spef
+read_extracted_constraints
 report_stage eco_before $target.before.rpt
 
 # The clock edits leave parasitics that repair will not start from (EST-0104, run 23). An estimate
@@ -50,6 +66,8 @@ if {$round == 1} {
   source flow/$block/port_clocks.tcl
   estimate_parasitics -placement
   read_spef $round_input.spef
+  read_extracted_constraints
+  source flow/$block/extracted_balance.tcl
 }
 
 # REPAIR
