@@ -7,7 +7,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # The tile's timing view reads hold at its inputs some 14 ps short of flat timing (run 23:
 # window_base into u_tile_5, 91.7 ps in the view and 105 ps flat), so the flow repairs hold into
-# the tiles with that much more uncertainty at their clock pins.
+# the tiles with that much more uncertainty at their clock pins. A pin's uncertainty replaces the
+# clock's, so its setup uncertainty is given with it: set with -hold alone up to run 28, it left
+# every path into a tile timed without the 28 ps.
+set_clock_uncertainty -setup 28 [get_pins u_tile_*/clk]
 set_clock_uncertainty -hold 22 [get_pins u_tile_*/clk]
 
 set jtag_budget 8000

@@ -141,8 +141,12 @@ foreach iterm $macro_pins {
 # TILE TREE
 # The tiles' clock pins sit on the spine edges, far from the register tree's leaves, and need the
 # clock earlier than the top's registers by the tile's own tree. They get a tree of their own from
-# the clock port: branches to the spine's centre, to the centre of each half and to one buffer per
-# column between the north and south tile of that column.
+# the clock port: a trunk down the north channel to the band between the SRAM row and the north
+# tiles, branches along that band to the centre of each half and to each column, and down each
+# column to one buffer between its north and south tile. Up to run 27 the branches ran along the
+# spine's centre line, through the SRAM row, where M4 is the SRAMs' and the global route took the
+# net from the centre to the halves 35 um round the SRAMs and onto M2 and M3: 207 um of wire for a
+# 92 um span, 5,956 ohm, and a stage of 85 ps at SS against 44.5 ps estimated.
 set tile_pins {}
 foreach iterm $macro_pins {
   if {[[[$iterm getInst] getMaster] getName] eq "lsg_tile"} {
@@ -151,6 +155,26 @@ foreach iterm $macro_pins {
 }
 set spine_y [expr {([[$design getDieArea] yMin] + [[$design getDieArea] yMax]) / 2}]
 set middle_x [expr {([[$design getDieArea] xMin] + [[$design getDieArea] xMax]) / 2}]
+set sram_top ""
+set sram_boxes {}
+set north_bottom ""
+foreach inst [$design getInsts] {
+  set box [$inst getBBox]
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    lappend sram_boxes $box
+    if {$sram_top eq "" || [$box yMax] > $sram_top} {
+      set sram_top [$box yMax]
+    }
+  } elseif {[[$inst getMaster] getName] eq "lsg_tile" && [$box yMin] > $spine_y} {
+    if {$north_bottom eq "" || [$box yMin] < $north_bottom} {
+      set north_bottom [$box yMin]
+    }
+  }
+}
+if {$sram_top eq "" || $north_bottom eq "" || $sram_top >= $north_bottom} {
+  error "no band between the SRAM row and the north tiles for the tile tree"
+}
+set trunk_y [expr {($sram_top + $north_bottom) / 2}]
 
 # Each branch is a chain of buffers at most 50 um apart, as in the register tree, so that the tile
 # tree scales with the corner as the register tree does: with bare wires of up to 150 um the tiles,
@@ -180,7 +204,7 @@ set port_box [[lindex [[lindex [$root_net getBTerms] 0] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set first_tap $tap_index
-set tile_root [add_branch $root_net $port_x $port_y $middle_x $spine_y]
+set tile_root [add_branch $root_net $port_x $port_y $middle_x $trunk_y]
 set tile_root_buffer [$design findInst clkbuf_tap_$first_tap]
 set columns {}
 foreach iterm $tile_pins {
@@ -202,9 +226,15 @@ dict for {west members} $halves {
     incr half_x [lindex $member 0]
   }
   set half_x [expr {$half_x / [llength $members]}]
-  set half [add_branch $tile_root $middle_x $spine_y $half_x $spine_y]
+  set half [add_branch $tile_root $middle_x $trunk_y $half_x $trunk_y]
   foreach member $members {
-    set column [add_branch $half $half_x $spine_y [lindex $member 0] $spine_y]
+    set column_x [lindex $member 0]
+    foreach box $sram_boxes {
+      if {$column_x > [$box xMin] && $column_x < [$box xMax]} {
+        error "the tile tree's column at x = [expr {$column_x / 1000.0}] um would cross an SRAM"
+      }
+    }
+    set column [add_branch $half $half_x $trunk_y $column_x $spine_y]
     foreach iterm [lindex $member 1] {
       $iterm connect $column
     }

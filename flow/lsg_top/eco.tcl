@@ -36,15 +36,10 @@ foreach inst [$design getInsts] {
 # is read. Read before the extraction, it chose by placement estimates, and on run 27's route the
 # cluster ports' hold at FF read -52.5 ps against -35.1 ps with the SDC read after the extraction
 # (sign-off: -33.1 ps). So it is read again once the extraction is in.
-# The SDC's extra hold uncertainty on the tiles' clock pins replaces the clock's own uncertainty
-# there, setup too, since the timer keeps one set a pin: every path into a tile was timed without
-# its 28 ps of setup uncertainty (run 27's route: 128.2 ps of setup at u_tile_1's cluster_req_cmd[5]
-# where sign-off's SDC gives 100.2 ps). So the setup uncertainty is set on those pins again.
 proc read_extracted_constraints {} {
   global flow_sdc
   read_sdc_strict $flow_sdc
   set_propagated_clock [all_clocks]
-  set_clock_uncertainty -setup 28 [get_pins u_tile_*/clk]
 }
 
 # PARASITICS

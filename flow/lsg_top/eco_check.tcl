@@ -21,9 +21,6 @@ read_spef $target.spef
 set clock_tree_built 1
 read_sdc_strict $flow_sdc
 set_propagated_clock [all_clocks]
-# The SDC's hold uncertainty on the tiles' clock pins replaces the clock's setup uncertainty there
-# (see eco.tcl), so it is set again.
-set_clock_uncertainty -setup 28 [get_pins u_tile_*/clk]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slews [sta::max_slew_violation_count]
