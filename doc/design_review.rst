@@ -338,3 +338,68 @@ registers.
      - The plan now states the rule as the reference register whose largest
        distance from the mean over the corners is least.
      - sign-off timing (the reference in each mode's report)
+
+Review of the tile tree's route and the balance on the extraction
+-----------------------------------------------------------------
+
+After run 27 the tile tree's branches were moved out of the SRAM row into the
+band north of it, and the first ECO round was given a balance of the two trees
+on the route's extraction, judged by the cluster inputs' window. Both were
+reviewed from the requirements and the changed Floorplan, Clock plan and Port
+budgets sections alone, by a reviewer with no part in them. The reviewer took
+run 27's figures for the balance (four delay buffers, cluster inputs from
+99.9 ps of setup and -35.1 ps of hold to 13.3 ps and 4.7 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - Flat hold at the cluster inputs cannot close at FF with any number of
+       delay buffers. Flat timing reads hold 14 ps worse than the tile's view
+       (run 23), so four buffers leave -9.3 ps, and a fifth, which moves hold
+       by 13.2 ps and setup by 25.3 ps, would leave -4.5 ps of setup at SS
+       after recovering it. No stage grows the tile's 25 ps hold reserve.
+     - high
+     - The tile's cluster-input hold reserve grows from 25 ps to 45 ps, and
+       the balance judges hold with the flow's uncertainty, as flat timing
+       does. Both take effect with the next tile build and the top built on
+       its views, so run 28 still has the 25 ps reserve.
+     - ``make flat-sta`` on the next top build; until then the flat-sta row
+       in ``signoff/pending``
+   * - R32
+     - Delay buffers at the register root move the offset about 22 ps at SS
+       and 10 ps at FF each, so four of them leave the tiles about 60 ps late
+       at FF while they stand near 0 ps at SS. Every spine input of the tiles
+       then needs hold delay at FF from the top's repair, and that delay costs
+       setup at SS inside the channel's 189 ps share.
+     - medium
+     - The tiles' extra lateness, long wire that does not shrink at FF, is
+       removed at its source by the new route of the tile tree; the balance on
+       the extraction then has less to move. The ECO's hold repair on the
+       spine inputs is counted in the run record.
+     - run 28's ECO (hold buffers on spine inputs); the grt trial of the new
+       tile tree route (run 28)
+   * - R33
+     - A far-sink chain could start at a tile-tree buffer, since those are on
+       ``clk`` too, and would then not move with delay buffers added at the
+       register root.
+     - none
+     - A chain starts only at the register tree's own buffers
+       (``clkbuf_<level>_..._clk``), never at the tile tree's ``clkbuf_tap_``
+       buffers. The Clock plan now says so.
+     - ``flow/lsg_top/clock.tcl`` (far sinks), the clock tree log of each run
+   * - R34
+     - The plan quoted 25 ps and 13 ps a delay buffer, which do not reproduce
+       its own four-buffer result, and called the target the middle of the
+       window where the script maximizes the smaller slack.
+     - low
+     - The plan quotes the measured steps and states the target as the
+       largest smaller slack, which is the middle of the window to within one
+       buffer.
+     - run 28's ECO log (``extracted balance`` lines)

@@ -634,11 +634,16 @@ order:
   net of the SRAM's nearest leaf buffer, so that the SRAM is clocked with that
   leaf's registers.
 - The tile tree starts at the clock port.
-  A branch runs to the centre of the spine, and from there one runs to the
-  centre of each half.
-  From each half's centre a branch runs to each of its columns and ends in one
-  buffer midway between the column's north and south tile, which drives the
-  clock pins of both.
+  A trunk runs down the north row's middle channel to the band between the
+  SRAM row and the north tiles, and from there a branch runs along that band
+  to the centre of each half.
+  From each half's centre a branch runs along the band to each of its columns
+  and down the column, beside the SRAMs, to one buffer midway between the
+  column's north and south tile, which drives the clock pins of both.
+  Up to run 28 the branches ran along the spine's centre line, through the
+  SRAM row, where the SRAMs block M1 to M4; on run 27's route the net from the
+  centre to the halves went 35 um round the SRAMs and onto M2 and M3, with
+  207 um of wire for a 92 um span and 85 ps at SS against 44.5 ps estimated.
   Every branch is a chain of buffers at most 50 um apart, as in the register
   tree, so that the tile tree scales with the corner as the register tree
   does.
@@ -648,9 +653,10 @@ order:
   by a chain of buffers from that buffer.
 - A leaf buffer or sink more than 100 um from its driver is fed by a chain of
   buffers at most 50 um apart.
-  The chain starts at the buffer of the same clock whose arrival, plus 44 ps
-  for each 50 um step of the chain, comes nearest the driver's own arrival,
-  which is what the sink's siblings see.
+  The chain starts at the register-tree buffer of the same clock whose
+  arrival, plus 44 ps for each 50 um step of the chain, comes nearest the
+  driver's own arrival, which is what the sink's siblings see; the tile
+  tree's buffers are never a start.
 - The tree builder places the root buffers of ``tck`` and ``reg_clk`` at the
   centre of their sinks, so each is fed from its west-edge port by a chain of
   buffers at most 50 um apart.
@@ -665,12 +671,25 @@ its SS view, are balanced against the top's registers, so that they come
 The balance runs at SS in three passes on placement estimates, and the balance
 between the tiles and the registers is read again on the global route's
 estimates.
+Estimates misplace the tiles against the registers: on run 27's route the
+register tree's short nets came 3 to 5 ps a stage earlier than estimated and
+the tiles' branch of long nets later, so the tiles' registers stood about
+100 ps after the top's where the estimates put them at 15 ps.
+So the first ECO round judges the balance again on the route's own extraction,
+by the window of the cluster inputs (see Port budgets), which is what the
+offset between the levels costs: it times every cluster input at the tile pins
+through the tile's view, setup at SS and hold at FF with the flow's
+uncertainty (run 28 used sign-off's), and adds delay buffers in front of the early tree, one at a
+time, while the smaller of the two slacks grows
+(``flow/lsg_top/extracted_balance.tcl``).
+The paths between the top's registers and the tiles move with it, and the
+ECO's repair that follows meets them on the top's side.
 The offset moves time from hold to setup at every input of the tile.
 It was 35 ps up to run 24, for the setup of the tile's worst input path
 (``cluster_req_cmd`` into a port's input clock gate).
-Since the tile repairs its cluster inputs against 440 ps and -25 ps, run 24's
+With the tile repairing its cluster inputs against 440 ps and -25 ps, run 24's
 flat timing without the top's hold buffers would have left those inputs about
-0 ps of hold at FF and some 80 ps of setup at SS, so the offset is now 15 ps.
+0 ps of hold at FF and some 80 ps of setup at SS, so the offset became 15 ps.
 The spine channels carry the offset inside their 189 ps share for the route
 and the clock offset between the levels (see Port budgets).
 
@@ -708,10 +727,15 @@ Run 24's figures are sign-off's after the ECO, unless a stage is named.
      - with the registers of their nearest leaf
      - not read
    * - tiles, clock pin plus the tile's own insertion
-     - 15 ps after the top's registers (35 ps up to run 24), balanced at SS
-       only
-     - 35.5 ps at SS on the global route (registers 628.8 ps, tiles
-       664.3 ps), so no delay buffer went in, and FF not read
+     - 15 ps after the top's registers (35 ps up to run 24) at SS on
+       estimates; on the extraction, where the smaller of the cluster inputs'
+       setup at SS and hold at FF is largest
+     - Run 24: 35.5 ps at SS on the global route (registers 628.8 ps, tiles
+       664.3 ps), FF not read.
+       Run 27's route, extracted: about 80 ps at SS and 100 ps at FF, cluster
+       inputs at 99.9 ps of setup and -35.1 ps of hold; run 28's first ECO
+       round added four delay buffers in front of the register tree, which
+       left 13.3 ps and 4.7 ps
    * - lockup latches into tiles
      - with the clock pin of the tile that they feed
      - seven latches on ``u_tile_0``'s clock net, one of them
@@ -897,10 +921,11 @@ the wire and the register's setup.
 At the cluster edge the top has no register.
 A cluster input passes the top through its port buffer in the edge band and a
 short wire to the tile pin, and both levels time it with 400 ps and 0 ps.
-The tile's flow repairs its cluster inputs against 440 ps and -25 ps
+The tile's flow repairs its cluster inputs against 440 ps and -45 ps
 (``constraints/lsg_tile/flow.sdc``), so the tile keeps 40 ps of setup and
-25 ps of hold in reserve for the top's segment and the clock offset between
+45 ps of hold in reserve for the top's segment and the clock offset between
 the levels.
+The hold reserve was 25 ps up to run 28's tile views (see below).
 Without hold buffers, run 24's flat timing at SS shows how much of the setup
 allowance the top uses:
 
@@ -924,10 +949,23 @@ The tile view's setup constraint at a pin is a scalar, written at zero input
 slew, so the cost of the pin's real slew shows only in flat timing.
 
 The tiles' clock offset of 15 ps (see Clock plan) adds to that setup and takes
-15 ps of the 25 ps hold reserve, which the port buffer's minimum delay (about
-9 ps at FF) gives back.
+15 ps of the hold reserve, which the port buffer's minimum delay (about 9 ps
+at FF) gives back.
+The offset is set on estimates, and on the extraction the first ECO round
+moves it to the middle of this window at SS and FF.
+A delay buffer in front of the register tree moves the window by 25.3 ps at
+SS and 13.2 ps at FF (run 27's route, from the fourth buffer to the fifth).
+On run 27's route four delay buffers left 13.3 ps of setup and 4.7 ps of hold
+on sign-off's terms, and five -12.0 ps and 17.9 ps.
+With the flow's 14 ps of extra hold uncertainty at the tile pins, which stands
+for the gap between the tile's view and flat timing (run 23), four leave
+-9.3 ps of hold, and no number of buffers meets both ends in flat timing.
+So the tile's hold reserve grows from 25 ps to 45 ps, which would have left
+four buffers with 10.7 ps of flat hold, and the balance judges hold with the
+flow's uncertainty, as flat timing does.
+Run 28's tile views still have the 25 ps reserve.
 
-Hold at a cluster input is the tile's to meet, with its own 25 ps margin.
+Hold at a cluster input is the tile's to meet, with its own 45 ps margin.
 The top's flow constraints do not repair hold on those nets.
 Run 24's ECO, which still did, put 3,254 of its 3,758 hold buffers there,
 and on one path they took 115 ps of setup.

@@ -21,6 +21,9 @@ set_multicycle_path -hold 9 -from [get_ports {test_mode scan_en}]
 # The top reaches the cluster inputs through a port buffer and its own clock tree, with the tiles
 # clocked after its registers, and run 21 of the top read -3.7 ps of setup at SS and -10.7 ps of
 # hold at FF on cluster_req_cmd, whose window the top cannot move. So the flow repairs the cluster
-# inputs against 40 ps more input delay and 25 ps less than sign-off gives them.
+# inputs against 40 ps more input delay and 45 ps less than sign-off gives them. With 25 ps less,
+# run 27's routed top had no clock balance that met both ends of the window in flat timing, which
+# reads hold 14 ps worse than this view: four delay buffers at the top's register root left
+# 13.3 ps of setup and -9.3 ps of flat hold.
 set_input_delay {*}$outside -max 440 $cluster_inputs
-set_input_delay {*}$outside -min -25 $cluster_inputs
+set_input_delay {*}$outside -min -45 $cluster_inputs

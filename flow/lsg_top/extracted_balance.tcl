@@ -7,7 +7,7 @@
 # 100 ps after the top's, and the cluster ports missed hold into the tiles by 33.1 ps at FF.
 #
 # The quantity that binds is the cluster ports' window. The tile repairs its cluster inputs for
-# arrivals from 25 ps before to 440 ps after its registers' mean clock arrival, and the top
+# arrivals from 45 ps before to 440 ps after its registers' mean clock arrival, and the top
 # delivers them from 0 to 400 ps after its own reference, plus its port buffer and wire, with no
 # register of its own to repair on. So the first ECO round times every cluster input at the tile
 # pins through the tile's view, on the route's own extraction: setup (binding at SS) and hold
@@ -133,14 +133,10 @@ if {$tile_head eq $register_head} {
   error "the tiles and the top's registers share their tree's head [$tile_head getName]"
 }
 # The flow SDC leaves the cluster inputs' hold to the tile, so the balance times it here, with
-# sign-off's uncertainty at the tiles' clock pins (the clock's own 28 ps and 8 ps) instead of the
-# flow's extra hold uncertainty there, which stands for flat timing's 14 ps and which the window
-# cannot also carry: on run 27's route, four delay buffers left 13.3 ps of setup and 4.7 ps of hold
-# on sign-off's terms, and five -12.0 ps and 17.9 ps, so that the flow's 14 ps more would leave no
-# count without a miss. The SDC is read again at the end.
+# the flow's 22 ps of hold uncertainty at the tile pins, which covers flat timing's 14 ps beyond
+# the view. Run 28 took sign-off's 8 ps instead, and its four delay buffers left 4.7 ps of hold on
+# sign-off's terms and -9.3 ps on the flow's. The SDC is read again at the end.
 sta::unset_path_exceptions -hold -from [get_ports -filter "direction == input" {cluster_req_* cluster_ack_* local_req_* cluster_rsp_*}]
-set_clock_uncertainty -setup 28 [get_pins u_tile_*/clk]
-set_clock_uncertainty -hold 8 [get_pins u_tile_*/clk]
 
 # One delay buffer at a time, on the side that the smaller margin asks for, while the smaller
 # margin grows; at most eight.

@@ -1,0 +1,135 @@
+Run 28: the top's ECO with the clock balanced on the extraction
+================================================================
+
+Run 28 takes run 27's routed top (second route, commit e3f9e10) into an ECO
+whose first round balances the tiles' clock against the top's registers on the
+route's own extraction (commit bf0a1b4). Run 27's ECO, which had the old
+balance, was stopped in its first round's route to make room for it. The
+stages up to the route were found up to date and were not run again.
+
+Why the boundary missed
+-----------------------
+
+Run 27's trial sign-off read the cluster ports' hold into the tiles at
+-33.1 ps at FF. Three causes were found on the route's database, each in a
+session of its own reading the route's extraction:
+
+- The balance of the tile tree against the register tree is set on
+  estimates, and they err by branch. The register tree's short nets came 3 to
+  5 ps a stage earlier on the extraction than estimated, and the tiles' branch
+  of 50 um nets came later, 40 ps of it on ``clknet_tap_24``, which the global
+  route took 35 um round the SRAM row. So the tiles' registers stood about
+  80 ps after the top's at SS and 100 ps at FF, against the plan's 15 ps.
+- The SDC counts its port budgets from the register nearest the mean clock
+  arrival, chosen when the SDC is read. The ECO read it before the
+  extraction, and its timing of the cluster inputs ran 17 ps off sign-off's.
+- The flow SDC's extra hold uncertainty on the tiles' clock pins replaced the
+  clock's setup uncertainty there, since the timer keeps one set a pin. Every
+  top stage timed the paths into the tiles without the 28 ps.
+
+The last two were seen on ``u_tile_1/cluster_req_cmd[5]`` and
+``u_tile_2/cluster_ack_addr[10]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session on run 27's route
+     - cluster setup at SS
+     - cluster hold at FF
+   * - flow SDC read before the extraction
+     -
+     - -52.5 ps
+   * - flow SDC read after the extraction
+     - +128.2 ps (no setup uncertainty at the tile pin)
+     - -49.1 ps (22 ps hold uncertainty)
+   * - sign-off's func SDC read after the extraction
+     - +100.2 ps
+     - -35.1 ps
+   * - trial sign-off (run 27)
+     - +100.5 ps
+     - -33.1 ps
+
+Balance on the extraction
+-------------------------
+
+The quantity that binds is the cluster inputs' window. The tile repairs them
+for arrivals from 25 ps before to 440 ps after its registers' mean, the top
+delivers them 0 to 400 ps after its reference plus its port buffer, and no
+register of the top lies on the path. So the first ECO round now times every
+cluster input at the tile pins through the tile's view, setup at SS and hold
+at FF, with sign-off's uncertainty, and adds BUFx4 delay buffers one at a time
+in front of the early tree while the smaller slack grows
+(``flow/lsg_top/extracted_balance.tcl``). It also reads the SDC again once the
+extraction is in. On run 27's route it added four buffers in front of the
+register tree::
+
+    extracted balance before: cluster inputs 99.9 ps of setup, -35.1 ps of hold (top registers' mean 572.8 ps at SS; 0 inputs untimed)
+    ...
+    extracted balance with a delay buffer in front of clkbuf_pad_0: cluster inputs 13.3 ps of setup, 4.7 ps of hold (top registers' mean 658.9 ps at SS; 0 inputs untimed)
+    extracted balance with a delay buffer in front of clkbuf_pad_0: cluster inputs -12.0 ps of setup, 17.9 ps of hold (top registers' mean 684.3 ps at SS; 0 inputs untimed)
+    extracted balance: the last delay buffer taken out again
+    extracted balance: 4 delay buffers added
+
+A buffer moves the window by about 25 ps at SS and 13 ps at FF, so the window
+closes at both corners, with 18 ps between them in all. The balance moves
+every path between the top's registers and the tiles with it. A trial in a
+session of its own, on the same route with the four buffers and sign-off's
+func SDC, read the boundary before and after a setup repair of the kind that
+the ECO runs (placement estimates for the changed nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - route as it was
+     - four delay buffers
+     - after the setup repair
+   * - cluster ports into the tiles, setup at SS
+     - +100.2 ps
+     - +11.8 ps
+     - +11.8 ps
+   * - cluster ports into the tiles, hold at FF
+     - -35.1 ps
+     - +3.9 ps
+     - not changed by setup repair
+   * - top registers into the tiles, setup at SS
+     - -9.7 ps (``u_tile_3/tile_enable``)
+     - -96.4 ps
+     - +2.7 ps
+   * - tiles into top registers, setup at SS
+     - -29.0 ps
+     - 0.0 ps
+     - 0.0 ps
+   * - tiles into top registers, hold at FF
+     - +60.5 ps
+     - +16.1 ps
+     -
+
+The paths from the top's registers into the tiles carry long repeated wires:
+``bist_lockout`` reaches ``u_tile_3/tile_enable`` through five BUFx16f
+repeaters with up to 155 ps of slew between them, and the request queue's
+credit reaches ``u_tile_3/dir_req_credit`` through four, at 100 to 157 ps a
+stage. The tiles' lateness had hidden them. The repair met them in the
+trial.
+
+With the flow's 14 ps of extra hold uncertainty at the tile pins, which stands
+for the gap between the tile's view and flat timing (run 23), four buffers
+leave -9.3 ps of hold on the cluster inputs. So flat timing of the cluster
+inputs is expected to miss at FF by about that much, and only the tile's own
+hold reserve can give it back.
+
+ECO
+---
+
+To be completed from the run.
+
+For the next build
+------------------
+
+Two changes went into the flow after this run's commit (2df3564), and both
+rebuild the top from its floorplan:
+
+- The flow SDC sets the tile pins' setup uncertainty beside their hold
+  uncertainty.
+- The tile tree's branches run in the band between the SRAM row and the north
+  tiles instead of along the spine's centre line, through the SRAM row.
