@@ -126,10 +126,50 @@ To be completed from the run.
 For the next build
 ------------------
 
-Two changes went into the flow after this run's commit (2df3564), and both
-rebuild the top from its floorplan:
+Three changes went into the flow after this run's commit, and together they
+rebuild both levels:
 
 - The flow SDC sets the tile pins' setup uncertainty beside their hold
-  uncertainty.
+  uncertainty (2df3564).
 - The tile tree's branches run in the band between the SRAM row and the north
-  tiles instead of along the spine's centre line, through the SRAM row.
+  tiles instead of along the spine's centre line, through the SRAM row
+  (2df3564).
+- The tile repairs its cluster inputs against -45 ps instead of -25 ps, and
+  the balance on the extraction keeps the flow's hold uncertainty at the tile
+  pins (7804f30, review R31).
+
+The band route was tried at the global route on run 26's placement, in a
+build of its own, with the flow SDC of this run's commit so that only the
+tree changed. A net's guides were compared with its pins: how far the box of
+its guides reaches beyond the box of its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile tree at the global route (before repair)
+     - run 26 (through the SRAM row)
+     - band route
+   * - nets
+     - 17
+     - 16
+   * - pin boxes, half perimeter in all
+     - 989.3 um
+     - 1,006.8 um
+   * - guide boxes beyond the pin boxes, in all
+     - 68.6 um
+     - 48.9 um
+   * - largest, one net
+     - 28.4 um (``clknet_tap_24``, centre to the halves)
+     - 11.4 um (``clknet_tap_26``, along the band)
+   * - tiles against the top's registers after the tree's last balance pass, placement estimates
+     - 37.9 ps later (registers 603.0 ps, tiles 640.9 ps)
+     - 19.1 ps later (registers 602.9 ps, tiles 622.0 ps)
+
+So the band route takes the tile tree's worst detour out, and the rest of its
+detour falls by a third. The register tree keeps its own detours round the
+SRAMs, since the tree builder places its upper buffers on the spine's centre
+line: ``clknet_0_clk``, ``clknet_4_6_0_clk`` and ``clknet_5_12_0_clk`` reach
+26.5, 24.6 and 19.5 um beyond their pins in both builds. That trial was
+stopped after the global route, before its repair, to free the machine, so
+neither the balance on the global route's estimates nor any extraction was
+read.
