@@ -31,6 +31,19 @@ set before {}
 foreach inst [$design getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set connections {}
+foreach net [$design getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
 
 # The SDC counts its port budgets from the register nearest the mean clock arrival, chosen when it
 # is read. Read before the extraction, it chose by placement estimates, and on run 27's route the
@@ -129,6 +142,20 @@ foreach inst [$design getInsts] {
   }
 }
 puts "eco: $added cells added, $resized resized"
+
+# A buffer that repair removes hands its loads to the net before it, which keeps its old wire and
+# no cell of it is new: in run 28 two such nets of repeater chains stopped the route after
+# 1 h 40 min with DRT-0206 (a pin not reached). So every net whose pins changed is routed again.
+set reconnected 0
+foreach net [$design getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set changed_nets $name 1
+    incr reconnected
+  }
+}
+puts "eco: $reconnected nets with changed pins"
 set changes [open $target.changes w]
 puts $changes [expr {$added + $resized}]
 close $changes
