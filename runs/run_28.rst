@@ -3,7 +3,7 @@ Run 28: the top's ECO with the clock balanced on the extraction
 
 Run 28 takes run 27's routed top (second route, commit e3f9e10) into an ECO
 whose first round balances the tiles' clock against the top's registers on the
-route's own extraction (commit bf0a1b4). Run 27's ECO, which had the old
+route's own extraction (commit bf0a1b4, and 863c5c7 after the first try). Run 27's ECO, which had the old
 balance, was stopped in its first round's route to make room for it. The
 stages up to the route were found up to date and were not run again.
 
@@ -121,7 +121,33 @@ hold reserve can give it back.
 ECO
 ---
 
-To be completed from the run.
+The first round's repair, after the four delay buffers, found 28 endpoints
+with setup violations and met them all in its own timing (two buffers
+removed, 14 cells resized, four inserted), and put 25 hold buffers in, for
++5.1 ps of hold. With the pads and the slew repair, 39 cells were added and 13
+resized, and 920 nets went to be routed again, against 5,462 in run 27's
+round.
+
+That route stopped after 1 h 40 min, in its post-processing::
+
+    Error: net29788 1 pin not visited #guides = 61
+    Error: net29862 1 pin not visited #guides = 102
+    [ERROR DRT-0206] checkConnectivity error.
+
+The two nets end the repeater chains from ``bist_lockout`` to
+``u_tile_3/tile_enable`` and from the request queue's credit to
+``u_tile_3/dir_req_credit``, which run along the die's north edge above the
+tiles. The repair had removed the last repeater of each (``wire24570``,
+``wire24956``), so each net took the tile pin and kept its old wire to the
+removed buffer's input. The round routes again the nets of new, resized and
+moved cells and of their neighbours, and neither net had such a cell. A
+repeat of the round's repair in a session of its own showed both nets
+unchanged in that list, with their wires. The round now compares every net's
+pins before and after the repair and routes again each net that changed
+(commit 50dd943, run as 863c5c7 on this run's flow). The round was started
+again from the route.
+
+The stages' figures after the ECO are to follow in this record.
 
 For the next build
 ------------------
