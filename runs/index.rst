@@ -209,6 +209,12 @@ only in passing share the file of the run they belong to.
      - detailed route with 51 markers and one VDD rail cut off by the via removal; extracted setup -29.0 ps, hold -23.2 ps; trial sign-off before the ECO: IR 1.90% (VSS), cluster hold -33.1 ps at FF; routed again after the fix
      - 172f892, 6da449e, e3f9e10
      - `run_27.rst <run_27.rst>`__
+   * - 28
+     - top
+     - run 27's route into an ECO that balances the clock trees on the extraction by the cluster inputs' window
+     - four delay buffers at the register root, cluster inputs +11.8 ps setup and +3.9 ps hold (trial, func constraints); first ECO route stopped with DRT-0206 on two nets of removed repeaters, started again
+     - bf0a1b4, 863c5c7
+     - `run_28.rst <run_28.rst>`__
 
 Figures by run
 --------------
@@ -496,6 +502,16 @@ Figures by run
      - 51 after 7 iterations
      - 65,455 after global route
      - 8,499 after global route
+   * - 28
+     - top, ECO with the clock balance on the extraction (bf0a1b4, 863c5c7)
+     - ECO round 1
+     - 0.0 after the first ECO repair, in its own timing
+     -
+     - +5.1 after the first ECO repair, in its own timing
+     - 0 (14.72% of tracks, run 26)
+     - 51 after the route (run 27)
+     - 65,455 after global route, 39 added in the ECO
+     - 8,499 after global route
 
 RTL freeze and the second review
 --------------------------------
@@ -561,6 +577,8 @@ its ECO, and then into run 26, whose top reached its global route within the run
 machine time (`run_26.rst`). Run 27 routed that global route in the next
 session, and a trial sign-off of the route before its ECO read the classes
 that the ECO does not change (`run_27.rst`); the route was started again
-after the supply via removal was corrected. The top's sign-off figures after
+after the supply via removal was corrected. Run 28 took that route into an ECO
+that balances the clock trees on the extraction; its route and sign-off were
+still running when its record was written. The top's sign-off figures after
 an ECO are therefore still run 24's. The tile's figures are from run 26's
 sign-off at commit 7cd01bb.

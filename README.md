@@ -15,13 +15,15 @@ TAP and memory BIST, with six SRAM macros. The target is ASAP7 at 1.06 GHz
 The design is **not signed off**. The tile gives SIGNOFF PASS (run 26,
 commit 7cd01bb). The top's last full sign-off (run 24) failed on setup and
 hold, clock slew and skew, one open clock pin and static IR drop. Run 27
-routed run 26's top in a new session; a trial sign-off of that route before
-its ECO read static IR at 1.90% (VSS) and no open clock pin, and found the
-cluster ports' hold into the tiles at -33.1 ps at FF and a supply rail that
-the route's via removal had cut off. The removal is corrected (commit
-e3f9e10) and the top is being routed again; its ECO and sign-off are still to
-come. The RTL as of commit 5668d5e is the current freeze. Every run is listed
-in `runs/index.rst`, with the record that tells its cause and fix.
+routed run 26's top again, and a trial sign-off of that route before its ECO
+found the cluster ports' hold into the tiles at -33.1 ps at FF. Run 28 takes
+that route into an ECO that balances the two clock trees on the route's own
+extraction by the cluster inputs' window (commit bf0a1b4, run as 863c5c7);
+on run 27's route the balance takes the cluster inputs from -35.1 ps to
++3.9 ps of hold at FF, with +11.8 ps of setup at SS, in sign-off's func
+constraints (`runs/run_28.rst`). The ECO's route and the top's sign-off are
+still to come. The RTL as of commit 5668d5e is the current freeze. Every run
+is listed in `runs/index.rst`, with the record that tells its cause and fix.
 
 ## Targets and results
 
@@ -30,7 +32,8 @@ Tile and bench figures come from run 26's tile sign-off at commit 7cd01bb
 come from run 24's sign-off after its ECO (flow at commit e2f35ca, RTL
 360fed7, `runs/run_24.rst`) from run 26's stage reports (RTL 5668d5e), or from
 run 27's route and the trial sign-off of that route before its ECO
-(`runs/run_27.rst`), as the rows say.
+(`runs/run_27.rst`), or from run 28's trial of its ECO's clock balance on
+that route (`runs/run_28.rst`), as the rows say.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -58,6 +61,7 @@ run 27's route and the trial sign-off of that route before its ECO
 | top setup and hold, sign-off | 0 | setup -29.6 ps (func, SS), -34.9 ps in bist; hold -19.0 ps (FF) | run 24 after the ECO |
 | top setup and hold, detailed route | 0 | setup -29.0 ps (27 endpoints), hold -23.2 ps (465 endpoints), extracted, before the ECO | run 27, 172f892 |
 | top hold at the cluster ports, sign-off timing | 0 | -33.1 ps at FF, 1,833 endpoints, into the tiles' cluster inputs | run 27, trial sign-off before the ECO, 6da449e |
+| top cluster inputs after the ECO's clock balance, sign-off's func constraints | 0 | setup +11.8 ps at SS, hold +3.9 ps at FF (four delay buffers, before the ECO's route) | run 28, trial on run 27's route, bf0a1b4 |
 | top detailed route | clean | 51 markers after 7 iterations (run 27, 172f892); run 24: 31 after 8, none after the ECO's route, one open in sign-off | run 27, run 24 |
 | BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit | run 24 (`make bist-netlist`) |
 | channels between tiles | at most 10 um | 6.00 to 6.05 um | run 24 (`make check-targets`) |
@@ -98,36 +102,36 @@ run 27's route and the trial sign-off of that route before its ECO
   `doc/integration.rst` holds the integration notes.
 - The clock plan, the grid and the cluster edge's allowance are written in
   the specification and were reviewed again (R17 to R30 of
-  `doc/design_review.rst`).
+  `doc/design_review.rst`), and the tile tree's band route and the balance on
+  the extraction once more (R31 to R34).
 
 ## Open
 
 - The top has not been signed off since run 24. Each cause of run 24's
   failure stands in `signoff/pending` with its latest figure. Run 27 routed
-  run 26's top (51 markers, 2 h 42 min) and began its ECO; a trial sign-off
-  of the route before the ECO passed bench, coverage, power, crossings,
-  macros, equivalence and RTL, and found static IR 0.10 points over on VSS,
-  13 pins over the slew limit and a VDD rail that the route's supply via
-  removal cut off (`runs/run_27.rst`). The removal now keeps rail via arrays
-  and is a stage of its own (commit e3f9e10); the top is being routed again
-  from the same global route, and its ECO resumes round by round across
-  sessions. A rebuild of both levels with sign-off takes longer than one
-  working session on this machine (the top's route alone 2 h 42 min), so the
-  top's stages carry over from one session's build to the next.
-- The tile boundary. On the route's extraction the tiles' registers come
-  about 80 ps after the top's at SS and about 100 ps at FF, where the plan
-  asks 15 ps at SS: the balance is set on the global route's estimates,
-  which put the register tree 57 ps later than the extraction, and one net
-  of the tiles' branch (`clknet_tap_24`, 6 kohm for a 92 um span) takes
-  40 ps more than estimated. Sign-off
-  timing then reads the cluster ports' hold into the tiles at -33.1 ps at FF
-  (1,833 endpoints), which no stage repairs since the flow leaves that hold
-  to the tile's 25 ps margin, and the tile-to-top setup at -29.0 ps. The
-  balance has to be judged on extraction and at FF, and the tile's margin
-  has to cover what the top delivers; both rebuild the top from its clock
-  tree or floorplan. Flat timing on run 24 read -95.8 ps at SS into the
-  tiles' input clock gates; `make flat-sta` and `make boundary-sta` have not
-  run on a final database since.
+  run 26's top (51 markers, 2 h 42 min), and run 28's ECO is routing it after
+  the balance on the extraction. Its first try stopped with DRT-0206 at two
+  nets that had taken the loads of repeaters removed by repair; the ECO now
+  routes again every net whose pins changed (commit 50dd943). A rebuild of
+  both levels with sign-off takes longer than one working session on this
+  machine, so the top's stages carry over from one session's build to the
+  next.
+- The tile boundary. On run 27's extraction the tiles' registers came about
+  80 ps after the top's at SS and 100 ps at FF, against 15 ps planned, since
+  the balance was set on estimates. Run 28's ECO balances on the extraction
+  (cluster inputs +11.8 ps of setup and +3.9 ps of hold in sign-off's terms
+  on run 27's route, before the ECO's own route), which leaves the tiles
+  about 60 ps late at FF, so the top's hold repair pads the spine inputs
+  (review R32). Flat timing reads cluster hold 14 ps worse than the tile's
+  view, and no balance meets both ends of the window there with the tile's
+  25 ps hold reserve (review R31). For the next build of both levels the tile
+  repairs its cluster inputs against 45 ps, the balance judges hold as flat
+  timing does, the tile tree's branches run in the band north of the SRAM
+  row instead of through it, and the flow SDC keeps the tile pins' setup
+  uncertainty, which up to run 28 it lost to their hold uncertainty (commits
+  2df3564, 7804f30). A tile build with the 45 ps reserve was started in a
+  build of its own. `make flat-sta` and `make boundary-sta` have not run on a
+  final database since run 24 (-95.8 ps at SS).
 - The clock tree's skew on extraction: one branch of the register tree is
   routed long (`clknet_4_6_0_clk`, 2.5 kohm for a 41 um span), and the
   gate groups come 30 ps before to 73 ps after the registers' mean.
