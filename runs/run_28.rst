@@ -147,7 +147,52 @@ pins before and after the repair and routes again each net that changed
 (commit 50dd943, run as 863c5c7 on this run's flow). The round was started
 again from the route.
 
-The stages' figures after the ECO are to follow in this record.
+The restarted round found 75 nets with changed pins and routed 923 nets
+again. Its route took 1 h 33 min over seven iterations (5,885, 1,049, 938,
+30, 8, 7 and 7 violations), and the supply via removal took 11 vias at six
+supply markers and left one marker between signal wires. The round's check,
+on its own extraction, with the flow's constraints::
+
+    round 1
+    setup worst slack -28.5 ps
+    hold worst slack 0.5 ps
+    slew violations 2
+    capacitance violations 0
+    fanout violations 0
+    route markers left 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route (run 27's), extracted
+     - round 1's repair, own timing
+     - round 1, extracted
+   * - setup WNS at SS
+     - -29.0 ps
+     - 0.0 ps
+     - -28.5 ps (``u_directory.gen_queue[4].u_queue.entry[89]``)
+   * - hold WNS at FF, flow constraints
+     - -23.2 ps
+     - +5.1 ps
+     - +0.5 ps
+   * - slew violations
+     - 6 before repair
+     - 0
+     - 2
+   * - route markers
+     - 51 (1 after the via removal)
+     -
+     - 1
+
+The worst setup endpoints after the round are the input registers of the
+directory's request queue for tile 4, which the repair had met on placement
+estimates; the route of its changed nets made them 28.5 ps slower. The check
+found violations, so the loop went on to its second round, which was running
+when this record was written. The top's final stage, sign-off, ``make
+flat-sta`` and ``make boundary-sta`` have not run on this run's database, so
+the cluster inputs' hold after the ECO's route is not yet known in sign-off's
+terms.
 
 For the next build
 ------------------
