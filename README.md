@@ -21,7 +21,7 @@ that route into an ECO that balances the two clock trees on the route's own
 extraction by the cluster inputs' window (commit bf0a1b4, run as 863c5c7);
 on run 27's route the balance takes the cluster inputs from -35.1 ps to
 +3.9 ps of hold at FF, with +11.8 ps of setup at SS, in sign-off's func
-constraints (`runs/run_28.rst`). The ECO's route and the top's sign-off are
+constraints (`runs/run_28.rst`). The ECO's rounds and the top's sign-off are
 still to come. The RTL as of commit 5668d5e is the current freeze. Every run
 is listed in `runs/index.rst`, with the record that tells its cause and fix.
 
@@ -112,7 +112,11 @@ that route (`runs/run_28.rst`), as the rows say.
   run 26's top (51 markers, 2 h 42 min), and run 28's ECO is routing it after
   the balance on the extraction. Its first try stopped with DRT-0206 at two
   nets that had taken the loads of repeaters removed by repair; the ECO now
-  routes again every net whose pins changed (commit 50dd943). A rebuild of
+  routes again every net whose pins changed (commit 50dd943). Its first round
+  then left setup at -28.5 ps (the request queue of tile 4), hold at +0.5 ps
+  in the flow's constraints, two slew misses and one route marker, on its own
+  extraction, and its second round was running when these figures were
+  written (`runs/run_28.rst`). A rebuild of
   both levels with sign-off takes longer than one working session on this
   machine, so the top's stages carry over from one session's build to the
   next.
