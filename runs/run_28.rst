@@ -244,3 +244,11 @@ line: ``clknet_0_clk``, ``clknet_4_6_0_clk`` and ``clknet_5_12_0_clk`` reach
 stopped after the global route, before its repair, to free the machine, so
 neither the balance on the global route's estimates nor any extraction was
 read.
+
+Since M4 is the SRAMs' own layer, the same tree was also routed globally with
+the clock nets held to M5 to M7, to see whether the register tree would then
+cross the SRAM row on M6 instead of going round it. It did not: its detours
+grew (``clknet_4_6_0_clk`` 46.2 um beyond its pins instead of 24.6 um,
+``clknet_4_7_0_clk`` 46.8 um instead of 20.6 um), while the tile tree's total
+fell from 48.9 um to 40.3 um. The clock layers stay M4 to M7, and the register
+tree's detours round the SRAM row stay open.
