@@ -212,7 +212,7 @@ only in passing share the file of the run they belong to.
    * - 28
      - top
      - run 27's route into an ECO that balances the clock trees on the extraction by the cluster inputs' window
-     - four delay buffers at the register root, cluster inputs +11.8 ps setup and +3.9 ps hold (trial, func constraints); first ECO route stopped with DRT-0206 on two nets of removed repeaters; round 1 again: setup -28.5 ps, hold +0.5 ps, 2 slew misses, 1 marker; round 2 running
+     - four delay buffers at the register root, cluster inputs +11.8 ps setup and +3.9 ps hold (trial, func constraints); first ECO route stopped with DRT-0206 on two nets of removed repeaters; round 1 again: setup -28.5 ps, hold +0.5 ps, 2 slew misses, 1 marker; round 2: setup -37.6 ps, hold +5.1 ps, 1 slew miss, 0 markers; round 3 stopped with a segmentation fault
      - bf0a1b4, 863c5c7
      - `run_28.rst <run_28.rst>`__
 
@@ -504,12 +504,12 @@ Figures by run
      - 8,499 after global route
    * - 28
      - top, ECO with the clock balance on the extraction (bf0a1b4, 863c5c7)
-     - ECO round 1; round 2 running
-     - 0.0 after the first ECO repair, in its own timing; -28.5 after round 1, extracted
+     - ECO round 2; round 3 failed at its start
+     - 0.0 after the first ECO repair, in its own timing; -28.5 after round 1, -37.6 after round 2, extracted
      -
-     - +5.1 after the first ECO repair, in its own timing; +0.5 after round 1, extracted
+     - +5.1 after the first ECO repair, in its own timing; +0.5 after round 1, +5.1 after round 2, extracted
      - 0 (14.72% of tracks, run 26)
-     - 1 after round 1's route
+     - 1 after round 1's route, 0 after round 2's
      - 65,455 after global route, 39 added in the ECO
      - 8,499 after global route
 

@@ -184,12 +184,22 @@ on its own extraction, with the flow's constraints::
      - 51 (1 after the via removal)
      -
      - 1
+   * - round 2, extracted
+     - setup -37.6 ps, hold +5.1 ps, 1 slew miss, 0 markers
+     -
+     -
 
 The worst setup endpoints after the round are the input registers of the
 directory's request queue for tile 4, which the repair had met on placement
 estimates; the route of its changed nets made them 28.5 ps slower. The check
-found violations, so the loop went on to its second round, which was running
-when this record was written. The top's final stage, sign-off, ``make
+found violations, so the loop went on to its second round. That round
+changed 19 cells, routed 237 nets again and left no marker, and its check
+read setup -37.6 ps on the same request-queue registers (from
+``bist_enable``), hold +5.1 ps, one slew miss and no marker. The repair meets
+those paths on placement estimates each round, and each route takes them
+about 30 to 38 ps past it, so a third round on the same terms would not close
+them. The third round stopped at once with a segmentation fault, and the
+stage failed; its cause was not read. The top's final stage, sign-off, ``make
 flat-sta`` and ``make boundary-sta`` have not run on this run's database, so
 the cluster inputs' hold after the ECO's route is not yet known in sign-off's
 terms.

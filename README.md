@@ -115,8 +115,10 @@ that route (`runs/run_28.rst`), as the rows say.
   routes again every net whose pins changed (commit 50dd943). Its first round
   then left setup at -28.5 ps (the request queue of tile 4), hold at +0.5 ps
   in the flow's constraints, two slew misses and one route marker, on its own
-  extraction, and its second round was running when these figures were
-  written (`runs/run_28.rst`). A rebuild of
+  extraction; its second round left setup at -37.6 ps on the same registers,
+  hold at +5.1 ps, one slew miss and no marker, and its third round stopped
+  with a segmentation fault (`runs/run_28.rst`). The repair meets those paths
+  on placement estimates and each route takes them 30 to 38 ps past it. A rebuild of
   both levels with sign-off takes longer than one working session on this
   machine, so the top's stages carry over from one session's build to the
   next.
