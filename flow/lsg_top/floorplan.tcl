@@ -289,3 +289,110 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
+
+# RAILS WITHOUT STACKS
+# The SRAMs' grid keeps the core grid's vias 2 um off each macro, so the rails of the rows just
+# above and below the SRAM row pass over each macro with no stack to the M7 straps for up to 27 um.
+# Run 27's trial sign-off read its worst VSS drop there (13.3 mV, 1.90% against 1.8%, 12 mV of it
+# in M1 and M2) at a clock buffer 13.5 um from the nearest stack of its rail. So no cell is placed
+# on a stretch of rail farther than one strap pitch (5.4 um) from a stack. The rows on both sides
+# of such a stretch are blocked, beside the taps already in them, since a tap under a blockage
+# fails the placement check.
+set stack_reach [expr {round(5.4 * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+set taps_by_row {}
+foreach inst [$block_handle getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+proc rail_stretches {net_name} {
+  global block_handle stack_reach
+  set rails {}
+  set stacks {}
+  foreach swire [[$block_handle findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[string match -nocase via23* [$via getName]]} {
+          dict lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getDX] > [$box getDY]} {
+        lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set stretches {}
+  foreach rail $rails {
+    lassign $rail x0 y0 x1 y1
+    set xs {}
+    dict for {y list} $stacks {
+      if {$y >= $y0 && $y <= $y1} {
+        foreach x $list {
+          if {$x >= $x0 && $x <= $x1} {
+            lappend xs $x
+          }
+        }
+      }
+    }
+    set y [expr {($y0 + $y1) / 2}]
+    if {[llength $xs] == 0} {
+      lappend stretches [list $x0 $x1 $y]
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set edges [concat [list [expr {$x0 - $stack_reach}]] $xs [list [expr {$x1 + $stack_reach}]]]
+    for {set i 1} {$i < [llength $edges]} {incr i} {
+      set from [expr {max($x0, [lindex $edges [expr {$i - 1}]] + $stack_reach)}]
+      set to [expr {min($x1, [lindex $edges $i] - $stack_reach)}]
+      if {$to > $from} {
+        lappend stretches [list $from $to $y]
+      }
+    }
+  }
+  return $stretches
+}
+set rail_blockages 0
+set rail_stretch_length 0
+foreach net_name {VDD VSS} {
+  foreach stretch [rail_stretches $net_name] {
+    lassign $stretch from to y
+    set rail_stretch_length [expr {$rail_stretch_length + $to - $from}]
+    # The rows below and above the rail; each is cut round its taps.
+    foreach row_y [list [expr {$y - $row_dbu}] $y] {
+      set row_y [expr {$row_dbu * round(double($row_y) / $row_dbu)}]
+      set pieces [list [list $from $to]]
+      if {[dict exists $taps_by_row $row_y]} {
+        foreach tap [dict get $taps_by_row $row_y] {
+          lassign $tap tap_x0 tap_x1
+          set cut {}
+          foreach piece $pieces {
+            lassign $piece p0 p1
+            if {$tap_x1 <= $p0 || $tap_x0 >= $p1} {
+              lappend cut $piece
+              continue
+            }
+            if {$tap_x0 > $p0} {
+              lappend cut [list $p0 $tap_x0]
+            }
+            if {$tap_x1 < $p1} {
+              lappend cut [list $tap_x1 $p1]
+            }
+          }
+          set pieces $cut
+        }
+      }
+      foreach piece $pieces {
+        lassign $piece p0 p1
+        odb::dbBlockage_create $block_handle $p0 $row_y $p1 [expr {$row_y + $row_dbu}]
+        incr rail_blockages
+      }
+    }
+  }
+}
+puts [format "rails without stacks: %.1f um of rail farther than %.1f um from a stack, %d placement blockages" \
+  [expr {double($rail_stretch_length) / $dbu}] [expr {double($stack_reach) / $dbu}] $rail_blockages]
