@@ -18,8 +18,8 @@ set jtag_budget 8000
 # Scan enable and test mode stay free, so that shift paths get hold repair too.
 
 # CLUSTER INPUTS
-# Hold at a cluster input is met inside the tile, which repairs these inputs against 25 ps less
-# than their 0 ps minimum. Run 24's ECO repaired them again against the tile clock pins' extra
+# Hold at a cluster input is met inside the tile, which repairs these inputs against 45 ps less
+# than their 0 ps minimum (25 ps up to run 28). Run 24's ECO repaired them again against the tile clock pins' extra
 # uncertainty and put 3,254 of its 3,758 hold buffers on these nets, 115 ps of setup on the worst
 # of them, so the flow leaves their hold to the tile. Sign-off still times it.
 set_false_path -hold -from [get_ports -filter "direction == input" {cluster_req_* cluster_ack_* local_req_* cluster_rsp_*}]
@@ -27,6 +27,16 @@ set_false_path -hold -from [get_ports -filter "direction == input" {cluster_req_
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
+
+# FANOUT
+# The placement estimate misjudges a wide net by more than repair can make up after the route. In
+# run 28's second ECO round, a BUFx24 that drove 80 loads of tile 4's request queue within 10 x 15 um
+# gave 72.3 ps of wire delay and 218 ps of slew at its last load on the extraction, against 11.7 ps
+# and 68.5 ps estimated from placement on the same database; each ECO round met that path on the
+# estimate and the route took it back to -28.5 and then -37.6 ps. 494 signal nets drove more than
+# 24 loads there. The flow's repairs split every data net to at most 32 loads. The limit is the
+# flow's alone: sign-off's modes set none.
+set_max_fanout 32 [current_design]
 
 set reset_mode test
 source constraints/lsg_top/common.sdc
