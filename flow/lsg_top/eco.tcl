@@ -79,6 +79,12 @@ if {$round == 1} {
 }
 
 # REPAIR
+# The router's guides from the last route are dropped first. With them loaded, run 28's third round
+# stopped at its first resize with a segmentation fault in the global router's callback
+# (GlobalRouter::addDirtyNet from dbInst::swapMaster, a null net of its own); the same round with
+# grt::clear_route_guides ahead of the repair resized without it. The route below makes new
+# guides for the nets that it routes again.
+grt::clear_route_guides
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
