@@ -204,6 +204,70 @@ flat-sta`` and ``make boundary-sta`` have not run on this run's database, so
 the cluster inputs' hold after the ECO's route is not yet known in sign-off's
 terms.
 
+After the run: the request queue, the fault and the drop
+--------------------------------------------------------
+
+Each of the following was read on the ECO's second-round database
+(``5_3_eco_2.odb``) or on run 27's, in sessions of their own; none of them
+changed run 28's database.
+
+The worst path, ``bist_enable`` into ``u_directory.gen_queue[4].u_queue.entry[88]``,
+was timed at SS once on the round's extraction and once on placement
+estimates. The launch clock and the data path up to ``place19764`` agree
+within 6 ps. From there the extraction is 80 ps slower: the net
+``net19764``, which that BUFx24 drives to 80 loads of the queue within
+10 x 15 um, and the load after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the last load (``_39795_/B``)
+     - extraction
+     - placement estimate
+   * - wire delay
+     - 72.3 ps
+     - 11.7 ps
+   * - slew
+     - 218.1 ps
+     - 68.5 ps
+   * - the load's own delay
+     - 44.6 ps
+     - 26.2 ps
+   * - path slack
+     - -37.6 ps
+     - +95.5 ps
+
+The rest of the difference is the capture clock, 49.1 ps earlier at the queue
+register on the extraction; the ECO times its clock nets on the extraction,
+so only the data net's error is the repair's.
+
+The round's database held 494 signal nets with more than 24 loads (268 with
+more than 32, each driven by a repair buffer). The flow SDC now limits data
+nets to 32 loads (commit c542ffd), so that the flow's repairs split such nets
+while the estimate still counts.
+
+The third round's fault was run again under gdb: the global router's callback
+on ``dbInst::swapMaster`` wrote to a null net of its own
+(``GlobalRouter::addDirtyNet``), on the round's first resize. Clearing the
+database's guides (``dbNet::clearGuides``) before the repair did not help;
+``grt::clear_route_guides`` did, and the repair then ran through. That repair
+took the worst setup from -37.6 ps to -5.5 ps with a single change, a
+threshold swap on the path, because a resized cell's nets lose their
+extracted parasitics to the estimate: the same shortfall as above, which the
+route would take back. The ECO now clears the route guides before its repair
+(commit e6a9de8); that round was not routed.
+
+Run 27's trial sign-off read its worst VSS drop, 13.28 mV (1.90%), at
+``clkbuf_leaf_121_clk`` (430.8, 126.9 um). Followed layer by layer with
+``scripts/ir_layers.py`` on that run's ``ir`` files, 12.0 mV of it lies in the
+M1 and M2 rails (M1 6.03, V1 0.39, M2 5.98) and 0.79 mV on M9. On the
+floorplan's database, the rails of the seven rows above and the seven below
+the SRAM row run over each macro's halo with no stack to M7: up to 13.5 um
+from a stack, where the straps' pitch leaves every other rail at most 2.7 um.
+The buffer sat in the middle of such a stretch. The top floorplan now blocks
+placement on every rail stretch farther than 5.4 um from a stack (commit
+5aabee2; 907.2 um of rail, 245 blockages beside the taps).
+
 For the next build
 ------------------
 
