@@ -215,6 +215,12 @@ only in passing share the file of the run they belong to.
      - four delay buffers at the register root, cluster inputs +11.8 ps setup and +3.9 ps hold (trial, func constraints); first ECO route stopped with DRT-0206 on two nets of removed repeaters; round 1 again: setup -28.5 ps, hold +0.5 ps, 2 slew misses, 1 marker; round 2: setup -37.6 ps, hold +5.1 ps, 1 slew miss, 0 markers; round 3 stopped with a segmentation fault
      - bf0a1b4, 863c5c7
      - `run_28.rst <run_28.rst>`__
+   * - 29
+     - tile
+     - cluster inputs repaired against a 45 ps hold reserve instead of 25 ps (R31)
+     - GDS, SIGNOFF PASS: setup +14.8 ps at SS, hold +6.7 ps at FF, 0.39% IR; views for run 30
+     - 7804f30
+     - `run_29.rst <run_29.rst>`__
 
 Figures by run
 --------------
