@@ -49,8 +49,8 @@ Sign-off
     SIGNOFF PASS lsg_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The record check compared the run with run 26's row of ``runs/signoff.csv``
-and found every figure within 2%; the run was not made with ``--record``, so
-the row is still run 26's.
+and found every figure within 2%. A second run with ``--record`` (four jobs)
+gave SIGNOFF PASS with the same figures and wrote run 29's row.
 
 .. list-table:: Tile sign-off
    :header-rows: 1
