@@ -26,6 +26,24 @@ foreach iterm [$root_net getITerms] {
 }
 puts "[llength $gate_pins] clock gates and [llength $macro_pins] macros taken off clk"
 
+# The floorplan's one-row placement blockages on the rails without stacks beside the SRAMs close the
+# gap between the SRAMs and the directory bands' strips. With them, run 30's tree builder counted
+# 12 obstructions from blockages and macros instead of 18, put its level buffers in the channels
+# between tiles (x = 166 to 177 and 446 to 468 um) instead of the spine, and 148 leaf buffers ended
+# 100 to 226 um from their drivers (run 26: 15). The same call on the same placement without them
+# counted 18 and placed the level buffers in the spine. So those blockages are taken away while the
+# tree is built and set again before the tree is legalized.
+set row_blockage_height [expr {round(0.27 * [$design getDbUnitsPerMicron])}]
+set rail_blockages {}
+foreach blockage [$design getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box getDY] == $row_blockage_height} {
+    lappend rail_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+puts "rail blockages held back while the tree is built: [llength $rail_blockages]"
+
 # The roots are named, so reg_clk and tck are named as well. Dummy loads are left out, because
 # placing them crashed the tree builder on this design. The gated registers of the region table and
 # the directory lie scattered by their data, and leaves spanning 50 um of them reached 97 ps of
@@ -427,5 +445,8 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning
+foreach box $rail_blockages {
+  odb::dbBlockage_create $design {*}$box
+}
 detailed_placement
 optimize_mirroring
