@@ -268,6 +268,73 @@ The buffer sat in the middle of such a stretch. The top floorplan now blocks
 placement on every rail stretch farther than 5.4 um from a stack (commit
 5aabee2; 907.2 um of rail, 245 blockages beside the taps).
 
+Trial sign-off of the second round
+----------------------------------
+
+The second round's database (``5_3_eco_2.odb`` and its extraction) was taken
+through the final stage and GDS in a build of its own, with run 26's tile
+views, and signed off in part: ``signoff run signoff/lsg_top.toml -j 6 --only
+slack,clocks,electrical,routing,lvs,parasitics,grid,power,ir,antenna``. It is a
+trial: the third round did not run, and bench, coverage, mutants, drc and the
+logic checks were left out. By class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - trial, run 28's second ECO round
+   * - grid, power, parasitics
+     - pass
+   * - routing, lvs
+     - pass; the pending rows that held them fail as empty and were removed
+   * - slack
+     - setup -37.6 ps at SS in func and capture (24 endpoints, ``bist_enable``
+       into ``u_directory.gen_queue[4]``), -4.2 ps in bist
+       (``cluster_req_cmd[69]`` into ``u_tile_4``); hold met at FF in every
+       mode, worst +1.5 ps (``u_tile_5`` into ``u_directory.gen_queue[5]``)
+   * - electrical
+     - one pin over the slew limit in every mode and corner: ``place23212/A``,
+       436.1 ps at SS against 320
+   * - clocks
+     - 43 clock pins over the 60 ps slew limit at TT, worst
+       ``scan_lockup_0/CLK`` at 128.8 ps
+   * - static IR drop
+     - VSS 1.90% against 1.8% (``clkbuf_leaf_121_clk``), VDD 1.70%
+       (``clkbuf_5_7_0_clk``, between two directory SRAMs)
+   * - power on the workload
+     - 54.7 mW
+
+The slew miss is a repeater chain from ``u_tile_3``'s ``dir_req`` source
+field to the request queue of tile 3 at x = 236 um: its third repeater,
+``wire30392``, stands in the die's north edge rows above ``u_tile_1``
+(254.5, 206.3 um), 70 um from its load across the tile. The edge rows hold
+218 such repeaters of the top's own nets, which are not port nets.
+
+``make flat-sta`` on the same database, with the trial's extraction and run
+26's tile extraction, failed in every session but shift at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at FF
+   * - func, capture
+     - -45.7 ps (``bist_lockout`` into ``u_tile_3``'s ``enable_q``)
+     - -3.8 ps (``cluster_ack_addr[10]`` into ``u_tile_0``)
+   * - bist
+     - -16.8 ps (``cluster_req_cmd[69]`` into ``u_tile_4``'s input clock gate)
+     - -4.8 ps
+   * - shift
+     - pass
+     - -3.2 ps
+
+So flat cluster hold, -9.3 ps after the balance alone (review R31), stood at
+-3.8 ps after two ECO rounds with the 25 ps reserve, against run 24's
+-19.0 ps. Where both read the same path, flat timing is the worse:
+``cluster_req_cmd[69]`` into ``u_tile_4`` reads -16.8 ps flat in bist and
+-4.2 ps through the tile's view.
+
 For the next build
 ------------------
 
