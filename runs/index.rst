@@ -221,6 +221,12 @@ only in passing share the file of the run they belong to.
      - GDS, SIGNOFF PASS: setup +14.8 ps at SS, hold +6.7 ps at FF, 0.39% IR; views for run 30
      - 7804f30
      - `run_29.rst <run_29.rst>`__
+   * - 30
+     - top
+     - floorplan onward on run 29's tile views: band route, tile-pin setup uncertainty, rail blockages, fanout 32, lockup latch buffers
+     - placement setup 0.0 ps; first clock tree discarded (rail blockages merged the SRAM row into one obstruction, 148 far leaf buffers); tree rebuilt without them; not routed in the record's session
+     - c542ffd, cdba337, fab2b93
+     - `run_30.rst <run_30.rst>`__
 
 Figures by run
 --------------

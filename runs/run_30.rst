@@ -1,0 +1,94 @@
+Run 30: the top from its floorplan on the new tile views
+========================================================
+
+Run 30 builds the top again from its floorplan, in a build of its own, on
+run 29's tile (views with the 45 ps cluster hold reserve). The top's
+synthesis of run 26 was taken over unchanged (its inputs are the same). Its
+changes over run 26's top, with the run that gave each:
+
+- the tile tree's branches run in the band between the SRAM row and the
+  north tiles, and the flow SDC gives the tile pins their setup uncertainty
+  beside the hold uncertainty (2df3564, run 28);
+- the balance on the extraction judges cluster hold with the flow's 22 ps,
+  as flat timing does (7804f30, review R31), and the ECO routes again every
+  net whose pins changed (50dd943, run 28);
+- no cell on a rail stretch more than 5.4 um from a stack (5aabee2, run 28's
+  VSS drop);
+- data nets split to at most 32 loads (c542ffd, run 28's request queue);
+- the ECO clears the route guides before its repair (e6a9de8, run 28's
+  third round).
+
+Floorplan and placement
+-----------------------
+
+The floorplan put 245 one-row placement blockages on 907.2 um of rail
+farther than 5.4 um from a stack, all in the seven rows above and the seven
+below the SRAM row (``rails without stacks`` in its log). Placement's first
+repair found 39 nets over the fanout limit and split them with the other
+repairs.
+
+.. list-table:: Placement (flow constraints, estimates)
+   :header-rows: 1
+
+   * - figure
+     - run 26
+     - run 30
+   * - setup WNS / TNS at SS
+     - -10.1 ps / -134.7 ps
+     - 0.0 ps / 0.0 ps
+   * - hold WNS at FF
+     - -0.1 ps
+     - -0.2 ps
+   * - cell area, utilization
+     - 7,482.8 um2, 61.78%
+     - 7,462.2 um2, 61.76%
+   * - SLVT share
+     - 3.1%
+     - 3.1%
+
+The first clock tree
+--------------------
+
+The first clock tree (commit e6a9de8) was discarded. Its stage report read
+setup -55.3 ps and hold -37.7 ps after 2,967 hold buffers, against run 26's
+-6.2 ps and +5.3 ps, and its hold repair started from -171.2 ps on 4,755
+endpoints (run 26: -57.1 ps on 3,106). The tree's own log showed why::
+
+    [INFO CTS-0201] 12 blockages from hard placement blockages and placed macros will be used.
+    far clock sinks given a branch: 148
+
+Run 26's tree builder counted 18 such obstructions, and 15 far sinks. In run
+30 the level buffers below the root stood in the channels between tiles
+(x = 166 to 177 um and 446 to 468 um, one at the die's south edge) instead
+of in the spine, and 148 leaf buffers were 100 to 226 um from their drivers,
+each then fed by a chain of repeaters. The worst hold path after repair ran
+into ``u_region_table.ack_in_channel[5][5]`` through three such repeaters
+(``clkbuf_tap_145`` to ``147``), 84 ps later at FF than the queue register
+that launched it.
+
+The rail blockages close the gap between the SRAMs and the directory bands'
+placement strips, and the tree builder takes touching blockages and macros
+together. The same ``clock_tree_synthesis`` call on run 30's placement with
+the one-row blockages removed counted 18 obstructions and put its level
+buffers in the spine again (``clkbuf_5_12_0_clk`` at 280.9, 113.7 um, where
+the first tree had it at 167.3, 89.1 um). The tree stage now takes those
+blockages away while the tree is built and sets them again before the tree
+is legalized (commit cdba337). The global route that had started on the
+first tree was stopped, and the run went on from the tree.
+
+The second tree
+---------------
+
+The second tree was started at commit cdba337 and stopped after seven
+minutes, when the lockup latches' clock was changed (commit fab2b93): the
+tree stage hangs the lockup latches into each tile on the tile's clock, and
+in run 28's trial sign-off the seven latches at ``u_tile_0``'s scan inputs,
+hung on that tile's clock net, read 128.8 ps of clock slew at TT and the
+tile's clock pin 87.3 ps, against 60. The latches of each tile now get a
+buffer of their own, of the kind that drives the tile's clock net and on
+that driver's input net, at the latches' centre. Sourced on run 27's route
+with placement estimates, the change took the latches' clock slew at SS from
+143.3 ps to 18.9 ps and ``u_tile_0``'s pin from 112.3 ps to 67.6 ps, the
+other tiles' pins staying at 66.5 to 66.7 ps. The tree was then started
+again from the placement, with the builder seeing 18 obstructions and 15 far
+sinks, as in run 26.

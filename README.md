@@ -12,71 +12,68 @@ TAP and memory BIST, with six SRAM macros. The target is ASAP7 at 1.06 GHz
 
 ![Routed tile: the cluster edge at the top, the NoC band shaded along the spine edge](runs/route_tile.png)
 
-The design is **not signed off**. The tile gives SIGNOFF PASS (run 26,
-commit 7cd01bb). The top's last full sign-off (run 24) failed on setup and
-hold, clock slew and skew, one open clock pin and static IR drop. Run 27
-routed run 26's top again, and a trial sign-off of that route before its ECO
-found the cluster ports' hold into the tiles at -33.1 ps at FF. Run 28 takes
-that route into an ECO that balances the two clock trees on the route's own
-extraction by the cluster inputs' window (commit bf0a1b4, run as 863c5c7);
-on run 27's route the balance takes the cluster inputs from -35.1 ps to
-+3.9 ps of hold at FF, with +11.8 ps of setup at SS, in sign-off's func
-constraints (`runs/run_28.rst`). The ECO's rounds and the top's sign-off are
-still to come. The RTL as of commit 5668d5e is the current freeze. Every run
-is listed in `runs/index.rst`, with the record that tells its cause and fix.
+The design is **not signed off**. The tile gives SIGNOFF PASS (run 29,
+commit 7804f30, whose tile inputs are unchanged since). The top's last full
+sign-off (run 24) failed; a partial trial sign-off of run 28's second ECO
+round (run 28's flow at commit 863c5c7, `runs/run_28.rst`) passes grid,
+power, parasitics, routing and lvs, and fails on setup (-37.6 ps), one slew
+pin, clock slew at TT, and static IR on VSS (1.90% against 1.8%). The top is
+being built again from its floorplan with the fixes that those runs gave
+(run 30, `runs/run_30.rst`); it reached its clock tree in this record's
+session. The RTL as of commit 5668d5e is the current freeze. Every run is
+listed in `runs/index.rst`, with the record that tells its cause and fix.
 
 ## Targets and results
 
-Tile and bench figures come from run 26's tile sign-off at commit 7cd01bb
-(`runs/run_26.rst`), which rebuilt the tile from an empty build. Top figures
-come from run 24's sign-off after its ECO (flow at commit e2f35ca, RTL
-360fed7, `runs/run_24.rst`) from run 26's stage reports (RTL 5668d5e), or from
-run 27's route and the trial sign-off of that route before its ECO
-(`runs/run_27.rst`), or from run 28's trial of its ECO's clock balance on
-that route (`runs/run_28.rst`), as the rows say.
+Tile and bench figures come from run 29's tile sign-off (flow and RTL at
+commit 7804f30, `runs/run_29.rst`). Top figures come from the partial trial
+sign-off of run 28's second ECO round (flow at commit 863c5c7,
+`runs/run_28.rst`), from run 30's stages (flow at commit cdba337,
+`runs/run_30.rst`), or from older runs, as the rows say.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| guard decisions per tile and cycle | at least 4.0 | 4.0 | run 26, tile sign-off bench, 7cd01bb |
-| guard decision latency | at most 5 cycles | 5 | run 26, tile sign-off bench, 7cd01bb |
-| directory round trip | at most 8 cycles | 6 | run 26, tile sign-off bench, 7cd01bb |
-| directory lookups per cycle, read / write stream | stated in the specification | 1.0 / 0.502 | run 26, tile sign-off bench, 7cd01bb |
-| BIST run | under 20,000 cycles | 18,007 as bounded by the bench's polling (17,927 by design) | run 26, tile sign-off bench, 7cd01bb |
-| tile cells | about 24,000 | 24,967 after synthesis, 31,369 placed | run 26, tile sign-off, 7cd01bb |
+| guard decisions per tile and cycle | at least 4.0 | 4.0 | run 29, tile sign-off bench, 7804f30 |
+| guard decision latency | at most 5 cycles | 5 | run 29, tile sign-off bench, 7804f30 |
+| directory round trip | at most 8 cycles | 6 | run 29, tile sign-off bench, 7804f30 |
+| directory lookups per cycle, read / write stream | stated in the specification | 1.0 / 0.502 | run 29, tile sign-off bench, 7804f30 |
+| BIST run | under 20,000 cycles | 18,007 as bounded by the bench's polling (17,927 by design) | run 29, tile sign-off bench, 7804f30 |
+| tile cells | about 24,000 | 24,967 after synthesis, 31,846 placed | run 29, tile sign-off, 7804f30 |
 | top cells, own logic | about 16,000 | 40,045 after synthesis (2.5 times) | run 26, synthesis, 5668d5e |
-| tile setup slack, SS, func / shift / capture | 0 | +18.8 / +47.0 / +18.8 ps | run 26, tile sign-off, 7cd01bb |
-| tile hold slack, FF, every mode | 0 | +6.9 ps | run 26, tile sign-off, 7cd01bb |
-| tile utilization | 54% | 54.6% | run 26, tile sign-off, 7cd01bb |
-| tile clock | | 250.2 ps latency at SS, 51.0 ps skew | run 26, tile sign-off, 7cd01bb |
-| tile static IR drop | at most 0.6% | 0.39% | run 26, tile sign-off, 7cd01bb |
-| tile power, workload | | 9.74 mW | run 26, tile sign-off, 7cd01bb |
-| tile DRC, LVS, routing | clean | 0 violations, no open or short | run 26, tile sign-off, 7cd01bb |
-| SLVT share | at most 35% | tile 3.9% (run 26); top 3.2% after the clock tree (run 26), 3.5% at run 24's final database | `make check-floorplan`, stage report |
+| tile setup slack, SS, func / shift / capture | 0 | +14.8 / +47.1 / +14.8 ps | run 29, tile sign-off, 7804f30 |
+| tile hold slack, FF, every mode | 0 | +6.7 ps | run 29, tile sign-off, 7804f30 |
+| tile utilization | 54% | 55.0% | run 29, tile sign-off, 7804f30 |
+| tile clock | | 249.4 ps latency at SS, 51.2 ps skew | run 29, tile sign-off, 7804f30 |
+| tile static IR drop | at most 0.6% | 0.39% | run 29, tile sign-off, 7804f30 |
+| tile power, workload | | 9.78 mW | run 29, tile sign-off, 7804f30 |
+| tile DRC, LVS, routing | clean | 0 violations, no open or short | run 29, tile sign-off, 7804f30 |
+| SLVT share | at most 35% | tile 3.9% (run 29); top 3.1% at placement (run 30), 3.9% at run 28's final database | stage reports |
 | scan chain lengths | within two flops | tile 8 x 644 or 645 (run 26); top 8 x 6,316 or 6,317 (run 24), each shifted through | `make check-floorplan`, `make scan-shift` |
-| coverage, lines / branches | 90% | tile 100% / 100% (run 26, 7cd01bb); top 99.5% / 99.3% (5668d5e) | sign-off coverage |
-| mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 26, 7cd01bb); top 30 of 30 / 20 of 20 (5668d5e) | sign-off mutants |
-| setup slack at placement | no worse than -47 ps | tile +2.5 ps, top -10.1 ps | run 26 |
-| top after the clock tree | 0 | setup -6.2 ps, hold +5.3 ps | run 26, 5668d5e |
-| top global route | no overflow | 0 overflow on 14.72% of tracks; setup -26.2 ps (TNS -171.8 ps, directory response registers), hold +2.1 ps | run 26, 5668d5e |
-| top setup and hold, sign-off | 0 | setup -29.6 ps (func, SS), -34.9 ps in bist; hold -19.0 ps (FF) | run 24 after the ECO |
-| top setup and hold, detailed route | 0 | setup -29.0 ps (27 endpoints), hold -23.2 ps (465 endpoints), extracted, before the ECO | run 27, 172f892 |
-| top hold at the cluster ports, sign-off timing | 0 | -33.1 ps at FF, 1,833 endpoints, into the tiles' cluster inputs | run 27, trial sign-off before the ECO, 6da449e |
-| top cluster inputs after the ECO's clock balance, sign-off's func constraints | 0 | setup +11.8 ps at SS, hold +3.9 ps at FF (four delay buffers, before the ECO's route) | run 28, trial on run 27's route, bf0a1b4 |
-| top detailed route | clean | 51 markers after 7 iterations (run 27, 172f892); run 24: 31 after 8, none after the ECO's route, one open in sign-off | run 27, run 24 |
+| coverage, lines / branches | 90% | tile 100% / 100% (run 29, 7804f30); top 99.5% / 99.3% (5668d5e) | sign-off coverage |
+| mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 29, 7804f30); top 30 of 30 / 20 of 20 (5668d5e) | sign-off mutants |
+| setup slack at placement | no worse than -47 ps | tile +2.5 ps (run 29); top 0.0 ps (run 30; run 26: -10.1 ps) | run 29, 7804f30; run 30, c542ffd |
+| top after the clock tree | 0 | run 26: setup -6.2 ps, hold +5.3 ps (5668d5e); run 30's first tree was discarded (148 far leaf buffers) and its second was being built | run 26, run 30 |
+| top setup and hold, sign-off | 0 | setup -37.6 ps at SS in func and capture (24 endpoints, one request queue), -4.2 ps in bist; hold +1.5 ps at FF | run 28 trial, 863c5c7 |
+| top electrical | clean | one pin over the slew limit (436.1 ps against 320) | run 28 trial, 863c5c7 |
+| top clock slew at TT | at most 60 ps | 43 pins over, worst 128.8 ps (lockup latches at u_tile_0) | run 28 trial, 863c5c7 |
+| flat timing across the tile boundary | 0 | setup -45.7 ps at SS, hold -3.8 ps at FF (run 26's tile views, 25 ps reserve) | run 28 trial, `make flat-sta`, 863c5c7 |
+| top routing, LVS, parasitics, grid | clean | pass | run 28 trial, 863c5c7 |
+| top detailed route | clean | 51 markers after 7 iterations; none after the ECO's second round | run 27, run 28 |
 | BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit | run 24 (`make bist-netlist`) |
 | channels between tiles | at most 10 um | 6.00 to 6.05 um | run 24 (`make check-targets`) |
-| top static IR drop | at most 1.8% | 1.90% on VSS; VDD not computed, since one VDD rail was cut off (run 27, trial sign-off before the ECO); run 24: 3.58% on VDD, 2.73% on VSS | run 27 trial, 6da449e; run 24 |
-| top power, workload | | 93.4 mW (lighter workload of run 24) | run 24, sign-off |
-| top sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, routing, lvs, parasitics, ir and record | run 24 after the ECO |
+| top static IR drop | at most 1.8% | VSS 1.90%, VDD 1.70% | run 28 trial, 863c5c7 |
+| top power, workload | | 54.7 mW | run 28 trial, 863c5c7 |
+| top sign-off | SIGNOFF PASS | not run in full since run 24 (FAIL); run 28's partial trial fails on slack, electrical, clocks and ir | run 28 trial, 863c5c7 |
 
 ## Closed
 
 - Both levels build from RTL to GDS with clock-tree, routing, ECO and GDS
   stages, each saving a database, and the tile repeats exactly from an empty
   build (run 26 gave run 23's figures).
-- The tile gives SIGNOFF PASS with the heaviest workload (run 26, commit
-  7cd01bb), and `runs/signoff.csv` holds its row. Scan shift and the
-  four-state reset simulation pass on its final netlist.
+- The tile gives SIGNOFF PASS with the heaviest workload and its cluster
+  inputs repaired against a 45 ps hold reserve (run 29, commit 7804f30), and
+  `runs/signoff.csv` holds its row. Scan shift and the four-state reset
+  simulation pass on its final netlist.
 - The tile's floorplan takes the frozen outline as fixed figures, checked
   against the utilization target, and its capture constraints hold `rst_n`
   inactive, as the top's do.
@@ -107,37 +104,38 @@ that route (`runs/run_28.rst`), as the rows say.
 
 ## Open
 
-- The top has not been signed off since run 24. Each cause of run 24's
-  failure stands in `signoff/pending` with its latest figure. Run 27 routed
-  run 26's top (51 markers, 2 h 42 min), and run 28's ECO is routing it after
-  the balance on the extraction. Its first try stopped with DRT-0206 at two
-  nets that had taken the loads of repeaters removed by repair; the ECO now
-  routes again every net whose pins changed (commit 50dd943). Its first round
-  then left setup at -28.5 ps (the request queue of tile 4), hold at +0.5 ps
-  in the flow's constraints, two slew misses and one route marker, on its own
-  extraction; its second round left setup at -37.6 ps on the same registers,
-  hold at +5.1 ps, one slew miss and no marker, and its third round stopped
-  with a segmentation fault (`runs/run_28.rst`). The repair meets those paths
-  on placement estimates and each route takes them 30 to 38 ps past it. A rebuild of
-  both levels with sign-off takes longer than one working session on this
-  machine, so the top's stages carry over from one session's build to the
-  next.
-- The tile boundary. On run 27's extraction the tiles' registers came about
-  80 ps after the top's at SS and 100 ps at FF, against 15 ps planned, since
-  the balance was set on estimates. Run 28's ECO balances on the extraction
-  (cluster inputs +11.8 ps of setup and +3.9 ps of hold in sign-off's terms
-  on run 27's route, before the ECO's own route), which leaves the tiles
-  about 60 ps late at FF, so the top's hold repair pads the spine inputs
-  (review R32). Flat timing reads cluster hold 14 ps worse than the tile's
-  view, and no balance meets both ends of the window there with the tile's
-  25 ps hold reserve (review R31). For the next build of both levels the tile
-  repairs its cluster inputs against 45 ps, the balance judges hold as flat
-  timing does, the tile tree's branches run in the band north of the SRAM
-  row instead of through it, and the flow SDC keeps the tile pins' setup
-  uncertainty, which up to run 28 it lost to their hold uncertainty (commits
-  2df3564, 7804f30). A tile build with the 45 ps reserve was started in a
-  build of its own. `make flat-sta` and `make boundary-sta` have not run on a
-  final database since run 24 (-95.8 ps at SS).
+- The top is not signed off. Run 28's second ECO round, signed off in part
+  as a trial (`runs/run_28.rst`), passes grid, power, parasitics, routing and
+  lvs. What fails there, each with its cause and the fix in the flow since:
+  - setup -37.6 ps at SS on tile 4's request queue: one 80-load net whose
+    extracted wire delay (72.3 ps) the placement estimate read as 11.7 ps, so
+    each ECO round met it on the estimate and lost it in the route. The flow
+    SDC now splits data nets to 32 loads (commit c542ffd);
+  - VSS drop 1.90% against 1.8%: the rails of the rows beside the SRAMs run
+    over each macro's halo up to 13.5 um from a stack. The floorplan now keeps
+    cells off rail stretches more than 5.4 um from a stack (commit 5aabee2),
+    and the tree builder works without those blockages (commit cdba337),
+    since with them it merged the SRAM row into one obstruction;
+  - one slew pin (436.1 ps): a repeater legalized in the north edge rows,
+    70 um from its load across a tile; 218 repeaters of the top's own nets
+    stand in the edge rows. Not fixed yet;
+  - 43 clock pins over 60 ps of slew at TT, worst the lockup latches at
+    `u_tile_0`'s scan inputs (128.8 ps) and `u_tile_0`'s clock pin (87.3 ps).
+    Not fixed yet.
+  - The third ECO round stopped with a segmentation fault in the global
+    router's callback; the ECO now clears the route guides before its repair
+    (commit e6a9de8), which ran that round's repair through.
+- Flat timing on run 28's trial reads setup -45.7 ps at SS and cluster hold
+  -3.8 ps at FF with the tile's old 25 ps hold reserve (run 24: -95.8 ps and
+  -19.0 ps). Run 29's tile repairs against 45 ps (review R31); whether that
+  closes flat hold is known only from a top built on its views.
+- Run 30 builds the top again from its floorplan on run 29's tile views, with
+  every fix above, the tile tree's band route and the tile pins' setup
+  uncertainty. Its placement met setup (0.0 ps, hold -0.2 ps); its first
+  clock tree was discarded and the second was being built when this README
+  was written. A rebuild of the top with sign-off takes longer than one
+  working session on this machine, so its stages carry over from one
+  session's build to the next.
 - The clock tree's skew on extraction: one branch of the register tree is
   routed long (`clknet_4_6_0_clk`, 2.5 kohm for a 41 um span), and the
   gate groups come 30 ps before to 73 ps after the registers' mean.
