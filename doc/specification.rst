@@ -647,8 +647,15 @@ order:
   Every branch is a chain of buffers at most 50 um apart, as in the register
   tree, so that the tile tree scales with the corner as the register tree
   does.
-- A lockup latch from a core-clock segment into a tile takes that tile's
-  clock net, which reaches the tile's clock pin beside it.
+- The lockup latches from core-clock segments into a tile take a buffer of
+  their own, of the kind that drives the tile's clock net and on that
+  driver's input net, placed at the latches' centre, so that they are
+  clocked one stage after the same net as the tile's clock pin without
+  loading the tile's net.
+  Up to run 30's first trees they hung on the tile's clock net itself, and
+  in run 28's trial sign-off the seven latches at ``u_tile_0``'s scan inputs
+  read 128.8 ps of clock slew at TT and the tile's clock pin 87.3 ps, against
+  60.
   Any other lockup latch more than 50 um from the buffer that drives it is fed
   by a chain of buffers from that buffer.
 - A leaf buffer or sink more than 100 um from its driver is fed by a chain of
@@ -739,7 +746,9 @@ Run 24's figures are sign-off's after the ECO, unless a stage is named.
    * - lockup latches into tiles
      - with the clock pin of the tile that they feed
      - seven latches on ``u_tile_0``'s clock net, one of them
-       (``scan_lockup_16``) left off it by the ECO's route
+       (``scan_lockup_16``) left off it by the ECO's route (run 24); the
+       same seven at 128.8 ps of clock slew at TT (run 28's trial); on their
+       own buffer, 18.9 ps at SS on run 27's route, estimated
    * - far sinks
      - with the other sinks of their driver
      - eight sinks of the register tree, 105.8 to 399.6 um from their drivers,
@@ -835,6 +844,19 @@ stacks.
 The router's own via removal is not used.
 In run 24 the router and the flow cut 52 vias, and rails east of the
 directory went 20 um without a stack, which set the static drop on VSS.
+
+The SRAMs' grid keeps the core grid's vias 2 um off each macro, so the rails
+of the seven rows above and the seven below the SRAM row pass over each
+macro's halo with no stack for up to 27 um.
+In run 28's trial sign-off the worst VSS drop (1.90%) sat on such a rail, at
+a clock buffer 13.5 um from the nearest stack, 12.2 mV of its 13.3 mV in M1
+and M2.
+So no cell stands on a rail stretch more than one strap pitch (5.4 um) from a
+stack: the floorplan blocks placement in the rows on both sides of each such
+stretch, beside the taps (907.2 um of rail in run 30).
+The tree builder works without those blockages, because with them it merges
+the SRAM row and the directory bands into one obstruction; the clock tree is
+legalized with them in place.
 
 Test
 ----
