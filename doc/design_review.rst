@@ -403,3 +403,106 @@ run 27's figures for the balance (four delay buffers, cluster inputs from
        largest smaller slack, which is the middle of the window to within one
        buffer.
      - run 28's ECO log (``extracted balance`` lines)
+
+Review of the lockup latch buffers, the rail blockages and the fanout limit
+---------------------------------------------------------------------------
+
+After run 28's trial sign-off the lockup latches into a tile were given a
+clock buffer of their own, the rows beside the SRAMs' halos were closed to
+cells where their rails lie more than 5.4 um from a stack, and the flow SDC
+was given a fanout limit of 32. The three changes were reviewed from the
+requirements and the changed Clock plan, Supply grid and flow constraint
+text alone, by a reviewer with no part in them, who ran nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R35
+     - Most of the tile pin's slew may come from its driver and wire rather
+       than the latches, so the latch buffer may leave it.
+     - high
+     - None needed if the probe holds. On run 27's route with placement
+       estimates, ``u_tile_0``'s pin went from 112.3 ps to 67.6 ps at SS
+       with the latches moved, the other tiles' pins staying at 66.5 to
+       66.7 ps, so the latches' wire was the excess.
+     - the probe in run 30's record; sign-off clocks on run 30
+   * - R36
+     - The latch buffer loads the input net of the tile net's driver, which
+       moves the tile pins' arrival.
+     - medium
+     - The latch buffers are added before the tile tree's balance passes,
+       which measure the tiles after them (run 30: tiles at 625.3 ps against
+       623.5 ps without them, first pass).
+     - the balance lines of run 30's tree log
+   * - R37
+     - A latch clocked at the tile pin's arrival holds only if it is
+       transparent while the clock is low, and u_tile_0 has seven latches
+       for eight chains.
+     - low
+     - The latches are DLLx1, transparent low, as the Test section states.
+       The eighth chain into ``u_tile_0`` does not come from a core-clock
+       segment and keeps its own latch rule.
+     - ``make scan-shift`` and shift and capture timing on run 30's final
+       netlist
+   * - R38
+     - Clock buffers that the builder puts on blocked rows are moved at
+       legalization after the tree is balanced.
+     - high
+     - The blocked rows are one row each side of a rail, so a cell moves by
+       about one row. The displacement is to be read from the tree stage's
+       legalization and the hold after it.
+     - run 30's tree log and stage report
+   * - R39
+     - The 5.4 um rule allows twice the regular grid's 2.7 um; scaled from run
+       28's point, about 0.9% of drop may remain at such a cell.
+     - medium
+     - Kept at 5.4 um, since the estimate lies within the top's 1.8%. The
+       sign-off drop on run 30 decides it.
+     - sign-off ir on run 30
+   * - R40
+     - The top's share of the IR limit and the analysis point were not given
+       with the change.
+     - none
+     - The Supply grid section derives them (3% at 1.25 times the heaviest
+       load, so 2.4% at the workload's power, 0.6% to the tile and 1.8% to
+       the top); sign-off's IR is at TT (0.70 V).
+     - sign-off ir
+   * - R41
+     - Filler and decap might be kept out of the blocked rows, leaving gaps in
+       the wells.
+     - none
+     - The final stage removes every placement blockage before filling, so
+       the blocked rows are filled like the others.
+     - ``flow/final.tcl``; sign-off drc
+   * - R42
+     - The blocked area lies in front of the SRAM pins.
+     - low
+     - About 490 um2. Run 30's placement met setup (0.0 ps).
+     - run 30's stage reports
+   * - R43
+     - The fanout limit treats a symptom. Nets of 32 loads can still be
+       estimated far from their extraction, and a resized driver's net loses
+       its extraction in the ECO.
+     - medium
+     - Open. The estimate against the extraction is to be compared for every
+       net of more than 16 loads on run 30's route.
+     - open, run 30's route
+   * - R44
+     - The limit covers every net, and sign-off's modes set none, so the
+       flow and sign-off judge fanout differently.
+     - low
+     - Intended. The limit is a flow aid; the ECO's check holds it, and
+       sign-off's electrical check applies Liberty's limits.
+     - the ECO's check (fanout violations)
+   * - R45
+     - The flow SDC's comment on the limit carries a run history.
+     - low
+     - Open. Shortened with the next change that rebuilds the top from its
+       placement, since any edit to the SDC restarts every stage.
+     - open
