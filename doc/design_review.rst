@@ -445,9 +445,11 @@ text alone, by a reviewer with no part in them, who ran nothing.
        transparent while the clock is low, and u_tile_0 has seven latches
        for eight chains.
      - low
-     - The latches are DLLx1, transparent low, as the Test section states.
-       The eighth chain into ``u_tile_0`` does not come from a core-clock
-       segment and keeps its own latch rule.
+     - The latches are DLLx1, transparent while the clock is low. The
+       eighth latch into ``u_tile_0`` (``scan_lockup_58``, at
+       ``scan_in[7]``) is not taken by the rule and stays on its own branch
+       (``clknet_tap_60``); which of the rule's conditions leaves it out was
+       not read.
      - ``make scan-shift`` and shift and capture timing on run 30's final
        netlist
    * - R38
