@@ -89,6 +89,49 @@ buffer of their own, of the kind that drives the tile's clock net and on
 that driver's input net, at the latches' centre. Sourced on run 27's route
 with placement estimates, the change took the latches' clock slew at SS from
 143.3 ps to 18.9 ps and ``u_tile_0``'s pin from 112.3 ps to 67.6 ps, the
-other tiles' pins staying at 66.5 to 66.7 ps. The tree was then started
-again from the placement, with the builder seeing 18 obstructions and 15 far
-sinks, as in run 26.
+other tiles' pins staying at 66.5 to 66.7 ps.
+
+The third tree (commit fab2b93) was built from the same placement. Its
+builder counted 18 obstructions, 15 far sinks were chained, as in run 26,
+and one buffer took the seven latches at ``u_tile_0``::
+
+    rail blockages held back while the tree is built: 245
+    lockup latch buffer clkbuf_lockup_u_tile_0: 7 latches
+    far clock sinks given a branch: 15
+    balance pass 3: registers 601.1 ps, tiles 624.0 ps
+
+.. list-table:: After the clock tree (flow constraints, estimates)
+   :header-rows: 1
+
+   * - figure
+     - run 26
+     - run 30, first tree
+     - run 30, third tree
+   * - setup WNS / TNS at SS
+     - -6.2 ps / -34.0 ps
+     - -55.3 ps / -2,876.3 ps
+     - -13.2 ps / -67.7 ps
+   * - hold WNS at FF
+     - +5.3 ps
+     - -37.7 ps
+     - -4.6 ps
+   * - hold repair, start and buffers
+     - -57.1 ps on 3,106 endpoints, 4,024 buffers
+     - -171.2 ps on 4,755 endpoints, 2,967 buffers
+     - -74.6 ps on 2,727 endpoints, 4,085 buffers
+   * - cell area
+     - 8,044.6 um2
+     - 8,399.7 um2
+     - 8,028.3 um2
+   * - tiles after the registers, last balance pass
+     - 37.9 ps
+     - 27.8 ps
+     - 22.9 ps
+
+The worst setup paths are the directory trackers' recall state into their
+send registers (-13.2 ps), now timed with the tile pins' setup uncertainty
+that run 26 lacked. The hold repair met +10.0 ps on its own estimate; the
+legalization after it, with the rail blockages set again, moved cells by up
+to 31.4 um (3,000 um in all) and left -4.6 ps, which the global route's
+repair takes up. Which of the moved cells were clock cells was not read
+(review R38). The global route was started on this tree.

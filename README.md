@@ -52,7 +52,7 @@ sign-off of run 28's second ECO round (flow at commit 863c5c7,
 | coverage, lines / branches | 90% | tile 100% / 100% (run 29, 7804f30); top 99.5% / 99.3% (5668d5e) | sign-off coverage |
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 29, 7804f30); top 30 of 30 / 20 of 20 (5668d5e) | sign-off mutants |
 | setup slack at placement | no worse than -47 ps | tile +2.5 ps (run 29); top 0.0 ps (run 30; run 26: -10.1 ps) | run 29, 7804f30; run 30, c542ffd |
-| top after the clock tree | 0 | run 26: setup -6.2 ps, hold +5.3 ps (5668d5e); run 30's first tree was discarded (148 far leaf buffers) and its second was being built | run 26, run 30 |
+| top after the clock tree | 0 | setup -13.2 ps, hold -4.6 ps (run 30's third tree; run 26: -6.2 ps and +5.3 ps) | run 30, fab2b93 |
 | top setup and hold, sign-off | 0 | setup -37.6 ps at SS in func and capture (24 endpoints, one request queue), -4.2 ps in bist; hold +1.5 ps at FF | run 28 trial, 863c5c7 |
 | top electrical | clean | one pin over the slew limit (436.1 ps against 320) | run 28 trial, 863c5c7 |
 | top clock slew at TT | at most 60 ps | 43 pins over, worst 128.8 ps (lockup latches at u_tile_0) | run 28 trial, 863c5c7 |
@@ -121,7 +121,10 @@ sign-off of run 28's second ECO round (flow at commit 863c5c7,
     stand in the edge rows. Not fixed yet;
   - 43 clock pins over 60 ps of slew at TT, worst the lockup latches at
     `u_tile_0`'s scan inputs (128.8 ps) and `u_tile_0`'s clock pin (87.3 ps).
-    Not fixed yet.
+    The latches now get a clock buffer of their own (commit fab2b93; 18.9 ps
+    at SS on run 27's route, estimated). The directory's `s4_line_open`
+    flops (109.1 ps) and the `reg_port_rdata` flops (62 to 75 ps) are not
+    fixed yet.
   - The third ECO round stopped with a segmentation fault in the global
     router's callback; the ECO now clears the route guides before its repair
     (commit e6a9de8), which ran that round's repair through.
@@ -131,9 +134,13 @@ sign-off of run 28's second ECO round (flow at commit 863c5c7,
   closes flat hold is known only from a top built on its views.
 - Run 30 builds the top again from its floorplan on run 29's tile views, with
   every fix above, the tile tree's band route and the tile pins' setup
-  uncertainty. Its placement met setup (0.0 ps, hold -0.2 ps); its first
-  clock tree was discarded and the second was being built when this README
-  was written. A rebuild of the top with sign-off takes longer than one
+  uncertainty. Its placement met setup (0.0 ps, hold -0.2 ps). Its first
+  clock tree was discarded, because the rail blockages had made the tree
+  builder take the SRAM row and the directory bands as one obstruction (148
+  leaf buffers up to 226 um from their drivers); the third tree, built
+  without them, reads setup -13.2 ps and hold -4.6 ps (run 26: -6.2 ps and
+  +5.3 ps, without the tile pins' setup uncertainty). Its global route was
+  running when this README was written. A rebuild of the top with sign-off takes longer than one
   working session on this machine, so its stages carry over from one
   session's build to the next.
 - The clock tree's skew on extraction: one branch of the register tree is
