@@ -492,9 +492,13 @@ text alone, by a reviewer with no part in them, who ran nothing.
        estimated far from their extraction, and a resized driver's net loses
        its extraction in the ECO.
      - medium
-     - Open. The estimate against the extraction is to be compared for every
-       net of more than 16 loads on run 30's route.
-     - open, run 30's route
+     - Partly confirmed. On run 28's second ECO round, the slew at each
+       net's farthest load, extracted less estimated, had a median of 7.0 ps
+       for 17 to 24 loads (353 nets), 14.1 ps for 25 to 32 (226), 20.6 ps for
+       33 to 48 (221) and 26.0 ps above 48 (47), and single nets of every
+       size exceeded it by 50 ps or more (43 in all, up to 121.9 ps at 20
+       loads). The limit halves the typical error; the outliers stay open.
+     - open; the probe in run 30's record
    * - R44
      - The limit covers every net, and sign-off's modes set none, so the
        flow and sign-off judge fanout differently.

@@ -135,3 +135,44 @@ legalization after it, with the rail blockages set again, moved cells by up
 to 31.4 um (3,000 um in all) and left -4.6 ps, which the global route's
 repair takes up. Which of the moved cells were clock cells was not read
 (review R38). The global route was started on this tree.
+
+The fanout limit against the extraction
+---------------------------------------
+
+To see what the 32-load limit buys, every signal net of more than 16 loads
+on run 28's second ECO round was timed twice at SS, once on its extraction
+and once on placement estimates, and the slew at its farthest load compared
+(review R43):
+
+.. list-table::
+   :header-rows: 1
+
+   * - loads
+     - nets
+     - median, extracted less estimated
+     - nets 50 ps or more over
+     - worst
+   * - 17 to 24
+     - 353
+     - 7.0 ps
+     - 8
+     - 121.9 ps (``net25506``, 20 loads)
+   * - 25 to 32
+     - 226
+     - 14.1 ps
+     - 6
+     - 71.7 ps
+   * - 33 to 48
+     - 221
+     - 20.6 ps
+     - 21
+     - 96.6 ps
+   * - more than 48
+     - 47
+     - 26.0 ps
+     - 8
+     - 149.6 ps (``net19764``, 80 loads)
+
+So the estimate's typical error grows with the load count and the limit
+roughly halves it for the nets that it splits, but single nets of any size
+can still be 50 ps or more slower than estimated.
