@@ -310,6 +310,14 @@ field to the request queue of tile 3 at x = 236 um: its third repeater,
 (254.5, 206.3 um), 70 um from its load across the tile. The edge rows hold
 218 such repeaters of the top's own nets, which are not port nets.
 
+The clock slew misses have three causes. The seven lockup latches at
+``u_tile_0``'s scan inputs hang on that tile's clock net, far from its pin.
+The leaf of the directory's ``s4_clk`` gate (``clkbuf_4_15__f_u_directory.s4_clk``)
+stands between ``u_way_1`` and ``u_way_2`` and reaches flops up to 22 um east
+and 15 um north of it, above ``u_way_2``. The ``reg_clk`` buffer
+``clkbuf_3_7_0_reg_clk`` drives 19 register-port flops spread over 42 um
+directly, with no leaf level.
+
 ``make flat-sta`` on the same database, with the trial's extraction and run
 26's tile extraction, failed in every session but shift at SS:
 

@@ -19,8 +19,8 @@ round (run 28's flow at commit 863c5c7, `runs/run_28.rst`) passes grid,
 power, parasitics, routing and lvs, and fails on setup (-37.6 ps), one slew
 pin, clock slew at TT, and static IR on VSS (1.90% against 1.8%). The top is
 being built again from its floorplan with the fixes that those runs gave
-(run 30, `runs/run_30.rst`); it reached its clock tree in this record's
-session. The RTL as of commit 5668d5e is the current freeze. Every run is
+(run 30, `runs/run_30.rst`); its global route was running at this
+commit. The RTL as of commit 5668d5e is the current freeze. Every run is
 listed in `runs/index.rst`, with the record that tells its cause and fix.
 
 ## Targets and results
@@ -123,8 +123,9 @@ sign-off of run 28's second ECO round (flow at commit 863c5c7,
     `u_tile_0`'s scan inputs (128.8 ps) and `u_tile_0`'s clock pin (87.3 ps).
     The latches now get a clock buffer of their own (commit fab2b93; 18.9 ps
     at SS on run 27's route, estimated). The directory's `s4_line_open`
-    flops (109.1 ps) and the `reg_port_rdata` flops (62 to 75 ps) are not
-    fixed yet.
+    flops (109.1 ps, a gate leaf reaching over an SRAM) and the
+    `reg_port_rdata` flops (62 to 75 ps, 19 flops over 42 um on one `reg_clk`
+    buffer with no leaf level) are not fixed yet.
   - The third ECO round stopped with a segmentation fault in the global
     router's callback; the ECO now clears the route guides before its repair
     (commit e6a9de8), which ran that round's repair through.
