@@ -176,3 +176,30 @@ and once on placement estimates, and the slew at its farthest load compared
 So the estimate's typical error grows with the load count and the limit
 roughly halves it for the nets that it splits, but single nets of any size
 can still be 50 ps or more slower than estimated.
+
+Global route
+------------
+
+The global route on the third tree, before its repair, ended with no
+overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 26
+     - run 30
+   * - overflow
+     - 0
+     - 0
+   * - tracks used, all layers
+     - 14.72%
+     - 14.33%
+   * - M2 / M3 / M4 used
+     - 22.47% / 16.11% / 22.53%
+     - 21.74% / 15.17% / 22.54%
+
+The global route's repair (setup, hold and slew on global-route parasitics,
+1 h 51 min in run 26) was still running when this record was written, and
+the detailed route, the ECO and sign-off are still to come. They carry over
+in the run's build to the next session.
