@@ -53,6 +53,7 @@ sign-off of run 28's second ECO round (flow at commit 863c5c7,
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 29, 7804f30); top 30 of 30 / 20 of 20 (5668d5e) | sign-off mutants |
 | setup slack at placement | no worse than -47 ps | tile +2.5 ps (run 29); top 0.0 ps (run 30; run 26: -10.1 ps) | run 29, 7804f30; run 30, c542ffd |
 | top after the clock tree | 0 | setup -13.2 ps, hold -4.6 ps (run 30's third tree; run 26: -6.2 ps and +5.3 ps) | run 30, fab2b93 |
+| top global route | no overflow | 0 overflow on 14.33% of tracks, before its repair (run 26: 0 on 14.72%) | run 30, fab2b93 |
 | top setup and hold, sign-off | 0 | setup -37.6 ps at SS in func and capture (24 endpoints, one request queue), -4.2 ps in bist; hold +1.5 ps at FF | run 28 trial, 863c5c7 |
 | top electrical | clean | one pin over the slew limit (436.1 ps against 320) | run 28 trial, 863c5c7 |
 | top clock slew at TT | at most 60 ps | 43 pins over, worst 128.8 ps (lockup latches at u_tile_0) | run 28 trial, 863c5c7 |
@@ -140,10 +141,11 @@ sign-off of run 28's second ECO round (flow at commit 863c5c7,
   builder take the SRAM row and the directory bands as one obstruction (148
   leaf buffers up to 226 um from their drivers); the third tree, built
   without them, reads setup -13.2 ps and hold -4.6 ps (run 26: -6.2 ps and
-  +5.3 ps, without the tile pins' setup uncertainty). Its global route was
-  running when this README was written. A rebuild of the top with sign-off takes longer than one
-  working session on this machine, so its stages carry over from one
-  session's build to the next.
+  +5.3 ps, without the tile pins' setup uncertainty). Its global route has no
+  overflow, and its repair was running when this README was written. A
+  rebuild of the top with sign-off takes longer than one working session on
+  this machine, so its stages carry over from one session's build to the
+  next.
 - The clock tree's skew on extraction: one branch of the register tree is
   routed long (`clknet_4_6_0_clk`, 2.5 kohm for a 41 um span), and the
   gate groups come 30 ps before to 73 ps after the registers' mean.
