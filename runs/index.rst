@@ -224,7 +224,7 @@ only in passing share the file of the run they belong to.
    * - 30
      - top
      - floorplan onward on run 29's tile views: band route, tile-pin setup uncertainty, rail blockages, fanout 32, lockup latch buffers
-     - placement setup 0.0 ps; first clock tree discarded (rail blockages merged the SRAM row into one obstruction, 148 far leaf buffers); third tree setup -13.2 ps, hold -4.6 ps; global route 0 overflow on 14.33% of tracks; its repair, detailed route, ECO and sign-off carry over to the next session
+     - placement setup 0.0 ps; first clock tree discarded (rail blockages merged the SRAM row into one obstruction, 148 far leaf buffers); third tree setup -13.2 ps, hold -4.6 ps; global route 0 overflow on 14.33% of tracks, setup -26.2 ps, hold +7.8 ps after its repair; detailed route, ECO and sign-off carry over to the next session
      - c542ffd, cdba337, fab2b93
      - `run_30.rst <run_30.rst>`__
 

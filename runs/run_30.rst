@@ -199,7 +199,34 @@ overflow:
      - 22.47% / 16.11% / 22.53%
      - 21.74% / 15.17% / 22.54%
 
-The global route's repair (setup, hold and slew on global-route parasitics,
-1 h 51 min in run 26) was still running when this record was written, and
-the detailed route, the ECO and sign-off are still to come. They carry over
-in the run's build to the next session.
+The stage's repair on the global route's parasitics took 55 minutes in all
+(run 26: 1 h 51 min). It fixed 342 slew misses with 588 buffers, took setup
+from -130.5 ps on 2,228 endpoints to -24.7 ps on 9, and put in 924 hold
+buffers.
+
+.. list-table:: After the global route's repair (flow constraints)
+   :header-rows: 1
+
+   * - figure
+     - run 26
+     - run 30
+   * - setup WNS / TNS at SS
+     - -26.2 ps / -171.8 ps
+     - -26.2 ps / -590.0 ps
+   * - hold WNS at FF
+     - +2.1 ps
+     - +7.8 ps
+   * - cells, cell area
+     - 65,455, 8,498.7 um2
+     - 63,202, 8,232.0 um2
+   * - SLVT share
+     - 3.8%
+     - 3.7%
+
+The worst setup paths run from ``bist_lockout`` into the enables of the
+request queues' entry gates (-26.2 ps) and from the trackers' ``to_send``
+into the directory's response registers (-19.3 ps), both inside the top;
+``bist_lockout`` was the start of run 28's flat setup miss too. The detailed
+route was started on this database and
+carries over in the run's build to the next session, with the ECO and
+sign-off after it.

@@ -19,7 +19,7 @@ round (run 28's flow at commit 863c5c7, `runs/run_28.rst`) passes grid,
 power, parasitics, routing and lvs, and fails on setup (-37.6 ps), one slew
 pin, clock slew at TT, and static IR on VSS (1.90% against 1.8%). The top is
 being built again from its floorplan with the fixes that those runs gave
-(run 30, `runs/run_30.rst`); its global route was running at this
+(run 30, `runs/run_30.rst`); its detailed route was running at this
 commit. The RTL as of commit 5668d5e is the current freeze. Every run is
 listed in `runs/index.rst`, with the record that tells its cause and fix.
 
@@ -53,7 +53,7 @@ sign-off of run 28's second ECO round (flow at commit 863c5c7,
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 29, 7804f30); top 30 of 30 / 20 of 20 (5668d5e) | sign-off mutants |
 | setup slack at placement | no worse than -47 ps | tile +2.5 ps (run 29); top 0.0 ps (run 30; run 26: -10.1 ps) | run 29, 7804f30; run 30, c542ffd |
 | top after the clock tree | 0 | setup -13.2 ps, hold -4.6 ps (run 30's third tree; run 26: -6.2 ps and +5.3 ps) | run 30, fab2b93 |
-| top global route | no overflow | 0 overflow on 14.33% of tracks, before its repair (run 26: 0 on 14.72%) | run 30, fab2b93 |
+| top global route | no overflow | 0 overflow on 14.33% of tracks (run 26: 0 on 14.72%); after its repair setup -26.2 ps (TNS -590.0 ps), hold +7.8 ps (run 26: -26.2 ps, TNS -171.8 ps, +2.1 ps) | run 30, fab2b93 |
 | top setup and hold, sign-off | 0 | setup -37.6 ps at SS in func and capture (24 endpoints, one request queue), -4.2 ps in bist; hold +1.5 ps at FF | run 28 trial, 863c5c7 |
 | top electrical | clean | one pin over the slew limit (436.1 ps against 320) | run 28 trial, 863c5c7 |
 | top clock slew at TT | at most 60 ps | 43 pins over, worst 128.8 ps (lockup latches at u_tile_0) | run 28 trial, 863c5c7 |
@@ -142,7 +142,8 @@ sign-off of run 28's second ECO round (flow at commit 863c5c7,
   leaf buffers up to 226 um from their drivers); the third tree, built
   without them, reads setup -13.2 ps and hold -4.6 ps (run 26: -6.2 ps and
   +5.3 ps, without the tile pins' setup uncertainty). Its global route has no
-  overflow, and its repair was running when this README was written. A
+  overflow and ends at setup -26.2 ps and hold +7.8 ps; its detailed route
+  was running when this README was written. A
   rebuild of the top with sign-off takes longer than one working session on
   this machine, so its stages carry over from one session's build to the
   next.
