@@ -36,7 +36,8 @@ sign-off of run 28's second ECO round (flow at commit 863c5c7,
 | guard decisions per tile and cycle | at least 4.0 | 4.0 | run 29, tile sign-off bench, 7804f30 |
 | guard decision latency | at most 5 cycles | 5 | run 29, tile sign-off bench, 7804f30 |
 | directory round trip | at most 8 cycles | 6 | run 29, tile sign-off bench, 7804f30 |
-| directory lookups per cycle, read / write stream | stated in the specification | 1.0 / 0.502 | run 29, tile sign-off bench, 7804f30 |
+| directory lookups per cycle, read / write stream | at least 1.0 | 1.0 / 0.502, the write stream a miss because the way macros are single-port (design review R9) | run 29, tile sign-off bench, 7804f30 |
+| region updates per cycle | at least 1.0 | 1.0 | run 29, tile sign-off bench, 7804f30 |
 | BIST run | under 20,000 cycles | 18,007 as bounded by the bench's polling (17,927 by design) | run 29, tile sign-off bench, 7804f30 |
 | tile cells | about 24,000 | 24,967 after synthesis, 31,846 placed | run 29, tile sign-off, 7804f30 |
 | top cells, own logic | about 16,000 | 40,045 after synthesis (2.5 times) | run 26, synthesis, 5668d5e |
