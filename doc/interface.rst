@@ -181,6 +181,8 @@ A tile has the same ports for its one cluster.
      - invalidate acknowledge
 
 All ready signals at the cluster edge come from registers.
+An output that is valid (``local_req_``, ``cluster_rsp_`` and ``dma_ack_``)
+keeps its fields unchanged until it is taken.
 ``cluster_req_ready`` of a port may be low for reasons inside the block (a
 full destination, a disabled tile, reset, BIST), and the cluster holds its
 access until it is taken.
@@ -310,19 +312,23 @@ every channel queued since the tile last had none queued, and stalls loads and
 stores in it as in an inbound region.
 The cover is removed once no channel of the tile is queued, after the last one
 has been armed, and its removal counts as a release.
-A START's own update (ARM or COVER) reaches the tile four cycles after the
-message is taken, so an access that the tile takes before then is decided
-without the new region.
+A START's own update (ARM or COVER) reaches the tile in cycle 4, counted from
+the cycle in which the message is taken, so an access that the tile takes
+before then is decided without the new region, and one that it takes from
+cycle 5 on is decided with it.
 When a queued channel's tile frees an entry at DONE, the entry goes to one of
-the tile's queued channels in round-robin order.
+the tile's queued channels.
+The search circles the tile's channels upward, eight a cycle, and takes the
+first queued channel that it meets, so no queued channel is passed over twice.
+Its starting point is not specified.
 ARMED is sent for a channel once its region is enforced.
 The DMA engine must not move data for a channel before its ARMED, and must
 send DONE only after its last write has been committed in the local store.
 DONE releases the channel's region.
 
-A START for a channel that is armed or queued, a DONE for a channel that is
-not armed and a message of type 00 or 11 are dropped and set a bit of
-``ERROR_STATUS``.
+A START for a channel that is armed, queued or waiting for its ARMED, a DONE
+for a channel that is not armed and a message of type 00 or 11 are dropped and
+set a bit of ``ERROR_STATUS``.
 A channel counts as armed from the cycle in which its ARMED is taken on
 ``dma_ack``, so a DONE before that is an error.
 So does a queued channel whose stored descriptor fails its parity check when
@@ -367,8 +373,9 @@ A flit leaves two cycles after the directory picks it, because it passes a
 second register at the NoC edge, and a returned credit can be spent from the
 second cycle after ``noc_tx_credit`` is high.
 A received flit is registered at the NoC edge as well and enters the receive
-buffer one cycle after ``noc_rx_valid``; its credit is returned when the
-directory takes it from the buffer.
+buffer one cycle after ``noc_rx_valid``.
+Its credit is returned when the directory takes it from the buffer, and the
+home may spend it from the cycle after ``noc_rx_credit`` is high.
 
 .. list-table:: Flit fields
    :header-rows: 1
@@ -415,9 +422,9 @@ directory takes it from the buffer.
      - recall, of a line address
 
 The home answers every request flit with exactly one grant of its transaction
-ID.
+ID, and a request exclusive with grant exclusive.
 It may send a recall at any time, and the directory answers every recall with
-recall done.
+recall done once every cluster that the recall invalidates has acknowledged.
 An evict flit hands the clusters of its sharer vector to the home, which still
 counts them as holders of the line.
 Before the home grants that line to the block again, it must recall it, naming
@@ -460,9 +467,9 @@ high.
      - ERROR_STATUS
      - read, write 1 to clear
      - 0
-     - [0] DONE for a channel not armed, [1] START for a channel armed or
-       queued, [2] descriptor parity, [3] unknown DMA message type,
-       [4] directory parity
+     - [0] DONE for a channel not armed, [1] START for a channel armed,
+       queued or waiting for its ARMED, [2] descriptor parity, [3] unknown
+       DMA message type, [4] directory parity
    * - 0x000C
      - ERROR_CHANNEL
      - read
@@ -487,6 +494,7 @@ high.
      - 0
      - [31:6] window limit (inclusive), bits [5:0] read 0
 
+Bits that the table does not name read 0, and writes to them are ignored.
 The reset window is empty, so every access is redirected until software writes
 the window.
 An access to any other address, or a write to a read-only register, changes
@@ -495,8 +503,9 @@ nothing and returns ``reg_port_error`` high with the acknowledge.
 JTAG and memory BIST
 --------------------
 
-The TAP follows IEEE 1149.1, with ``tdo`` changing on the falling edge of
-``tck``.
+The TAP follows IEEE 1149.1 except at ``tdo``, which changes on the falling
+edge of ``tck`` and is low outside Shift-IR and Shift-DR.
+Its high-impedance state is the chip's to provide.
 Its instruction register is four bits long and selects IDCODE after reset.
 
 .. list-table::
@@ -537,9 +546,15 @@ Its instruction register is four bits long and selects IDCODE after reset.
      - first failing bit of macro m (diagnosis mode)
 
 A run starts when BIST_CONTROL[0] goes from 0 to 1 at Update-DR.
+BIST_CONTROL loads on the ``tck`` edge that leaves Update-DR, and the run
+starts on the third rising edge of ``clk`` after it, because the start passes
+a two-flop synchronizer.
+With a 20 ns ``tck`` that is the 24th or 25th ``clk`` edge after the ``tck``
+edge that enters Update-DR, and ``dma_msg_ready`` falls on the edge after it.
 It starts only when the core is idle, with no channel armed or queued and no
 directory transaction open, and only while ``trst_n`` is high.
-Otherwise it ends at once with done and refused set.
+Otherwise it ends at once with done and refused set, and leaves the functional
+ports open and STATUS[1] clear.
 A run tests all six macros with March C- over seven data backgrounds and takes
 17,920 core cycles plus a few of overhead, under 20,000.
 From the start of a run until the next ``rst_n``, every functional port stays
@@ -646,8 +661,8 @@ Where requests meet
        A request to a line with an open transaction gets retry.
    * - A lookup and a pending write-back to one set
      - The lookup sees the entry as written by the newest pending write-back.
-   * - A request when seven transactions are open, or a miss to a set whose
-       four ways all belong to open transactions
+   * - A request that needs a transaction when seven are open, or a miss to a
+       set whose four ways all belong to open transactions
      - Retry. Evict and invalidate acknowledge are never retried.
    * - A recall and requests from the tiles
      - A recall is always taken, on its own transaction slot.
@@ -677,9 +692,8 @@ The bench's workload run prints these figures at the ports.
      - at most 5
    * - ``directory_round_trip_cycles``
      - cycles from a redirected load's handshake to its ``cluster_rsp_valid``
-       for an uncontended directory hit, less the six cycles that the tile
-       adds (five to its ``dir_req`` register and one from its response
-       register to ``cluster_rsp``)
+       for an uncontended directory hit, less the six cycles from the
+       handshake to the tile's ``dir_req`` register
      - at most 8
    * - ``directory_lookups_per_cycle``
      - responses per cycle for a stream of lookups that change no entry

@@ -270,7 +270,9 @@ are kept in flops.
   Otherwise the channel is queued.
 - DONE sends RELEASE.
   When the tile has queued channels, the freed entry is reserved for one of
-  them in round-robin order and the free count does not change.
+  them and the free count does not change.
+  A reservation that no queued channel takes returns to the free count once
+  none is queued.
   Each tile's next queued descriptor is read ahead into a register, so such a
   DONE sends one RELEASE-ARM update that frees the entry and arms the
   successor in it.
@@ -306,9 +308,11 @@ are kept in flops.
 - A message taken in cycle 0 is registered in cycle 1, decided in cycle 2 and
   acted on in cycle 3, and its update is on the tile's bus in cycle 4.
   Each decision sees the channel state as the earlier messages left it.
-- Each tile looks for its next queued channel in round-robin order, eight
-  channels per cycle, and one descriptor read is issued per cycle, round robin
-  over the tiles.
+- The search for a tile's next queued channel circles the tile's channels
+  upward, eight a cycle, and takes the first queued channel that it meets, so
+  no queued channel is passed over twice.
+  Its starting point is not specified.
+  One descriptor read is issued per cycle, round robin over the tiles.
 - A read-ahead descriptor with a parity error is dropped: the channel becomes
   free, is never ARMED and is reported.
   An entry reserved for it goes to the tile's next queued channel, or back to
@@ -375,7 +379,8 @@ A lookup takes each way from the newest write that landed after its own macro
 read: the write of the previous cycle or a queued one at D3, and the write
 made by the lookup one stage ahead at D4.
 Requests wait in the input queues during the clearing pass, and ``ready``
-rises 256 cycles after reset.
+rises on the 258th rising edge of ``clk`` after ``rst_n`` rises at the port,
+two for the reset synchronizer and 256 for the pass.
 
 .. list-table:: Directory actions for a request from tile t
    :header-rows: 1
