@@ -179,8 +179,8 @@ handoff:
 	  cp build/$$block/6_final.gds $(HANDOFF)/$$block/$$block.gds && cp build/$$block/6_final.v $(HANDOFF)/$$block/$$block.v && \
 	    cp build/$$block/$$block.lef $(HANDOFF)/$$block/ || exit 1; \
 	done
-	@for mode in func shift capture bist; do echo "lsg_top $$mode"; done > $(SCRIPTS_OUT)/handoff/modes
-	@for mode in func shift capture; do echo "lsg_tile $$mode"; done >> $(SCRIPTS_OUT)/handoff/modes
+	@for mode in func shift capture reset_capture bist; do echo "lsg_top $$mode"; done > $(SCRIPTS_OUT)/handoff/modes
+	@for mode in func shift capture reset_capture; do echo "lsg_tile $$mode"; done >> $(SCRIPTS_OUT)/handoff/modes
 	@xargs -P $(HANDOFF_JOBS) -L 1 sh -c 'env BLOCK=$$0 CORNER=SS NETLIST=$(HANDOFF)/$$0/$$0.v SPEF=$(HANDOFF)/$$0/$${0}_SS.spef \
 	    SDC=constraints/$$0/$$1.sdc WRITE_SDC=$(HANDOFF)/$$0/$${0}_$$1.sdc \
 	    MACRO_LIBS="$$(test $$0 = lsg_top && echo $(HANDOFF)/lsg_tile/lsg_tile_SS.lib)" \

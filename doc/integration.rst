@@ -48,8 +48,8 @@ that consumes it (see Checks on the views).
      - OpenSTA ``write_timing_model``, one corner a session, on the
        extracted database with the level's abstract constraints
    * - constraints
-     - ``LEVEL_MODE.sdc``, for ``func``, ``shift``, ``capture`` and, at the
-       top, ``bist``
+     - ``LEVEL_MODE.sdc``, for ``func``, ``shift``, ``capture``,
+       ``reset_capture`` and, at the top, ``bist``
      - the mode's constraints, read on the final netlist and its SS
        parasitics and written flat by OpenSTA
    * - scan chains
@@ -473,20 +473,26 @@ latches with their position and crossing, and its polarity.
      - 1
      - driven by the tester through the synchronizers' bypass, timed as test
        inputs
-   * - capture
+   * - capture (at speed)
      - 1
      - 0
      - 1, held inactive
+   * - reset capture (shift period)
+     - 1
+     - 0
+     - driven by the tester through the synchronizers' bypass, timed as test
+       inputs
    * - func, bist
      - 0
      - 0
      - asynchronous
 
-In capture the tester must hold the three resets high from the last shift
-cycle of the load, before ``scan_en`` falls, until ``scan_en`` has risen for
-the unload.
-Capture is timed only with the resets held, so a pattern that pulses a reset
-in capture is not covered by timing.
+In at-speed capture the tester must hold the three resets high from the last
+shift cycle of the load, before ``scan_en`` falls, until ``scan_en`` has risen
+for the unload.
+Patterns that pulse a reset, which test the reset nets, the synchronizers'
+bypass and the flops' reset terms, must be captured at the 10 ns shift period,
+where the resets are timed as test inputs (``reset_capture``).
 
 Memory BIST is run from the TAP at the functional ``clk`` period, as given in
 Memory BIST procedure.

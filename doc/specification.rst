@@ -63,7 +63,11 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock, with a
      - tile, top
    * - ``capture``
      - functional periods
-     - ``test_mode`` = 1, ``scan_en`` = 0, at the top every reset inactive
+     - ``test_mode`` = 1, ``scan_en`` = 0, every reset inactive
+     - tile, top
+   * - ``reset_capture``
+     - all three at 10 ns, as in shift
+     - ``test_mode`` = 1, ``scan_en`` = 0
      - tile, top
    * - ``bist``
      - functional periods
@@ -881,18 +885,17 @@ Scan ports are declared in the RTL, with outputs tied low there.
 Clock gates with their test enable on ``scan_en`` stand on the guard entries,
 the replay queues and the top's wide registers, behind a wrapper.
 
-In capture the tester must hold the top's resets inactive.
+At-speed capture (``capture``) needs the resets inactive.
 ``rst_n``, ``reg_rst_n`` and ``trst_n`` must be high from the last shift
 cycle of the load, before ``scan_en`` falls, until ``scan_en`` has risen again
-for the unload, so that no reset changes while any capture clock pulses.
-Pattern generation must therefore constrain the three resets to 1 in every
-capture cycle.
-The top's capture constraints (``constraints/lsg_top/capture.sdc``, with the
-held reset mode of ``constraints/lsg_top/common.sdc``) time capture with the
-three resets held high, so a pattern that pulses a reset in capture is not
-covered by timing.
-In shift the tester may drive the resets, which are then timed as test inputs
-(see Port budgets).
+for the unload, so that no reset changes while an at-speed capture clock
+pulses.
+Patterns that test the resets, their bypass muxes and the flops' reset terms
+are captured at the shift period (``reset_capture``), where the tester may
+pulse any reset and each is timed as a test input to every register and tile
+pin that it reaches (see Port budgets).
+Pattern generation must therefore hold the three resets at 1 in at-speed
+capture cycles only.
 
 Port budgets
 ------------
@@ -919,7 +922,7 @@ Port budgets
      - top
      - 8 ns on ``tck``, 40% of its period (4 ns of the 10 ns shift clock)
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, and the resets
-       in shift
+       in ``shift`` and ``reset_capture``
      - top (the tile's are spine ports)
      - 377 ps on ``clk``, 40% of the core period, since the tester drives
        them from registers of its own
@@ -1006,9 +1009,9 @@ is bounded by one period from its port to its synchronizer and to the tiles'
 In ``shift`` the tester drives the resets through the synchronizers' bypass,
 with the test inputs' budget, and they are timed to every register and tile
 pin that they reach.
-In ``capture`` the resets are held inactive (see Test), because a timed
-``rst_n`` would not fit.
+In ``reset_capture`` they are timed as in shift, at the shift period.
+In ``capture`` they are held inactive at both levels (see Test), because a
+timed ``rst_n`` would not fit one core period.
 It is not registered at the top, so one core period would leave
 566 - 377 = 189 ps for the route from its port to the farthest tile, about
 400 um away, which the placed top missed by 103 ps.
-The tile on its own still times ``rst_n`` as a test input in ``capture``.

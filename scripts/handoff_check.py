@@ -314,7 +314,7 @@ def write_chains(arguments):
 # Every view is read back by the tool that consumes it: sta for the netlists with their Liberty,
 # SPEF and SDC (a session per mode and corner), KLayout for the GDS, and this script for the LEF
 # and Liberty pins and the scan chain files. A view named in --skip is reported as not checked.
-LEVELS = {"lsg_tile": ["func", "shift", "capture"], "lsg_top": ["func", "shift", "capture", "bist"]}
+LEVELS = {"lsg_tile": ["func", "shift", "capture", "reset_capture"], "lsg_top": ["func", "shift", "capture", "reset_capture", "bist"]}
 CORNERS = ["SS", "TT", "FF"]
 
 # M6 (60/0) in the NoC band: the third of each tile at its spine edge (flow/lsg_tile/floorplan.tcl),

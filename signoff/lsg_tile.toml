@@ -29,6 +29,11 @@ sdc = ["constraints/lsg_tile/shift.sdc"]
 name = "capture"
 sdc = ["constraints/lsg_tile/capture.sdc"]
 
+# Capture at the shift period, in which the tester may pulse the resets
+[[mode]]
+name = "reset_capture"
+sdc = ["constraints/lsg_tile/reset_capture.sdc"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -43,8 +48,21 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous to clk at the tile's synchronizer"
 
-# In capture the tester holds rst_n inactive, as at the top, so the reset crosses only in func.
-# Shift is not searched for crossings.
+# In at-speed capture the tester holds rst_n inactive, as at the top. Shift is not searched for
+# crossings.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["reset_capture"]
+reason = "in reset capture rst_n passes the synchronizer's bypass as a test input, timed at the shift period with the spine budget"
+
+# CLOCKS IN RESET CAPTURE
+# Every clock pulses at the shift period, as in shift, so that the resets can be pulsed and timed.
+[[timing.clock]]
+name = "clk"
+modes = ["reset_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
 
 # PORT BUDGETS
 # The cluster edge keeps the top's 400 ps. Spine channels are registered at both ends, and the

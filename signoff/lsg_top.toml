@@ -295,6 +295,11 @@ sdc = ["constraints/lsg_top/shift.sdc"]
 name = "capture"
 sdc = ["constraints/lsg_top/capture.sdc"]
 
+# Capture at the shift period, in which the tester may pulse the resets
+[[mode]]
+name = "reset_capture"
+sdc = ["constraints/lsg_top/reset_capture.sdc"]
+
 [[mode]]
 name = "bist"
 sdc = ["constraints/lsg_top/bist.sdc"]
@@ -312,6 +317,12 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_tile_*"]
 reason = "each tile synchronizes rst_n with a synchronizer of its own, checked at the tile's level"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n", "trst_n"]
+modes = ["reset_capture"]
+reason = "in reset capture each reset passes its synchronizer's bypass as a test input, timed at the shift period with the test inputs' budget"
 
 [[crossing]]
 scheme = "reset"
@@ -366,6 +377,26 @@ reason = "flit bits [86:0] are zero by the NoC link's format, and bit 127, the t
 what = "unread_input"
 names = ["noc_rx_flit[0]", "noc_rx_flit[1]", "noc_rx_flit[2]", "noc_rx_flit[3]", "noc_rx_flit[4]", "noc_rx_flit[5]", "noc_rx_flit[6]", "noc_rx_flit[7]", "noc_rx_flit[8]", "noc_rx_flit[9]", "noc_rx_flit[10]", "noc_rx_flit[11]", "noc_rx_flit[12]", "noc_rx_flit[13]", "noc_rx_flit[14]", "noc_rx_flit[15]", "noc_rx_flit[16]", "noc_rx_flit[17]", "noc_rx_flit[18]", "noc_rx_flit[19]", "noc_rx_flit[20]", "noc_rx_flit[21]", "noc_rx_flit[22]", "noc_rx_flit[23]", "noc_rx_flit[24]", "noc_rx_flit[25]", "noc_rx_flit[26]", "noc_rx_flit[27]", "noc_rx_flit[28]", "noc_rx_flit[29]", "noc_rx_flit[30]", "noc_rx_flit[31]", "noc_rx_flit[32]", "noc_rx_flit[33]", "noc_rx_flit[34]", "noc_rx_flit[35]", "noc_rx_flit[36]", "noc_rx_flit[37]", "noc_rx_flit[38]", "noc_rx_flit[39]", "noc_rx_flit[40]", "noc_rx_flit[41]", "noc_rx_flit[42]", "noc_rx_flit[43]", "noc_rx_flit[44]", "noc_rx_flit[45]", "noc_rx_flit[46]", "noc_rx_flit[47]", "noc_rx_flit[48]", "noc_rx_flit[49]", "noc_rx_flit[50]", "noc_rx_flit[51]", "noc_rx_flit[52]", "noc_rx_flit[53]", "noc_rx_flit[54]", "noc_rx_flit[55]", "noc_rx_flit[56]", "noc_rx_flit[57]", "noc_rx_flit[58]", "noc_rx_flit[59]", "noc_rx_flit[60]", "noc_rx_flit[61]", "noc_rx_flit[62]", "noc_rx_flit[63]", "noc_rx_flit[64]", "noc_rx_flit[65]", "noc_rx_flit[66]", "noc_rx_flit[67]", "noc_rx_flit[68]", "noc_rx_flit[69]", "noc_rx_flit[70]", "noc_rx_flit[71]", "noc_rx_flit[72]", "noc_rx_flit[73]", "noc_rx_flit[74]", "noc_rx_flit[75]", "noc_rx_flit[76]", "noc_rx_flit[77]", "noc_rx_flit[78]", "noc_rx_flit[79]", "noc_rx_flit[80]", "noc_rx_flit[81]", "noc_rx_flit[82]", "noc_rx_flit[83]", "noc_rx_flit[84]", "noc_rx_flit[85]", "noc_rx_flit[86]"]
 reason = "flit bits [86:0] are zero by the NoC link's format"
+
+# CLOCKS IN RESET CAPTURE
+# Every clock pulses at the shift period, as in shift, so that the resets can be pulsed and timed.
+[[timing.clock]]
+name = "clk"
+modes = ["reset_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["reset_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "tck"
+modes = ["reset_capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
 
 # PORT BUDGETS IN SHIFT
 # The locked budgets hold in the other modes. In shift every clock runs at 10 ns, and the JTAG

@@ -6,7 +6,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE
 set_case_analysis 1 [get_ports test_mode]          ;# at-speed capture, resets bypass their synchronizers
 set_case_analysis 0 [get_ports scan_en]            ;# held low for at-speed capture
-set_case_analysis 1 [get_ports rst_n]              ;# held inactive by the tester, as at the top
+set_case_analysis 1 [get_ports rst_n]              ;# held inactive in at-speed capture, timed in reset capture
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -72,7 +72,8 @@ set_output_delay {*}$jtag -min 0 [get_ports tdo]
 # Its input delay counts from the clock's source, because a budget from the tree's mean arrival would
 # put the whole insertion delay inside that bound. In shift the tester drives each reset through the
 # synchronizers' bypass like a test input, so it has the test inputs' budget and is timed to every
-# register and tile pin that it reaches. In capture the tester holds every reset inactive, as it
+# register and tile pin that it reaches, and so it is in reset capture, where the tester may pulse
+# the resets at the shift period. In at-speed capture the tester holds every reset inactive, as it
 # holds scan_en, because rst_n runs about 400 um from its port to the farthest tile and cannot meet
 # one core period after the test inputs' budget.
 if {$reset_mode eq "held"} {

@@ -29,13 +29,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # FANOUT
-# The placement estimate misjudges a wide net by more than repair can make up after the route. In
-# run 28's second ECO round, a BUFx24 that drove 80 loads of tile 4's request queue within 10 x 15 um
-# gave 72.3 ps of wire delay and 218 ps of slew at its last load on the extraction, against 11.7 ps
-# and 68.5 ps estimated from placement on the same database; each ECO round met that path on the
-# estimate and the route took it back to -28.5 and then -37.6 ps. 494 signal nets drove more than
-# 24 loads there. The flow's repairs split every data net to at most 32 loads. The limit is the
-# flow's alone: sign-off's modes set none.
+# The placement estimate misjudges wide nets by more than repair can make up after the route (one
+# 80-load net read 72.3 ps of wire delay extracted against 11.7 ps estimated), so the flow's repairs
+# split every data net to at most 32 loads. The limit is the flow's alone: sign-off's modes set none.
 set_max_fanout 32 [current_design]
 
 set reset_mode test
@@ -44,10 +40,11 @@ source constraints/lsg_top/crossings.sdc
 
 # TEST CONTROLS, SCAN INPUTS AND RESETS
 # This SDC times every mode at once, with the test controls free so that shift paths get hold
-# repair. The setup paths from these ports are sensitized in one sign-off mode only, shift, whose
-# clocks run at 10 ns: func and bist hold test_mode and scan_en low, capture holds scan_en and the
-# resets, and func and bist bound each reset only to its synchronizer. Ten core cycles (9.43 ns) are
-# therefore no looser than any sign-off mode, and the hold checks stay at the launch edge.
+# repair. The setup paths from these ports are sensitized only in the two sign-off modes whose
+# clocks run at 10 ns, shift and reset capture: func and bist hold test_mode and scan_en low,
+# at-speed capture holds scan_en and the resets, and func and bist bound each reset only to its
+# synchronizer. Ten core cycles (9.43 ns) are therefore no looser than any sign-off mode, and the
+# hold checks stay at the launch edge.
 set shift_ports [get_ports {test_mode scan_en scan_in* rst_n reg_rst_n trst_n}]
 set_multicycle_path -setup 10 -from $shift_ports -to [get_clocks clk]
 set_multicycle_path -hold 9 -from $shift_ports -to [get_clocks clk]
