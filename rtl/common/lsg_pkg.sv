@@ -23,7 +23,7 @@ package lsg_pkg;
   localparam logic [2:0] UPDATE_ARM = 3'd1;
   localparam logic [2:0] UPDATE_RELEASE = 3'd2;
   localparam logic [2:0] UPDATE_RELEASE_ARM = 3'd3;
-  localparam logic [2:0] UPDATE_COVER = 3'd4;      // range of the tile's queued channels
+  localparam logic [2:0] UPDATE_COVER = 3'd4;      // range of the tile's queued channels, counts as a release
   localparam logic [2:0] UPDATE_UNCOVER = 3'd5;    // no channel queued, counts as a release
 
   // CLUSTER ACKNOWLEDGE CHANNEL

@@ -85,8 +85,8 @@ module lsg_guard_table
   assign cover_write = update_valid_q & (update_op_q == UPDATE_COVER);
   assign uncover = update_valid_q & (update_op_q == UPDATE_UNCOVER);
 
-  // UNCOVER wakes parked accesses like a release, COVER does not
-  assign release_now = release_only | release_arm | uncover;
+  // COVER and UNCOVER wake parked accesses like a release, since a cover range can also narrow
+  assign release_now = release_only | release_arm | cover_write | uncover;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_match
     assign release_match[i] = entry_pending[i] & (entry_channel[i] == update_release_channel_q);

@@ -37,6 +37,7 @@ module lsg_tile
 
   // SPINE EDGE
   input  logic                      tile_enable,
+  input  logic                      ports_closed,                 // BIST running or run since reset
   input  logic [GRANULE_W-1:0]      window_base,
   input  logic [GRANULE_W-1:0]      window_limit,
 
@@ -75,14 +76,17 @@ module lsg_tile
 
   // SPINE INPUT REGISTERS
   logic                 enable_q;
+  logic                 open_q;
   logic [GRANULE_W-1:0] window_base_q;
   logic [GRANULE_W-1:0] window_limit_q;
 
   always_ff @(posedge clk) begin
     if (!sync_rst_n) begin
       enable_q <= 1'b0;
+      open_q <= 1'b0;
     end else begin
       enable_q <= tile_enable;
+      open_q <= !ports_closed;
     end
   end
 
@@ -137,6 +141,10 @@ module lsg_tile
   logic [PORTS*GRANULE_W-1:0] redirect_addr;
   logic [PORTS*SOURCE_W-1:0]  redirect_source;
   logic [PORTS-1:0]           redirect_grant;
+  logic [PORTS-1:0][2:0]      port_evicts;
+  logic [PORTS-1:0]           port_evict_sent;
+  logic [1:0]                 ack_evicts;
+  logic                       ack_evict_sent;
 
   lsg_tile_port #(
     .ENTRIES(ENTRIES)
@@ -172,7 +180,11 @@ module lsg_tile
     .redirect_type(redirect_type[0*2 +: 2]),
     .redirect_addr(redirect_addr[0*GRANULE_W +: GRANULE_W]),
     .redirect_source(redirect_source[0*SOURCE_W +: SOURCE_W]),
-    .redirect_grant(redirect_grant[0])
+    .redirect_grant(redirect_grant[0]),
+    .peer_evicts({1'b0, ack_evicts, port_evicts[3], port_evicts[2], port_evicts[1]}),
+    .peer_evict_sent({ack_evict_sent, port_evict_sent[3], port_evict_sent[2], port_evict_sent[1]}),
+    .evicts_held(port_evicts[0]),
+    .evict_sent(port_evict_sent[0])
   );
 
   lsg_tile_port #(
@@ -209,7 +221,11 @@ module lsg_tile
     .redirect_type(redirect_type[1*2 +: 2]),
     .redirect_addr(redirect_addr[1*GRANULE_W +: GRANULE_W]),
     .redirect_source(redirect_source[1*SOURCE_W +: SOURCE_W]),
-    .redirect_grant(redirect_grant[1])
+    .redirect_grant(redirect_grant[1]),
+    .peer_evicts({1'b0, ack_evicts, port_evicts[0], port_evicts[3], port_evicts[2]}),
+    .peer_evict_sent({ack_evict_sent, port_evict_sent[0], port_evict_sent[3], port_evict_sent[2]}),
+    .evicts_held(port_evicts[1]),
+    .evict_sent(port_evict_sent[1])
   );
 
   lsg_tile_port #(
@@ -246,7 +262,11 @@ module lsg_tile
     .redirect_type(redirect_type[2*2 +: 2]),
     .redirect_addr(redirect_addr[2*GRANULE_W +: GRANULE_W]),
     .redirect_source(redirect_source[2*SOURCE_W +: SOURCE_W]),
-    .redirect_grant(redirect_grant[2])
+    .redirect_grant(redirect_grant[2]),
+    .peer_evicts({1'b0, ack_evicts, port_evicts[1], port_evicts[0], port_evicts[3]}),
+    .peer_evict_sent({ack_evict_sent, port_evict_sent[1], port_evict_sent[0], port_evict_sent[3]}),
+    .evicts_held(port_evicts[2]),
+    .evict_sent(port_evict_sent[2])
   );
 
   lsg_tile_port #(
@@ -283,7 +303,11 @@ module lsg_tile
     .redirect_type(redirect_type[3*2 +: 2]),
     .redirect_addr(redirect_addr[3*GRANULE_W +: GRANULE_W]),
     .redirect_source(redirect_source[3*SOURCE_W +: SOURCE_W]),
-    .redirect_grant(redirect_grant[3])
+    .redirect_grant(redirect_grant[3]),
+    .peer_evicts({1'b0, ack_evicts, port_evicts[2], port_evicts[1], port_evicts[0]}),
+    .peer_evict_sent({ack_evict_sent, port_evict_sent[2], port_evict_sent[1], port_evict_sent[0]}),
+    .evicts_held(port_evicts[3]),
+    .evict_sent(port_evict_sent[3])
   );
 
   // ACKNOWLEDGE CHANNEL
@@ -313,15 +337,18 @@ module lsg_tile
   assign ack_load = ack_incoming & (!ack_valid_q | ack_grant);
   assign ack_skid_valid_next = ack_incoming & !ack_load;
 
+  // Ready ignores the CONTROL bit, so that a disabled cluster can still answer an invalidate.
   always_ff @(posedge clk) begin
     if (!sync_rst_n) begin
       ack_skid_valid <= 1'b0;
       ack_valid_q <= 1'b0;
+      ack_evicts <= 2'd0;
       cluster_ack_ready <= 1'b0;
     end else begin
       ack_skid_valid <= ack_skid_valid_next;
       ack_valid_q <= ack_load | (ack_valid_q & !ack_grant);
-      cluster_ack_ready <= enable_q & !ack_skid_valid_next;
+      ack_evicts <= ack_evicts + {1'b0, ack_accept & (cluster_ack_type == ACK_EVICT)} - {1'b0, ack_evict_sent};
+      cluster_ack_ready <= open_q & !ack_skid_valid_next;
     end
   end
 
@@ -337,6 +364,7 @@ module lsg_tile
   end
 
   assign ack_request_type = (ack_type_q == ACK_INV_ACK) ? DIR_INV_ACK : DIR_EVICT;
+  assign ack_evict_sent = ack_grant & (ack_type_q == ACK_EVICT);
 
   // DIRECTORY REQUESTS
   lsg_redirect_queue u_redirect_queue (

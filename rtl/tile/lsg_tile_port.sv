@@ -33,7 +33,7 @@ module lsg_tile_port
   input  logic [GRANULE_W-1:0]         cover_limit,
   input  logic [GRANULE_W-1:0]         window_base,
   input  logic [GRANULE_W-1:0]         window_limit,
-  input  logic                         release_now,           // a release or UNCOVER lands at this edge
+  input  logic                         release_now,           // a release, COVER or UNCOVER lands at this edge
   input  logic                         fence_set,             // mark every access past T0
   output logic                         fence_any,
 
@@ -43,7 +43,13 @@ module lsg_tile_port
   output logic [1:0]                   redirect_type,
   output logic [GRANULE_W-1:0]         redirect_addr,
   output logic [SOURCE_W-1:0]          redirect_source,
-  input  logic                         redirect_grant
+  input  logic                         redirect_grant,
+
+  // EVICT ORDER
+  input  logic [PORTS*3-1:0]           peer_evicts,           // held by the other ports, then the acknowledge channel
+  input  logic [PORTS-1:0]             peer_evict_sent,
+  output logic [2:0]                   evicts_held,           // evicts taken and not yet in the redirect FIFO
+  output logic                         evict_sent
 );
 
   localparam int HALF_W = GRANULE_W / 2;
@@ -144,6 +150,7 @@ module lsg_tile_port
   logic pop;
   logic stale_on_write;
   logic t3_leaving;
+  logic t3_clear;                                       // no older evict is held elsewhere in the tile
 
   assign out_full = out_valid[0] & out_valid[1];
 
@@ -152,7 +159,7 @@ module lsg_tile_port
   assign advance = !t3_valid
                  | ((t3_dest == DEST_LOCAL) & !out_full)
                  | ((t3_dest == DEST_REDIRECT) & redirect_grant)
-                 | (t3_dest == DEST_PARK)
+                 | ((t3_dest == DEST_PARK) & t3_clear)
                  | (t3_dest == DEST_STAY);
 
   assign t0_free = !t0_valid | advance;
@@ -510,7 +517,7 @@ module lsg_tile_port
   end
 
   // T4 REDIRECT REQUEST
-  assign redirect_request = t3_valid & (t3_dest == DEST_REDIRECT);
+  assign redirect_request = t3_valid & (t3_dest == DEST_REDIRECT) & (t3_dir_only | t3_clear);
   assign redirect_dir_only = t3_dir_only;
   assign redirect_type = t3_cmd[1:0];
   assign redirect_addr = t3_addr[ADDR_W-1 -: GRANULE_W];
@@ -605,6 +612,63 @@ module lsg_tile_port
       claimed <= claimed + {2'b0, load_new & !incoming_dir_only} - {2'b0, advance & t3_leaving};
     end
   end
+
+  // EVICT ORDER
+  // A load or store leaves T3 for the directory or the replay queue only once every evict that a
+  // peer held at its T0 load has entered the redirect FIFO, so no later request overtakes an evict.
+  // The peer counts are sampled one cycle after the load, so that an evict taken in that cycle also
+  // goes first.
+  logic evict_taken;
+  logic t0_fresh;                                       // a new access, a replay counts no evict
+
+  assign evict_taken = accept & (req_cmd[1:0] == OP_EVICT);
+  assign evict_sent = redirect_grant & t3_dir_only & (t3_cmd[1:0] == OP_EVICT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evicts_held <= 3'd0;
+      t0_fresh <= 1'b0;
+    end else begin
+      evicts_held <= evicts_held + {2'b0, evict_taken} - {2'b0, evict_sent};
+      t0_fresh <= t0_load & !inject_pending;
+    end
+  end
+
+  logic [PORTS-1:0] t3_waiting;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_peer
+    localparam int W = (p == PORTS - 1) ? 2 : 3;        // the acknowledge channel holds at most two
+
+    logic [W-1:0] held;
+    logic [W-1:0] t0_count;
+    logic [W-1:0] t0_older;
+    logic [W-1:0] t1_count;
+    logic [W-1:0] t2_count;
+    logic [W-1:0] t3_count;
+    logic [W-1:0] t0_next;
+    logic [W-1:0] t1_next;
+    logic [W-1:0] t2_next;
+    logic [W-1:0] t3_next;
+
+    assign held = peer_evicts[p*3 +: W];
+    assign t0_older = t0_fresh ? held : t0_count;
+
+    assign t0_next = t0_older - W'(peer_evict_sent[p] & (t0_older != '0));
+    assign t1_next = t1_count - W'(peer_evict_sent[p] & (t1_count != '0));
+    assign t2_next = t2_count - W'(peer_evict_sent[p] & (t2_count != '0));
+    assign t3_next = t3_count - W'(peer_evict_sent[p] & (t3_count != '0));
+
+    always_ff @(posedge clk) begin
+      t0_count <= t0_load ? '0 : t0_next;
+      t1_count <= advance ? t0_next : t1_next;
+      t2_count <= advance ? t1_next : t2_next;
+      t3_count <= advance ? t2_next : t3_next;
+    end
+
+    assign t3_waiting[p] = (t3_count != '0);
+  end
+
+  assign t3_clear = (t3_waiting == '0);
 
   // T4 OUTPUT BUFFER
   logic out_shift;

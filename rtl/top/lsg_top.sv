@@ -176,6 +176,8 @@ module lsg_top
 
   // MODES
   // A BIST run overwrites the macros, so the functional ports stay closed from its start until rst_n.
+  // The CONTROL bits close the request ports only, and every tile's acknowledge channel follows
+  // ports_closed alone.
   assign ports_closed = bist_running || bist_lockout;
   assign core_idle = region_idle && directory_idle;
   assign tile_enable = control_enable & {TILES{!ports_closed}};
@@ -214,6 +216,7 @@ module lsg_top
     .cluster_ack_type(cluster_ack_type[0]),
     .cluster_ack_addr(cluster_ack_addr[0*GRANULE_W +: GRANULE_W]),
     .tile_enable(tile_enable[0]),
+    .ports_closed(ports_closed),
     .window_base(window_base[0*GRANULE_W +: GRANULE_W]),
     .window_limit(window_limit[0*GRANULE_W +: GRANULE_W]),
     .guard_update_valid(guard_update_valid[0]),
@@ -264,6 +267,7 @@ module lsg_top
     .cluster_ack_type(cluster_ack_type[1]),
     .cluster_ack_addr(cluster_ack_addr[1*GRANULE_W +: GRANULE_W]),
     .tile_enable(tile_enable[1]),
+    .ports_closed(ports_closed),
     .window_base(window_base[1*GRANULE_W +: GRANULE_W]),
     .window_limit(window_limit[1*GRANULE_W +: GRANULE_W]),
     .guard_update_valid(guard_update_valid[1]),
@@ -314,6 +318,7 @@ module lsg_top
     .cluster_ack_type(cluster_ack_type[2]),
     .cluster_ack_addr(cluster_ack_addr[2*GRANULE_W +: GRANULE_W]),
     .tile_enable(tile_enable[2]),
+    .ports_closed(ports_closed),
     .window_base(window_base[2*GRANULE_W +: GRANULE_W]),
     .window_limit(window_limit[2*GRANULE_W +: GRANULE_W]),
     .guard_update_valid(guard_update_valid[2]),
@@ -364,6 +369,7 @@ module lsg_top
     .cluster_ack_type(cluster_ack_type[3]),
     .cluster_ack_addr(cluster_ack_addr[3*GRANULE_W +: GRANULE_W]),
     .tile_enable(tile_enable[3]),
+    .ports_closed(ports_closed),
     .window_base(window_base[3*GRANULE_W +: GRANULE_W]),
     .window_limit(window_limit[3*GRANULE_W +: GRANULE_W]),
     .guard_update_valid(guard_update_valid[3]),
@@ -414,6 +420,7 @@ module lsg_top
     .cluster_ack_type(cluster_ack_type[4]),
     .cluster_ack_addr(cluster_ack_addr[4*GRANULE_W +: GRANULE_W]),
     .tile_enable(tile_enable[4]),
+    .ports_closed(ports_closed),
     .window_base(window_base[4*GRANULE_W +: GRANULE_W]),
     .window_limit(window_limit[4*GRANULE_W +: GRANULE_W]),
     .guard_update_valid(guard_update_valid[4]),
@@ -464,6 +471,7 @@ module lsg_top
     .cluster_ack_type(cluster_ack_type[5]),
     .cluster_ack_addr(cluster_ack_addr[5*GRANULE_W +: GRANULE_W]),
     .tile_enable(tile_enable[5]),
+    .ports_closed(ports_closed),
     .window_base(window_base[5*GRANULE_W +: GRANULE_W]),
     .window_limit(window_limit[5*GRANULE_W +: GRANULE_W]),
     .guard_update_valid(guard_update_valid[5]),
@@ -514,6 +522,7 @@ module lsg_top
     .cluster_ack_type(cluster_ack_type[6]),
     .cluster_ack_addr(cluster_ack_addr[6*GRANULE_W +: GRANULE_W]),
     .tile_enable(tile_enable[6]),
+    .ports_closed(ports_closed),
     .window_base(window_base[6*GRANULE_W +: GRANULE_W]),
     .window_limit(window_limit[6*GRANULE_W +: GRANULE_W]),
     .guard_update_valid(guard_update_valid[6]),
@@ -564,6 +573,7 @@ module lsg_top
     .cluster_ack_type(cluster_ack_type[7]),
     .cluster_ack_addr(cluster_ack_addr[7*GRANULE_W +: GRANULE_W]),
     .tile_enable(tile_enable[7]),
+    .ports_closed(ports_closed),
     .window_base(window_base[7*GRANULE_W +: GRANULE_W]),
     .window_limit(window_limit[7*GRANULE_W +: GRANULE_W]),
     .guard_update_valid(guard_update_valid[7]),
