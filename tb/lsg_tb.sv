@@ -378,6 +378,7 @@ module lsg_tb;
   int unsigned grant_cycle_of [logic [28:0]];
   int unsigned invalidate_cycle_of [logic [28:0]];
   int unsigned inv_ack_cycle_of [logic [28:0]];
+  int unsigned evict_cycle_of [logic [28:0]];
   int unsigned request_flit_cycle_of [logic [25:0]];
   int unsigned request_flits_of [logic [25:0]];
   int unsigned evict_flit_cycle_of [logic [25:0]];
@@ -567,6 +568,7 @@ module lsg_tb;
     grant_cycle_of.delete();
     invalidate_cycle_of.delete();
     inv_ack_cycle_of.delete();
+    evict_cycle_of.delete();
     request_flit_cycle_of.delete();
     request_flits_of.delete();
     evict_flit_cycle_of.delete();
@@ -1177,6 +1179,7 @@ module lsg_tb;
         inv_ack_cycle_of[{3'(tile), addr[31:6]}] = cycle;
       end else if (cmd[1:0] == OP_EVICT) begin
         drop_held(tile, addr[31:6]);
+        evict_cycle_of[{3'(tile), addr[31:6]}] = cycle;
       end else if (in_window(tile, addr)) begin
         expected_local[i].push_back('{addr: addr, cmd: cmd, source: source, accepted: cycle});
       end else begin
@@ -1212,15 +1215,13 @@ module lsg_tb;
       if (ports_locked && cycle >= ports_locked_from) begin
         fail($sformatf("cluster %0d: cluster_ack accepted an acknowledge after BIST started and before rst_n", t));
       end
-      if (!tile_enabled_model[t] && cycle >= tile_disabled_from[t]) begin
-        fail($sformatf("cluster %0d: cluster_ack accepted an acknowledge while its tile is disabled", t));
-      end
       if (cluster_ack_type[t] == ACK_INV_ACK) begin
         inv_acks_accepted[t]++;
         last_inv_ack_accept[t] = cycle;
         inv_ack_cycle_of[{3'(t), line}] = cycle;
       end else begin
         drop_held(t, line);
+        evict_cycle_of[{3'(t), line}] = cycle;
       end
     end
   endfunction
@@ -4079,9 +4080,8 @@ module lsg_tb;
     if (expected_local[5 * PORTS].size() != 0) begin
       fail("tile 5 stopped while only tile 6 is disabled");
     end
-    if (cluster_ack_ready[6] || cluster_ack_presenting[5]) begin
-      fail($sformatf("acknowledge channels with tile 6 disabled: cluster_ack_ready %b, tile 5's acknowledge %0s", cluster_ack_ready,
-                     cluster_ack_presenting[5] ? "not taken" : "taken"));
+    if (cluster_ack_presenting[5]) begin
+      fail($sformatf("acknowledge channels with tile 6 disabled: cluster_ack_ready %b, tile 5's acknowledge not taken", cluster_ack_ready));
     end
     set_control(8'hFF);
     drain(500, "accesses after the tile is enabled again");
@@ -5673,6 +5673,479 @@ module lsg_tb;
     end
   endtask
 
+  // EVICT AND RELOAD OF ONE LINE
+  // Cluster 0 evicts line L and loads it again two cycles later on port 1. The evict is held in the
+  // tile, behind port 0's full output buffer or behind evicts of other lines on a full redirect FIFO,
+  // while the load may reach the directory first. Once the load is granted, cluster 0 holds L, so
+  // cluster 1's later store must invalidate cluster 0 before its grant exclusive.
+  function automatic logic [25:0] busy_line(int tile, int port);
+    return 26'h018_0010 + 26'(tile * PORTS + port);
+  endfunction
+
+  task automatic hold_busy_lines();
+    for (int t = 2; t < tile_total; t++) begin
+      for (int p = 0; p < ports_per_tile; p++) begin
+        send(t, p, granule_address(busy_line(t, p)), OP_LOAD);
+      end
+    end
+    drain(1000, "evict order: lines of the busy clusters");
+  endtask
+
+  // directory hits from clusters 2 to 7
+  function automatic void keep_directory_busy(int count);
+    for (int t = 2; t < tile_total; t++) begin
+      for (int p = 0; p < ports_per_tile; p++) begin
+        for (int k = 0; k < count; k++) begin
+          send(t, p, granule_address(busy_line(t, p)), OP_LOAD);
+        end
+      end
+    end
+  endfunction
+
+  task automatic wait_evict_taken(logic [25:0] line, int unsigned timeout, string what, output int unsigned taken);
+    int unsigned start;
+    start = cycle;
+    while (!evict_cycle_of.exists({3'd0, line}) && cycle - start < timeout) begin
+      @(negedge clk);
+    end
+    taken = evict_cycle_of.exists({3'd0, line}) ? evict_cycle_of[{3'd0, line}] : 0;
+    if (taken == 0) begin
+      fail($sformatf("%0s: evict of line %h not taken within %0d cycles", what, line, timeout));
+    end
+  endtask
+
+  task automatic check_store_after_reload(logic [25:0] line, int unsigned evict_at, string what);
+    int unsigned start;
+    int unsigned load_grant;
+    int unsigned store_grant;
+
+    start = cycle;
+    while (!logged(0, line, 0) && cycle - start < 1500) begin
+      @(negedge clk);
+    end
+    drain(1500, $sformatf("%0s: evict, load and busy traffic", what));
+    if (!logged(0, line, 0)) begin
+      fail($sformatf("%0s: cluster 0's load of line %h never granted", what, line));
+      return;
+    end
+    load_grant = grant_cycle_of[{3'd0, line}];
+    send(1, 0, granule_address(line), OP_STORE);
+    drain(800, $sformatf("%0s: store of cluster 1", what));
+    if (!logged(1, line, 0)) begin
+      fail($sformatf("%0s: cluster 1's store of line %h never granted", what, line));
+      return;
+    end
+    store_grant = grant_cycle_of[{3'd1, line}];
+    if (!logged(0, line, 1) || invalidate_cycle_of[{3'd0, line}] < load_grant) begin
+      fail($sformatf("%0s: cluster 0 holds line %h since its grant shared at cycle %0d (evict taken at %0d), yet cluster 1 received grant exclusive at %0d and cluster 0 was never invalidated",
+                     what, line, load_grant, evict_at, store_grant));
+    end else if (invalidate_cycle_of[{3'd0, line}] > store_grant) begin
+      fail($sformatf("%0s: cluster 0 invalidated of line %h at cycle %0d, after cluster 1's grant exclusive at %0d",
+                     what, line, invalidate_cycle_of[{3'd0, line}], store_grant));
+    end
+    $display("%0s: evict of %h taken at %0d, load granted at %0d, invalidate of cluster 0 at %0d, grant exclusive to cluster 1 at %0d",
+             what, line, evict_at, load_grant, logged(0, line, 1) ? invalidate_cycle_of[{3'd0, line}] : 0, store_grant);
+  endtask
+
+  task automatic test_evict_order();
+    int unsigned evict_at;
+    logic [25:0] line;
+    logic [25:0] filler;
+    string what;
+
+    setup_functional();
+    hold_busy_lines();
+
+    // evict held behind port 0's full output buffer
+    line = 26'h019_0043;
+    what = "evict order on port 0";
+    send(0, 0, granule_address(line), OP_LOAD);
+    drain(400, $sformatf("%0s: line L shared by cluster 0", what));
+    local_low_from[0] = 0;
+    local_low_until[0] = 32'hFFFF_FFFF;
+    for (int k = 0; k < 4; k++) begin
+      send(0, 0, granule_address(WINDOW_LOW + 26'(k)), OP_LOAD);
+    end
+    wait_cycles(20);
+    keep_directory_busy(8);
+    wait_cycles(10);
+    grant_cycle_of.delete({3'd0, line});
+    invalidate_cycle_of.delete({3'd0, line});
+    send(0, 0, granule_address(line), OP_EVICT);
+    wait_evict_taken(line, 100, what, evict_at);
+    local_low_until[0] = evict_at + 42;
+    send(0, 1, granule_address(line), OP_LOAD, evict_at + 2);
+    check_store_after_reload(line, evict_at, what);
+
+    // evict held on the acknowledge channel behind evicts of other lines
+    for (int round = 0; round < 3; round++) begin
+      line = 26'h019_0051 + 26'(round) * 26'h100;
+      what = $sformatf("evict order on the acknowledge channel, %0d evicts ahead", 6 + round * 5);
+      send(0, 0, granule_address(line), OP_LOAD);
+      for (int f = 0; f < 6 + round * 5; f++) begin
+        send(0, 1 + f % 3, granule_address(line + 26'h20 + 26'(f)), OP_LOAD);
+      end
+      drain(800, $sformatf("%0s: lines of cluster 0", what));
+      keep_directory_busy(12);
+      wait_cycles(12);
+      grant_cycle_of.delete({3'd0, line});
+      invalidate_cycle_of.delete({3'd0, line});
+      for (int f = 0; f < 6 + round * 5; f++) begin
+        filler = line + 26'h20 + 26'(f);
+        send_ack(0, filler, ACK_EVICT);
+      end
+      send_ack(0, line, ACK_EVICT);
+      wait_evict_taken(line, 300, what, evict_at);
+      send(0, 1, granule_address(line), OP_LOAD, evict_at + 2);
+      check_store_after_reload(line, evict_at, what);
+    end
+  endtask
+
+  // COVER LIVENESS
+  // Tile 3 holds twenty armed channels, and two queued channels at window lines 0x800 and 0x0F0
+  // stretch the cover over a load at 0x400, which lies in no region. Every 100 cycles the DMA engine
+  // ends the oldest armed channel and starts a new one-line channel in the cover, so one channel is
+  // always queued. The load must leave within COVER_LEAVE_CYCLES of the first DONE that arms one of
+  // the two straddling channels. Loads sent into freshly queued regions must stay parked until their
+  // own channel's DONE.
+  localparam int COVER_LEAVE_CYCLES = 3000;
+  localparam int COVER_PATTERN_CYCLES = 15000;
+
+  task automatic test_cover_liveness();
+    int tile;
+    int index;
+    int low;
+    int high;
+    int armed_pick;
+    int free_pick;
+    int next_free;
+    int starts;
+    int probes;
+    int probe_channel [PORTS];
+    int unsigned probe_taken [PORTS];
+    int unsigned load_at;
+    int unsigned pattern_start;
+    int unsigned bound_from;
+    int unsigned left_at;
+    int unsigned last_done;
+    int unsigned straddle_armed;
+    logic [25:0] offset;
+
+    tile = 3;
+    index = tile * PORTS;
+    setup_functional();
+    for (int c = 0; c < GUARD_ENTRIES; c++) begin
+      dma_start(channel_id(tile, c), 1'b1, WINDOW_LOW + 26'h100 + 26'(c * 4), WINDOW_LOW + 26'h100 + 26'(c * 4));
+    end
+    wait_tile_armed(tile, GUARD_ENTRIES, 1000);
+    wait_dma_idle(200);
+
+    // two queued channels on either side of the load
+    low = channel_id(tile, GUARD_ENTRIES + 1);
+    high = channel_id(tile, GUARD_ENTRIES);
+    dma_start(high, 1'b1, WINDOW_LOW + 26'h800, WINDOW_LOW + 26'h800);
+    dma_start(low, 1'b1, WINDOW_LOW + 26'h0F0, WINDOW_LOW + 26'h0F0);
+    wait_dma_idle(50);
+    wait_cycles(COVER_CYCLES);
+    send(tile, 0, granule_address(WINDOW_LOW + 26'h400), OP_LOAD);
+    while (last_accept_cycle[index] == 0 || presenting[index]) begin
+      @(negedge clk);
+    end
+    load_at = last_accept_cycle[index];
+
+    // DMA pattern
+    for (int p = 0; p < PORTS; p++) begin
+      probe_channel[p] = -1;
+      probe_taken[p] = 0;
+    end
+    pattern_start = cycle;
+    bound_from = 0;
+    straddle_armed = 0;
+    left_at = 0;
+    last_done = 0;
+    next_free = GUARD_ENTRIES + 2;
+    starts = 0;
+    probes = 0;
+    while (cycle < pattern_start + COVER_PATTERN_CYCLES && (left_at == 0 || probe_channel[1] >= 0 || probe_channel[2] >= 0
+                                                           || probe_channel[3] >= 0)) begin
+      armed_pick = -1;
+      for (int c = 0; c < channels_per_tile; c++) begin
+        if (channel_state[channel_id(tile, c)] == CHANNEL_ARMED && !channel_done_queued[channel_id(tile, c)]
+            && (armed_pick < 0 || channel_armed_cycle[channel_id(tile, c)] < channel_armed_cycle[armed_pick])) begin
+          armed_pick = channel_id(tile, c);
+        end
+      end
+      if (armed_pick >= 0) begin
+        dma_done(armed_pick);
+      end
+      free_pick = -1;
+      for (int k = 0; k < channels_per_tile && free_pick < 0; k++) begin
+        if (channel_state[channel_id(tile, (next_free + k) % 64)] == CHANNEL_FREE
+            && !channel_start_queued[channel_id(tile, (next_free + k) % 64)]) begin
+          free_pick = channel_id(tile, (next_free + k) % 64);
+          next_free = (next_free + k + 1) % 64;
+        end
+      end
+      offset = 26'h180 + 26'((starts * 28) % 1600);
+      if (offset >= 26'h3F8 && offset <= 26'h408) begin
+        offset = offset + 26'h20;
+      end
+      if (free_pick >= 0) begin
+        dma_start(free_pick, 1'b1, WINDOW_LOW + offset, WINDOW_LOW + offset, cycle + 2);
+        starts++;
+      end
+      wait_cycles(20);
+
+      // a load into a queued region, one at a time on ports 1 to 3
+      if (free_pick >= 0 && channel_state[free_pick] == CHANNEL_STARTED && starts % 25 == 1 && probes < PORTS - 1) begin
+        probes++;
+        probe_channel[probes] = free_pick;
+        send(tile, probes, granule_address(WINDOW_LOW + offset), OP_LOAD);
+      end
+      wait_cycles(80);
+      if (armed_pick >= 0 && channel_state[armed_pick] == CHANNEL_FREE) begin
+        last_done = channel_done_cycle[armed_pick];
+      end
+      if (bound_from == 0 && (channel_state[low] == CHANNEL_ARMED || channel_state[high] == CHANNEL_ARMED)) begin
+        bound_from = last_done;
+        straddle_armed = channel_armed_cycle[channel_state[low] == CHANNEL_ARMED ? low : high];
+      end
+      if (expected_local[index].size() == 0 && !presenting[index]) begin
+        left_at = last_local_cycle[index];
+      end
+      for (int p = 1; p < PORTS; p++) begin
+        if (probe_channel[p] >= 0 && probe_taken[p] == 0 && last_accept_cycle[index + p] != 0) begin
+          probe_taken[p] = last_accept_cycle[index + p];
+        end
+        if (probe_channel[p] >= 0 && expected_local[index + p].size() == 0 && !presenting[index + p] && probe_taken[p] != 0) begin
+          if (channel_state[probe_channel[p]] != CHANNEL_FREE || channel_done_cycle[probe_channel[p]] < probe_taken[p]
+              || last_local_cycle[index + p] <= channel_done_cycle[probe_channel[p]]) begin
+            fail($sformatf("cover liveness: load into the region of queued channel %h, taken at cycle %0d, reached the local store at %0d before the channel's DONE",
+                           probe_channel[p], probe_taken[p], last_local_cycle[index + p]));
+          end
+          probe_channel[p] = -1;
+        end
+      end
+    end
+
+    $display("cover liveness: load taken at %0d, first straddling channel ARMED at %0d, bound from the DONE at %0d, %0d STARTs, %0d loads into queued regions, load %0s",
+             load_at, straddle_armed, bound_from, starts, probes,
+             left_at != 0 ? $sformatf("at the local store at %0d", left_at) : "still parked");
+    if (bound_from == 0) begin
+      fail("cover liveness: neither straddling queued channel was ARMED by the DMA pattern");
+    end else if (left_at == 0) begin
+      fail($sformatf("cover liveness: load of window line 0x400, in no pending region, still parked %0d cycles after the DONE at cycle %0d that armed a straddling channel, bound %0d; %0d transfers started while a channel of tile 3 stayed queued",
+                     cycle - bound_from, bound_from, COVER_LEAVE_CYCLES, starts));
+    end else if (left_at > bound_from + COVER_LEAVE_CYCLES) begin
+      fail($sformatf("cover liveness: load of window line 0x400 reached the local store %0d cycles after the DONE at cycle %0d that armed a straddling channel, bound %0d",
+                     left_at - bound_from, bound_from, COVER_LEAVE_CYCLES));
+    end
+    if (probes == 0) begin
+      fail("cover liveness: no load was sent into a queued region");
+    end
+    release_all_channels(20000);
+    drain(400, "cover liveness: loads after every channel is done");
+  endtask
+
+  // RECALLS BEHIND A SLOW CLUSTER
+  // The home recalls line L1 from a cluster that cannot acknowledge yet, then line L3, then grants
+  // line L2 to another cluster. The grant must reach its cluster within RECALL_GRANT_CYCLES of the
+  // grant flit. In phase A cluster 2 answers on a request port held by full replay queues, and in
+  // phase B cluster 3 keeps cluster_rsp_ready low.
+  localparam int RECALL_GRANT_CYCLES = 200;
+  localparam logic [25:0] RECALL_FIRST = 26'h01A_0061;
+  localparam logic [25:0] RECALL_SECOND = 26'h01A_0073;
+  localparam logic [25:0] RECALL_GRANTED = 26'h01A_0085;
+
+  task automatic share_recalled_lines(int holder, int other, string what);
+    send(holder, 0, granule_address(RECALL_FIRST), OP_LOAD);
+    send(other, 0, granule_address(RECALL_SECOND), OP_LOAD);
+    drain(600, $sformatf("%0s: lines L1 and L3 shared", what));
+  endtask
+
+  task automatic wait_recalls_done(int unsigned timeout, string what);
+    int unsigned start;
+    start = cycle;
+    while ((recall_send.size() != 0 || recall_open_line.size() != 0) && cycle - start < timeout) begin
+      @(negedge clk);
+    end
+    if (recall_send.size() != 0 || recall_open_line.size() != 0) begin
+      fail($sformatf("%0s: recalls still open %0d cycles later", what, timeout));
+    end
+  endtask
+
+  task automatic check_grant_past_recalls(int requester, string what);
+    logic [25:0] first;
+    logic [25:0] second;
+    logic [25:0] granted;
+    int unsigned recall_at;
+    int unsigned start;
+
+    first = RECALL_FIRST;
+    second = RECALL_SECOND;
+    granted = RECALL_GRANTED;
+    home_line_held[granted] = 1'b1;
+    send(requester, 0, granule_address(granted), OP_LOAD);
+    wait_request_flit(granted, 300, $sformatf("%0s: miss of line L2", what));
+    wait_cycles(10);
+
+    @(negedge clk);
+    recall_at = cycle + 1;
+    recall_send.push_back(first);
+    wait_until(recall_at + 20);
+    recall_send.push_back(second);
+    wait_until(recall_at + 40);
+    home_line_held.delete(granted);
+    start = cycle;
+    while (!grant_flit_cycle_of.exists(granted) && cycle - start < 500) begin
+      @(negedge clk);
+    end
+    if (!grant_flit_cycle_of.exists(granted)) begin
+      fail($sformatf("%0s: the home could not send the grant of line L2 within 500 cycles, no noc_rx credit", what));
+      return;
+    end
+    while (!logged(requester, granted, 0) && cycle < grant_flit_cycle_of[granted] + 1000) begin
+      @(negedge clk);
+    end
+    if (!logged(requester, granted, 0)) begin
+      fail($sformatf("%0s: cluster %0d's grant of line L2, sent by the home at cycle %0d, not received 1000 cycles later, bound %0d; recall of L1 %0s, recall of L3 %0s",
+                     what, requester, grant_flit_cycle_of[granted], RECALL_GRANT_CYCLES,
+                     recall_done_cycle_of.exists(first) ? "done" : "open", recall_done_cycle_of.exists(second) ? "done" : "open"));
+    end else if (grant_cycle_of[{3'(requester), granted}] > grant_flit_cycle_of[granted] + RECALL_GRANT_CYCLES) begin
+      fail($sformatf("%0s: cluster %0d received its grant of line L2 %0d cycles after the home sent it, bound %0d", what, requester,
+                     grant_cycle_of[{3'(requester), granted}] - grant_flit_cycle_of[granted], RECALL_GRANT_CYCLES));
+    end
+    $display("%0s: recalls of L1 and L3 at %0d and %0d, grant flit of L2 at %0d, grant to cluster %0d at %0d", what, recall_at,
+             recall_at + 20, grant_flit_cycle_of[granted], requester,
+             logged(requester, granted, 0) ? grant_cycle_of[{3'(requester), granted}] : 0);
+  endtask
+
+  task automatic test_recall_block();
+    int channel;
+    logic [25:0] region;
+
+    // phase A, acknowledge on a full request port
+    setup_functional();
+    recall_bound = 32'hFFFF_FFFF;
+    share_recalled_lines(2, 4, "recall block, phase A");
+    channel = channel_id(2, 0);
+    region = WINDOW_LOW + 26'h10;
+    dma_start(channel, 1'b1, region, region + 26'hF);
+    wait_armed(channel, 300);
+    for (int p = 0; p < ports_per_tile; p++) begin
+      for (int j = 0; j < 6; j++) begin
+        send(2, p, granule_address(region + 26'(p * 4 + j % 4)), OP_STORE);
+      end
+    end
+    wait_cycles(40);
+    for (int p = 0; p < ports_per_tile; p++) begin
+      check_parked(2, p, 6, "recall block, phase A: stores on the inbound transfer");
+    end
+    inv_ack_port[2] = 0;
+    check_grant_past_recalls(5, "recall block, phase A");
+    dma_done(channel);
+    drain(2000, "recall block, phase A: stores after the DONE");
+    wait_recalls_done(1000, "recall block, phase A: after the DONE");
+    inv_ack_port[2] = -1;
+
+    // phase B, cluster_rsp_ready held low
+    fresh_directory();
+    share_recalled_lines(3, 1, "recall block, phase B");
+    response_low_from[3] = 0;
+    response_low_until[3] = 32'hFFFF_FFFF;
+    check_grant_past_recalls(6, "recall block, phase B");
+    response_low_until[3] = 0;
+    drain(2000, "recall block, phase B: invalidate of cluster 3 taken");
+    wait_recalls_done(1000, "recall block, phase B: after cluster_rsp_ready is high again");
+  endtask
+
+  // ACKNOWLEDGE OF A DISABLED CLUSTER
+  // Cluster 3 shares line L and is then disabled in CONTROL. Cluster 5's store to L invalidates
+  // cluster 3, which answers on its acknowledge channel, and the store must be granted within
+  // DISABLED_GRANT_CYCLES of the acknowledge. A BIST run must still close every acknowledge channel.
+  localparam int DISABLED_GRANT_CYCLES = 500;
+  localparam int BIST_ACK_CLOSE_CYCLES = 2;
+
+  task automatic test_disabled_ack();
+    logic [25:0] line;
+    int unsigned start;
+    int unsigned ack_at;
+    int unsigned closed_from;
+    bit opened;
+
+    setup_functional();
+    line = 26'h01B_0047;
+    send(3, 0, granule_address(line), OP_LOAD);
+    drain(400, "disabled acknowledge: line L shared by cluster 3");
+    inv_ack_port[3] = INV_ACK_CHANNEL;
+    set_control(8'hF7);
+    wait_cycles(20);
+    send(5, 0, granule_address(line), OP_STORE);
+    start = cycle;
+    while (!logged(3, line, 1) && cycle - start < 500) begin
+      @(negedge clk);
+    end
+    if (!logged(3, line, 1)) begin
+      fail("disabled acknowledge: cluster 3 received no invalidate of line L within 500 cycles of cluster 5's store");
+    end else begin
+      wait_cycles(2);
+      ack_at = last_inv_ack_present[3];
+      while (!logged(5, line, 0) && cycle < ack_at + 3000) begin
+        @(negedge clk);
+      end
+      if (!logged(5, line, 0)) begin
+        fail($sformatf("disabled acknowledge: cluster 5's store of line L not granted 3000 cycles after cluster 3 presented its acknowledge at cycle %0d, bound %0d; acknowledge %0s, cluster_ack_ready %b",
+                       ack_at, DISABLED_GRANT_CYCLES, logged(3, line, 2) ? "taken" : "not taken", cluster_ack_ready[3]));
+      end else if (grant_cycle_of[{3'd5, line}] > ack_at + DISABLED_GRANT_CYCLES) begin
+        fail($sformatf("disabled acknowledge: cluster 5's store of line L granted %0d cycles after cluster 3's acknowledge, bound %0d",
+                       grant_cycle_of[{3'd5, line}] - ack_at, DISABLED_GRANT_CYCLES));
+      end
+      $display("disabled acknowledge: invalidate of cluster 3 at %0d, acknowledge presented at %0d, taken at %0d, grant exclusive to cluster 5 at %0d",
+               invalidate_cycle_of[{3'd3, line}], ack_at, logged(3, line, 2) ? inv_ack_cycle_of[{3'd3, line}] : 0,
+               logged(5, line, 0) ? grant_cycle_of[{3'd5, line}] : 0);
+    end
+    set_control(8'hFF);
+    drain(600, "disabled acknowledge: store after the tile is enabled again");
+    inv_ack_port[3] = -1;
+
+    // acknowledge channels closed through a BIST run, with cluster 3 disabled
+    set_control(8'hF7);
+    wait_cycles(20);
+    tap_reset();
+    bist_control(2'b00);
+    ports_locked = 1'b1;
+    ports_locked_from = 32'hFFFF_FFFF;
+    bist_control(2'b01);
+    ports_locked_from = cycle;
+    start = cycle;
+    while (dma_msg_ready && cycle - start < 200) begin
+      @(negedge clk);
+    end
+    if (dma_msg_ready) begin
+      fail("disabled acknowledge: dma_msg_ready still high 200 cycles after the BIST start, the run did not start");
+    end
+
+    // the acknowledge channels close with the other ports, allowing for their extra register
+    wait_cycles(BIST_ACK_CLOSE_CYCLES);
+    closed_from = cycle;
+    for (int t = 0; t < tile_total; t++) begin
+      send_ack(t, 26'h01B_0100 + 26'(t), ACK_EVICT);
+    end
+    opened = 1'b0;
+    while (cycle < closed_from + 300) begin
+      if (cluster_ack_ready != 0 && !opened) begin
+        fail($sformatf("disabled acknowledge: cluster_ack_ready %b during a BIST run, %0d cycles after dma_msg_ready fell",
+                       cluster_ack_ready, cycle - closed_from + BIST_ACK_CLOSE_CYCLES));
+        opened = 1'b1;
+      end
+      @(negedge clk);
+    end
+    fresh_directory();
+    if (cluster_ack_ready != '1) begin
+      fail($sformatf("disabled acknowledge: cluster_ack_ready %b after the rst_n that ends the BIST run, expected all high", cluster_ack_ready));
+    end
+  endtask
+
 
   // MAIN SEQUENCE
   initial begin
@@ -5694,7 +6167,8 @@ module lsg_tb;
     initial_reset();
     bench_ready = 1'b1;
     if (!(test_name inside {"workload", "arm_race", "replay", "backpressure", "region_table", "directory", "directory_rate",
-                            "bist", "bist_fault", "resets", "registers", "random"})) begin
+                            "bist", "bist_fault", "resets", "registers", "random", "evict_order", "cover_liveness",
+                            "recall_block", "disabled_ack"})) begin
       fail($sformatf("unknown test %0s", test_name));
       test_done = 1'b1;
     end
@@ -5801,6 +6275,38 @@ module lsg_tb;
     end
   end
 
+  initial begin
+    wait (bench_ready);
+    if (test_name == "evict_order") begin
+      test_evict_order();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "cover_liveness") begin
+      test_cover_liveness();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "recall_block") begin
+      test_recall_block();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "disabled_ack") begin
+      test_disabled_ack();
+      test_done = 1'b1;
+    end
+  end
+
   // WATCHDOG
   initial begin
     string name;
@@ -5812,6 +6318,9 @@ module lsg_tb;
       limit = 60000;
     end
     if (name == "resets") begin
+      limit = 45000;
+    end
+    if (name == "cover_liveness") begin
       limit = 45000;
     end
     wait (cycle >= limit);
