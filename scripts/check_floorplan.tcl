@@ -56,7 +56,7 @@ switch $block {
     foreach pattern {cluster_req_* cluster_ack_* local_req_* cluster_rsp_*} {
       lappend pin_sides [list $pattern north]
     }
-    foreach pattern {guard_update_* guard_ack_* dir_req_* dir_rsp_* window_* tile_enable scan_in* scan_out*
+    foreach pattern {guard_update_* guard_ack_* dir_req_* dir_rsp_* window_* tile_enable ports_closed scan_in* scan_out*
                      scan_en test_mode rst_n clk} {
       lappend pin_sides [list $pattern south]
     }

@@ -268,7 +268,7 @@ set crossing [find_timing_paths -path_delay $path_delay -through $boundary -grou
   -endpoint_path_count 1 -sort_by_slack]
 report_crossing "across a tile boundary" tile_boundary $crossing
 
-set spine [get_pins -quiet [lmap port {tile_enable window_* guard_update_* guard_ack_* dir_req_* dir_rsp_*} {
+set spine [get_pins -quiet [lmap port {tile_enable ports_closed window_* guard_update_* guard_ack_* dir_req_* dir_rsp_*} {
   string cat u_tile_*/ $port}]]
 set channels [find_timing_paths -path_delay $path_delay -through $spine -group_path_count 10 \
   -endpoint_path_count 1 -sort_by_slack]

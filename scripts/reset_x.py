@@ -23,7 +23,7 @@ OUTPUT_RESET = {"reg_port_ack": "reg_rst_n", "tdo": "trst_n"}
 
 # Control inputs are held idle, and every other input is left unknown.
 IDLE_INPUTS = {
-    "test_mode": "1'b0", "scan_en": "1'b0", "tms": "1'b1", "tile_enable": "1'b1", "reg_port_req": "1'b0",
+    "test_mode": "1'b0", "scan_en": "1'b0", "tms": "1'b1", "tile_enable": "1'b1", "ports_closed": "1'b0", "reg_port_req": "1'b0",
 }
 IDLE_SUFFIXES = (("_valid", "'0"), ("_credit", "'0"), ("_ready", "'1"))
 

@@ -19,7 +19,7 @@ set_output_delay {*}$outside -min 0 $cluster_outputs
 # Every spine channel is registered at both ends. The top's register and logic take 40% of the
 # period and the crossing of the channel another 20%, so the tile sees 60% of it outside.
 set spine_budget [expr {round(0.6 * 943)}]
-set spine_inputs [get_ports -filter "direction == input" {guard_update_* dir_rsp_* dir_req_credit window_* tile_enable}]
+set spine_inputs [get_ports -filter "direction == input" {guard_update_* dir_rsp_* dir_req_credit window_* tile_enable ports_closed}]
 set spine_outputs [get_ports -filter "direction == output" {guard_ack_* dir_req_* dir_rsp_credit}]
 set_input_delay {*}$outside -max $spine_budget $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs

@@ -68,7 +68,7 @@ foreach pattern {cluster_ack_valid cluster_ack_ready cluster_ack_type cluster_ac
 }
 
 set spine_west {}
-foreach pattern {test_mode scan_en scan_in* scan_out* rst_n tile_enable window_base* window_limit*
+foreach pattern {test_mode scan_en scan_in* scan_out* rst_n tile_enable ports_closed window_base* window_limit*
                  dir_req_valid dir_req_credit dir_req_type* dir_req_source* dir_req_addr*} {
   lappend spine_west {*}[port_bits $pattern]
 }
