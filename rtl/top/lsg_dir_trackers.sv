@@ -350,8 +350,7 @@ module lsg_dir_trackers
   assign rx_process = active & (rx_count != 3'd0);
   assign head_grant = (head_type == FLIT_GRANT_SHARED) | (head_type == FLIT_GRANT_EXCLUSIVE);
   assign head_recall = (head_type == FLIT_RECALL);
-  assign recall_take = rx_process & head_recall & (recall_state == RECALL_IDLE);
-  assign rx_pop = rx_process & (~head_recall | (recall_state == RECALL_IDLE));
+  assign rx_pop = rx_process;
   assign home_grant_exclusive = (head_type == FLIT_GRANT_EXCLUSIVE);
 
   // A grant that names no request tracker waiting for the home is dropped.
@@ -367,21 +366,84 @@ module lsg_dir_trackers
       rx_read <= 2'd0;
       rx_count <= 3'd0;
       rx_valid_q <= 1'b0;
-      noc_rx_credit <= 1'b0;
     end else begin
       rx_write <= rx_write + {1'b0, rx_valid_q};
       rx_read <= rx_read + {1'b0, rx_pop};
       rx_count <= rx_count + {2'b00, rx_valid_q} - {2'b00, rx_pop};
       rx_valid_q <= noc_rx_valid;
-      noc_rx_credit <= rx_pop;
     end
   end
 
-  assign rx_empty = (rx_count == 3'd0) & ~rx_valid_q;
+  // RECALL QUEUE
+  // Every recall leaves the receive buffer at once, so a recall that waits for the kept transaction
+  // never holds the grants behind it. Its credit is returned only when the recall starts, so the
+  // queue, like the buffer, can never hold more flits than the home has credits.
+  localparam int RECALL_DEPTH = NOC_CREDITS;
+
+  logic [1:0]              recall_write;
+  logic [1:0]              recall_read;
+  logic [2:0]              recall_count;
+  logic                    recall_push;
+  logic [RECALL_DEPTH-1:0] recall_entry_write;
+  logic [GRANULE_W-1:0]    queued_line [RECALL_DEPTH];
+  logic [TILES-1:0]        queued_sharers [RECALL_DEPTH];
+  logic [2:0]              credit_due;
+  logic [2:0]              credit_owed;            // earned but not yet returned
+
+  assign recall_push = rx_pop & head_recall;
+  assign recall_take = active & (recall_count != 3'd0) & (recall_state == RECALL_IDLE);
+
+  always_comb begin
+    for (int e = 0; e < RECALL_DEPTH; e++) begin
+      recall_entry_write[e] = recall_push & (recall_write == 2'(e));
+    end
+  end
+
+  for (genvar e = 0; e < RECALL_DEPTH; e++) begin : gen_recall_entry
+    logic                 entry_clk;
+    logic [GRANULE_W-1:0] stored_line;
+    logic [TILES-1:0]     stored_sharers;
+
+    lsg_clock_gate u_gate (
+      .clk(clk),
+      .enable(recall_entry_write[e]),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_line <= head_line;
+      stored_sharers <= head_sharers;
+    end
+
+    assign queued_line[e] = stored_line;
+    assign queued_sharers[e] = stored_sharers;
+  end
+
+  // A grant and a recall start can both earn a credit in one cycle, and the link returns one per cycle.
+  assign credit_due = credit_owed + {2'b00, rx_pop & ~head_recall} + {2'b00, recall_take};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recall_write <= 2'd0;
+      recall_read <= 2'd0;
+      recall_count <= 3'd0;
+      credit_owed <= 3'd0;
+      noc_rx_credit <= 1'b0;
+    end else begin
+      recall_write <= recall_write + {1'b0, recall_push};
+      recall_read <= recall_read + {1'b0, recall_take};
+      recall_count <= recall_count + {2'b00, recall_push} - {2'b00, recall_take};
+      credit_owed <= credit_due - {2'b00, credit_due != 3'd0};
+      noc_rx_credit <= credit_due != 3'd0;
+    end
+  end
+
+  assign rx_empty = (rx_count == 3'd0) & ~rx_valid_q & (recall_count == 3'd0) & (credit_owed == 3'd0);
 
   always_ff @(posedge recall_line_clk) begin
-    recall_line <= head_line;
-    recall_vector <= head_sharers;
+    recall_line <= queued_line[recall_read];
+    recall_vector <= queued_sharers[recall_read];
   end
 
   // NOC TRANSMIT SELECT
