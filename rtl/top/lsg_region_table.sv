@@ -53,6 +53,7 @@ module lsg_region_table
   localparam int UPDATE_W = UPDATE_OP_W + 2 * CHANNEL_W + DESCRIPTOR_W;
   localparam int COUNT_W = $clog2(GUARD_ENTRIES + 1);
   localparam int WAIT_W = CHANNEL_W + 1;
+  localparam int LABEL_BIT = DESCRIPTOR_W + 1;                     // three copies above the parity bit
 
   // INPUT STAGE
   logic                      ready_q;
@@ -90,13 +91,19 @@ module lsg_region_table
   logic                      merge;
   logic [CHANNEL_W-1:0]      successor_channel;
   logic [DESCRIPTOR_W-1:0]   successor_descriptor;
-  logic                      selected_cover_valid;
   logic [GRANULE_W-1:0]      selected_cover_base;
   logic [GRANULE_W-1:0]      selected_cover_limit;
+  logic                      selected_younger_empty;
+  logic [GRANULE_W-1:0]      selected_younger_base;
+  logic [GRANULE_W-1:0]      selected_younger_limit;
+  logic                      selected_label;
+  logic                      start_label;                         // generation written with the descriptor
   logic [GRANULE_W-1:0]      start_base;
   logic [GRANULE_W-1:0]      start_limit;
   logic [GRANULE_W-1:0]      widened_base;
   logic [GRANULE_W-1:0]      widened_limit;
+  logic [GRANULE_W-1:0]      younger_base;
+  logic [GRANULE_W-1:0]      younger_limit;
 
   // ACTION STAGE
   logic                      action_valid;
@@ -114,6 +121,7 @@ module lsg_region_table
   logic                      action_cover;
   logic [2*GRANULE_W-1:0]    action_range;                        // widened cover range
   logic                      action_parity;
+  logic                      action_label;
   logic                      action_start;
   logic                      action_arm;
   logic                      action_clk;
@@ -134,6 +142,12 @@ module lsg_region_table
   logic [TILES-1:0]          cover_valid;                         // range of the queued channels
   logic [GRANULE_W-1:0]      cover_base [TILES];
   logic [GRANULE_W-1:0]      cover_limit [TILES];
+  logic [WAIT_W-1:0]         older_count [TILES];                 // queued channels of the older generation
+  logic [TILES-1:0]          younger_empty;
+  logic [TILES-1:0]          younger_label;
+  logic [GRANULE_W-1:0]      younger_box_base [TILES];
+  logic [GRANULE_W-1:0]      younger_box_limit [TILES];
+  logic [TILES-1:0]          ahead_label;
   logic [TILES-1:0]          update_valid;
   logic [UPDATE_W-1:0]       update_entry [TILES];
 
@@ -305,21 +319,32 @@ module lsg_region_table
     end
   end
 
-  // Cover range widened by a queued START
+  // Cover and younger box widened by a queued START
   always_comb begin
     selected_cover_base = '0;
     selected_cover_limit = '0;
+    selected_younger_base = '0;
+    selected_younger_limit = '0;
     for (int t = 0; t < TILES; t++) begin
       selected_cover_base = selected_cover_base | ({GRANULE_W{decision_tile[t]}} & cover_base[t]);
       selected_cover_limit = selected_cover_limit | ({GRANULE_W{decision_tile[t]}} & cover_limit[t]);
+      selected_younger_base = selected_younger_base | ({GRANULE_W{decision_tile[t]}} & younger_box_base[t]);
+      selected_younger_limit = selected_younger_limit | ({GRANULE_W{decision_tile[t]}} & younger_box_limit[t]);
     end
   end
 
-  assign selected_cover_valid = |(decision_tile & cover_valid);
+  assign selected_younger_empty = |(decision_tile & younger_empty);
+  assign selected_label = |(decision_tile & younger_label);
   assign start_base = decision_descriptor[GRANULE_W +: GRANULE_W];
   assign start_limit = decision_descriptor[0 +: GRANULE_W];
-  assign widened_base = (!selected_cover_valid || start_base < selected_cover_base) ? start_base : selected_cover_base;
-  assign widened_limit = (!selected_cover_valid || start_limit > selected_cover_limit) ? start_limit : selected_cover_limit;
+
+  // A START that queues while no channel of its tile waits opens the older generation on its own
+  // region. A cover left from the channels before it is dropped, since their ARMs are already out.
+  assign start_label = tile_waiting ? selected_label : !selected_label;
+  assign widened_base = (!tile_waiting || start_base < selected_cover_base) ? start_base : selected_cover_base;
+  assign widened_limit = (!tile_waiting || start_limit > selected_cover_limit) ? start_limit : selected_cover_limit;
+  assign younger_base = (selected_younger_empty || start_base < selected_younger_base) ? start_base : selected_younger_base;
+  assign younger_limit = (selected_younger_empty || start_limit > selected_younger_limit) ? start_limit : selected_younger_limit;
 
   // ACTION STAGE
   always_ff @(posedge clk) begin
@@ -366,6 +391,7 @@ module lsg_region_table
     action_cover <= queue_now;
     action_range <= {widened_base, widened_limit};
     action_parity <= decision_parity;
+    action_label <= start_label;
     action_start <= decision_start;
     action_arm <= arm_now;
   end
@@ -387,12 +413,21 @@ module lsg_region_table
     logic loaded;
     logic dropped;
     logic leave;
+    logic older_leave;
+    logic queue_older;
+    logic queue_younger;
+    logic update_free;
     logic uncover;
+    logic narrow;
     logic cover_clk;
     logic [GRANULE_W-1:0] cover_base_q;
     logic [GRANULE_W-1:0] cover_limit_q;
+    logic younger_clk;
+    logic [GRANULE_W-1:0] younger_base_q;
+    logic [GRANULE_W-1:0] younger_limit_q;
     logic ahead_clk;
     logic [DESCRIPTOR_W-1:0] descriptor_q;
+    logic label_q;
     logic [UPDATE_W-1:0] dispatch_entry;
     logic update_load;
     logic update_clk;
@@ -423,10 +458,19 @@ module lsg_region_table
     assign give_back = !waiting[t] && reserved_available[t] && !on_tile;
 
     assign leave = merge_here || dispatch[t] || dropped;
+    assign older_leave = leave && (ahead_label[t] != younger_label[t]);
+    assign queue_older = queue_here && !waiting[t];
+    assign queue_younger = queue_here && waiting[t];
+    assign younger_empty[t] = waiting_count[t] == older_count[t];
 
-    // UNCOVER takes only a cycle in which the update register loads nothing else, so it follows the
-    // ARM of the last queued channel. A START that queues in that cycle keeps and widens the range.
-    assign uncover = cover_valid[t] && !waiting[t] && !queue_here && !(action_push && action_tile[t]) && !dispatch[t];
+    // UNCOVER and the narrowing COVER take only a cycle in which the update register loads nothing
+    // else, so they follow the ARM of the last channel of the older generation.
+    assign update_free = !(action_push && action_tile[t]) && !dispatch[t];
+    assign uncover = cover_valid[t] && !waiting[t] && !queue_here && update_free;
+
+    // Once the older generation has no channel left, the younger one takes its place and the cover
+    // shrinks to the younger box. Waiting for a quiet cycle keeps both counts exact at the swap.
+    assign narrow = older_count[t] == '0 && waiting[t] && !queue_here && !merge_here && !dropped && update_free;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -436,6 +480,8 @@ module lsg_region_table
         ahead_busy[t] <= 1'b0;
         ahead_ready[t] <= 1'b0;
         cover_valid[t] <= 1'b0;
+        older_count[t] <= '0;
+        younger_label[t] <= 1'b0;
       end else begin
         if (release_here || give_back) begin
           free_count[t] <= free_count[t] + 1'b1;
@@ -472,24 +518,49 @@ module lsg_region_table
         end else if (uncover) begin
           cover_valid[t] <= 1'b0;
         end
+
+        if (narrow) begin
+          older_count[t] <= waiting_count[t];
+          younger_label[t] <= !younger_label[t];
+        end else if (queue_older) begin
+          older_count[t] <= older_count[t] + 1'b1;
+        end else if (older_leave) begin
+          older_count[t] <= older_count[t] - 1'b1;
+        end
       end
     end
 
     // Cover range
     lsg_clock_gate u_cover_gate (
       .clk(clk),
-      .enable(queue_here),
+      .enable(queue_here || narrow),
       .scan_en(scan_en),
       .gated_clk(cover_clk)
     );
 
     always_ff @(posedge cover_clk) begin
-      cover_base_q <= widened_base;
-      cover_limit_q <= widened_limit;
+      cover_base_q <= narrow ? younger_base_q : widened_base;
+      cover_limit_q <= narrow ? younger_limit_q : widened_limit;
     end
 
     assign cover_base[t] = cover_base_q;
     assign cover_limit[t] = cover_limit_q;
+
+    // Younger generation box
+    lsg_clock_gate u_younger_gate (
+      .clk(clk),
+      .enable(queue_younger),
+      .scan_en(scan_en),
+      .gated_clk(younger_clk)
+    );
+
+    always_ff @(posedge younger_clk) begin
+      younger_base_q <= younger_base;
+      younger_limit_q <= younger_limit;
+    end
+
+    assign younger_box_base[t] = younger_base_q;
+    assign younger_box_limit[t] = younger_limit_q;
 
     always_ff @(posedge clk) begin
       if (pick_grant[t]) begin
@@ -505,11 +576,17 @@ module lsg_region_table
       .gated_clk(ahead_clk)
     );
 
+    // The label is stored three times and read by majority, so a single-bit error that drops the
+    // descriptor still counts the channel in its own generation.
     always_ff @(posedge ahead_clk) begin
       descriptor_q <= return_data[DESCRIPTOR_W-1:0];
+      label_q <= (return_data[LABEL_BIT] && return_data[LABEL_BIT+1])
+               || (return_data[LABEL_BIT] && return_data[LABEL_BIT+2])
+               || (return_data[LABEL_BIT+1] && return_data[LABEL_BIT+2]);
     end
 
     assign ahead_descriptor[t] = descriptor_q;
+    assign ahead_label[t] = label_q;
 
     lsg_rt_scanner u_scanner (
       .clk(clk),
@@ -524,9 +601,18 @@ module lsg_region_table
     assign pick_request[t] = scan_found[t] && !ahead_busy[t] && !bank_busy[scan_channel[t][0]];
 
     // Guard-update bus
-    // UNCOVER carries no fields, so it shares the read-ahead entry and changes only the op.
-    assign dispatch_entry = {dispatch[t] ? UPDATE_ARM : UPDATE_UNCOVER, {CHANNEL_W{1'b0}}, ahead_channel[t], descriptor_q};
-    assign update_load = (action_push && action_tile[t]) || dispatch[t] || uncover;
+    // UNCOVER carries no fields and the narrowing COVER only the younger box, so both share the
+    // read-ahead entry.
+    always_comb begin
+      if (dispatch[t]) begin
+        dispatch_entry = {UPDATE_ARM, {CHANNEL_W{1'b0}}, ahead_channel[t], descriptor_q};
+      end else begin
+        dispatch_entry = {narrow ? UPDATE_COVER : UPDATE_UNCOVER, {CHANNEL_W{1'b0}}, ahead_channel[t],
+                          descriptor_q[DESCRIPTOR_W-1], younger_base_q, younger_limit_q};
+      end
+    end
+
+    assign update_load = (action_push && action_tile[t]) || dispatch[t] || uncover || narrow;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -652,7 +738,7 @@ module lsg_region_table
   assign bank_read[1] = read_valid && read_channel[0];
   assign write_addr = action_channel[DMA_CHANNEL_W-1:1];
   assign read_addr = read_channel[DMA_CHANNEL_W-1:1];
-  assign write_data = {{(64-DESCRIPTOR_W-1){1'b0}}, action_parity, action_descriptor};
+  assign write_data = {{(64-LABEL_BIT-3){1'b0}}, {3{action_label}}, action_parity ^ action_label, action_descriptor};
 
   lsg_sram_256x64 u_bank_0 (
     .clk(clk),
