@@ -5199,8 +5199,9 @@ module lsg_tb;
   // QUEUED CHANNELS UNDER COVER
   // Every guard entry of tile 0 is armed, so two further STARTs queue. A queued channel's region stalls
   // loads and stores at once, and a second queued region widens the cover over the gap between the two.
-  // The cover stays while either channel is queued and is removed after the last one is armed, which
-  // lets the load parked in the gap pass. The accesses to region R pass after R's own DONE.
+  // The first queued channel forms the older generation: once it is armed the cover narrows to the
+  // second region, and once the last one is armed the cover is removed. Either lets the load parked in
+  // the gap pass. The accesses to region R pass after R's own DONE.
   task automatic case_cover_of_queued_channels();
     int tile;
     int first;
@@ -5245,7 +5246,8 @@ module lsg_tb;
     check_parked(tile, 2, 1, "cover widened by a second queued channel: load between the two regions");
     check_parked(tile, 3, 0, "cover widened by a second queued channel: load above both regions");
 
-    // the first freed entry arms one queued channel, and the cover stays for the other
+    // the first freed entry arms one queued channel; the cover narrows to the other region if the
+    // older generation's channel was armed, and stays otherwise
     dma_done(channel_id(tile, 0));
     start = cycle;
     while (channel_state[first] != CHANNEL_ARMED && channel_state[second] != CHANNEL_ARMED && cycle - start < 200) begin
@@ -5256,23 +5258,25 @@ module lsg_tb;
     end
     later = channel_state[first] == CHANNEL_ARMED ? second : first;
     wait_cycles(30);
-    check_parked(tile, 2, 1, "one of two queued channels armed: load between the two regions");
+    check_parked(tile, 2, later == second ? 0 : 1, "one of two queued channels armed: load between the two regions");
     check_parked(tile, 0, 1, "one of two queued channels armed: load to R");
     check_parked(tile, 1, 1, "one of two queued channels armed: store to R");
 
     // the second freed entry arms the last queued channel, and the cover is removed
     dma_done(channel_id(tile, 1));
     wait_armed(later, 200);
-    start = cycle;
-    while ((expected_local[tile * PORTS + 2].size() != 0 || presenting[tile * PORTS + 2]) && cycle - start < 40) begin
-      @(negedge clk);
-    end
-    if (expected_local[tile * PORTS + 2].size() != 0 || presenting[tile * PORTS + 2]) begin
-      fail($sformatf("cover of queued channels: the load between the two regions still waits 40 cycles after channel %h, the last one queued, was ARMED",
-                     later));
-    end else if (last_local_cycle[tile * PORTS + 2] <= channel_done_cycle[channel_id(tile, 1)]) begin
-      fail($sformatf("cover of queued channels: the load between the two regions reached the local store at cycle %0d, before the DONE at %0d that armed the last queued channel",
-                     last_local_cycle[tile * PORTS + 2], channel_done_cycle[channel_id(tile, 1)]));
+    if (later == first) begin
+      start = cycle;
+      while ((expected_local[tile * PORTS + 2].size() != 0 || presenting[tile * PORTS + 2]) && cycle - start < 40) begin
+        @(negedge clk);
+      end
+      if (expected_local[tile * PORTS + 2].size() != 0 || presenting[tile * PORTS + 2]) begin
+        fail($sformatf("cover of queued channels: the load between the two regions still waits 40 cycles after channel %h, the last one queued, was ARMED",
+                       later));
+      end else if (last_local_cycle[tile * PORTS + 2] <= channel_done_cycle[channel_id(tile, 1)]) begin
+        fail($sformatf("cover of queued channels: the load between the two regions reached the local store at cycle %0d, before the DONE at %0d that armed the last queued channel",
+                       last_local_cycle[tile * PORTS + 2], channel_done_cycle[channel_id(tile, 1)]));
+      end
     end
     check_parked(tile, 0, 1, "both queued channels armed: load to R");
     check_parked(tile, 1, 1, "both queued channels armed: store to R");
