@@ -75,7 +75,8 @@ Bench runs are named by their ``+test`` argument.
      - high
      - A way with an open transaction is never a victim, and a miss to a set
        whose four ways are busy gets retry.
-       One tracker is kept for recalls.
+       One tracker is kept for recalls, and a recall leaves the receive buffer
+       at once for a recall queue.
      - bench ``directory`` (addresses 0x0000_0940, 0x0000_4940,
        0x0000_8940, 0x0000_C940, 0x0001_0940, and a recall with every
        tracker busy), directory pipeline model
@@ -150,8 +151,10 @@ again after any fix.
        which can be long after the START.
      - high
      - The tile holds a cover register.
-       A queued START widens it to hold its region (COVER), and it is cleared
-       once no channel of the tile is queued (UNCOVER, counted as a release).
+       A queued START widens it to hold its region (COVER). It is narrowed to
+       the younger generation's box once the older generation is armed, and
+       cleared once no channel of the tile is queued (COVER and UNCOVER, both
+       counted as a release).
      - bench ``region_table`` (queued region covered, widened, removed and
        replayed) and a bench-wide check that no access taken after a START
        reaches the local store before that channel's ARMED; failed before the
@@ -509,6 +512,57 @@ text alone, by a reviewer with no part in them, who ran nothing.
    * - R45
      - The flow SDC's comment on the limit carries a run history.
      - low
-     - Open. Shortened with the next change that rebuilds the top from its
-       placement, since any edit to the SDC restarts every stage.
-     - open
+     - Shortened to its reason with the reset capture mode, which rebuilds
+       every stage anyway.
+     - ``constraints/lsg_top/flow.sdc``
+   * - R46
+     - Cluster 0 evicts line L on port 0 while that port's stages hold for a
+       full output buffer, then loads L on port 1. The load reaches the
+       directory first and is granted as a hit, and the late evict clears
+       cluster 0. A store of cluster 1 is then granted exclusive while
+       cluster 0 holds L. The same holds with the evict on the acknowledge
+       channel.
+     - high
+     - A load or store leaves T3 for the redirect FIFO or the replay queue only
+       after every evict that another port or the acknowledge channel held at
+       its T0 has entered the FIFO (Guard tile, Order and replay).
+     - bench ``evict_order`` (port and acknowledge-channel rounds); failed
+       before the fix
+   * - R47
+     - A tile's DMA queue never empties, so its cover is only widened and
+       never removed, and a load in no pending region but inside the cover
+       stays parked for as long as the DMA engine keeps a channel queued.
+     - high
+     - Two cover generations per tile; the cover narrows to the younger
+       generation's box once the older one is armed (Region table). An access
+       between regions queued on both sides of it in every generation still
+       waits.
+     - bench ``cover_liveness`` (150 transfers with one channel always
+       queued) and ``region_table``; failed before the fix
+   * - R48
+     - A recall waits for a cluster that answers invalidates on a held
+       request port, or holds ``cluster_rsp_ready`` low. A second recall at
+       the head of the receive buffer is not taken, and the home's grants to
+       every cluster wait behind it.
+     - high
+     - Recalls leave the receive buffer at once for a recall queue of four
+       entries, whose credits are returned as each recall starts (Fallback
+       directory).
+     - bench ``recall_block`` (both inputs); failed before the fix
+   * - R49
+     - CONTROL disables cluster 3 while it shares a line. Its acknowledge
+       channel closes with its request ports, so it cannot answer the
+       invalidate of another cluster's store, which waits until the cluster
+       is enabled again.
+     - high
+     - The acknowledge channel follows the BIST lockout (``ports_closed``),
+       not the CONTROL bit.
+     - bench ``disabled_ack`` (and the channel held closed during BIST);
+       failed before the fix
+   * - R50
+     - Capture holds every reset inactive, so no scan pattern can test the
+       reset nets, the synchronizers' bypass muxes or the flops' reset terms.
+     - medium
+     - A capture mode at the shift period, ``reset_capture``, times the
+       resets as test inputs; at-speed capture keeps them held (Test).
+     - sign-off slack, sdc and crossings in ``reset_capture``

@@ -226,8 +226,14 @@ The acknowledge channel (``cluster_ack_``) is therefore the cluster's path for
 evict and invalidate acknowledge.
 It waits only for the tile's redirect FIFO, which the directory always drains,
 and never for a port's pipeline, replay queue or order.
+Its ready is low only in reset, from the start of a BIST run until the next
+``rst_n``, and while its input register is full, so a cluster that CONTROL
+disables can still acknowledge.
 Its requests and those of the ports enter the FIFO in an order that is free,
 and neither can starve the other.
+A load or store that the tile takes after an evict, on whichever port or
+channel the evict was taken, reaches the directory after that evict, so a
+cluster may ask for a line again on any port once its evict has been taken.
 
 An access is decided against the guard entries as they stood in one cycle of
 its passage through the tile.
@@ -307,11 +313,12 @@ Channels 0 to 63 of each tile belong to that tile's cluster.
 START arms the channel's region in the tile when the tile has a free guard
 entry, and otherwise queues the channel.
 A queued channel's region is guarded from its START as well.
-The tile keeps one cover range, the smallest range that holds the region of
-every channel queued since the tile last had none queued, and stalls loads and
-stores in it as in an inbound region.
-The cover is removed once no channel of the tile is queued, after the last one
-has been armed, and its removal counts as a release.
+The tile keeps one cover range that holds the region of every queued channel,
+and stalls loads and stores in it as in an inbound region.
+The cover is narrowed once every channel that was queued when it was last
+narrowed or set has been armed, to the smallest range that holds the regions
+queued since, and it is removed once no channel of the tile is queued.
+Every change of the cover counts as a release.
 A START's own update (ARM or COVER) reaches the tile in cycle 4, counted from
 the cycle in which the message is taken, so an access that the tile takes
 before then is decided without the new region, and one that it takes from
@@ -374,8 +381,9 @@ second register at the NoC edge, and a returned credit can be spent from the
 second cycle after ``noc_tx_credit`` is high.
 A received flit is registered at the NoC edge as well and enters the receive
 buffer one cycle after ``noc_rx_valid``.
-Its credit is returned when the directory takes it from the buffer, and the
-home may spend it from the cycle after ``noc_rx_credit`` is high.
+The credit of a grant is returned when the directory takes it from the
+buffer, and the credit of a recall when the recall starts.
+The home may spend a credit from the cycle after ``noc_rx_credit`` is high.
 
 .. list-table:: Flit fields
    :header-rows: 1
@@ -425,6 +433,9 @@ The home answers every request flit with exactly one grant of its transaction
 ID, and a request exclusive with grant exclusive.
 It may send a recall at any time, and the directory answers every recall with
 recall done once every cluster that the recall invalidates has acknowledged.
+Recalls are answered one at a time, in the order received, and a grant may be
+taken before an earlier recall starts, so the home must not grant a line
+while its recall of that line is unanswered.
 An evict flit hands the clusters of its sharer vector to the home, which still
 counts them as holders of the line.
 Before the home grants that line to the block again, it must recall it, naming
@@ -462,7 +473,8 @@ high.
      - read, write
      - 0x0000_00FF
      - [7:0] tile enable, one bit per cluster.
-       A disabled tile accepts no cluster access.
+       A disabled cluster's request ports take nothing, and its acknowledge
+       channel stays open, so that it can answer every invalidate.
    * - 0x0008
      - ERROR_STATUS
      - read, write 1 to clear
@@ -582,7 +594,13 @@ Every one is driven from a register and received into a register.
    * - ``tile_enable``
      - 1
      - in
-     - CONTROL bit of the cluster, low during BIST and after it
+     - CONTROL bit of the cluster, low during BIST and after it, closes the
+       request ports
+   * - ``ports_closed``
+     - 1
+     - in
+     - high from the start of a BIST run until ``rst_n``, closes the
+       acknowledge channel too
    * - ``window_base``, ``window_limit``
      - 26 each
      - in
@@ -665,7 +683,9 @@ Where requests meet
        set whose four ways all belong to open transactions
      - Retry. Evict and invalidate acknowledge are never retried.
    * - A recall and requests from the tiles
-     - A recall is always taken, on its own transaction slot.
+     - A recall is always taken, into the recall queue, and runs on its own
+       transaction slot after the recalls before it. The flits behind it are
+       taken at once.
    * - Register access during a core reset
      - The acknowledge waits until the core has left reset.
        An access that completed just before the reset can still be

@@ -224,6 +224,24 @@ or store waiting in its skid register, accepts nothing more until a release.
 When every port of a cluster is in that state, only the acknowledge channel
 can answer an invalidate, which is why it exists.
 
+An evict can wait in its port behind a local access while the output buffer
+is full, or in the acknowledge channel for its turn at the FIFO.
+A later load or store of the same line must not reach the directory first,
+because the directory would then grant it and clear the cluster with the late
+evict.
+So each port keeps, for every access at T0 to T3, the number of evicts that
+each other port and the acknowledge channel held when the access entered T0,
+and counts them down as they enter the FIFO.
+A load or store leaves T3 for the redirect FIFO or the replay queue only when
+every count is zero.
+A replay counts none, because it waited before it parked.
+Every wait is for an evict taken earlier, which waits only for the local
+store, the FIFO or older accesses of its own port, so the wait always ends.
+The counts cost 195 flops and about 1,000 cells in the tile.
+The acknowledge channel's ready follows the BIST lockout (``ports_closed``)
+and not the CONTROL bit, so a disabled cluster can still acknowledge an
+invalidate.
+
 Guard updates and acknowledge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -234,8 +252,9 @@ RELEASE frees the entry that holds its channel.
 RELEASE-ARM frees that entry and arms the next channel in it.
 COVER sets the cover register to the range that it carries, and UNCOVER
 clears it.
-UNCOVER counts as a release for the replay queues, and COVER has no
-acknowledge.
+COVER and UNCOVER both count as a release for the replay queues, so an access
+parked by a cover that narrows is decided again.
+COVER has no acknowledge.
 The top never sends an ARM to a tile without a free entry.
 
 ``guard_ack`` for an armed channel is a one-cycle pulse, sent once every
@@ -293,19 +312,31 @@ are kept in flops.
   The plan's queue of four updates per tile never held more than two in the
   bench, and the single register saves about 1,000 cells.
 - ARMED for a channel is returned only after the tile's ``guard_ack``.
-- A START that queues its channel widens the tile's cover range to hold the
-  new region and sends COVER with the new range as its own update, so a queued
+- The queued channels of a tile form two generations.
+  A START that queues while the tile has no queued channel opens the older
+  generation, and the cover is set to its region.
+  A START that queues while channels are queued joins the younger generation
+  and widens the younger box and the cover to hold its region.
+  Either START sends COVER with the new cover as its own update, so a queued
   region is guarded from its START.
-  The range is only widened, never narrowed, while a channel of the tile is
-  queued.
-- Once the tile has no queued channel (its last one armed, or dropped for
-  parity), UNCOVER is sent in a cycle in which the tile's update register is
-  free, and the range is cleared.
-  Every other update of the tile goes first, so UNCOVER follows the ARM or
-  RELEASE-ARM of the last queued channel.
-  Accesses in the range but outside every pending region therefore wait, at
-  worst until the tile's queue empties; this is the price of one register
-  against a search over 64 descriptors.
+- Each descriptor carries its channel's generation as three copies of a label
+  bit above the parity bit, read back by majority with the read-ahead
+  descriptor, so the generation costs no flops per channel.
+- Once no channel of the older generation is queued (each armed, or dropped
+  for parity), the younger generation becomes the older one, and COVER
+  narrows the cover to the younger box.
+  Once the tile has no queued channel, UNCOVER is sent and the range is
+  cleared.
+  Both take a cycle in which the tile's update register is free and no START,
+  RELEASE-ARM or parity drop of the tile is decided, so they follow the ARM or
+  RELEASE-ARM of the last channel of the older generation and never delay an
+  ARM.
+- An access in the cover but outside every pending region waits until a
+  narrowing leaves it outside the cover.
+  The search arms every channel of the older generation within 64 DONEs of
+  the tile, one lap.
+  Because the cover is a box, an access still waits for as long as the DMA
+  engine queues regions on both sides of it in every generation.
 - A START write and a read-ahead in the same bank cannot share a cycle, so the
   read-ahead waits.
   This keeps one region update per cycle.
@@ -438,8 +469,14 @@ A way that fails its parity check is treated as invalid, reported, and
 rewritten when a miss allocates it.
 
 Up to eight transactions are open at once, one of them kept for recalls from
-the home directory, so a recall can always be taken and never blocks
-``noc_rx_``.
+the home directory.
+A recall leaves the receive buffer at once for a recall queue of four entries,
+and starts on the kept transaction once the recalls before it are answered, so
+it never blocks ``noc_rx_`` or the grants behind it.
+Its credit is returned when it starts, so the buffer and the queue never hold
+more than the four flits that the home has credits for.
+A recall that waits on a slow cluster delays the recalls after it, and once
+four recalls wait behind it the home has no credit left for a grant.
 A recall invalidates every cluster that its flit names, because the home
 still counts a cluster that an eviction flit handed back to it, and, when the
 line is present, the line's sharers as well.
@@ -942,8 +979,8 @@ The period is split into 40% (377 ps) for the top's register and logic, 20%
 levels, and 40% inside the tile.
 The tile is therefore constrained with 566 ps of input and output delay on
 its spine ports (``guard_update_``, ``guard_ack_``, ``dir_req_``,
-``dir_rsp_``, ``window_``, ``tile_enable``, the scan and test ports and
-``rst_n``), and with the top's 400 ps on its cluster ports.
+``dir_rsp_``, ``window_``, ``tile_enable``, ``ports_closed``, the scan and
+test ports and ``rst_n``), and with the top's 400 ps on its cluster ports.
 Every port at the cluster, DMA and NoC edges is registered on the block's
 side, so a 400 ps budget leaves 943 - 400 - 28 = 515 ps, less the derate, for
 the wire and the register's setup.
