@@ -63,11 +63,7 @@
       "+test=bist_fault +sram_fault_macro=fakeram7_256x34 +sram_fault_path=u_directory +sram_fault_addr=37 +sram_fault_bit=21 +sram_fault_value=1 +fault_macros=3c",
       "+test=resets +seed=3",
       "+test=registers",
-      "+test=random +seed=1",
-      "+test=evict_order",
-      "+test=cover_liveness",
-      "+test=recall_block",
-      "+test=disabled_ack"
+      "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6182,7 +6182,9 @@ module lsg_tb;
   end
 
   // TESTS
-  // Each test runs in its own process, which keeps the compiled bench small.
+  // Each test runs in its own process, which keeps the compiled bench small. The sign-off bench takes
+  // at most twelve runs, so the region table, directory and register runs go on with the cover, the
+  // evict and recall, and the disabled-cluster tests after a core reset.
   initial begin
     wait (bench_ready);
     if (test_name == "workload") begin
@@ -6219,6 +6221,8 @@ module lsg_tb;
     wait (bench_ready);
     if (test_name == "region_table") begin
       test_region_table();
+      fresh_directory();
+      test_cover_liveness();
       test_done = 1'b1;
     end
   end
@@ -6227,6 +6231,10 @@ module lsg_tb;
     wait (bench_ready);
     if (test_name == "directory") begin
       test_directory();
+      fresh_directory();
+      test_evict_order();
+      fresh_directory();
+      test_recall_block();
       test_done = 1'b1;
     end
   end
@@ -6267,6 +6275,8 @@ module lsg_tb;
     wait (bench_ready);
     if (test_name == "registers") begin
       test_registers();
+      fresh_directory();
+      test_disabled_ack();
       test_done = 1'b1;
     end
   end
@@ -6326,6 +6336,9 @@ module lsg_tb;
     end
     if (name == "cover_liveness") begin
       limit = 45000;
+    end
+    if (name == "region_table" || name == "directory" || name == "registers") begin
+      limit = 80000;
     end
     wait (cycle >= limit);
     fail($sformatf("watchdog: test %0s still running after %0d cycles", name, limit));
