@@ -34,11 +34,20 @@ set_output_delay {*}$outside -max $spine_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESET
-# The raw reset comes from the top across the spine, so it has the spine budget. Its path to the
-# synchronizer is bounded by one core period and has no hold check, because it is asynchronous there.
-# In test mode it passes the synchronizer's bypass and is timed as a spine input.
+# The raw reset comes from the top across the spine, so it has the spine budget. Where it is
+# asynchronous, its path to the synchronizer is bounded by one core period and has no hold check. In
+# test mode it passes the synchronizer's bypass and is timed as a spine input. In reset capture the
+# tester pulses it, and the synchronizer's first stage captures it like any register, so neither
+# exception applies there. The flow keeps the bound and repairs the hold, which serves both.
+if {![info exists reset_mode]} {
+  set reset_mode asynchronous
+}
 set reset_synchronizer [get_cells -hierarchical *reset_sync.u_sync.stage1*]
 set_input_delay {*}$outside -max $spine_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n] -to $reset_synchronizer
-set_false_path -hold -from [get_ports rst_n] -to $reset_synchronizer
+if {$reset_mode ne "test"} {
+  set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n] -to $reset_synchronizer
+}
+if {$reset_mode eq "asynchronous"} {
+  set_false_path -hold -from [get_ports rst_n] -to $reset_synchronizer
+}

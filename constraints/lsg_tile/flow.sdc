@@ -9,13 +9,17 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+set reset_mode bounded
 source constraints/lsg_tile/common.sdc
 
-# TEST CONTROLS
+# TEST CONTROLS AND RESET
 # Scan enable and test mode are held constant in every sign-off mode and only change between
-# patterns, so the flow gives their setup paths ten core cycles and keeps their hold checks.
-set_multicycle_path -setup 10 -from [get_ports {test_mode scan_en}]
-set_multicycle_path -hold 9 -from [get_ports {test_mode scan_en}]
+# patterns. rst_n reaches the registers through the synchronizer's bypass only in test mode, which
+# times it in reset capture at the 10 ns shift period and holds it in at-speed capture. So the flow
+# gives these setup paths ten core cycles and keeps their hold checks. The path from rst_n to the
+# synchronizer keeps its one-period bound, which takes precedence.
+set_multicycle_path -setup 10 -from [get_ports {test_mode scan_en rst_n}]
+set_multicycle_path -hold 9 -from [get_ports {test_mode scan_en rst_n}]
 
 # CLUSTER INPUT MARGIN
 # The top reaches the cluster inputs through a port buffer and its own clock tree, with the tiles

@@ -12,4 +12,5 @@ set_case_analysis 0 [get_ports scan_en]            ;# held low for capture
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+set reset_mode test
 source constraints/lsg_tile/common.sdc
