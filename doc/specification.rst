@@ -1043,6 +1043,9 @@ The resets are timed by mode.
 In the functional modes (``func``, ``bist``) each reset is asynchronous and
 is bounded by one period from its port to its synchronizer and to the tiles'
 ``rst_n`` pins, counted from the clock's source.
+Inside a tile the bound from its ``rst_n`` pin to its synchronizer is the
+tile's share of the period, 943 - 566 = 377 ps, counted from the clock's
+source as well.
 In ``shift`` the tester drives the resets through the synchronizers' bypass,
 with the test inputs' budget, and they are timed to every register and tile
 pin that they reach.

@@ -34,20 +34,22 @@ set_output_delay {*}$outside -max $spine_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESET
-# The raw reset comes from the top across the spine, so it has the spine budget. Where it is
-# asynchronous, its path to the synchronizer is bounded by one core period and has no hold check. In
-# test mode it passes the synchronizer's bypass and is timed as a spine input. In reset capture the
-# tester pulses it, and the synchronizer's first stage captures it like any register, so neither
-# exception applies there. The flow keeps the bound and repairs the hold, which serves both.
+# The raw reset comes from the top across the spine. Where it is asynchronous, its path to the
+# synchronizer is bounded by the tile's share of one core period, 943 - 566 ps, counted from the
+# clock's source, and has no hold check. A budget from the tree's mean arrival would put the whole
+# insertion delay inside that bound (run 31's first global route left 37 ps for the path, with the
+# first stage clocked 51 ps after the reference register). In test mode it passes the synchronizer's
+# bypass and is a spine input, timed to every register that it reaches, and in reset capture the
+# synchronizer's first stage captures it like any register.
 if {![info exists reset_mode]} {
   set reset_mode asynchronous
 }
 set reset_synchronizer [get_cells -hierarchical *reset_sync.u_sync.stage1*]
-set_input_delay {*}$outside -max $spine_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-if {$reset_mode ne "test"} {
-  set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n] -to $reset_synchronizer
-}
 if {$reset_mode eq "asynchronous"} {
+  set_input_delay $spine_budget -clock clk [get_ports rst_n]
+  set_max_delay -ignore_clock_latency 943 -from [get_ports rst_n] -to $reset_synchronizer
   set_false_path -hold -from [get_ports rst_n] -to $reset_synchronizer
+} else {
+  set_input_delay {*}$outside -max $spine_budget [get_ports rst_n]
+  set_input_delay {*}$outside -min 0 [get_ports rst_n]
 }

@@ -9,15 +9,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-set reset_mode bounded
+set reset_mode test
 source constraints/lsg_tile/common.sdc
 
 # TEST CONTROLS AND RESET
 # Scan enable and test mode are held constant in every sign-off mode and only change between
 # patterns. rst_n reaches the registers through the synchronizer's bypass only in test mode, which
-# times it in reset capture at the 10 ns shift period and holds it in at-speed capture. So the flow
-# gives these setup paths ten core cycles and keeps their hold checks. The path from rst_n to the
-# synchronizer keeps its one-period bound, which takes precedence.
+# times it in reset capture at the 10 ns shift period and holds it in at-speed capture, and its
+# functional bound to the synchronizer counts from the clock's source, far looser than the flow's
+# view of it here. So the flow gives these setup paths ten core cycles and keeps their hold checks
+# at the launch edge, which reset capture needs at the synchronizer too.
 set_multicycle_path -setup 10 -from [get_ports {test_mode scan_en rst_n}]
 set_multicycle_path -hold 9 -from [get_ports {test_mode scan_en rst_n}]
 

@@ -11,4 +11,5 @@ set_case_analysis 1 [get_ports scan_en]            ;# held high during scan shif
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+set reset_mode test
 source constraints/lsg_tile/common.sdc
