@@ -365,6 +365,8 @@ module lsg_tb;
   bit tx_credit_hold = 1'b0;              // the home keeps the credits of the flits it receives
   int unsigned recall_bound = 200;
   int rx_credits = NOC_CREDITS;
+  int unsigned home_flits = 0;
+  int unsigned rx_credit_pulses = 0;
   int dut_tx_credits = NOC_CREDITS;
   int tx_credit_returns = 0;
   int unsigned home_requests = 0;
@@ -1278,6 +1280,7 @@ module lsg_tb;
     bit found;
     if (noc_rx_credit) begin
       rx_credits++;
+      rx_credit_pulses++;
       if (rx_credits > NOC_CREDITS) begin
         fail("noc_rx_credit returned more credits than flits were sent");
       end
@@ -1523,6 +1526,7 @@ module lsg_tb;
     end
     if (send) begin
       rx_credits--;
+      home_flits++;
       if (trace_on && flit[120:95] == trace_line) begin
         $display("trace %0d: flit from home type %0d id %0d", cycle + 1, flit[127:124], flit[123:121]);
       end
@@ -2959,6 +2963,7 @@ module lsg_tb;
     case_two_releases_one_queued();
     check_queued_order();
     case_cover_of_queued_channels();
+    case_narrowing_cover_wakes();
   endtask
 
   // DIRECTORY
@@ -5175,6 +5180,78 @@ module lsg_tb;
     end
   endtask
 
+  // C9: the home sends a recall and, on the next flit, a grant while no recall runs, so the grant
+  // leaves the receive buffer in the cycle in which the recall starts and both earn a credit
+  localparam int CREDIT_PAIRS = 5;
+
+  task automatic case_grant_beside_recall_start();
+    logic [25:0] granted [CREDIT_PAIRS];
+    logic [25:0] recalled;
+    logic [25:0] later;
+    int unsigned recall_at;
+    int unsigned start;
+    int unsigned flits_before;
+    int unsigned credits_before;
+
+    for (int k = 0; k < CREDIT_PAIRS; k++) begin
+      granted[k] = 26'h01C_0011 + 26'(k) * 26'h101;
+      home_line_held[granted[k]] = 1'b1;
+      send(k, 0, granule_address(granted[k]), OP_LOAD);
+    end
+    for (int k = 0; k < CREDIT_PAIRS; k++) begin
+      wait_request_flit(granted[k], 300, $sformatf("C9: miss of line G%0d", k));
+    end
+    wait_cycles(home_delay + 10);
+    flits_before = home_flits;
+    credits_before = rx_credit_pulses;
+
+    for (int k = 0; k < CREDIT_PAIRS; k++) begin
+      recalled = 26'h01C_0093 + 26'(k);
+      recall_at = 0;
+      recall_send.push_back(recalled);
+      home_line_held.delete(granted[k]);
+      start = cycle;
+      while (!(grant_flit_cycle_of.exists(granted[k]) && recall_done_cycle_of.exists(recalled) && logged(k, granted[k], 0))
+             && cycle - start < 200) begin
+        if (recall_at == 0 && recall_open_line.size() != 0) begin
+          recall_at = recall_open_cycle[0];
+        end
+        @(negedge clk);
+      end
+      if (!grant_flit_cycle_of.exists(granted[k]) || !recall_done_cycle_of.exists(recalled)) begin
+        fail($sformatf("C9 pair %0d: recall %0s and grant flit %0s 200 cycles later, the home holds %0d of %0d credits",
+                       k, recall_done_cycle_of.exists(recalled) ? "answered" : "not answered",
+                       grant_flit_cycle_of.exists(granted[k]) ? "sent" : "not sent", rx_credits, NOC_CREDITS));
+        return;
+      end
+      if (grant_flit_cycle_of[granted[k]] != recall_at + 1) begin
+        fail($sformatf("C9 pair %0d: grant flit at cycle %0d, not on the flit after the recall at %0d", k,
+                       grant_flit_cycle_of[granted[k]], recall_at));
+      end
+      if (!logged(k, granted[k], 0)) begin
+        fail($sformatf("C9 pair %0d: cluster %0d's load of G%0d not granted 200 cycles after the pair", k, k, k));
+      end
+      wait_cycles(10);
+      if (rx_credits != NOC_CREDITS) begin
+        fail($sformatf("C9 pair %0d: the home holds %0d of %0d credits once the recall and the grant are done", k, rx_credits,
+                       NOC_CREDITS));
+      end
+    end
+
+    if (rx_credit_pulses - credits_before != home_flits - flits_before) begin
+      fail($sformatf("C9: %0d noc_rx_credit pulses for %0d flits from the home", rx_credit_pulses - credits_before,
+                     home_flits - flits_before));
+    end
+    later = 26'h01C_00A7;
+    send(6, 0, granule_address(later), OP_LOAD);
+    drain(400, "C9: a miss after the recall and grant pairs");
+    if (!logged(6, later, 0)) begin
+      fail("C9: a miss after the recall and grant pairs was not granted");
+    end
+    $display("C9: %0d recall and grant pairs, %0d flits from the home, %0d credits returned", CREDIT_PAIRS,
+             home_flits - flits_before, rx_credit_pulses - credits_before);
+  endtask
+
   task automatic test_directory_cases();
     fresh_directory();
     case_ack_past_parked_loads();
@@ -5194,6 +5271,8 @@ module lsg_tb;
     case_store_to_shared_line();
     fresh_directory();
     case_acks_without_port_traffic();
+    fresh_directory();
+    case_grant_beside_recall_start();
   endtask
 
   // QUEUED CHANNELS UNDER COVER
@@ -5306,6 +5385,178 @@ module lsg_tb;
     $display("cover: channels %h and %h queued at cycles %0d and %0d, ARMED at %0d and %0d, DONE at %0d and %0d", first, second,
              channel_start_cycle[first], channel_start_cycle[second], channel_armed_cycle[first], channel_armed_cycle[second],
              channel_done_cycle[first], channel_done_cycle[second]);
+    release_all_channels(2000);
+  endtask
+
+  // NARROWING COVER AS A RELEASE
+  // Tile 1 holds twenty armed channels. Channel P queues below a load and opens the older
+  // generation, channel Q queues above it, and the load parks on the cover. A DONE arms P, and the
+  // cover then narrows to Q's region. No DMA message follows that DONE, so the narrowing COVER is the
+  // last update that the tile receives, and every load between the regions must reach the local
+  // store within NARROW_LEAVE_CYCLES of the DONE.
+  // The parked load is replayed after P's RELEASE-ARM and already meets the narrowed cover. So ports
+  // 1 to 3 take further loads in the gap four to six cycles after the DONE, and the middle one is
+  // decided against the wide cover in the very cycle of the narrowing COVER, which alone wakes it.
+  localparam int NARROW_LEAVE_CYCLES = 200;
+
+  task automatic case_narrowing_cover_wakes();
+    int tile;
+    int index;
+    int older;
+    int younger;
+    int unsigned done_at;
+    logic [25:0] gap;
+
+    tile = 1;
+    index = tile * PORTS;
+    older = channel_id(tile, 40);
+    younger = channel_id(tile, 41);
+    gap = WINDOW_LOW + 26'h200;
+    for (int c = 0; c < GUARD_ENTRIES; c++) begin
+      dma_start(channel_id(tile, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
+    end
+    wait_tile_armed(tile, GUARD_ENTRIES, 500);
+    wait_dma_idle(200);
+    dma_start(older, 1'b1, WINDOW_LOW + 26'h100, WINDOW_LOW + 26'h10F);
+    wait_dma_idle(50);
+    wait_cycles(20);
+    dma_start(younger, 1'b1, WINDOW_LOW + 26'h300, WINDOW_LOW + 26'h30F);
+    wait_dma_idle(50);
+    wait_cycles(COVER_CYCLES);
+    send(tile, 0, granule_address(gap), OP_LOAD);
+    wait_cycles(30);
+    check_parked(tile, 0, 1, "narrowing cover: load between the two queued regions");
+
+    @(negedge clk);
+    done_at = cycle + 2;
+    dma_done(channel_id(tile, 0), done_at);
+    for (int p = 1; p < PORTS; p++) begin
+      send(tile, p, granule_address(gap + 26'(p)), OP_LOAD, done_at + 3 + p);
+    end
+    wait_armed(older, 200);
+    if (channel_done_cycle[channel_id(tile, 0)] != done_at) begin
+      fail($sformatf("narrowing cover: DONE taken at cycle %0d, expected %0d", channel_done_cycle[channel_id(tile, 0)], done_at));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      while ((expected_local[index + p].size() != 0 || presenting[index + p]) && cycle < done_at + NARROW_LEAVE_CYCLES) begin
+        @(negedge clk);
+      end
+      if (expected_local[index + p].size() != 0 || presenting[index + p]) begin
+        fail($sformatf("narrowing cover: load of port %0d.%0d between the queued regions still parked %0d cycles after the DONE at cycle %0d that armed channel %h",
+                       tile, p, cycle - done_at, done_at, older));
+      end
+      $display("narrowing cover: DONE at %0d, channel %h ARMED at %0d, load of port %0d.%0d taken at %0d, at the local store at %0d", done_at, older,
+               channel_armed_cycle[older], tile, p, last_accept_cycle[index + p], last_local_cycle[index + p]);
+    end
+    release_all_channels(2000);
+    drain(200, "narrowing cover");
+  endtask
+
+  // DROPPED CHANNEL OF THE YOUNGER GENERATION
+  // Needs a stuck-at 0 on one label bit (54 to 56) of region table word 92, which holds channel Y,
+  // tile 2's channel 57, in bank 1. After a core reset Y is written with label 1 and fails parity when
+  // it is read ahead, while the majority of its three copies still names its own generation.
+  // Tile 2 holds twenty armed channels. Channel Z queues alone, then A and O, so a DONE that arms Z
+  // makes A and O the older generation. Y starts four cycles after that DONE and joins the new
+  // younger generation early enough to be met by the search ahead of O. The next DONE arms A, and Y
+  // is read ahead and dropped. O is still queued in the older generation, so a load into O's region
+  // must stay parked until O is armed and done.
+  localparam int LABEL_FAULT_ADDR = 92;
+
+  task automatic case_dropped_younger_channel();
+    string macro_name;
+    string path;
+    int unsigned address;
+    int unsigned bit_index;
+    int unsigned value;
+    int tile;
+    int first;                          // Z
+    int second;                         // A
+    int older;                          // O
+    int faulty;                         // Y
+    int unsigned at;
+    logic [31:0] error_status;
+    logic [31:0] error_channel;
+
+    if (!$value$plusargs("sram_fault_macro=%s", macro_name) || macro_name != "fakeram_256x64"
+        || !$value$plusargs("sram_fault_path=%s", path) || path != "u_region_table"
+        || !$value$plusargs("sram_fault_addr=%d", address) || address != LABEL_FAULT_ADDR
+        || !$value$plusargs("sram_fault_bit=%d", bit_index) || !(bit_index inside {[54:56]})
+        || !$value$plusargs("sram_fault_value=%d", value) || value != 0) begin
+      $display("dropped younger channel: not run, the run injects no stuck-at 0 on a label bit of region table word %0d",
+               LABEL_FAULT_ADDR);
+      return;
+    end
+    setup_functional();
+    tile = 2;
+    first = channel_id(tile, 8);
+    second = channel_id(tile, 17);
+    older = channel_id(tile, 12);
+    faulty = channel_id(tile, 57);
+    for (int c = 20; c < 20 + GUARD_ENTRIES; c++) begin
+      dma_start(channel_id(tile, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
+    end
+    wait_tile_armed(tile, GUARD_ENTRIES, 500);
+    wait_dma_idle(200);
+
+    // Z alone, then A and O in the younger generation
+    dma_start(first, 1'b1, WINDOW_LOW + 26'h100, WINDOW_LOW + 26'h10F);
+    wait_dma_idle(50);
+    wait_cycles(20);
+    dma_start(second, 1'b1, WINDOW_LOW + 26'h300, WINDOW_LOW + 26'h30F);
+    wait_dma_idle(50);
+    wait_cycles(20);
+    dma_start(older, 1'b1, WINDOW_LOW + 26'h500, WINDOW_LOW + 26'h50F);
+    wait_dma_idle(50);
+    wait_cycles(COVER_CYCLES);
+    send(tile, 0, granule_address(WINDOW_LOW + 26'h504), OP_LOAD);
+    wait_cycles(30);
+    check_parked(tile, 0, 1, "dropped younger channel: load into O's region");
+
+    // Z armed, A and O older, Y younger
+    @(negedge clk);
+    at = cycle + 2;
+    dma_done(channel_id(tile, 20), at);
+    dma_start(faulty, 1'b1, WINDOW_LOW + 26'h700, WINDOW_LOW + 26'h70F, at + 4);
+    wait_armed(first, 200);
+    if (channel_done_cycle[channel_id(tile, 20)] != at || channel_start_cycle[faulty] != at + 4) begin
+      fail($sformatf("dropped younger channel: DONE taken at %0d and START of Y at %0d, expected %0d and %0d",
+                     channel_done_cycle[channel_id(tile, 20)], channel_start_cycle[faulty], at, at + 4));
+    end
+    wait_cycles(20);
+
+    // Y will be dropped, so the scoreboard takes it back before A's DONE
+    channel_state[faulty] = CHANNEL_FREE;
+    channel_starts[faulty]--;
+    dma_done(channel_id(tile, 21));
+    wait_armed(second, 200);
+    wait_cycles(40);
+    reg_read(REG_ERROR_STATUS, error_status);
+    reg_read(REG_ERROR_CHANNEL, error_channel);
+    if (error_status != 32'h0000_0004 || error_channel != 32'(faulty) || channel_state[older] != CHANNEL_STARTED) begin
+      fail($sformatf("dropped younger channel: Y (%h) not dropped ahead of O, ERROR_STATUS %h ERROR_CHANNEL %h, O %0s",
+                     faulty, error_status, error_channel, channel_state[older] == CHANNEL_STARTED ? "queued" : "armed"));
+    end
+    if (channel_arms[faulty] != 0) begin
+      fail($sformatf("dropped younger channel: channel %h, whose descriptor fails parity, was ARMED", faulty));
+    end
+    check_parked(tile, 0, 1, "dropped younger channel: load into O's region once Y is dropped and O still queued");
+    reg_write(REG_ERROR_STATUS, 32'h0000_001F);
+
+    // O armed, then done
+    dma_done(channel_id(tile, 22));
+    wait_armed(older, 200);
+    wait_cycles(20);
+    check_parked(tile, 0, 1, "dropped younger channel: load into O's region while O is armed");
+    dma_done(older);
+    drain(40, "dropped younger channel: load into O's region after O's DONE");
+    if (last_local_cycle[tile * PORTS] <= channel_done_cycle[older]) begin
+      fail($sformatf("dropped younger channel: load into O's region reached the local store at cycle %0d, before O's DONE at %0d",
+                     last_local_cycle[tile * PORTS], channel_done_cycle[older]));
+    end
+    $display("dropped younger channel: Y started at %0d and dropped, A ARMED at %0d, O ARMED at %0d and done at %0d, load at the local store at %0d",
+             channel_start_cycle[faulty], channel_armed_cycle[second], channel_armed_cycle[older], channel_done_cycle[older],
+             last_local_cycle[tile * PORTS]);
     release_all_channels(2000);
   endtask
 
@@ -5682,6 +5933,10 @@ module lsg_tb;
   // tile, behind port 0's full output buffer or behind evicts of other lines on a full redirect FIFO,
   // while the load may reach the directory first. Once the load is granted, cluster 0 holds L, so
   // cluster 1's later store must invalidate cluster 0 before its grant exclusive.
+  // Two further parts load L where the evict count is easiest to lose. In one the load parks behind
+  // a parked access of port 1 and is replayed after a DONE that comes while the evict still waits.
+  // In the other the load is taken on port 0 while the acknowledge channel holds two evicts, the
+  // second of them the evict of L.
   function automatic logic [25:0] busy_line(int tile, int port);
     return 26'h018_0010 + 26'(tile * PORTS + port);
   endfunction
@@ -5755,6 +6010,10 @@ module lsg_tb;
     int unsigned evict_at;
     logic [25:0] line;
     logic [25:0] filler;
+    logic [25:0] region;
+    int channel;
+    int two_held_rounds;
+    bit two_held;
     string what;
 
     setup_functional();
@@ -5802,6 +6061,72 @@ module lsg_tb;
       wait_evict_taken(line, 300, what, evict_at);
       send(0, 1, granule_address(line), OP_LOAD, evict_at + 2);
       check_store_after_reload(line, evict_at, what);
+    end
+
+    // evict held on port 0 while the load of L parks on port 1
+    line = 26'h019_0445;
+    what = "evict order through a parked load";
+    channel = channel_id(0, 0);
+    region = WINDOW_LOW + 26'h40;
+    send(0, 0, granule_address(line), OP_LOAD);
+    drain(400, $sformatf("%0s: line L shared by cluster 0", what));
+    dma_start(channel, 1'b1, region, region + 26'h3);
+    wait_armed(channel, 300);
+    send(0, 1, granule_address(region), OP_LOAD);
+    wait_cycles(20);
+    check_parked(0, 1, 1, $sformatf("%0s: load on the inbound region", what));
+    local_low_from[0] = 0;
+    local_low_until[0] = 32'hFFFF_FFFF;
+    for (int k = 0; k < 4; k++) begin
+      send(0, 0, granule_address(WINDOW_LOW + 26'(k)), OP_LOAD);
+    end
+    wait_cycles(20);
+    grant_cycle_of.delete({3'd0, line});
+    invalidate_cycle_of.delete({3'd0, line});
+    send(0, 0, granule_address(line), OP_EVICT);
+    wait_evict_taken(line, 100, what, evict_at);
+    local_low_until[0] = evict_at + 60;
+    send(0, 1, granule_address(line), OP_LOAD, evict_at + 2);
+    dma_done(channel, evict_at + 12);
+    check_store_after_reload(line, evict_at, what);
+
+    // two evicts on the acknowledge channel, the second of L, as the load of L enters port 0
+    two_held_rounds = 0;
+    for (int round = 0; round < 4; round++) begin
+      line = 26'h019_0655 + 26'(round) * 26'h104;
+      what = $sformatf("evict order on the acknowledge channel, load on port 0, %0d evicts ahead", 6 + round * 3);
+      send(0, 0, granule_address(line), OP_LOAD);
+      for (int f = 0; f < 6 + round * 3; f++) begin
+        send(0, 1 + f % 3, granule_address(line + 26'h20 + 26'(f)), OP_LOAD);
+      end
+      drain(800, $sformatf("%0s: lines of cluster 0", what));
+      keep_directory_busy(12);
+      wait_cycles(12);
+      grant_cycle_of.delete({3'd0, line});
+      invalidate_cycle_of.delete({3'd0, line});
+      for (int f = 0; f < 6 + round * 3; f++) begin
+        send_ack(0, line + 26'h20 + 26'(f), ACK_EVICT);
+      end
+      send_ack(0, line, ACK_EVICT);
+      wait_evict_taken(line, 300, what, evict_at);
+      send(0, 0, granule_address(line), OP_LOAD, evict_at + 2);
+
+      // A low cluster_ack_ready means a full skid register, so both evicts are still held.
+      two_held = 1'b1;
+      while (last_accept_cycle[0] < evict_at + 2 && cycle < evict_at + 100) begin
+        two_held = two_held && !cluster_ack_ready[0];
+        @(negedge clk);
+      end
+      two_held = two_held && !cluster_ack_ready[0];
+      if (two_held) begin
+        two_held_rounds++;
+      end
+      $display("%0s: load of L taken at %0d with the acknowledge channel %0s", what, last_accept_cycle[0],
+               two_held ? "holding two evicts" : "no longer full");
+      check_store_after_reload(line, evict_at, what);
+    end
+    if (two_held_rounds == 0) begin
+      fail("evict order on the acknowledge channel, load on port 0: in no round was the load taken while the channel held two evicts");
     end
   endtask
 
@@ -6183,8 +6508,8 @@ module lsg_tb;
 
   // TESTS
   // Each test runs in its own process, which keeps the compiled bench small. The sign-off bench takes
-  // at most twelve runs, so the region table, directory and register runs go on with the cover, the
-  // evict and recall, and the disabled-cluster tests after a core reset.
+  // at most twelve runs, so the region table, directory and register runs go on with the dropped
+  // channel and cover, the evict and recall, and the disabled-cluster tests after a core reset.
   initial begin
     wait (bench_ready);
     if (test_name == "workload") begin
@@ -6222,6 +6547,7 @@ module lsg_tb;
     if (test_name == "region_table") begin
       test_region_table();
       fresh_directory();
+      case_dropped_younger_channel();
       test_cover_liveness();
       test_done = 1'b1;
     end
