@@ -34,7 +34,7 @@
       "+test=arm_race",
       "+test=replay",
       "+test=backpressure",
-      "+test=region_table",
+      "+test=region_table +sram_fault_macro=fakeram_256x64 +sram_fault_path=u_region_table +sram_fault_addr=92 +sram_fault_bit=54 +sram_fault_value=0",
       "+test=directory",
       "+test=directory_rate",
       "+test=bist +sram_fault_macro=fakeram_256x64 +sram_fault_path=u_region_table +sram_fault_addr=200 +sram_fault_bit=45 +sram_fault_value=0 +fault_macros=03",
