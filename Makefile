@@ -34,7 +34,7 @@ place: floorplan
 	  $(OPENROAD) flow/place.tcl
 
 cts: place
-	@$(STAGE) $(OUT)/4_cts.odb $(OUT)/3_place.odb $(VIEWS) flow/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/clock_arrival.tcl flow/$(BLOCK)/lockup_clocks.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
+	@$(STAGE) $(OUT)/4_cts.odb $(OUT)/3_place.odb $(VIEWS) flow/cts.tcl flow/$(BLOCK)/clock.tcl $(wildcard flow/$(BLOCK)/clock_arrival.tcl flow/$(BLOCK)/lockup_clocks.tcl flow/$(BLOCK)/leaf_split.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
 	  $(OPENROAD) flow/cts.tcl
 
 grt: cts

@@ -663,15 +663,24 @@ order:
   registers (runs 11 to 15).
 - The register tree is one call of the tree builder over ``clk``,
   ``reg_clk``, ``tck`` and every gated net.
-  Its root is a BUFx12, and its leaves span at most 25 um and drive at most
-  16 sinks from a BUFx8 or BUFx12.
+  Its root is a BUFx12, and its leaves are asked to span at most 25 um and
+  drive at most 16 sinks from a BUFx8 or BUFx12.
   No dummy loads are used.
+- The builder does not always keep to that span, and it can put the last
+  buffer of a branch far from its registers (run 31's trial tree: leaves of
+  up to 67 um, and ``reg_clk`` buffers 65 to 81 um from the register port's
+  flops, with up to 103 ps of clock slew at TT on the estimate).
+  So the driver of every clock net that drives only registers and reaches
+  more than 30 um moves to the centre of its registers, and where they
+  spread over more than 20 um a copy of it, fed from the same input, takes
+  each further group.
+  The number of stages does not change.
 - A register whose load enable comes from an input port within the cycle
   loads by enable, not through a clock gate, because a gate's clock comes its
   subtree early. The region table's DMA input registers are such registers.
 - Each clock gate then hangs on the net that feeds its nearest leaf buffer.
-  The gates that share such a net are fed together through one buffer at
-  their centre.
+  The gates that share such a net are fed through one buffer for each group
+  of at most eight gates within 20 um, at the group's centre.
   A gate and its own subtree take about as long as a leaf buffer and its net,
   so the gated registers come with the registers of the leaves around them.
   A copy that the tree builder makes of a gate takes the gate's clock net,

@@ -53,6 +53,7 @@ puts "rail blockages held back while the tree is built: [llength $rail_blockages
 clock_tree_synthesis -clk_nets [join [concat clk reg_clk tck $gated_nets] " "] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_max_diameter 25 -sink_clustering_size 16 -dont_use_dummy_load
+source flow/lsg_top/leaf_split.tcl
 
 # CLOCK GATES ON THE REGISTER TREE
 # A gate and its own subtree take about as long as a leaf buffer and its net, so each gate goes on
@@ -60,7 +61,7 @@ clock_tree_synthesis -clk_nets [join [concat clk reg_clk tck $gated_nets] " "] -
 # net. Hanging twenty gates straight on one such net left it at 229 ps of slew.
 set leaves {}
 foreach inst [$design getInsts] {
-  if {[regexp {^clkbuf_leaf_\d+_clk} [$inst getName]]} {
+  if {[regexp {^clkbuf_leaf_\d+_(s\d+_)?clk$} [$inst getName]]} {
     lappend leaves $inst
   }
 }
@@ -109,19 +110,29 @@ set gate_taps {}
 foreach iterm $gate_pins {
   dict lappend groups [[[[nearest_leaf $iterm] findITerm A] getNet] getName] $iterm
 }
+# A tap drives at most eight gates within 20 um. With one tap for each feed net, run 31's trial tree
+# read up to 124 ps of clock slew at TT at the directory queues' gates on the placement estimate.
 dict for {feed pins} $groups {
-  set x 0
-  set y 0
+  set entries {}
   foreach iterm $pins {
     lassign [pin_center $iterm] pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
+    lappend entries [list $iterm $pin_x $pin_y]
   }
-  set net [add_tap [$design findNet $feed] [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
-  foreach iterm $pins {
-    $iterm connect $net
+  foreach group [split_groups $entries $split_span 8] {
+    set x 0
+    set y 0
+    set members {}
+    foreach entry $group {
+      incr x [lindex $entry 1]
+      incr y [lindex $entry 2]
+      lappend members [lindex $entry 0]
+    }
+    set net [add_tap [$design findNet $feed] [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    foreach iterm $members {
+      $iterm connect $net
+    }
+    dict set gate_taps [[$net getFirstOutput] getInst] $members
   }
-  dict set gate_taps [[$net getFirstOutput] getInst] $pins
 }
 puts "[dict size $groups] clock gate groups on the register tree"
 
