@@ -566,3 +566,48 @@ text alone, by a reviewer with no part in them, who ran nothing.
      - A capture mode at the shift period, ``reset_capture``, times the
        resets as test inputs; at-speed capture keeps them held (Test).
      - sign-off slack, sdc and crossings in ``reset_capture``
+   * - R51
+     - The evict wait on the park path is never exercised: with it removed,
+       a load of L parked behind an inbound access on port 1 replays after
+       the DONE ahead of an older evict of L held on port 0, and the bench
+       still passed.
+     - medium
+     - Bench case added (evict of L held 60 cycles behind port 0's full
+       output buffer, DONE 12 cycles after it).
+     - bench ``directory`` (``evict_order``); fails with that wait removed
+   * - R52
+     - The credit owed when a grant and a recall start earn one in the same
+       cycle is never exercised. Dropping it loses a credit a pair, and after
+       four pairs the home can send nothing.
+     - medium
+     - Bench case C9: five recall-then-grant pairs back to back, with the
+       credits counted and the home back to four after each.
+     - bench ``directory``; fails with the owed credit forced to 0
+   * - R53
+     - COVER counting as a release is never exercised, because a DONE every
+       100 cycles wakes the parked load anyway. Without it, a load decided in
+       the cycle of a narrowing COVER stays parked with no later release.
+     - medium
+     - Bench case with no DMA message after the DONE that arms the older
+       generation, and loads in the gap taken 4 to 6 cycles after it.
+     - bench ``region_table``; fails with COVER not counted as a release
+   * - R54
+     - The majority read of the generation label is never exercised. Read
+       from one copy, a younger channel dropped for a fault in that copy is
+       counted as older, and the cover narrows away from a region still
+       queued.
+     - low
+     - The region table run injects a stuck-at-0 fault into label bit 54 of
+       a queued younger channel's descriptor, and the case checks that the
+       older region stays guarded.
+     - bench ``region_table``; fails with a single-copy read
+   * - R55
+     - In ``reset_capture`` the tile still bounded ``rst_n`` into its
+       synchronizer as asynchronous and removed the hold check, although the
+       first stage captures the pulsed reset like any register.
+     - low
+     - The tile's reset constraints apply by mode, as the top's do. The
+       functional bound counts from the clock's source (377 ps inside the
+       tile), and the flow repairs the hold (-36.2 ps before, +10.0 ps after
+       at run 31's global route).
+     - sign-off slack in ``reset_capture``; run 31
