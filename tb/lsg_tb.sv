@@ -5463,12 +5463,20 @@ module lsg_tb;
   // must stay parked until O is armed and done.
   localparam int LABEL_FAULT_ADDR = 92;
 
-  task automatic case_dropped_younger_channel();
+  function automatic bit label_fault_injected();
     string macro_name;
     string path;
     int unsigned address;
     int unsigned bit_index;
     int unsigned value;
+    return $value$plusargs("sram_fault_macro=%s", macro_name) && macro_name == "fakeram_256x64"
+        && $value$plusargs("sram_fault_path=%s", path) && path == "u_region_table"
+        && $value$plusargs("sram_fault_addr=%d", address) && address == LABEL_FAULT_ADDR
+        && $value$plusargs("sram_fault_bit=%d", bit_index) && bit_index inside {[54:56]}
+        && $value$plusargs("sram_fault_value=%d", value) && value == 0;
+  endfunction
+
+  task automatic case_dropped_younger_channel();
     int tile;
     int first;                          // Z
     int second;                         // A
@@ -5478,11 +5486,7 @@ module lsg_tb;
     logic [31:0] error_status;
     logic [31:0] error_channel;
 
-    if (!$value$plusargs("sram_fault_macro=%s", macro_name) || macro_name != "fakeram_256x64"
-        || !$value$plusargs("sram_fault_path=%s", path) || path != "u_region_table"
-        || !$value$plusargs("sram_fault_addr=%d", address) || address != LABEL_FAULT_ADDR
-        || !$value$plusargs("sram_fault_bit=%d", bit_index) || !(bit_index inside {[54:56]})
-        || !$value$plusargs("sram_fault_value=%d", value) || value != 0) begin
+    if (!label_fault_injected()) begin
       $display("dropped younger channel: not run, the run injects no stuck-at 0 on a label bit of region table word %0d",
                LABEL_FAULT_ADDR);
       return;
@@ -5557,6 +5561,119 @@ module lsg_tb;
     $display("dropped younger channel: Y started at %0d and dropped, A ARMED at %0d, O ARMED at %0d and done at %0d, load at the local store at %0d",
              channel_start_cycle[faulty], channel_armed_cycle[second], channel_armed_cycle[older], channel_done_cycle[older],
              last_local_cycle[tile * PORTS]);
+    release_all_channels(2000);
+  endtask
+
+  // UNCOVER AFTER A DROPPED CHANNEL
+  // Needs the same label fault as above. After a core reset, channel Y (tile 2's channel 57) queued
+  // alone behind twenty armed channels opens the older generation with label 1, so it is dropped as
+  // soon as it is read ahead. Tile 2 then receives COVER and UNCOVER with no update between them, and
+  // a load in Y's region, parked by the cover, must reach the local store within UNCOVER_PASS_CYCLES
+  // of Y's START.
+  // Next, P queues alone and Q joins the younger generation. The DONE that arms P in a RELEASE-ARM is
+  // followed by the narrowing COVER to Q's region, and loads into Q's region taken on the four ports
+  // in the cycles around the RELEASE-ARM must stay parked until Q is armed and done.
+  localparam int UNCOVER_PASS_CYCLES = 100;
+  localparam int UNCOVER_LOAD_OFFSET = 6;   // load taken this many cycles after Y's START
+  localparam int NARROW_PROBE_OFFSET = 3;   // first probe taken this many cycles after the DONE
+
+  task automatic case_uncover_after_drop();
+    int tile;
+    int faulty;                         // Y
+    int first;                          // P
+    int second;                         // Q
+    int index;
+    int unsigned at;
+    logic [25:0] region;
+    logic [31:0] error_status;
+    logic [31:0] error_channel;
+
+    if (!label_fault_injected()) begin
+      $display("uncover after a dropped channel: not run, the run injects no stuck-at 0 on a label bit of region table word %0d",
+               LABEL_FAULT_ADDR);
+      return;
+    end
+    setup_functional();
+    tile = 2;
+    index = tile * PORTS;
+    faulty = channel_id(tile, 57);
+    first = channel_id(tile, 8);
+    second = channel_id(tile, 12);
+    for (int c = 20; c < 20 + GUARD_ENTRIES; c++) begin
+      dma_start(channel_id(tile, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
+    end
+    wait_tile_armed(tile, GUARD_ENTRIES, 500);
+    wait_dma_idle(200);
+
+    // Y queued alone and dropped
+    region = WINDOW_LOW + 26'h700;
+    @(negedge clk);
+    at = cycle + 2;
+    dma_start(faulty, 1'b1, region, region + 26'hF, at);
+    send(tile, 0, granule_address(region + 26'h4), OP_LOAD, at + UNCOVER_LOAD_OFFSET);
+    wait_dma_idle(50);
+    if (channel_start_cycle[faulty] != at) begin
+      fail($sformatf("uncover after a dropped channel: START of Y taken at %0d, expected %0d", channel_start_cycle[faulty], at));
+    end
+    channel_state[faulty] = CHANNEL_FREE;
+    channel_starts[faulty]--;
+    while ((expected_local[index].size() != 0 || test_stimulus[index].size() != 0 || presenting[index])
+           && cycle < at + UNCOVER_PASS_CYCLES) begin
+      @(negedge clk);
+    end
+    if (expected_local[index].size() != 0 || test_stimulus[index].size() != 0 || presenting[index]) begin
+      fail($sformatf("uncover after a dropped channel: load into Y's region, taken at cycle %0d, still parked %0d cycles after Y's START at %0d",
+                     last_accept_cycle[index], cycle - at, at));
+    end
+    reg_read(REG_ERROR_STATUS, error_status);
+    reg_read(REG_ERROR_CHANNEL, error_channel);
+    if (error_status != 32'h0000_0004 || error_channel != 32'(faulty) || channel_arms[faulty] != 0) begin
+      fail($sformatf("uncover after a dropped channel: Y (%h) not dropped, ERROR_STATUS %h ERROR_CHANNEL %h, %0d ARMED",
+                     faulty, error_status, error_channel, channel_arms[faulty]));
+    end
+    reg_write(REG_ERROR_STATUS, 32'h0000_001F);
+    $display("uncover after a dropped channel: Y started at %0d, load taken at %0d, at the local store at %0d",
+             at, last_accept_cycle[index], last_local_cycle[index]);
+
+    // P older, Q younger
+    dma_start(first, 1'b1, WINDOW_LOW + 26'h100, WINDOW_LOW + 26'h10F);
+    wait_dma_idle(50);
+    wait_cycles(20);
+    region = WINDOW_LOW + 26'h500;
+    dma_start(second, 1'b1, region, region + 26'hF);
+    wait_dma_idle(50);
+    wait_cycles(COVER_CYCLES);
+
+    // RELEASE-ARM of P, then the narrowing COVER
+    // The COVER lands one cycle after the RELEASE-ARM, so a cover lost to the RELEASE-ARM is open for
+    // a single cycle. The four probes are taken in consecutive cycles to straddle it.
+    @(negedge clk);
+    at = cycle + 2;
+    dma_done(channel_id(tile, 20), at);
+    for (int p = 0; p < PORTS; p++) begin
+      send(tile, p, granule_address(region + 26'(p)), OP_LOAD, at + NARROW_PROBE_OFFSET + p);
+    end
+    wait_armed(first, 200);
+    if (channel_done_cycle[channel_id(tile, 20)] != at) begin
+      fail($sformatf("uncover after a dropped channel: DONE taken at %0d, expected %0d", channel_done_cycle[channel_id(tile, 20)], at));
+    end
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) begin
+      check_parked(tile, p, 1, "uncover after a dropped channel: load into Q's region after P's RELEASE-ARM");
+    end
+
+    // Q armed, then done
+    dma_done(channel_id(tile, 21));
+    wait_armed(second, 200);
+    wait_cycles(20);
+    for (int p = 0; p < PORTS; p++) begin
+      check_parked(tile, p, 1, "uncover after a dropped channel: load into Q's region while Q is armed");
+    end
+    dma_done(second);
+    drain(60, "uncover after a dropped channel: loads into Q's region after Q's DONE");
+    $display("uncover after a dropped channel: DONE at %0d, P ARMED at %0d, Q ARMED at %0d and done at %0d, loads at the local store at %0d %0d %0d %0d",
+             at, channel_armed_cycle[first], channel_armed_cycle[second], channel_done_cycle[second], last_local_cycle[index],
+             last_local_cycle[index + 1], last_local_cycle[index + 2], last_local_cycle[index + 3]);
     release_all_channels(2000);
   endtask
 
@@ -5933,10 +6050,11 @@ module lsg_tb;
   // tile, behind port 0's full output buffer or behind evicts of other lines on a full redirect FIFO,
   // while the load may reach the directory first. Once the load is granted, cluster 0 holds L, so
   // cluster 1's later store must invalidate cluster 0 before its grant exclusive.
-  // Two further parts load L where the evict count is easiest to lose. In one the load parks behind
-  // a parked access of port 1 and is replayed after a DONE that comes while the evict still waits.
-  // In the other the load is taken on port 0 while the acknowledge channel holds two evicts, the
-  // second of them the evict of L.
+  // Three further parts load L where the evict count is easiest to lose. In one, port 2 holds an
+  // evict of line M and then the evict of L behind its full output buffer, so port 1 counts two
+  // evicts of port 2 for the load. In another the load parks behind a parked access of port 1 and is
+  // replayed after a DONE that comes while the evict still waits. In the last the load is taken on
+  // port 0 while the acknowledge channel holds two evicts, the second of them the evict of L.
   function automatic logic [25:0] busy_line(int tile, int port);
     return 26'h018_0010 + 26'(tile * PORTS + port);
   endfunction
@@ -6037,6 +6155,31 @@ module lsg_tb;
     send(0, 0, granule_address(line), OP_EVICT);
     wait_evict_taken(line, 100, what, evict_at);
     local_low_until[0] = evict_at + 42;
+    send(0, 1, granule_address(line), OP_LOAD, evict_at + 2);
+    check_store_after_reload(line, evict_at, what);
+
+    // two evicts held on port 2, the second of L, as the load of L enters port 1
+    line = 26'h019_0047;
+    filler = 26'h019_0049;
+    what = "evict order on port 2, two evicts held";
+    send(0, 2, granule_address(line), OP_LOAD);
+    send(0, 2, granule_address(filler), OP_LOAD);
+    drain(400, $sformatf("%0s: lines L and M shared by cluster 0", what));
+    local_low_from[2] = 0;
+    local_low_until[2] = 32'hFFFF_FFFF;
+    for (int k = 0; k < 4; k++) begin
+      send(0, 2, granule_address(WINDOW_LOW + 26'(k)), OP_LOAD);
+    end
+    wait_cycles(20);
+    grant_cycle_of.delete({3'd0, line});
+    invalidate_cycle_of.delete({3'd0, line});
+    send(0, 2, granule_address(filler), OP_EVICT);
+    send(0, 2, granule_address(line), OP_EVICT);
+    wait_evict_taken(line, 100, what, evict_at);
+    if (!evict_cycle_of.exists({3'd0, filler}) || evict_cycle_of[{3'd0, filler}] >= evict_at) begin
+      fail($sformatf("%0s: evict of M not taken ahead of the evict of L at cycle %0d", what, evict_at));
+    end
+    local_low_until[2] = evict_at + 42;
     send(0, 1, granule_address(line), OP_LOAD, evict_at + 2);
     check_store_after_reload(line, evict_at, what);
 
@@ -6549,6 +6692,8 @@ module lsg_tb;
       fresh_directory();
       case_dropped_younger_channel();
       test_cover_liveness();
+      fresh_directory();
+      case_uncover_after_drop();
       test_done = 1'b1;
     end
   end
