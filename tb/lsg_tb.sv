@@ -5570,18 +5570,12 @@ module lsg_tb;
   // soon as it is read ahead. Tile 2 then receives COVER and UNCOVER with no update between them, and
   // a load in Y's region, parked by the cover, must reach the local store within UNCOVER_PASS_CYCLES
   // of Y's START.
-  // Next, P queues alone and Q joins the younger generation. The DONE that arms P in a RELEASE-ARM is
-  // followed by the narrowing COVER to Q's region, and loads into Q's region taken on the four ports
-  // in the cycles around the RELEASE-ARM must stay parked until Q is armed and done.
   localparam int UNCOVER_PASS_CYCLES = 100;
   localparam int UNCOVER_LOAD_OFFSET = 6;   // load taken this many cycles after Y's START
-  localparam int NARROW_PROBE_OFFSET = 3;   // first probe taken this many cycles after the DONE
 
   task automatic case_uncover_after_drop();
     int tile;
     int faulty;                         // Y
-    int first;                          // P
-    int second;                         // Q
     int index;
     int unsigned at;
     logic [25:0] region;
@@ -5597,8 +5591,6 @@ module lsg_tb;
     tile = 2;
     index = tile * PORTS;
     faulty = channel_id(tile, 57);
-    first = channel_id(tile, 8);
-    second = channel_id(tile, 12);
     for (int c = 20; c < 20 + GUARD_ENTRIES; c++) begin
       dma_start(channel_id(tile, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
     end
@@ -5634,17 +5626,47 @@ module lsg_tb;
     reg_write(REG_ERROR_STATUS, 32'h0000_001F);
     $display("uncover after a dropped channel: Y started at %0d, load taken at %0d, at the local store at %0d",
              at, last_accept_cycle[index], last_local_cycle[index]);
+    release_all_channels(2000);
+  endtask
 
-    // P older, Q younger
+  // RELEASE-ARM UNDER COVER
+  // Tile 0 holds twenty armed channels. Z queues alone, then A and O join the younger generation.
+  // The DONE that arms Z in a RELEASE-ARM is followed by the narrowing COVER, and loads into O's region
+  // taken on the four ports around that RELEASE-ARM must park. The next DONE arms A, while O is still
+  // queued in the older generation, so no COVER follows it and the loads must stay parked until O is
+  // armed and done.
+  localparam int NARROW_PROBE_OFFSET = 3;   // first probe taken this many cycles after the DONE
+
+  task automatic case_release_arm_under_cover();
+    int tile;
+    int first;                          // Z
+    int second;                         // A
+    int older;                          // O
+    int unsigned at;
+    logic [25:0] region;
+
+    setup_functional();
+    tile = 0;
+    first = channel_id(tile, 8);
+    second = channel_id(tile, 10);
+    older = channel_id(tile, 12);
+    region = WINDOW_LOW + 26'h500;
+    for (int c = 20; c < 20 + GUARD_ENTRIES; c++) begin
+      dma_start(channel_id(tile, c), c % 2, 26'h000_7000 + 26'(c * 16), 26'h000_700F + 26'(c * 16));
+    end
+    wait_tile_armed(tile, GUARD_ENTRIES, 500);
+    wait_dma_idle(200);
+
+    // Z alone, then A and O in the younger generation
     dma_start(first, 1'b1, WINDOW_LOW + 26'h100, WINDOW_LOW + 26'h10F);
     wait_dma_idle(50);
     wait_cycles(20);
-    region = WINDOW_LOW + 26'h500;
-    dma_start(second, 1'b1, region, region + 26'hF);
+    dma_start(second, 1'b1, WINDOW_LOW + 26'h300, WINDOW_LOW + 26'h30F);
+    dma_start(older, 1'b1, region, region + 26'hF);
     wait_dma_idle(50);
     wait_cycles(COVER_CYCLES);
 
-    // RELEASE-ARM of P, then the narrowing COVER
+    // RELEASE-ARM of Z, then the narrowing COVER
     // The COVER lands one cycle after the RELEASE-ARM, so a cover lost to the RELEASE-ARM is open for
     // a single cycle. The four probes are taken in consecutive cycles to straddle it.
     @(negedge clk);
@@ -5655,25 +5677,39 @@ module lsg_tb;
     end
     wait_armed(first, 200);
     if (channel_done_cycle[channel_id(tile, 20)] != at) begin
-      fail($sformatf("uncover after a dropped channel: DONE taken at %0d, expected %0d", channel_done_cycle[channel_id(tile, 20)], at));
+      fail($sformatf("release-arm under cover: DONE taken at %0d, expected %0d", channel_done_cycle[channel_id(tile, 20)], at));
     end
     wait_cycles(30);
     for (int p = 0; p < PORTS; p++) begin
-      check_parked(tile, p, 1, "uncover after a dropped channel: load into Q's region after P's RELEASE-ARM");
+      check_parked(tile, p, 1, "release-arm under cover: load into O's region after Z's RELEASE-ARM");
     end
 
-    // Q armed, then done
+    // RELEASE-ARM of A with O still queued
     dma_done(channel_id(tile, 21));
     wait_armed(second, 200);
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) begin
+      check_parked(tile, p, 1, "release-arm under cover: load into O's region after A's RELEASE-ARM");
+    end
+
+    // O armed, then done
+    dma_done(channel_id(tile, 22));
+    wait_armed(older, 200);
     wait_cycles(20);
     for (int p = 0; p < PORTS; p++) begin
-      check_parked(tile, p, 1, "uncover after a dropped channel: load into Q's region while Q is armed");
+      check_parked(tile, p, 1, "release-arm under cover: load into O's region while O is armed");
     end
-    dma_done(second);
-    drain(60, "uncover after a dropped channel: loads into Q's region after Q's DONE");
-    $display("uncover after a dropped channel: DONE at %0d, P ARMED at %0d, Q ARMED at %0d and done at %0d, loads at the local store at %0d %0d %0d %0d",
-             at, channel_armed_cycle[first], channel_armed_cycle[second], channel_done_cycle[second], last_local_cycle[index],
-             last_local_cycle[index + 1], last_local_cycle[index + 2], last_local_cycle[index + 3]);
+    dma_done(older);
+    drain(60, "release-arm under cover: loads into O's region after O's DONE");
+    for (int p = 0; p < PORTS; p++) begin
+      if (last_local_cycle[tile * PORTS + p] <= channel_done_cycle[older]) begin
+        fail($sformatf("release-arm under cover: load of port %0d.%0d into O's region reached the local store at cycle %0d, before O's DONE at %0d",
+                       tile, p, last_local_cycle[tile * PORTS + p], channel_done_cycle[older]));
+      end
+    end
+    $display("release-arm under cover: DONE at %0d, Z ARMED at %0d, A ARMED at %0d, O ARMED at %0d and done at %0d, loads at the local store at %0d",
+             at, channel_armed_cycle[first], channel_armed_cycle[second], channel_armed_cycle[older], channel_done_cycle[older],
+             last_local_cycle[tile * PORTS]);
     release_all_channels(2000);
   endtask
 
@@ -6694,6 +6730,7 @@ module lsg_tb;
       test_cover_liveness();
       fresh_directory();
       case_uncover_after_drop();
+      case_release_arm_under_cover();
       test_done = 1'b1;
     end
   end
