@@ -224,9 +224,15 @@ only in passing share the file of the run they belong to.
    * - 30
      - top
      - floorplan onward on run 29's tile views: band route, tile-pin setup uncertainty, rail blockages, fanout 32, lockup latch buffers
-     - placement setup 0.0 ps; first clock tree discarded (rail blockages merged the SRAM row into one obstruction, 148 far leaf buffers); third tree setup -13.2 ps, hold -4.6 ps; global route 0 overflow on 14.33% of tracks, setup -26.2 ps, hold +7.8 ps after its repair; detailed route, ECO and sign-off carry over to the next session
+     - placement setup 0.0 ps; first clock tree discarded (rail blockages merged the SRAM row into one obstruction, 148 far leaf buffers); third tree setup -13.2 ps, hold -4.6 ps; global route 0 overflow on 14.33% of tracks, setup -26.2 ps, hold +7.8 ps after its repair; its build did not carry over to the next session's machine, so its detailed route never finished
      - c542ffd, cdba337, fab2b93
      - `run_30.rst <run_30.rst>`__
+   * - 31
+     - tile, top
+     - both levels from an empty build on the RTL mended for R46 to R50, with the reset capture mode; at the top, drivers moved to their registers and wide leaves split
+     - tile: GDS, sign-off passes every check but record (figures moved with the design), then SIGNOFF PASS with ``--record``; setup +12.6 ps, hold +5.7 ps, 0.42% IR, utilization 57.0% (own check fails); top: started on the tile's views
+     - 71373ba (tile), a28f630 (top clock), a0f5463 (bench)
+     - `run_31.rst <run_31.rst>`__
 
 Figures by run
 --------------
@@ -524,6 +530,36 @@ Figures by run
      - 1 after round 1's route, 0 after round 2's
      - 65,455 after global route, 39 added in the ECO
      - 8,499 after global route
+   * - 29
+     - tile, 45 ps cluster hold reserve (7804f30)
+     - sign-off
+     - +14.8 (sign-off)
+     - 0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0
+     - 31,846 placed
+     - 4,545.1 after global route
+   * - 30
+     - top, floorplan onward on run 29's views (c542ffd, fab2b93)
+     - global route; detailed route not finished
+     - 0.0 placed; -13.2 after the tree; -26.2 after global route
+     - -590.0 after global route
+     - -4.6 after the tree; +7.8 after global route
+     - 0 (14.33% of tracks)
+     - not routed
+     - 63,202 after global route
+     - not recorded
+   * - 31
+     - tile, mended RTL (71373ba)
+     - sign-off
+     - +12.6 (sign-off)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0
+     - 0
+     - 33,114 placed
+     - 4,709.4 after global route
 
 RTL freeze and the second review
 --------------------------------
@@ -557,7 +593,11 @@ Run 24's global route showed the region table's DMA input gate clocked
 215 ps early, with its enable from ``dma_msg_valid`` missing setup (review
 R26), and its registers now load by enable on the register tree (commit
 5668d5e, run 26).
-The RTL as of commit 5668d5e is the current freeze.
+Five faults found after the freeze (R46 to R50) changed the RTL once more:
+the evict order in the tile and the acknowledge channel of a disabled cluster
+(commit e3b28a3), the recall queue (9f14c68) and the cover generations
+(e79d9e3), each with bench cases that fail on the RTL before them.
+The RTL as of commit e79d9e3 is the current freeze.
 
 Outlines
 --------

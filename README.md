@@ -12,47 +12,53 @@ TAP and memory BIST, with six SRAM macros. The target is ASAP7 at 1.06 GHz
 
 ![Routed tile: the cluster edge at the top, the NoC band shaded along the spine edge](runs/route_tile.png)
 
-The design is **not signed off**. The tile gives SIGNOFF PASS (run 29,
-commit 7804f30, whose tile inputs are unchanged since). The top's last full
-sign-off (run 24) failed; a partial trial sign-off of run 28's second ECO
-round (run 28's flow at commit 863c5c7, `runs/run_28.rst`) passes grid,
-power, parasitics, routing and lvs, and fails on setup (-37.6 ps), one slew
-pin, clock slew at TT, and static IR on VSS (1.90% against 1.8%). The top is
-being built again from its floorplan with the fixes that those runs gave
-(run 30, `runs/run_30.rst`); its detailed route was running at this
-commit. The RTL as of commit 5668d5e is the current freeze. Every run is
-listed in `runs/index.rst`, with the record that tells its cause and fix.
+The design is **not signed off**. The RTL was mended for five faults
+(design review R46 to R50: an evict overtaken by a later load of its line, a
+cover kept while a tile's DMA queue never empties, a waiting recall blocking
+the home's grants, a disabled cluster unable to acknowledge, and resets that
+no scan pattern could test), and is frozen at commit e79d9e3. On it, the tile
+gives SIGNOFF PASS (run 31, tile flow at commit 71373ba, bench at a0f5463,
+`runs/run_31.rst`), but misses its 54% utilization target by 3 points. The
+top has not been rebuilt on the mended RTL beyond its placement: its last
+sign-off figures are from run 28's partial trial on the RTL before the mends
+(commit 863c5c7, `runs/run_28.rst`), which fails on setup (-37.6 ps), one
+slew pin, clock slew at TT and static IR on VSS (1.90% against 1.8%). Run 30,
+which carried the fixes for those, did not finish its detailed route before
+its build was lost with its machine. Every run is listed in `runs/index.rst`,
+with the record that tells its cause and fix. The figures below are those of
+commit a0f5463 unless a row says otherwise.
 
 ## Targets and results
 
-Tile and bench figures come from run 29's tile sign-off (flow and RTL at
-commit 7804f30, `runs/run_29.rst`). Top figures come from the partial trial
-sign-off of run 28's second ECO round (flow at commit 863c5c7,
-`runs/run_28.rst`), from run 30's stages (flow at commit cdba337,
-`runs/run_30.rst`), or from older runs, as the rows say.
+Tile and bench figures come from run 31's tile sign-off (tile flow at commit
+71373ba, bench at a0f5463, `runs/run_31.rst`). Top figures come from run 31's
+stages, from the partial trial sign-off of run 28's second ECO round (flow at
+commit 863c5c7, RTL before the mends, `runs/run_28.rst`), from run 30's stages
+(flow at commit cdba337, `runs/run_30.rst`), or from older runs, as the rows
+say.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| guard decisions per tile and cycle | at least 4.0 | 4.0 | run 29, tile sign-off bench, 7804f30 |
-| guard decision latency | at most 5 cycles | 5 | run 29, tile sign-off bench, 7804f30 |
-| directory round trip | at most 8 cycles | 6 | run 29, tile sign-off bench, 7804f30 |
-| directory lookups per cycle, read / write stream | at least 1.0 | 1.0 / 0.502, the write stream a miss because the way macros are single-port (design review R9) | run 29, tile sign-off bench, 7804f30 |
-| region updates per cycle | at least 1.0 | 1.0 | run 29, tile sign-off bench, 7804f30 |
-| BIST run | under 20,000 cycles | 18,007 as bounded by the bench's polling (17,927 by design) | run 29, tile sign-off bench, 7804f30 |
-| tile cells | about 24,000 | 24,967 after synthesis, 31,846 placed | run 29, tile sign-off, 7804f30 |
-| top cells, own logic | about 16,000 | 40,045 after synthesis (2.5 times) | run 26, synthesis, 5668d5e |
-| tile setup slack, SS, func / shift / capture | 0 | +14.8 / +47.1 / +14.8 ps | run 29, tile sign-off, 7804f30 |
-| tile hold slack, FF, every mode | 0 | +6.7 ps | run 29, tile sign-off, 7804f30 |
-| tile utilization | 54% | 55.0% | run 29, tile sign-off, 7804f30 |
-| tile clock | | 249.4 ps latency at SS, 51.2 ps skew | run 29, tile sign-off, 7804f30 |
-| tile static IR drop | at most 0.6% | 0.39% | run 29, tile sign-off, 7804f30 |
-| tile power, workload | | 9.78 mW | run 29, tile sign-off, 7804f30 |
-| tile DRC, LVS, routing | clean | 0 violations, no open or short | run 29, tile sign-off, 7804f30 |
-| SLVT share | at most 35% | tile 3.9% (run 29); top 3.1% at placement (run 30), 3.9% at run 28's final database | stage reports |
-| scan chain lengths | within two flops | tile 8 x 644 or 645 (run 26); top 8 x 6,316 or 6,317 (run 24), each shifted through | `make check-floorplan`, `make scan-shift` |
-| coverage, lines / branches | 90% | tile 100% / 100% (run 29, 7804f30); top 99.5% / 99.3% (5668d5e) | sign-off coverage |
-| mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 29, 7804f30); top 30 of 30 / 20 of 20 (5668d5e) | sign-off mutants |
-| setup slack at placement | no worse than -47 ps | tile +2.5 ps (run 29); top 0.0 ps (run 30; run 26: -10.1 ps) | run 29, 7804f30; run 30, c542ffd |
+| guard decisions per tile and cycle | at least 4.0 | 4.0 | run 31, tile sign-off bench, a0f5463 |
+| guard decision latency | at most 5 cycles | 5 | run 31, tile sign-off bench, a0f5463 |
+| directory round trip | at most 8 cycles | 6 | run 31, tile sign-off bench, a0f5463 |
+| directory lookups per cycle, read / write stream | at least 1.0 | 1.0 / 0.502, the write stream a miss because the way macros are single-port (design review R9) | run 31, tile sign-off bench, a0f5463 |
+| region updates per cycle | at least 1.0 | 1.0 | run 31, tile sign-off bench, a0f5463 |
+| BIST run | under 20,000 cycles | 18,007 as bounded by the bench's polling (17,927 by design) | run 31, tile sign-off bench, a0f5463 |
+| tile cells | about 24,000 | 26,006 after synthesis, 33,114 placed | run 31, tile sign-off, 71373ba |
+| top cells, own logic | about 16,000 | 43,954 after synthesis (2.7 times) | run 31, synthesis, e79d9e3 |
+| tile setup slack, SS, func / shift / capture / reset capture | 0 | +12.6 / +8,768.5 / +12.6 / +8,768.5 ps (shift and reset capture at 10 ns) | run 31, tile sign-off, 71373ba |
+| tile hold slack, FF, every mode | 0 | +5.7 ps | run 31, tile sign-off, 71373ba |
+| tile utilization | 54% | 57.0%, a miss: the evict-order counts (R46) in the frozen outline | run 31, `make check-floorplan` on the final database, 71373ba |
+| tile clock | | 267.3 ps latency at SS, 57.9 ps skew | run 31, tile sign-off, 71373ba |
+| tile static IR drop | at most 0.6% | 0.42% | run 31, tile sign-off, 71373ba |
+| tile power, workload | | 10.24 mW | run 31, tile sign-off, 71373ba |
+| tile DRC, LVS, routing | clean | 0 violations, no open or short | run 31, tile sign-off, 71373ba |
+| SLVT share | at most 35% | tile 3.8% (run 31); top 3.7% at placement (run 31), 3.9% at run 28's final database | stage reports |
+| scan chain lengths | within two flops | tile 8 x 668 or 669 (run 31); top 8 x 6,316 or 6,317 (run 24), each shifted through | `make check-floorplan`, `make scan-shift` |
+| coverage, lines / branches | 90% | tile 100% / 100% (run 31, a0f5463); top 99.7% / 99.5% (RTL e79d9e3, bench 0497982) | sign-off coverage |
+| mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 31, a0f5463); top 30 of 30 / 20 of 20 (a0f5463) | sign-off mutants |
+| setup slack at placement | no worse than -47 ps | tile +19.3 ps (run 31); top -1.7 ps (run 31; run 30: 0.0 ps) | run 31, 71373ba (tile), c6d5ee1 (top) |
 | top after the clock tree | 0 | setup -13.2 ps, hold -4.6 ps (run 30's third tree; run 26: -6.2 ps and +5.3 ps) | run 30, fab2b93 |
 | top global route | no overflow | 0 overflow on 14.33% of tracks (run 26: 0 on 14.72%); after its repair setup -26.2 ps (TNS -590.0 ps), hold +7.8 ps (run 26: -26.2 ps, TNS -171.8 ps, +2.1 ps) | run 30, fab2b93 |
 | top setup and hold, sign-off | 0 | setup -37.6 ps at SS in func and capture (24 endpoints, one request queue), -4.2 ps in bist; hold +1.5 ps at FF | run 28 trial, 863c5c7 |
@@ -72,18 +78,32 @@ sign-off of run 28's second ECO round (flow at commit 863c5c7,
 - Both levels build from RTL to GDS with clock-tree, routing, ECO and GDS
   stages, each saving a database, and the tile repeats exactly from an empty
   build (run 26 gave run 23's figures).
-- The tile gives SIGNOFF PASS with the heaviest workload and its cluster
-  inputs repaired against a 45 ps hold reserve (run 29, commit 7804f30), and
+- The RTL is mended for the five faults of review R46 to R50, each with bench
+  cases that fail on the RTL before the mend and pass on it: a load or store
+  leaves for the directory only after every evict that the tile took before
+  it (`directory` run); the cover narrows to the younger of two generations
+  of queued channels (`region_table` run); recalls leave the receive buffer
+  for a recall queue (`directory` run); a disabled cluster's acknowledge
+  channel stays open (`registers` run); and a `reset_capture` mode at the
+  shift period lets the tester pulse the resets, timed as test inputs at both
+  levels.
+- A review of the mends (R51 to R55) found no fault of the design. Its four
+  bench gaps and the two mutants that survived afterwards each have a case
+  that fails on them; the top's mutant run catches 30 of 30 and 20 of 20.
+- The tile gives SIGNOFF PASS on the mended RTL with the heaviest workload,
+  in every mode including `reset_capture` (run 31, commit 71373ba), and
   `runs/signoff.csv` holds its row. Scan shift and the four-state reset
   simulation pass on its final netlist.
-- The tile's floorplan takes the frozen outline as fixed figures, checked
-  against the utilization target, and its capture constraints hold `rst_n`
-  inactive, as the top's do.
+- The tile's floorplan takes the frozen outline as fixed figures, and its
+  at-speed capture constraints hold `rst_n` inactive, as the top's do. Its
+  functional reset bound counts from the clock's source (377 ps inside the
+  tile), as the top's does.
 - The region table's DMA input registers load by enable instead of through a
   clock gate that came 215 ps early (review R26, commit 5668d5e). After run
   26's clock tree, no DMA input path is among the worst.
 - The flow SDC's relaxation of `test_mode`, `scan_en`, `scan_in` and the
-  resets has a written proof by mode in `constraints/lsg_top/flow.sdc`, and
+  resets has a written proof by mode in `constraints/lsg_top/flow.sdc` (and
+  `constraints/lsg_tile/flow.sdc` for the tile's), and
   `make scan-shift` proves on the netlist that a scan input reaches only pins
   that `scan_en` selects.
 - Every Murphi counterexample (C1 to C8) and every second-review case is a
@@ -106,48 +126,35 @@ sign-off of run 28's second ECO round (flow at commit 863c5c7,
 
 ## Open
 
-- The top is not signed off. Run 28's second ECO round, signed off in part
-  as a trial (`runs/run_28.rst`), passes grid, power, parasitics, routing and
-  lvs. What fails there, each with its cause and the fix in the flow since:
+- The tile misses its utilization target: 57.0% of the frozen core at its
+  final database against 54% within two points (`make check-floorplan`, run
+  31). The evict-order counts of the mend for R46 (195 flops, about 1,000
+  cells) took the synthesized area 3.7% over the one that froze the outline.
+  The tile routes clean and meets timing at that density.
+- The top is not built on the mended RTL beyond its placement (run 31: setup
+  -1.7 ps, utilization 62.28%), and has no sign-off on it. Its clock stage now
+  moves each far clock driver to its registers and splits wide leaves and
+  gate taps (commit a28f630), judged on a trial tree only. A rebuild of the
+  top with its ECO and sign-off takes longer than one working session on this
+  machine, and run 30's stages were lost with the build.
+- What run 28's partial trial sign-off (RTL before the mends) failed on, each
+  with the fix in the flow since, none yet confirmed by a top run:
   - setup -37.6 ps at SS on tile 4's request queue: one 80-load net whose
-    extracted wire delay (72.3 ps) the placement estimate read as 11.7 ps, so
-    each ECO round met it on the estimate and lost it in the route. The flow
-    SDC now splits data nets to 32 loads (commit c542ffd);
-  - VSS drop 1.90% against 1.8%: the rails of the rows beside the SRAMs run
-    over each macro's halo up to 13.5 um from a stack. The floorplan now keeps
-    cells off rail stretches more than 5.4 um from a stack (commit 5aabee2),
-    and the tree builder works without those blockages (commit cdba337),
-    since with them it merged the SRAM row into one obstruction;
+    extracted wire delay (72.3 ps) the placement estimate read as 11.7 ps.
+    The flow SDC splits data nets to 32 loads (commit c542ffd);
+  - VSS drop 1.90% against 1.8% in the rails of the rows beside the SRAMs. The
+    floorplan keeps cells off rail stretches more than 5.4 um from a stack
+    (commit 5aabee2), and the tree builder works without those blockages
+    (commit cdba337);
+  - 43 clock pins over 60 ps of slew at TT: the lockup latches get a clock
+    buffer of their own (commit fab2b93), and the far `reg_clk` buffers and
+    wide gate leaves are handled by the clock stage's split (commit a28f630);
   - one slew pin (436.1 ps): a repeater legalized in the north edge rows,
     70 um from its load across a tile; 218 repeaters of the top's own nets
-    stand in the edge rows. Not fixed yet;
-  - 43 clock pins over 60 ps of slew at TT, worst the lockup latches at
-    `u_tile_0`'s scan inputs (128.8 ps) and `u_tile_0`'s clock pin (87.3 ps).
-    The latches now get a clock buffer of their own (commit fab2b93; 18.9 ps
-    at SS on run 27's route, estimated). The directory's `s4_line_open`
-    flops (109.1 ps, a gate leaf reaching over an SRAM) and the
-    `reg_port_rdata` flops (62 to 75 ps, 19 flops over 42 um on one `reg_clk`
-    buffer with no leaf level) are not fixed yet.
-  - The third ECO round stopped with a segmentation fault in the global
-    router's callback; the ECO now clears the route guides before its repair
-    (commit e6a9de8), which ran that round's repair through.
+    stood in the edge rows. Not fixed yet.
 - Flat timing on run 28's trial reads setup -45.7 ps at SS and cluster hold
-  -3.8 ps at FF with the tile's old 25 ps hold reserve (run 24: -95.8 ps and
-  -19.0 ps). Run 29's tile repairs against 45 ps (review R31); whether that
-  closes flat hold is known only from a top built on its views.
-- Run 30 builds the top again from its floorplan on run 29's tile views, with
-  every fix above, the tile tree's band route and the tile pins' setup
-  uncertainty. Its placement met setup (0.0 ps, hold -0.2 ps). Its first
-  clock tree was discarded, because the rail blockages had made the tree
-  builder take the SRAM row and the directory bands as one obstruction (148
-  leaf buffers up to 226 um from their drivers); the third tree, built
-  without them, reads setup -13.2 ps and hold -4.6 ps (run 26: -6.2 ps and
-  +5.3 ps, without the tile pins' setup uncertainty). Its global route has no
-  overflow and ends at setup -26.2 ps and hold +7.8 ps; its detailed route
-  was running when this README was written. A
-  rebuild of the top with sign-off takes longer than one working session on
-  this machine, so its stages carry over from one session's build to the
-  next.
+  -3.8 ps at FF with the tile's old 25 ps hold reserve. Whether the 45 ps
+  reserve closes flat hold is known only from a top built on run 31's views.
 - The clock tree's skew on extraction: one branch of the register tree is
   routed long (`clknet_4_6_0_clk`, 2.5 kohm for a 41 um span), and the
   gate groups come 30 ps before to 73 ps after the registers' mean.
