@@ -192,10 +192,41 @@ nets, 98 more buffers), and each gate tap drives at most eight gates within
 60 ps (worst 33.2 ps); only the tiles' pins exceeded it, because views of a
 placed tile carry no clock tree.
 
+.. list-table:: Top stages on run 31's tile views (flow constraints, 8 threads)
+   :header-rows: 1
+
+   * - stage
+     - run 30 (RTL before the mends)
+     - run 31
+   * - placement, setup / hold
+     - 0.0 ps / -0.2 ps
+     - -1.7 ps / -10.5 ps (ideal clock)
+   * - placement, cell area and utilization
+     - 7,462.2 um2, 61.76%
+     - 8,128.0 um2, 62.28%
+   * - clock tree, setup / hold
+     - -13.2 ps / -4.6 ps
+     - -17.5 ps / -18.6 ps
+   * - clock tree, hold buffers
+     - 4,085
+     - 5,788
+   * - far clock sinks chained
+     - 15
+     - 12
+
+The clock stage counted 18 obstructions, as it should, moved the drivers of
+86 clock nets and added 166 buffers for the split. Its worst setup path is a
+region table acknowledge queue into ``dma_ack_channel`` (-17.5 ps), and its
+worst hold path the lockup latch into ``tdo``'s shift flop (-18.6 ps); the
+repairs of the global route come next. On the tree's own database, with the
+final tile views at TT and the placement estimate, no clock pin reads more
+than 60 ps: the tiles' pins 50.1 to 50.8 ps, and no register over 34.4 ps.
+Run 28's trial, on the extraction, had 43 pins over.
+
 What was not run
 ----------------
 
-The top's stages after its placement, its sign-off, ``make flat-sta``,
+The top's stages after its clock tree, its sign-off, ``make flat-sta``,
 ``make boundary-sta``, ``make bist-netlist`` and ``make handoff`` on the
 mended RTL had not run when this record was written. The repeaters that the
 top's repairs legalize into the die's edge rows (run 28) are not addressed;

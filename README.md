@@ -19,7 +19,7 @@ the home's grants, a disabled cluster unable to acknowledge, and resets that
 no scan pattern could test), and is frozen at commit e79d9e3. On it, the tile
 gives SIGNOFF PASS (run 31, tile flow at commit 71373ba, bench at a0f5463,
 `runs/run_31.rst`), but misses its 54% utilization target by 3 points. The
-top has not been rebuilt on the mended RTL beyond its placement: its last
+top has not been rebuilt on the mended RTL beyond its clock tree: its last
 sign-off figures are from run 28's partial trial on the RTL before the mends
 (commit 863c5c7, `runs/run_28.rst`), which fails on setup (-37.6 ps), one
 slew pin, clock slew at TT and static IR on VSS (1.90% against 1.8%). Run 30,
@@ -59,7 +59,7 @@ say.
 | coverage, lines / branches | 90% | tile 100% / 100% (run 31, a0f5463); top 99.7% / 99.5% (RTL e79d9e3, bench 0497982) | sign-off coverage |
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 31, a0f5463); top 30 of 30 / 20 of 20 (a0f5463) | sign-off mutants |
 | setup slack at placement | no worse than -47 ps | tile +19.3 ps (run 31); top -1.7 ps (run 31; run 30: 0.0 ps) | run 31, 71373ba (tile), c6d5ee1 (top) |
-| top after the clock tree | 0 | setup -13.2 ps, hold -4.6 ps (run 30's third tree; run 26: -6.2 ps and +5.3 ps) | run 30, fab2b93 |
+| top after the clock tree | 0 | setup -17.5 ps, hold -18.6 ps, 5,788 hold buffers (run 30: -13.2 ps, -4.6 ps, 4,085); no clock pin over 60 ps at TT on the estimate, worst 50.8 ps at the tiles | run 31, a28f630 |
 | top global route | no overflow | 0 overflow on 14.33% of tracks (run 26: 0 on 14.72%); after its repair setup -26.2 ps (TNS -590.0 ps), hold +7.8 ps (run 26: -26.2 ps, TNS -171.8 ps, +2.1 ps) | run 30, fab2b93 |
 | top setup and hold, sign-off | 0 | setup -37.6 ps at SS in func and capture (24 endpoints, one request queue), -4.2 ps in bist; hold +1.5 ps at FF | run 28 trial, 863c5c7 |
 | top electrical | clean | one pin over the slew limit (436.1 ps against 320) | run 28 trial, 863c5c7 |
@@ -131,8 +131,9 @@ say.
   31). The evict-order counts of the mend for R46 (195 flops, about 1,000
   cells) took the synthesized area 3.7% over the one that froze the outline.
   The tile routes clean and meets timing at that density.
-- The top is not built on the mended RTL beyond its placement (run 31: setup
-  -1.7 ps, utilization 62.28%), and has no sign-off on it. Its clock stage now
+- The top is not built on the mended RTL beyond its clock tree (run 31:
+  placement setup -1.7 ps at 62.28% utilization, clock tree setup -17.5 ps
+  and hold -18.6 ps), and has no sign-off on it. Its clock stage now
   moves each far clock driver to its registers and splits wide leaves and
   gate taps (commit a28f630), judged on a trial tree only. A rebuild of the
   top with its ECO and sign-off takes longer than one working session on this
