@@ -258,16 +258,16 @@ The drops of the two levels add, and each level's sign-off holds its share.
      - Run
    * - tile
      - 0.6%
-     - 0.39% on the heaviest workload
-     - run 26, sign-off
+     - 0.42% on the heaviest workload
+     - run 31, sign-off
    * - top
      - 1.8%
      - 3.58% on VDD at the directory SRAM ``u_way_1``, 2.73% on VSS
      - run 24, sign-off, estimate
    * - both levels
      - 2.4%
-     - 3.97% on VDD, the sum of the rows above
-     - runs 26 and 24, estimate
+     - 4.00% on VDD, the sum of the rows above
+     - runs 31 and 24, estimate
 
 The top fails its share in run 24.
 The grid above replaces run 24's, with M8 and M9 at 10 um in place of 20 um,
@@ -277,8 +277,8 @@ final run must confirm.
 The top's figures are estimates, because the SRAM power behind them is an
 estimate (5 mW per ``fakeram_256x64`` and 3 mW per ``fakeram7_256x34``).
 Power on the workload is 93.4 mW for the block (run 24, sign-off, estimate,
-on the lighter workload of that run) and 9.74 mW for a tile on the heaviest
-workload (run 26, sign-off).
+on the lighter workload of that run) and 10.24 mW for a tile on the heaviest
+workload (run 31, sign-off).
 
 Clock
 -----
@@ -316,9 +316,9 @@ reference of every port budget.
      - 201.5 and 263.9 ps
      - sign-off
    * - tile clock latency, pin to register
-     - 250.2 ps, 51.0 ps skew
-     - 147.5 ps
-     - run 26, tile sign-off
+     - 267.3 ps, 57.9 ps skew (run 31)
+     - 147.5 ps (run 26)
+     - tile sign-off
 
 The latest ``clk`` sinks are the NoC receive registers, which run 24's tree
 clocks 245 ps after the port registers' mean at SS (see Open items).
@@ -427,33 +427,29 @@ through the top's own segment ``k`` and then through chain ``k`` of every tile
 The chains shift at 10 ns (100 MHz) with ``clk``, ``reg_clk`` and ``tck``
 pulsing once every shift cycle.
 
-.. list-table:: Scan chains (run 24)
+.. list-table:: Scan chains (run 31, the tile's final database and the top's placement)
    :header-rows: 1
 
    * - Level
      - Chains
      - Length
      - Lockup latches
-   * - top, chains 0 to 4
-     - 5
-     - 6,317
+   * - top, chains 0 to 6
+     - 7
+     - 6,591
      - 8 each, into the first tile and between tiles
-   * - top, chains 5 and 6
-     - 2
-     - 6,316
-     - 8 each
    * - top, chain 7
      - 1
-     - 6,316
+     - 6,591
      - 10, the 8 above and one at each change from ``clk`` to ``reg_clk``
        and from ``reg_clk`` to ``tck``
-   * - tile, chains 0 to 3
-     - 4
-     - 645
+   * - tile, chains 0 to 6
+     - 7
+     - 669
      - none
-   * - tile, chains 4 to 7
-     - 4
-     - 644
+   * - tile, chain 7
+     - 1
+     - 668
      - none
 
 Every scan flop passes its bit on from QN, so ``scan_out[k]`` gives the bit
@@ -562,6 +558,13 @@ Open items and known limits
    * - static IR drop of the top
      - 3.58% on VDD, 2.73% on VSS, against 1.8% (estimate)
      - run 24, sign-off
+   * - tile utilization
+     - 57.0% of the frozen core against 54%, after the evict-order mend
+     - run 31, final database
+   * - the top on the mended RTL
+     - built to its clock tree only; the top's figures in this table are of
+       the RTL before the mends
+     - run 31
 
 - The SRAMs are the kit's fakeram macros with one typical Liberty view, read
   at every corner with a derate of 10% each way on their own delays.

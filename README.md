@@ -55,7 +55,7 @@ say.
 | tile power, workload | | 10.24 mW | run 31, tile sign-off, 71373ba |
 | tile DRC, LVS, routing | clean | 0 violations, no open or short | run 31, tile sign-off, 71373ba |
 | SLVT share | at most 35% | tile 3.8% (run 31); top 3.7% at placement (run 31), 3.9% at run 28's final database | stage reports |
-| scan chain lengths | within two flops | tile 8 x 668 or 669 (run 31); top 8 x 6,316 or 6,317 (run 24), each shifted through | `make check-floorplan`, `make scan-shift` |
+| scan chain lengths | within two flops | tile 8 x 668 or 669 (run 31, shifted through); top 8 x 6,591 at run 31's placement, not yet shifted through (run 24: 8 x 6,316 or 6,317, each shifted through) | `make check-floorplan`, `make scan-shift` |
 | coverage, lines / branches | 90% | tile 100% / 100% (run 31, a0f5463); top 99.7% / 99.5% (RTL e79d9e3, bench 0497982) | sign-off coverage |
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 31, a0f5463); top 30 of 30 / 20 of 20 (a0f5463) | sign-off mutants |
 | setup slack at placement | no worse than -47 ps | tile +19.3 ps (run 31); top -1.7 ps (run 31; run 30: 0.0 ps) | run 31, 71373ba (tile), c6d5ee1 (top) |
