@@ -6160,6 +6160,25 @@ module lsg_tb;
              what, line, evict_at, load_grant, logged(0, line, 1) ? invalidate_cycle_of[{3'd0, line}] : 0, store_grant);
   endtask
 
+  // Cluster 0 shares L and the filler lines after it, then evicts the fillers and L on its
+  // acknowledge channel while the other clusters keep the directory busy, so L's evict waits there.
+  task automatic evict_behind_fillers(logic [25:0] line, int fillers, string what, output int unsigned evict_at);
+    send(0, 0, granule_address(line), OP_LOAD);
+    for (int f = 0; f < fillers; f++) begin
+      send(0, 1 + f % 3, granule_address(line + 26'h20 + 26'(f)), OP_LOAD);
+    end
+    drain(800, $sformatf("%0s: lines of cluster 0", what));
+    keep_directory_busy(12);
+    wait_cycles(12);
+    grant_cycle_of.delete({3'd0, line});
+    invalidate_cycle_of.delete({3'd0, line});
+    for (int f = 0; f < fillers; f++) begin
+      send_ack(0, line + 26'h20 + 26'(f), ACK_EVICT);
+    end
+    send_ack(0, line, ACK_EVICT);
+    wait_evict_taken(line, 300, what, evict_at);
+  endtask
+
   task automatic test_evict_order();
     int unsigned evict_at;
     logic [25:0] line;
@@ -6223,21 +6242,7 @@ module lsg_tb;
     for (int round = 0; round < 3; round++) begin
       line = 26'h019_0051 + 26'(round) * 26'h100;
       what = $sformatf("evict order on the acknowledge channel, %0d evicts ahead", 6 + round * 5);
-      send(0, 0, granule_address(line), OP_LOAD);
-      for (int f = 0; f < 6 + round * 5; f++) begin
-        send(0, 1 + f % 3, granule_address(line + 26'h20 + 26'(f)), OP_LOAD);
-      end
-      drain(800, $sformatf("%0s: lines of cluster 0", what));
-      keep_directory_busy(12);
-      wait_cycles(12);
-      grant_cycle_of.delete({3'd0, line});
-      invalidate_cycle_of.delete({3'd0, line});
-      for (int f = 0; f < 6 + round * 5; f++) begin
-        filler = line + 26'h20 + 26'(f);
-        send_ack(0, filler, ACK_EVICT);
-      end
-      send_ack(0, line, ACK_EVICT);
-      wait_evict_taken(line, 300, what, evict_at);
+      evict_behind_fillers(line, 6 + round * 5, what, evict_at);
       send(0, 1, granule_address(line), OP_LOAD, evict_at + 2);
       check_store_after_reload(line, evict_at, what);
     end
@@ -6274,20 +6279,7 @@ module lsg_tb;
     for (int round = 0; round < 4; round++) begin
       line = 26'h019_0655 + 26'(round) * 26'h104;
       what = $sformatf("evict order on the acknowledge channel, load on port 0, %0d evicts ahead", 6 + round * 3);
-      send(0, 0, granule_address(line), OP_LOAD);
-      for (int f = 0; f < 6 + round * 3; f++) begin
-        send(0, 1 + f % 3, granule_address(line + 26'h20 + 26'(f)), OP_LOAD);
-      end
-      drain(800, $sformatf("%0s: lines of cluster 0", what));
-      keep_directory_busy(12);
-      wait_cycles(12);
-      grant_cycle_of.delete({3'd0, line});
-      invalidate_cycle_of.delete({3'd0, line});
-      for (int f = 0; f < 6 + round * 3; f++) begin
-        send_ack(0, line + 26'h20 + 26'(f), ACK_EVICT);
-      end
-      send_ack(0, line, ACK_EVICT);
-      wait_evict_taken(line, 300, what, evict_at);
+      evict_behind_fillers(line, 6 + round * 3, what, evict_at);
       send(0, 0, granule_address(line), OP_LOAD, evict_at + 2);
 
       // A low cluster_ack_ready means a full skid register, so both evicts are still held.
