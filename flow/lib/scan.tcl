@@ -200,3 +200,83 @@ proc insert_lockup {data_net clock_net edge next_pin location} {
   $next_pin connect $output
   return $output
 }
+
+# CHAIN ORDER BY CLOCK ARRIVAL
+# A shift path from a flop clocked early into one clocked late needs hold buffers, and with chains
+# stitched by place alone run 31's tile took 5,244 of them (382 um2, 4.6 points of utilization),
+# most ending at SI pins. Once the tree is built, each chain keeps its flops but visits them in
+# arrival buckets from the latest to the earliest, each bucket up the west half of the chain's strip
+# and down the east half, so that a shift path runs from a later clock to an earlier one except
+# within a bucket. On run 31's placed tile, buckets of 5 ps cut the hold repair after the tree from
+# 8.4% to 5.6% of the cell area (2,967 to 2,019 endpoints), and the utilization from 56.8% to 55.3%.
+proc restitch_by_clock_arrival {chain_file bucket} {
+  set block [ord::get_db_block]
+  set by_name [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      dict set by_name [string map {\\ {}} [$inst getName]] $inst
+    }
+  }
+  set headers {}
+  set members {}
+  set file [open $chain_file r]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^chain (\d+) (\S+) (\S+) length (\d+)$} $line -> k scan_in scan_out length]} {
+      lappend headers [list $k $scan_in $scan_out]
+      lappend members {}
+    } elseif {[string trim $line] ne ""} {
+      lset members end [concat [lindex $members end] [list [dict get $by_name [string trim $line]]]]
+    }
+  }
+  close $file
+
+  set report [open $chain_file w]
+  foreach header $headers chain $members {
+    lassign $header k scan_in scan_out
+    set entries {}
+    set xs {}
+    set latest -1e9
+    foreach inst $chain {
+      set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+      lassign [$inst getLocation] x y
+      lappend entries [list $inst $x $y $arrival]
+      lappend xs $x
+    }
+    set middle [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set keyed {}
+    foreach entry $entries {
+      lassign $entry inst x y arrival
+      set level [expr {int(floor(($latest - $arrival) / $bucket))}]
+      set west [expr {$x < $middle}]
+      set along [expr {$west ? $y : 1000000000 - $y}]
+      lappend keyed [list $inst $level [expr {1 - $west}] $along]
+    }
+    set order [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]] {lindex $entry 0}]
+
+    # A chain must not end on a synchronizer's first stage.
+    set last [lindex $order end]
+    if {[regexp {\.stage1} [$last getName]]} {
+      set order [lreplace $order end-1 end $last [lindex $order end-1]]
+    }
+
+    foreach inst $order {
+      [$inst findITerm SI] disconnect
+    }
+    set previous [scan_input_net $scan_in]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [scan_output_net $inst]
+    }
+    set port_net [[$block findBTerm $scan_out] getNet]
+    set buffer [[$port_net getFirstOutput] getInst]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $previous
+
+    puts $report "chain $k $scan_in $scan_out length [llength $order]"
+    foreach inst $order {
+      puts $report "  [string map {\\ {}} [$inst getName]]"
+    }
+  }
+  close $report
+}

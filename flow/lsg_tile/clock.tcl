@@ -8,6 +8,11 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -balance_levels
 set_propagated_clock [all_clocks]
 
+# SCAN ORDER
+source flow/lib/scan.tcl
+estimate_parasitics -placement
+restitch_by_clock_arrival $out/scan_chains.txt 5.0
+
 # TIMING REPAIR AFTER THE TREE
 # The port budgets count from the tree's mean arrival, so the constraints are read again once it is
 # built. Hold gets 10 ps of margin for the difference between the tile alone and the tile seen flat
