@@ -927,6 +927,11 @@ The top's segment lengths are chosen so that the eight full chains at the
 top, and the eight chains in a tile, are each within two flops of each
 other.
 Scan ports are declared in the RTL, with outputs tied low there.
+Inside a tile, once the clock tree is built, each chain visits its flops in
+5 ps buckets of clock arrival from the latest to the earliest, each bucket up
+the west half of the chain's strip and down the east half.
+A shift path then runs from a later clock to an earlier one, except inside a
+bucket, which saves most hold buffers on the shift paths.
 
 Clock gates with their test enable on ``scan_en`` stand on the guard entries,
 the replay queues and the top's wide registers, behind a wrapper.
