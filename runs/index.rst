@@ -233,6 +233,12 @@ only in passing share the file of the run they belong to.
      - tile: GDS, sign-off passes every check but record (figures moved with the design), then SIGNOFF PASS with ``--record``; setup +12.6 ps, hold +5.7 ps, 0.42% IR, utilization 57.0% (own check fails); top: started on the tile's views
      - 71373ba (tile), a28f630 (top clock), a0f5463 (bench)
      - `run_31.rst <run_31.rst>`__
+   * - 32
+     - tile
+     - scan chains ordered by clock arrival after the tree
+     - GDS, SIGNOFF PASS (with ``--record``): setup +8.9 ps, hold +5.2 ps, 0.43% IR; hold buffers 251.0 um2 instead of 382.3, utilization 55.4% (own check passes)
+     - 933fac0
+     - `run_32.rst <run_32.rst>`__
 
 Figures by run
 --------------
@@ -560,6 +566,16 @@ Figures by run
      - 0
      - 33,114 placed
      - 4,709.4 after global route
+   * - 32
+     - tile, chains ordered by clock arrival (933fac0)
+     - sign-off
+     - +8.9 (sign-off)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0
+     - 31,318 placed
+     - 4,578.8 after global route
 
 RTL freeze and the second review
 --------------------------------

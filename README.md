@@ -17,8 +17,9 @@ The design is **not signed off**. The RTL was mended for five faults
 cover kept while a tile's DMA queue never empties, a waiting recall blocking
 the home's grants, a disabled cluster unable to acknowledge, and resets that
 no scan pattern could test), and is frozen at commit e79d9e3. On it, the tile
-gives SIGNOFF PASS (run 31, tile flow at commit 71373ba, bench at a0f5463,
-`runs/run_31.rst`), but misses its 54% utilization target by 3 points. The
+gives SIGNOFF PASS at 55.4% utilization (run 32, commit 933fac0,
+`runs/run_32.rst`), with its scan chains ordered by clock arrival to save the
+hold buffers that the mends' area had pushed over the target. The
 top has not been rebuilt on the mended RTL beyond its clock tree: its last
 sign-off figures are from run 28's partial trial on the RTL before the mends
 (commit 863c5c7, `runs/run_28.rst`), which fails on setup (-37.6 ps), one
@@ -26,12 +27,12 @@ slew pin, clock slew at TT and static IR on VSS (1.90% against 1.8%). Run 30,
 which carried the fixes for those, did not finish its detailed route before
 its build was lost with its machine. Every run is listed in `runs/index.rst`,
 with the record that tells its cause and fix. The figures below are those of
-commit a0f5463 unless a row says otherwise.
+commit 933fac0 unless a row says otherwise.
 
 ## Targets and results
 
-Tile and bench figures come from run 31's tile sign-off (tile flow at commit
-71373ba, bench at a0f5463, `runs/run_31.rst`). Top figures come from run 31's
+Tile and bench figures come from run 32's tile sign-off (commit 933fac0,
+`runs/run_32.rst`). Top figures come from run 31's
 stages, from the partial trial sign-off of run 28's second ECO round (flow at
 commit 863c5c7, RTL before the mends, `runs/run_28.rst`), from run 30's stages
 (flow at commit cdba337, `runs/run_30.rst`), or from older runs, as the rows
@@ -39,26 +40,26 @@ say.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| guard decisions per tile and cycle | at least 4.0 | 4.0 | run 31, tile sign-off bench, a0f5463 |
-| guard decision latency | at most 5 cycles | 5 | run 31, tile sign-off bench, a0f5463 |
-| directory round trip | at most 8 cycles | 6 | run 31, tile sign-off bench, a0f5463 |
-| directory lookups per cycle, read / write stream | at least 1.0 | 1.0 / 0.502, the write stream a miss because the way macros are single-port (design review R9) | run 31, tile sign-off bench, a0f5463 |
-| region updates per cycle | at least 1.0 | 1.0 | run 31, tile sign-off bench, a0f5463 |
-| BIST run | under 20,000 cycles | 18,007 as bounded by the bench's polling (17,927 by design) | run 31, tile sign-off bench, a0f5463 |
-| tile cells | about 24,000 | 26,006 after synthesis, 33,114 placed | run 31, tile sign-off, 71373ba |
+| guard decisions per tile and cycle | at least 4.0 | 4.0 | run 32, tile sign-off bench, 933fac0 |
+| guard decision latency | at most 5 cycles | 5 | run 32, tile sign-off bench, 933fac0 |
+| directory round trip | at most 8 cycles | 6 | run 32, tile sign-off bench, 933fac0 |
+| directory lookups per cycle, read / write stream | at least 1.0 | 1.0 / 0.502, the write stream a miss because the way macros are single-port (design review R9) | run 32, tile sign-off bench, 933fac0 |
+| region updates per cycle | at least 1.0 | 1.0 | run 32, tile sign-off bench, 933fac0 |
+| BIST run | under 20,000 cycles | 18,007 as bounded by the bench's polling (17,927 by design) | run 32, tile sign-off bench, 933fac0 |
+| tile cells | about 24,000 | 26,006 after synthesis, 31,318 placed | run 32, tile sign-off, 933fac0 |
 | top cells, own logic | about 16,000 | 43,954 after synthesis (2.7 times) | run 31, synthesis, e79d9e3 |
-| tile setup slack, SS, func / shift / capture / reset capture | 0 | +12.6 / +8,768.5 / +12.6 / +8,768.5 ps (shift and reset capture at 10 ns) | run 31, tile sign-off, 71373ba |
-| tile hold slack, FF, every mode | 0 | +5.7 ps | run 31, tile sign-off, 71373ba |
-| tile utilization | 54% | 57.0%, a miss: the evict-order counts (R46) in the frozen outline | run 31, `make check-floorplan` on the final database, 71373ba |
-| tile clock | | 267.3 ps latency at SS, 57.9 ps skew | run 31, tile sign-off, 71373ba |
-| tile static IR drop | at most 0.6% | 0.42% | run 31, tile sign-off, 71373ba |
-| tile power, workload | | 10.24 mW | run 31, tile sign-off, 71373ba |
-| tile DRC, LVS, routing | clean | 0 violations, no open or short | run 31, tile sign-off, 71373ba |
-| SLVT share | at most 35% | tile 3.8% (run 31); top 3.7% at placement (run 31), 3.9% at run 28's final database | stage reports |
-| scan chain lengths | within two flops | tile 8 x 668 or 669 (run 31, shifted through); top 8 x 6,591 at run 31's placement, not yet shifted through (run 24: 8 x 6,316 or 6,317, each shifted through) | `make check-floorplan`, `make scan-shift` |
-| coverage, lines / branches | 90% | tile 100% / 100% (run 31, a0f5463); top 99.7% / 99.5% (RTL e79d9e3, bench 0497982) | sign-off coverage |
-| mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 31, a0f5463); top 30 of 30 / 20 of 20 (a0f5463) | sign-off mutants |
-| setup slack at placement | no worse than -47 ps | tile +19.3 ps (run 31); top -1.7 ps (run 31; run 30: 0.0 ps) | run 31, 71373ba (tile), c6d5ee1 (top) |
+| tile setup slack, SS, func / shift / capture / reset capture | 0 | +8.9 / +8,759.6 / +8.9 / +8,759.6 ps (shift and reset capture at 10 ns) | run 32, tile sign-off, 933fac0 |
+| tile hold slack, FF, every mode | 0 | +5.2 ps | run 32, tile sign-off, 933fac0 |
+| tile utilization | 54% | 55.4% (run 31: 57.0%, before the scan chains were ordered by clock arrival) | run 32, `make check-floorplan` on the final database, 933fac0 |
+| tile clock | | 266.7 ps latency at SS, 58.7 ps skew | run 32, tile sign-off, 933fac0 |
+| tile static IR drop | at most 0.6% | 0.43% | run 32, tile sign-off, 933fac0 |
+| tile power, workload | | 10.20 mW | run 32, tile sign-off, 933fac0 |
+| tile DRC, LVS, routing | clean | 0 violations, no open or short | run 32, tile sign-off, 933fac0 |
+| SLVT share | at most 35% | tile 4.0% (run 32); top 3.2% after the clock tree (run 31), 3.9% at run 28's final database | stage reports |
+| scan chain lengths | within two flops | tile 8 x 668 or 669 (run 32, shifted through); top 8 x 6,591 at run 31's placement, not yet shifted through (run 24: 8 x 6,316 or 6,317, each shifted through) | `make check-floorplan`, `make scan-shift` |
+| coverage, lines / branches | 90% | tile 100% / 100% (run 32, 933fac0); top 99.7% / 99.5% (RTL e79d9e3, bench 0497982) | sign-off coverage |
+| mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 32, 933fac0); top 30 of 30 / 20 of 20 (a0f5463) | sign-off mutants |
+| setup slack at placement | no worse than -47 ps | tile +19.3 ps (run 32); top -1.7 ps (run 31; run 30: 0.0 ps) | run 32, 933fac0 (tile); run 31, c6d5ee1 (top) |
 | top after the clock tree | 0 | setup -17.5 ps, hold -18.6 ps, 5,788 hold buffers (run 30: -13.2 ps, -4.6 ps, 4,085); no clock pin over 60 ps at TT on the estimate, worst 50.8 ps at the tiles | run 31, a28f630 |
 | top global route | no overflow | 0 overflow on 14.33% of tracks (run 26: 0 on 14.72%); after its repair setup -26.2 ps (TNS -590.0 ps), hold +7.8 ps (run 26: -26.2 ps, TNS -171.8 ps, +2.1 ps) | run 30, fab2b93 |
 | top setup and hold, sign-off | 0 | setup -37.6 ps at SS in func and capture (24 endpoints, one request queue), -4.2 ps in bist; hold +1.5 ps at FF | run 28 trial, 863c5c7 |
@@ -91,9 +92,11 @@ say.
   bench gaps and the two mutants that survived afterwards each have a case
   that fails on them; the top's mutant run catches 30 of 30 and 20 of 20.
 - The tile gives SIGNOFF PASS on the mended RTL with the heaviest workload,
-  in every mode including `reset_capture` (run 31, commit 71373ba), and
+  in every mode including `reset_capture` (run 32, commit 933fac0), and
   `runs/signoff.csv` holds its row. Scan shift and the four-state reset
-  simulation pass on its final netlist.
+  simulation pass on its final netlist, and its utilization (55.4%) is within
+  two points of the 54% target: ordering each chain by clock arrival after
+  the tree took its hold buffers from 382.3 to 251.0 um2 (run 31: 57.0%).
 - The tile's floorplan takes the frozen outline as fixed figures, and its
   at-speed capture constraints hold `rst_n` inactive, as the top's do. Its
   functional reset bound counts from the clock's source (377 ps inside the
@@ -126,11 +129,6 @@ say.
 
 ## Open
 
-- The tile misses its utilization target: 57.0% of the frozen core at its
-  final database against 54% within two points (`make check-floorplan`, run
-  31). The evict-order counts of the mend for R46 (195 flops, about 1,000
-  cells) took the synthesized area 3.7% over the one that froze the outline.
-  The tile routes clean and meets timing at that density.
 - The top is not built on the mended RTL beyond its clock tree (run 31:
   placement setup -1.7 ps at 62.28% utilization, clock tree setup -17.5 ps
   and hold -18.6 ps), and has no sign-off on it. Its clock stage now
@@ -155,7 +153,7 @@ say.
     stood in the edge rows. Not fixed yet.
 - Flat timing on run 28's trial reads setup -45.7 ps at SS and cluster hold
   -3.8 ps at FF with the tile's old 25 ps hold reserve. Whether the 45 ps
-  reserve closes flat hold is known only from a top built on run 31's views.
+  reserve closes flat hold is known only from a top built on run 32's views.
 - The clock tree's skew on extraction: one branch of the register tree is
   routed long (`clknet_4_6_0_clk`, 2.5 kohm for a 41 um span), and the
   gate groups come 30 ps before to 73 ps after the registers' mean.
