@@ -230,7 +230,7 @@ only in passing share the file of the run they belong to.
    * - 31
      - tile, top
      - both levels from an empty build on the RTL mended for R46 to R50, with the reset capture mode; at the top, drivers moved to their registers and wide leaves split
-     - tile: GDS, sign-off passes every check but record (figures moved with the design), then SIGNOFF PASS with ``--record``; setup +12.6 ps, hold +5.7 ps, 0.42% IR, utilization 57.0% (own check fails); top: started on the tile's views
+     - tile: GDS, sign-off passes every check but record (figures moved with the design), then SIGNOFF PASS with ``--record``; setup +12.6 ps, hold +5.7 ps, 0.42% IR, utilization 57.0% (own check fails); top on the tile's views: placement setup -1.7 ps, clock tree -17.5 ps and hold -18.6 ps with no clock pin over 60 ps on the estimate, global route 0 overflow before repair (15.75%), then GRT-0116 (congestion) in the incremental route after the timing repair
      - 71373ba (tile), a28f630 (top clock), a0f5463 (bench)
      - `run_31.rst <run_31.rst>`__
    * - 32

@@ -223,10 +223,27 @@ final tile views at TT and the placement estimate, no clock pin reads more
 than 60 ps: the tiles' pins 50.1 to 50.8 ps, and no register over 34.4 ps.
 Run 28's trial, on the extraction, had 43 pins over.
 
+The global route had no overflow before its repair (15.75% of tracks, run
+30: 14.33%)::
+
+    Total          8457465       1332110           15.75%             0 /  0 /  0
+
+Its repair of slew and capacitance (882 buffers on 492 nets) routed again
+without overflow. Its timing repair started from setup -190.9 ps (1,357
+endpoints) and hold -122.7 ps at ``tdo``'s shift input (1,490 endpoints), and
+the incremental route after it stopped the stage::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The stage wrote no congestion report before it stopped, so where the
+congestion lies is not known. A second run of the stage with the
+congestion allowed, to write that report, had not finished when this record
+was written.
+
 What was not run
 ----------------
 
-The top's stages after its clock tree, its sign-off, ``make flat-sta``,
+The top's stages after its global route, its sign-off, ``make flat-sta``,
 ``make boundary-sta``, ``make bist-netlist`` and ``make handoff`` on the
 mended RTL had not run when this record was written. The repeaters that the
 top's repairs legalize into the die's edge rows (run 28) are not addressed;

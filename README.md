@@ -131,7 +131,10 @@ say.
 
 - The top is not built on the mended RTL beyond its clock tree (run 31:
   placement setup -1.7 ps at 62.28% utilization, clock tree setup -17.5 ps
-  and hold -18.6 ps), and has no sign-off on it. Its clock stage now
+  and hold -18.6 ps), and has no sign-off on it. Its global route had no
+  overflow before repair (15.75% of tracks), but the incremental route after
+  the timing repair stopped with congestion (GRT-0116), at a place not yet
+  known, and run 32's tile views have not been used by a top. Its clock stage now
   moves each far clock driver to its registers and splits wide leaves and
   gate taps (commit a28f630), judged on a trial tree only. A rebuild of the
   top with its ECO and sign-off takes longer than one working session on this
