@@ -566,6 +566,16 @@ Figures by run
      - 0
      - 33,114 placed
      - 4,709.4 after global route
+   * - 31
+     - top on run 31's tile views (a28f630 clock stage)
+     - global route stopped with GRT-0116 after its timing repair
+     - -1.7 placed; -17.5 after the tree; -190.9 at the global route before its repair
+     - -31.7 after the tree
+     - -18.6 after the tree
+     - 0 before the repair (15.75% of tracks); congestion after it
+     - not routed
+     - 68,612 after the tree
+     - 8,871.2 after the tree
    * - 32
      - tile, chains ordered by clock arrival (933fac0)
      - sign-off
