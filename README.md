@@ -20,7 +20,7 @@ no scan pattern could test), and is frozen at commit e79d9e3. On it, the tile
 gives SIGNOFF PASS at 55.4% utilization (run 32, commit 933fac0,
 `runs/run_32.rst`), with its scan chains ordered by clock arrival to save the
 hold buffers that the mends' area had pushed over the target. The
-top has not been rebuilt on the mended RTL beyond its clock tree: its last
+top has not been rebuilt on the mended RTL past its global route: its last
 sign-off figures are from run 28's partial trial on the RTL before the mends
 (commit 863c5c7, `runs/run_28.rst`), which fails on setup (-37.6 ps), one
 slew pin, clock slew at TT and static IR on VSS (1.90% against 1.8%). Run 30,
@@ -129,14 +129,15 @@ say.
 
 ## Open
 
-- The top is not built on the mended RTL beyond its clock tree (run 31:
+- The top is not built on the mended RTL past its global route (run 31:
   placement setup -1.7 ps at 62.28% utilization, clock tree setup -17.5 ps
   and hold -18.6 ps), and has no sign-off on it. Its global route had no
   overflow before repair (15.75% of tracks), but the incremental route after
   the timing repair stopped with congestion (GRT-0116), at a place not yet
-  known, and run 32's tile views have not been used by a top. Its clock stage now
-  moves each far clock driver to its registers and splits wide leaves and
-  gate taps (commit a28f630), judged on a trial tree only. A rebuild of the
+  known, and run 32's tile views have not been used by a top. Its clock stage
+  now moves each far clock driver to its registers and splits wide leaves and
+  gate taps (commit a28f630), judged on run 31's tree on the placement
+  estimate only (no clock pin over 60 ps at TT). A rebuild of the
   top with its ECO and sign-off takes longer than one working session on this
   machine, and run 30's stages were lost with the build.
 - What run 28's partial trial sign-off (RTL before the mends) failed on, each
