@@ -31,18 +31,33 @@ if {[file exists flow/$block/route_balance.tcl]} {
 }
 
 # REPAIR ON ROUTED ESTIMATES
+# The incremental route reroutes only the nets that repair touched and runs few congestion
+# iterations, so a track or two over in a gcell can stay where repair buffers gathered: run 31's
+# top stopped so (GRT-0116) after its timing repair, with four gcells one track over on the spine's
+# horizontal tracks while a fifth of all tracks was in use. The incremental route may therefore end
+# congested; it writes its report only then, and every net is then routed again with the full
+# congestion iterations, which must end without overflow.
+proc route_repaired {report} {
+  file delete -force $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if {[file exists $report] && [file size $report] > 0} {
+    puts "incremental route left congestion (see $report): every net is routed again"
+    global_route -congestion_report_file [file rootname $report]_full.rpt -congestion_iterations 100 -verbose
+  }
+}
+
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair.rpt
+route_repaired $out/5_1_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_congestion_timing.rpt
+route_repaired $out/5_1_congestion_timing.rpt
 
 check_placement -verbose
 
