@@ -18,11 +18,13 @@ set_dont_use $kit_dont_use
 # GLOBAL ROUTE
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+# A level's route.tcl may set global_route_options, which every route of this stage then takes.
+set global_route_options {}
 if {[file exists flow/$block/route.tcl]} {
   source flow/$block/route.tcl
 }
 pin_access
-global_route -congestion_report_file $out/5_1_congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $out/5_1_congestion.rpt -congestion_iterations 100 -verbose {*}$global_route_options
 write_db $out/5_1_grt_unrepaired.odb
 
 # A level may prepare its database on the routed estimates before repair.
@@ -38,11 +40,13 @@ if {[file exists flow/$block/route_balance.tcl]} {
 # congested; it writes its report only then, and every net is then routed again with the full
 # congestion iterations, which must end without overflow.
 proc route_repaired {report} {
+  global global_route_options
   file delete -force $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report {*}$global_route_options
   if {[file exists $report] && [file size $report] > 0} {
     puts "incremental route left congestion (see $report): every net is routed again"
-    global_route -congestion_report_file [file rootname $report]_full.rpt -congestion_iterations 100 -verbose
+    global_route -congestion_report_file [file rootname $report]_full.rpt -congestion_iterations 100 -verbose \
+      {*}$global_route_options
   }
 }
 

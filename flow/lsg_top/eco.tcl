@@ -232,7 +232,7 @@ foreach name [dict keys $changed_nets] {
 }
 puts "eco: [dict size $changed_nets] nets to route again"
 source flow/$block/route.tcl
-global_route -congestion_report_file $target.congestion.rpt
+global_route -congestion_report_file $target.congestion.rpt {*}$global_route_options
 
 # The route takes twelve threads, as the detailed route stage does, and stops before the
 # stubborn-tile iteration for the same reason. The next round routes the nets at its markers again.
