@@ -18,13 +18,21 @@ set_dont_use $kit_dont_use
 # GLOBAL ROUTE
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
-# A level's route.tcl may set global_route_options, which every route of this stage then takes.
+# A level's route.tcl may set global_route_options, which every full route of this stage takes.
 set global_route_options {}
 if {[file exists flow/$block/route.tcl]} {
   source flow/$block/route.tcl
 }
 pin_access
+# The options hold for full routes only. With -resistance_aware still set, run 33's repair stopped
+# in the first incremental route inside repair_design (GRT-0183, heap underflow during 3D maze
+# routing), so the router's stock settings are restored after each full route.
+proc stock_route_settings {} {
+  grt::set_resistance_aware 0
+  grt::set_critical_nets_percentage 0
+}
 global_route -congestion_report_file $out/5_1_congestion.rpt -congestion_iterations 100 -verbose {*}$global_route_options
+stock_route_settings
 write_db $out/5_1_grt_unrepaired.odb
 
 # A level may prepare its database on the routed estimates before repair.
@@ -42,11 +50,12 @@ if {[file exists flow/$block/route_balance.tcl]} {
 proc route_repaired {report} {
   global global_route_options
   file delete -force $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report {*}$global_route_options
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
   if {[file exists $report] && [file size $report] > 0} {
     puts "incremental route left congestion (see $report): every net is routed again"
     global_route -congestion_report_file [file rootname $report]_full.rpt -congestion_iterations 100 -verbose \
       {*}$global_route_options
+    stock_route_settings
   }
 }
 

@@ -16,7 +16,7 @@ foreach inst [$design getInsts] {
   }
   incr idle_copies
 }
-global_route -end_incremental {*}$global_route_options
+global_route -end_incremental
 puts "clock gate copies without sinks removed: $idle_copies"
 
 # CLOCK BALANCE ON THE GLOBAL ROUTE
@@ -92,7 +92,7 @@ for {set round 0} {$round < 2} {incr round} {
   pad_input $head $pads
   global_connect
   detailed_placement
-  global_route -end_incremental -congestion_report_file $out/5_1_congestion_balance_$round.rpt {*}$global_route_options
+  global_route -end_incremental -congestion_report_file $out/5_1_congestion_balance_$round.rpt
 }
 estimate_parasitics -placement
 estimate_parasitics -global_routing
@@ -105,7 +105,7 @@ balance_offset
 global_route -start_incremental
 source flow/lsg_top/port_clocks.tcl
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_congestion_port_clocks.rpt {*}$global_route_options
+global_route -end_incremental -congestion_report_file $out/5_1_congestion_port_clocks.rpt
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 
