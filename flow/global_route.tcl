@@ -65,6 +65,16 @@ global_route -start_incremental
 detailed_placement
 route_repaired $out/5_1_congestion_repair.rpt
 
+# The incremental routes of repair_design keep the stock layers: on run 33's third route, setup on
+# the estimates read -180.7 ps after them, where the first route by resistance had read -28.3 ps. So where a level sets options, every
+# net is routed again with them before the timing repair, which then sees the layers that the
+# detailed route will follow. Only the nets that the timing repair changes keep stock layers.
+if {[llength $global_route_options]} {
+  global_route -congestion_report_file $out/5_1_congestion_layers.rpt -congestion_iterations 100 -verbose \
+    {*}$global_route_options
+  stock_route_settings
+}
+
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
