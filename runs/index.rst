@@ -239,6 +239,12 @@ only in passing share the file of the run they belong to.
      - GDS, SIGNOFF PASS (with ``--record``): setup +8.9 ps, hold +5.2 ps, 0.43% IR; hold buffers 251.0 um2 instead of 382.3, utilization 55.4% (own check passes)
      - 933fac0
      - `run_32.rst <run_32.rst>`__
+   * - 33
+     - top
+     - run 32's tile views; global route with layers by resistance, every net routed again after the slew repair
+     - global route setup -1.7 ps, hold +10.0 ps, 0 overflow on 16.21% of tracks (first route: -106.8 ps)
+     - 640940e, 9318c24, 9bc269a, b0feeca
+     - `run_33.rst <run_33.rst>`__
 
 Figures by run
 --------------
@@ -586,6 +592,16 @@ Figures by run
      - 0
      - 31,318 placed
      - 4,578.8 after global route
+   * - 33
+     - top on run 32's tile views, global route by resistance (b0feeca)
+     - global route, then detailed route
+     - -1.1 placed; -53.5 after the tree; -1.7 after the global route's repair
+     - -3.9 after the global route
+     - +1.3 after the tree; +10.0 after the global route
+     - 0 (16.21% of tracks)
+     - not yet routed
+     - 69,862 after global route
+     - 9,100.4 after global route
 
 RTL freeze and the second review
 --------------------------------

@@ -1,0 +1,187 @@
+Run 33: the top on run 32's tile, with a global route by resistance and slack
+==============================================================================
+
+Run 31's top stopped in its global route (GRT-0116 after the timing repair)
+and had been built on run 31's tile views. Run 33 builds the top from its
+synthesis on the views of run 32's final tile (commit 933fac0, written one
+corner a session at commit b53f646), in a checkout of its own at commit
+640940e, whose global route routes every net again if the incremental route
+after a repair ends congested. The tile was not built again: the top's
+stages took its views, scan chain file and GDS from run 32's build.
+
+.. list-table:: Top stages (flow constraints, 8 threads)
+   :header-rows: 1
+
+   * - stage
+     - run 31 (c6d5ee1, run 31's tile)
+     - run 33 (640940e, run 32's tile)
+   * - synthesis, own logic
+     - 43,954 cells
+     - 43,954 cells
+   * - placement, setup / hold (ideal clock)
+     - -1.7 ps / -10.5 ps
+     - -1.1 ps / -8.5 ps
+   * - placement, cell area and utilization
+     - 8,128.0 um2, 62.28%
+     - 8,106.1 um2, 62.26%
+   * - clock tree, setup / hold
+     - -17.5 ps / -18.6 ps
+     - -53.5 ps / +1.3 ps
+   * - clock tree, hold buffers
+     - 5,788
+     - 5,912
+   * - clock tree, utilization
+     -
+     - 62.85%
+
+The clock stage's setup repair started from -229.3 ps (1,939 endpoints) and
+stopped at -55.2 ps. Its worst path runs from the region table's
+acknowledge queue of tile 0 (``head_valid``, at x = 365 um) through the
+round-robin grant and the channel multiplexer into ``dma_ack_channel``,
+whose registers stand at the east edge (x = 619 um) beside their ports: the
+path crosses 250 um with its fan-in spread from x = 208 to 560 um, and the
+edge registers are clocked 105 ps before the queue (552.5 against 657.1 ps).
+It was -17.5 ps on run 31's tree, whose placement differed only through the
+tile's timing views.
+
+First global route
+------------------
+
+The global route had no overflow before its repair (15.94% of tracks), and
+neither incremental route after a repair ended congested, so the new full
+route was not needed. The repair left setup far from met::
+
+    stage grt
+    setup_wns_ps -106.8
+    setup_tns_ps -4582.3
+    hold_wns_ps 5.4
+
+On the route's estimates before any repair, setup read -383.0 ps (TNS
+-119,637 ps). The worst path after repair ends at ``u_tile_3/tile_enable``
+(the CONTROL bit gated by the BIST lockout), and its last net takes 311.6 ps
+with a 937 ps slew at the tile pin::
+
+     1   59.3   35.8  174.8 1183.2 v wire28698/Y (BUFx16f_ASAP7_75t_SL)
+                937.3  311.6 1494.7 v u_tile_3/tile_enable (lsg_tile)
+
+Its repeater stands at (349.5, 139.3) um, under tile 2, and the pin at
+(465.3, 140.1) um on tile 3's spine edge, 116 um away. The net's guides run
+west to x = 314 um, up the channel between tiles 1 and 2 on M3 to the die's
+north edge band at y = 206 um, east along it on M4 and M2, down the channel
+between tiles 2 and 3, and along the row under tile 3 to the pin: about
+340 um. The horizontal tracks in the rows under the tiles' spine edges are
+the crowded part of the top, and the route took the edge band rather than
+share them. The rest of the worst paths are the BIST controls (``bist_enable``
+into the directory SRAMs' address multiplexers and the request queues' entry
+gates, -40 to -62 ps; ``bist_lockout`` and ``ports_closed`` into the tiles),
+long nets that the route put on M2 and M3.
+
+Its detailed route was started, then stopped after its first iteration,
+once the experiment below had shown a better route.
+
+Global route by resistance and slack
+------------------------------------
+
+The global router can choose each net's layers by their resistance
+(``-resistance_aware``) and give the worst part of the nets by slack first
+claim in its congestion iterations (``-critical_nets_percentage``). On run 33's
+clock tree, before any repair, on the route's own estimates (3 threads):
+
+.. list-table:: Global route of run 33's clock tree, before repair
+   :header-rows: 1
+
+   * - figure
+     - stock options
+     - ``-resistance_aware -critical_nets_percentage 10``
+   * - setup WNS / TNS at SS
+     - -383.0 ps / -119,637 ps
+     - -28.3 ps / -4,308 ps
+   * - ``u_tile_3/tile_enable``
+     - -216.8 ps
+     - +165.9 ps
+   * - M6 / M7 used
+     - 15.20% / 0.61%
+     - 18.61% / 3.23%
+   * - tracks used, overflow
+     - 15.94%, 0
+     - 15.69%, 0
+
+Each option alone, on the same tree: ``-resistance_aware`` gave the same
+figures as both together (-28.3 ps, 15.69% of tracks), and
+``-critical_nets_percentage 10`` the same as the stock route (-383.0 ps,
+15.94%). The whole gain is the layer assignment by resistance; the second
+option changed nothing here and stays in the flow only because the runs below
+were built with it.
+
+Commit 9318c24 gives both options to every route of the top's global route
+stage and of its ECO; the tile keeps the stock route, on which it passed.
+
+Second and third global routes
+------------------------------
+
+The second route (commit 9318c24) stopped in the first incremental route
+inside ``repair_design``, with the options still set::
+
+    [ERROR GRT-0183] Net _06138_: heap underflow during 3D maze routing.
+
+Commit 9bc269a restores the router's stock settings after each full route,
+so that the incremental routes of the repairs run as before. The third route
+then repaired 543 slew misses with 977 buffers, but its timing repair
+started from -180.7 ps (1,903 endpoints): the nets that ``repair_design``
+had buffered were routed again on the stock layers. It was stopped there.
+Commit b0feeca routes every net again with the options after
+``repair_design`` and before the timing repair, so that the timing repair
+sees the layers that the detailed route will follow.
+
+Fourth global route
+-------------------
+
+The fourth route (commit b0feeca) on the same clock tree repaired 543 slew
+misses with 977 buffers, routed every net again by resistance (16.21% of
+tracks, no overflow), and its timing repair then started from -434.0 ps on
+877 endpoints (the worst an acknowledge queue's ``head_valid``) and met setup
+on all of them with 92 buffers and 381 resized cells, and hold with 231
+buffers. After the incremental route of those changes::
+
+    stage grt
+    setup_wns_ps -1.7
+    setup_tns_ps -3.9
+    hold_wns_ps 10.0
+    utilization_pct 63.03
+
+.. list-table:: Top global route after its repair (flow constraints)
+   :header-rows: 1
+
+   * - figure
+     - run 30 (fab2b93, RTL before the mends)
+     - run 33, first route (640940e)
+     - run 33, fourth route (b0feeca)
+   * - setup WNS / TNS at SS
+     - -26.2 ps / -590.0 ps
+     - -106.8 ps / -4,582.3 ps
+     - -1.7 ps / -3.9 ps
+   * - hold WNS at FF
+     - +7.8 ps
+     - +5.4 ps
+     - +10.0 ps
+   * - tracks used, overflow
+     - 14.33%, 0
+     - 15.94%, 0 (before repair)
+     - 16.21%, 0
+   * - M6 / M7 used
+     -
+     - 15.20% / 0.61% (before repair)
+     - 17.50% / 2.92%
+   * - cells, cell area, utilization
+     - 63,202, 8,232.0 um2
+     - 70,720, 9,149.1 um2, 63.07%
+     - 69,862, 9,100.4 um2, 63.03%
+   * - SLVT share
+     - 3.7%
+     - 4.9%
+     - 4.0%
+
+The worst path left runs inside the directory's trackers (``evict_pending``
+into ``tx_sharers_q``, -1.7 ps), then three region table paths of the
+cover's younger generation (-0.9 to -0.4 ps). The detailed route started on
+this database.
