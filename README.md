@@ -20,20 +20,21 @@ no scan pattern could test), and is frozen at commit e79d9e3. On it, the tile
 gives SIGNOFF PASS at 55.4% utilization (run 32, commit 933fac0,
 `runs/run_32.rst`), with its scan chains ordered by clock arrival to save the
 hold buffers that the mends' area had pushed over the target. The
-top has not been rebuilt on the mended RTL past its global route: its last
+top, rebuilt on the mended RTL and run 32's tile views, reaches its global
+route with setup -1.7 ps and hold +10.0 ps and no overflow (run 33, commit
+b0feeca, `runs/run_33.rst`), once the global router chooses each net's layers
+by resistance; its detailed route, ECO and sign-off are not finished. Its last
 sign-off figures are from run 28's partial trial on the RTL before the mends
 (commit 863c5c7, `runs/run_28.rst`), which fails on setup (-37.6 ps), one
-slew pin, clock slew at TT and static IR on VSS (1.90% against 1.8%). Run 30,
-which carried the fixes for those, did not finish its detailed route before
-its build was lost with its machine. Every run is listed in `runs/index.rst`,
+slew pin, clock slew at TT and static IR on VSS (1.90% against 1.8%). Every run is listed in `runs/index.rst`,
 with the record that tells its cause and fix. The figures below are those of
 commit 933fac0 unless a row says otherwise.
 
 ## Targets and results
 
 Tile and bench figures come from run 32's tile sign-off (commit 933fac0,
-`runs/run_32.rst`). Top figures come from run 31's
-stages, from the partial trial sign-off of run 28's second ECO round (flow at
+`runs/run_32.rst`). Top figures come from run 33's
+stages (`runs/run_33.rst`), run 31's synthesis, from the partial trial sign-off of run 28's second ECO round (flow at
 commit 863c5c7, RTL before the mends, `runs/run_28.rst`), from run 30's stages
 (flow at commit cdba337, `runs/run_30.rst`), or from older runs, as the rows
 say.
@@ -59,9 +60,9 @@ say.
 | scan chain lengths | within two flops | tile 8 x 668 or 669 (run 32, shifted through); top 8 x 6,591 at run 31's placement, not yet shifted through (run 24: 8 x 6,316 or 6,317, each shifted through) | `make check-floorplan`, `make scan-shift` |
 | coverage, lines / branches | 90% | tile 100% / 100% (run 32, 933fac0); top 99.7% / 99.5% (RTL e79d9e3, bench 0497982) | sign-off coverage |
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 32, 933fac0); top 30 of 30 / 20 of 20 (a0f5463) | sign-off mutants |
-| setup slack at placement | no worse than -47 ps | tile +19.3 ps (run 32); top -1.7 ps (run 31; run 30: 0.0 ps) | run 32, 933fac0 (tile); run 31, c6d5ee1 (top) |
-| top after the clock tree | 0 | setup -17.5 ps, hold -18.6 ps, 5,788 hold buffers (run 30: -13.2 ps, -4.6 ps, 4,085); no clock pin over 60 ps at TT on the estimate, worst 50.8 ps at the tiles | run 31, a28f630 |
-| top global route | no overflow | 0 overflow on 14.33% of tracks (run 26: 0 on 14.72%); after its repair setup -26.2 ps (TNS -590.0 ps), hold +7.8 ps (run 26: -26.2 ps, TNS -171.8 ps, +2.1 ps) | run 30, fab2b93 |
+| setup slack at placement | no worse than -47 ps | tile +19.3 ps (run 32); top -1.1 ps (run 33; run 31: -1.7 ps) | run 32, 933fac0 (tile); run 33, 640940e (top) |
+| top after the clock tree | 0 | setup -53.5 ps, hold +1.3 ps, 5,912 hold buffers (run 31: -17.5 ps, -18.6 ps, 5,788); run 31's tree had no clock pin over 60 ps at TT on the estimate, worst 50.8 ps at the tiles | run 33, 640940e; run 31, a28f630 |
+| top global route | no overflow | 0 overflow on 16.21% of tracks; after its repair setup -1.7 ps (TNS -3.9 ps), hold +10.0 ps (run 30, RTL before the mends: -26.2 ps, TNS -590.0 ps, +7.8 ps) | run 33, b0feeca |
 | top setup and hold, sign-off | 0 | setup -37.6 ps at SS in func and capture (24 endpoints, one request queue), -4.2 ps in bist; hold +1.5 ps at FF | run 28 trial, 863c5c7 |
 | top electrical | clean | one pin over the slew limit (436.1 ps against 320) | run 28 trial, 863c5c7 |
 | top clock slew at TT | at most 60 ps | 43 pins over, worst 128.8 ps (lockup latches at u_tile_0) | run 28 trial, 863c5c7 |
@@ -129,17 +130,19 @@ say.
 
 ## Open
 
-- The top is not built on the mended RTL past its global route (run 31:
-  placement setup -1.7 ps at 62.28% utilization, clock tree setup -17.5 ps
-  and hold -18.6 ps), and has no sign-off on it. Its global route had no
-  overflow before repair (15.75% of tracks), but the incremental route after
-  the timing repair stopped with congestion (GRT-0116), at a place not yet
-  known, and run 32's tile views have not been used by a top. Its clock stage
-  now moves each far clock driver to its registers and splits wide leaves and
-  gate taps (commit a28f630), judged on run 31's tree on the placement
-  estimate only (no clock pin over 60 ps at TT). A rebuild of the
-  top with its ECO and sign-off takes longer than one working session on this
-  machine, and run 30's stages were lost with the build.
+- The top on the mended RTL (run 33, on run 32's tile views) has reached its
+  global route (setup -1.7 ps, hold +10.0 ps, no overflow on 16.21% of
+  tracks), and its detailed route, ECO and sign-off had not finished when
+  this was written. Its clock tree reads setup -53.5 ps on the
+  estimate (an acknowledge queue into `dma_ack_channel`, 250 um from the
+  queue to the east edge's registers, which are clocked 105 ps earlier),
+  which the global route's repair met. The global route chooses each net's layers by
+  resistance (commit 9318c24); with the stock layers the first route left
+  -106.8 ps after repair, its worst net detoured 340 um round the north edge
+  band. The incremental route after a repair may end congested, and every
+  net is then routed again (commit 640940e; not needed in run 33). The
+  option `-critical_nets_percentage 10`, given with it, changed nothing on
+  the experiment and stays only because run 33 was built with it.
 - What run 28's partial trial sign-off (RTL before the mends) failed on, each
   with the fix in the flow since, none yet confirmed by a top run:
   - setup -37.6 ps at SS on tile 4's request queue: one 80-load net whose
