@@ -185,3 +185,18 @@ The worst path left runs inside the directory's trackers (``evict_pending``
 into ``tx_sharers_q``, -1.7 ps), then three region table paths of the
 cover's younger generation (-0.9 to -0.4 ps). The detailed route started on
 this database.
+
+Detailed route
+--------------
+
+The detailed route ran its seven iterations at 12 threads in 1 h 12 min
+(24.5 GB at its peak), from 32,737 violations to 45::
+
+    32737, 8259, 7255, 681, 164, 70, 45
+
+The route's via stage removed 66 supply vias at 38 supply markers, none
+beside an SRAM or a cut stack, and left 6 markers between signal wires on 7
+nets, which the ECO's first round routes again::
+
+    supply vias removed at 38 supply markers: 66, kept beside an SRAM or a cut stack: 0, kept as rail arrays: 0
+    route markers left: 6 (6 between signal wires), on 7 signal nets
