@@ -200,3 +200,33 @@ nets, which the ECO's first round routes again::
 
     supply vias removed at 38 supply markers: 66, kept beside an SRAM or a cut stack: 0, kept as rail arrays: 0
     route markers left: 6 (6 between signal wires), on 7 signal nets
+
+ECO, first round
+----------------
+
+On the route's own extraction (flow constraints), before the ECO::
+
+    stage eco_before
+    setup_wns_ps -48.0
+    setup_tns_ps -447.3
+    hold_wns_ps -13.0
+
+The clock edits of the first round moved no port register (245 registers,
+mean arrival 588.4 ps) and put one delay buffer in front of the top
+registers' tree, which took the cluster inputs from 42.8 ps of setup and
+21.6 ps of hold to 30.1 ps and 24.3 ps. The repair then fixed 56 slew misses
+with 35 buffers, and its hold repair left +0.4 ps on 179 endpoints. Its
+setup repair left -51.4 ps on five endpoints, all ``dma_ack_channel`` (TNS
+-169.5 ps from -438.1 ps): the worst path starts at tile 1's acknowledge
+queue (``read_pointer``), as the clock tree's did.
+
+This path is the top's hardest. The eight acknowledge queues and the
+round-robin grant stand near x = 365 um (run 33's clock tree), the channel
+multiplexer's gates spread from x = 208 to 560 um, and the port registers
+stand at the east edge beside their ports (x = 619 um). The edge's port
+registers are clocked from a branch near the root, 105 ps before the queues
+on the clock tree's estimate. No fix is made in this run; candidates are a
+placement that pulls the grant and multiplexer to the edge, or an earlier
+clock for the queues' and grant's registers, which are not port registers.
+
+The round added 227 cells, resized 68, and routed 3,322 nets again.
