@@ -215,7 +215,10 @@ The clock edits of the first round moved no port register (245 registers,
 mean arrival 588.4 ps) and put one delay buffer in front of the top
 registers' tree, which took the cluster inputs from 42.8 ps of setup and
 21.6 ps of hold to 30.1 ps and 24.3 ps. The repair then fixed 56 slew misses
-with 35 buffers, and its hold repair left +0.4 ps on 179 endpoints. Its
+with 35 buffers. Its hold repair reported -10.9 ps on 179 endpoints at its
+start (the worst ``u_tile_2/dir_rsp_addr[2]``) and +0.4 ps at its end,
+inserting no buffer by its own log; the round's check on its extraction
+decides. Its
 setup repair left -51.4 ps on five endpoints, all ``dma_ack_channel`` (TNS
 -169.5 ps from -438.1 ps): the worst path starts at tile 1's acknowledge
 queue (``read_pointer``), as the clock tree's did.

@@ -134,8 +134,9 @@ say.
   global route (setup -1.7 ps, hold +10.0 ps, no overflow on 16.21% of
   tracks) and its detailed route (45 violations after seven iterations, 6
   signal markers after the supply via removal). On the route's extraction
-  setup reads -48.0 ps and hold -13.0 ps; the ECO's first round met hold
-  (+0.4 ps) but left setup at -51.4 ps on five `dma_ack_channel` endpoints,
+  setup reads -48.0 ps and hold -13.0 ps; the ECO's first round's repair
+  read hold +0.4 ps at its end but left setup at -51.4 ps on five
+  `dma_ack_channel` endpoints,
   from the region table's acknowledge queues and grant near the die's centre
   to the port registers at the east edge, clocked about 105 ps earlier. No
   fix for that path is made yet. The ECO's later rounds, the final database
