@@ -233,3 +233,38 @@ placement that pulls the grant and multiplexer to the edge, or an earlier
 clock for the queues' and grant's registers, which are not port registers.
 
 The round added 227 cells, resized 68, and routed 3,322 nets again.
+
+Trial sign-off of the first ECO round
+-------------------------------------
+
+The round's own check, on its extraction (flow constraints)::
+
+    round 1
+    setup worst slack -64.4 ps
+    hold worst slack -3.0 ps
+    slew violations 26
+    capacitance violations 0
+    fanout violations 0
+    route markers left 0
+
+To see every class on the mended design within the session, the ECO stage
+was stopped once this round had written its stamp, before its second round
+(which would have repaired the 26 slew pins). The round's database was taken
+through ``flow/final.tcl`` and ``flow/gds.sh`` in a build of its own, at
+commit b0feeca, and signed off as a trial
+(``signoff run signoff/lsg_top.toml -j 12``). It is a trial: its final
+database was not made by the flow's ECO stage.
+
+.. list-table:: Trial sign-off of run 33's first ECO round (commit b0feeca)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, placement, structure, crossings, grid, bench, design, coverage, equiv, gatesim, parasitics, macros, rtl, corners, power, lvs, mutants
+     - pass
+   * - slack
+     - setup -64.4 ps at SS in func and capture (48 endpoints, 694.8 ps in all), all from the region table's acknowledge queues into ``dma_ack_channel``; -64.4 ps in bist (35 endpoints); hold -1.8 ps at FF in every mode (``bist_expect[4]`` into ``u_way_3``'s ``wd_in[4]``, 2 endpoints, 2.8 ps in all); in reset capture also ``trst_n`` into ``u_trst_sync.stage1``, -205.5 ps at SS and -24.7 ps at TT
+   * - electrical
+     - 26 pins over the slew limit at SS (19 at TT, 17 at FF) in every mode, the worst ``u_tile_7/window_base[2]`` at 990 ps against 320 ps
+   * - ir
+     - VDD 1.46%, VSS 1.60% against 1.8% (run 28: 1.70% and 1.90%); the check fails only because the pending row ``lsg_top:ir`` has nothing left to hold open
