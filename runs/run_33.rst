@@ -268,3 +268,25 @@ database was not made by the flow's ECO stage.
      - 26 pins over the slew limit at SS (19 at TT, 17 at FF) in every mode, the worst ``u_tile_7/window_base[2]`` at 990 ps against 320 ps
    * - ir
      - VDD 1.46%, VSS 1.60% against 1.8% (run 28: 1.70% and 1.90%); the check fails only because the pending row ``lsg_top:ir`` has nothing left to hold open
+
+The reset capture miss is a fault of the constraints, not of the layout.
+``trst_n`` reaches ``clk`` only at ``u_trst_sync``, and in reset capture its
+test budget counts from ``tck``, so ``crossings.sdc``'s 943 ps bound from
+``tck`` into ``clk`` left 566 ps from the port to the synchronizer, where
+func allows the whole 943 ps from the port. Commit e55b077 times that path
+from ``clk`` with the test inputs' budget at the 10 ns period. A first version,
+which left the ``clk``-referenced budget on every path from ``trst_n``, moved
+the miss to the TAP's registers (``trst_n`` into ``u_tap.state[0]``,
+-716.6 ps at SS, 23 endpoints) and was corrected before it landed: the
+``clk``-referenced budget is cut from ``tck`` and ``reg_clk``. With the
+landed file, sign-off's slack group on the trial database shows no reset
+capture setup miss and no new miss, and its crossings group passes.
+
+What was not run
+----------------
+
+The ECO's second and third rounds, a final database made by the flow's ECO
+stage, ``make flat-sta``, ``make boundary-sta``, ``make bist-netlist``,
+``make scan-shift``, ``make reset-x-netlist``, ``make check-targets`` and
+``make handoff`` on run 33. The dma_ack_channel path and the slew pins are
+not mended.
