@@ -20,20 +20,6 @@ set reset_mode test
 source constraints/lsg_top/common.sdc
 source constraints/lsg_top/crossings.sdc
 
-# TRST_N INTO CLK
-# trst_n reaches clk's registers only at u_trst_sync, the two-flop synchronizer that keeps BIST from
-# starting while the TAP is in reset. crossings.sdc bounds every path from tck into clk to 943 ps,
-# and trst_n's test budget counts from tck, so in this mode that bound left 566 ps from the port to
-# the synchronizer, where func allows the whole 943 ps from the port (run 33's trial sign-off: setup
-# -205.5 ps at SS). Here the tester drives trst_n as a test input of every clock at the shift
-# period, so the path is timed from clk instead, with the test inputs' budget at the 10 ns period.
-# The clk-referenced budget serves only that synchronizer: the TAP's registers keep the budget
-# from tck.
-set_false_path -setup -from [get_clocks tck] -through [get_ports trst_n] -to [get_cells u_trst_sync.stage1*]
-set_input_delay {*}$core -max $test_budget -add_delay [get_ports trst_n]
-set_input_delay {*}$core -min 0 -add_delay [get_ports trst_n]
-set_false_path -from [get_clocks clk] -through [get_ports trst_n] -to [get_clocks {tck reg_clk}]
-
 # SCAN INPUTS
 # A scan input port reaches only the SI pins of scan flops and the tiles' scan inputs, and every
 # one of them is selected only while scan_en is high. This mode holds scan_en low by case analysis,
