@@ -273,14 +273,24 @@ The reset capture miss is a fault of the constraints, not of the layout.
 ``trst_n`` reaches ``clk`` only at ``u_trst_sync``, and in reset capture its
 test budget counts from ``tck``, so ``crossings.sdc``'s 943 ps bound from
 ``tck`` into ``clk`` left 566 ps from the port to the synchronizer, where
-func allows the whole 943 ps from the port. Commit e55b077 times that path
-from ``clk`` with the test inputs' budget at the 10 ns period. A first version,
-which left the ``clk``-referenced budget on every path from ``trst_n``, moved
-the miss to the TAP's registers (``trst_n`` into ``u_tap.state[0]``,
--716.6 ps at SS, 23 endpoints) and was corrected before it landed: the
-``clk``-referenced budget is cut from ``tck`` and ``reg_clk``. With the
-landed file, sign-off's slack group on the trial database shows no reset
-capture setup miss and no new miss, and its crossings group passes.
+func allows the whole 943 ps from the port. Commit e55b077 timed that path
+from ``clk`` with the test inputs' budget at the 10 ns period, by a false
+path from ``tck`` through ``trst_n`` to the synchronizer, a second input
+delay from ``clk``, and a false path from ``clk`` through ``trst_n`` to
+``tck`` and ``reg_clk``. (A first version without the last exception moved
+the miss to the TAP's registers, -716.6 ps at SS.) On the trial database,
+sign-off's slack and crossings groups passed with it. The CI's early
+sign-off of the top on its synthesized netlist then failed::
+
+    FAIL  constrained  39 of 40 items passed, 73 s
+            fail crossings/reset_capture: clk to tck: no bound on the paths to bist_diagnosis_mode$_SDFFE_PP0P_/D, bist_start_request$_SDFFE_PP0P_/D and 21 more; tck to clk: no bound on the paths to u_trst_sync.stage1$_DFF_P_/D
+    FAIL  exceptions   2 of 3 items passed, 73 s
+            fail paths: 2 of 25 exceptions match no path in any mode: set_false_path at constraints/lsg_top/reset_capture.sdc:32, set_false_path at constraints/lsg_top/reset_capture.sdc:35
+
+The false paths left crossings without a bound, so commit 6f8c1bb reverts
+the mend, and the miss stays open (``signoff/pending``). A mend has to bound
+the path from ``trst_n`` to ``u_trst_sync`` at the shift period without a
+false path, for example by a bound on that path alone in reset capture.
 
 What was not run
 ----------------

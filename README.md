@@ -63,7 +63,7 @@ say.
 | setup slack at placement | no worse than -47 ps | tile +19.3 ps (run 32); top -1.1 ps (run 33; run 31: -1.7 ps) | run 32, 933fac0 (tile); run 33, 640940e (top) |
 | top after the clock tree | 0 | setup -53.5 ps, hold +1.3 ps, 5,912 hold buffers (run 31: -17.5 ps, -18.6 ps, 5,788); run 31's tree had no clock pin over 60 ps at TT on the estimate, worst 50.8 ps at the tiles | run 33, 640940e; run 31, a28f630 |
 | top global route | no overflow | 0 overflow on 16.21% of tracks; after its repair setup -1.7 ps (TNS -3.9 ps), hold +10.0 ps (run 30, RTL before the mends: -26.2 ps, TNS -590.0 ps, +7.8 ps) | run 33, b0feeca |
-| top setup and hold, sign-off | 0 | setup -64.4 ps at SS in func, capture and bist (48 endpoints, all into `dma_ack_channel`); hold -1.8 ps at FF (2 SRAM data pins); reset capture also -205.5 ps on `trst_n`, a constraint fault mended in e55b077 | run 33 trial of the first ECO round, b0feeca |
+| top setup and hold, sign-off | 0 | setup -64.4 ps at SS in func, capture and bist (48 endpoints, all into `dma_ack_channel`); hold -1.8 ps at FF (2 SRAM data pins); reset capture also -205.5 ps on `trst_n`, a constraint fault not yet mended | run 33 trial of the first ECO round, b0feeca |
 | top electrical | clean | 26 pins over the slew limit at SS, worst `u_tile_7/window_base[2]` 990 ps against 320 (the ECO's second round, which repairs them, was not run) | run 33 trial of the first ECO round, b0feeca |
 | top clock slew at TT | at most 60 ps | 43 pins over, worst 128.8 ps (lockup latches at u_tile_0) | run 28 trial, 863c5c7 |
 | flat timing across the tile boundary | 0 | setup -45.7 ps at SS, hold -3.8 ps at FF (run 26's tile views, 25 ps reserve) | run 28 trial, `make flat-sta`, 863c5c7 |
@@ -145,9 +145,10 @@ say.
   (two SRAM data pins), 26 slew pins (worst 990 ps at `u_tile_7/window_base[2]`,
   which the ECO's second round would have repaired), and static IR now
   within its limit (VDD 1.46%, VSS 1.60%). The trial also found a fault in
-  the reset capture constraints (`trst_n` into its synchronizer, -205.5 ps),
-  mended in commit e55b077 and checked on the trial database with the sign-off's
-  slack group. `make flat-sta`, `boundary-sta`, `bist-netlist`, `scan-shift`
+  the reset capture constraints (`trst_n` into its synchronizer, -205.5 ps:
+  the crossing bound from `tck` applies on top of its test budget); a mend
+  by false paths (e55b077) left crossings unbounded in the early sign-off
+  and was reverted (6f8c1bb), so it is open. `make flat-sta`, `boundary-sta`, `bist-netlist`, `scan-shift`
   and `handoff` were not run on run 33. Its clock tree reads setup -53.5 ps on the
   estimate (an acknowledge queue into `dma_ack_channel`, 250 um from the
   queue to the east edge's registers, which are clocked 105 ps earlier),
