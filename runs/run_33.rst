@@ -292,6 +292,11 @@ the mend, and the miss stays open (``signoff/pending``). A mend has to bound
 the path from ``trst_n`` to ``u_trst_sync`` at the shift period without a
 false path, for example by a bound on that path alone in reset capture.
 
+.. figure:: route_top_33.png
+
+   The top of run 33's trial: the first ECO round's database after the
+   final stage (``flow/image.tcl`` at half a micron a pixel, M2 to M7 shown).
+
 What was not run
 ----------------
 
