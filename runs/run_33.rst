@@ -268,6 +268,20 @@ database was not made by the flow's ECO stage.
      - 26 pins over the slew limit at SS (19 at TT, 17 at FF) in every mode, the worst ``u_tile_7/window_base[2]`` at 990 ps against 320 ps
    * - ir
      - VDD 1.46%, VSS 1.60% against 1.8% (run 28: 1.70% and 1.90%); the check fails only because the pending row ``lsg_top:ir`` has nothing left to hold open
+   * - routing, drc
+     - pass (the deck ran on 265 of the die's 1,323 windows, as it draws them)
+   * - clocks
+     - 8 clock pins over 60 ps of slew at TT in every mode, worst ``u_region_table.input_tile[3]``'s flop at 88.1 ps (run 28: 43 pins, worst 128.8 ps)
+   * - levels, goals
+     - pass
+   * - record
+     - open: no passing top run to record
+   * - power on the workload
+     - 137.19 mW (run 28's trial: 54.7 mW; the difference was not analysed)
+
+Its verdict::
+
+    SIGNOFF FAIL lsg_top (not signed off): 24 passed; failed: ir; open: slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The reset capture miss is a fault of the constraints, not of the layout.
 ``trst_n`` reaches ``clk`` only at ``u_trst_sync``, and in reset capture its

@@ -65,15 +65,15 @@ say.
 | top global route | no overflow | 0 overflow on 16.21% of tracks; after its repair setup -1.7 ps (TNS -3.9 ps), hold +10.0 ps (run 30, RTL before the mends: -26.2 ps, TNS -590.0 ps, +7.8 ps) | run 33, b0feeca |
 | top setup and hold, sign-off | 0 | setup -64.4 ps at SS in func, capture and bist (48 endpoints, all into `dma_ack_channel`); hold -1.8 ps at FF (2 SRAM data pins); reset capture also -205.5 ps on `trst_n`, a constraint fault not yet mended | run 33 trial of the first ECO round, b0feeca |
 | top electrical | clean | 26 pins over the slew limit at SS, worst `u_tile_7/window_base[2]` 990 ps against 320 (the ECO's second round, which repairs them, was not run) | run 33 trial of the first ECO round, b0feeca |
-| top clock slew at TT | at most 60 ps | 43 pins over, worst 128.8 ps (lockup latches at u_tile_0) | run 28 trial, 863c5c7 |
+| top clock slew at TT | at most 60 ps | 8 pins over, worst 88.1 ps (`u_region_table.input_tile[3]`; run 28: 43 pins, worst 128.8 ps) | run 33 trial of the first ECO round, b0feeca |
 | flat timing across the tile boundary | 0 | setup -45.7 ps at SS, hold -3.8 ps at FF (run 26's tile views, 25 ps reserve) | run 28 trial, `make flat-sta`, 863c5c7 |
-| top routing, LVS, parasitics, grid | clean | pass | run 28 trial, 863c5c7 |
+| top routing, LVS, parasitics, grid, DRC | clean | pass | run 33 trial of the first ECO round, b0feeca |
 | top detailed route | clean | 45 violations after 7 iterations, 6 signal markers after the supply via removal; none after the ECO's first round | run 33, b0feeca |
 | BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit | run 24 (`make bist-netlist`) |
 | channels between tiles | at most 10 um | 6.00 to 6.05 um | run 24 (`make check-targets`) |
 | top static IR drop | at most 1.8% | VDD 1.46%, VSS 1.60% (run 28: 1.70%, 1.90%) | run 33 trial of the first ECO round, b0feeca |
-| top power, workload | | 54.7 mW | run 28 trial, 863c5c7 |
-| top sign-off | SIGNOFF PASS | not passed; run 33's trial of its first ECO round (mended RTL) fails on slack and electrical, and passes ir, lvs, power, gatesim, equiv and the function checks | run 33 trial of the first ECO round, b0feeca |
+| top power, workload | | 137.19 mW (run 28's trial: 54.7 mW; the difference was not analysed) | run 33 trial of the first ECO round, b0feeca |
+| top sign-off | SIGNOFF PASS | not passed; run 33's trial of its first ECO round (mended RTL): SIGNOFF FAIL, 24 checks passed, slack, electrical, clocks and record open, ir failed only on its stale pending row (since removed) | run 33 trial of the first ECO round, b0feeca |
 
 ## Closed
 
@@ -143,8 +143,9 @@ say.
   round, and the round's database was taken to GDS and signed off as a
   trial: setup -64.4 ps (48 endpoints, all `dma_ack_channel`), hold -1.8 ps
   (two SRAM data pins), 26 slew pins (worst 990 ps at `u_tile_7/window_base[2]`,
-  which the ECO's second round would have repaired), and static IR now
-  within its limit (VDD 1.46%, VSS 1.60%). The trial also found a fault in
+  which the ECO's second round would have repaired), 8 clock pins over
+  60 ps at TT (worst 88.1 ps), and static IR now within its limit (VDD
+  1.46%, VSS 1.60%); routing, DRC, LVS and the function checks pass. The trial also found a fault in
   the reset capture constraints (`trst_n` into its synchronizer, -205.5 ps:
   the crossing bound from `tck` applies on top of its test budget); a mend
   by false paths (e55b077) left crossings unbounded in the early sign-off
