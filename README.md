@@ -23,10 +23,11 @@ hold buffers that the mends' area had pushed over the target. The
 top, rebuilt on the mended RTL and run 32's tile views, reaches its global
 route with setup -1.7 ps and hold +10.0 ps and no overflow (run 33, commit
 b0feeca, `runs/run_33.rst`), once the global router chooses each net's layers
-by resistance; its detailed route, ECO and sign-off are not finished. Its last
-sign-off figures are from run 28's partial trial on the RTL before the mends
-(commit 863c5c7, `runs/run_28.rst`), which fails on setup (-37.6 ps), one
-slew pin, clock slew at TT and static IR on VSS (1.90% against 1.8%). Every run is listed in `runs/index.rst`,
+by resistance. A trial sign-off of its first ECO round (its ECO stage was
+stopped there) gives SIGNOFF FAIL: 24 checks pass, including routing, DRC,
+LVS and static IR (VDD 1.46%, VSS 1.60%), while slack (setup -64.4 ps on
+`dma_ack_channel`, hold -1.8 ps), electrical (26 slew pins), clocks (8 pins
+over 60 ps at TT) and record stay open. Every run is listed in `runs/index.rst`,
 with the record that tells its cause and fix. The figures below are those of
 commit 933fac0 unless a row says otherwise.
 
@@ -161,7 +162,9 @@ say.
   option `-critical_nets_percentage 10`, given with it, changed nothing on
   the experiment and stays only because run 33 was built with it.
 - What run 28's partial trial sign-off (RTL before the mends) failed on, each
-  with the fix in the flow since, none yet confirmed by a top run:
+  with the fix in the flow since. Run 33's trial no longer shows the first
+  three (no 80-load net among its worst paths, VSS 1.60%, 8 clock pins over
+  instead of 43); its slew pins are of another kind (tile inputs):
   - setup -37.6 ps at SS on tile 4's request queue: one 80-load net whose
     extracted wire delay (72.3 ps) the placement estimate read as 11.7 ps.
     The flow SDC splits data nets to 32 loads (commit c542ffd);
@@ -174,7 +177,7 @@ say.
     wide gate leaves are handled by the clock stage's split (commit a28f630);
   - one slew pin (436.1 ps): a repeater legalized in the north edge rows,
     70 um from its load across a tile; 218 repeaters of the top's own nets
-    stood in the edge rows. Not fixed yet.
+    stood in the edge rows (run 33's global route: 151). Not fixed yet.
 - Flat timing on run 28's trial reads setup -45.7 ps at SS and cluster hold
   -3.8 ps at FF with the tile's old 25 ps hold reserve. Whether the 45 ps
   reserve closes flat hold is known only from a top built on run 32's views.
