@@ -162,9 +162,10 @@ say.
   option `-critical_nets_percentage 10`, given with it, changed nothing on
   the experiment and stays only because run 33 was built with it.
 - What run 28's partial trial sign-off (RTL before the mends) failed on, each
-  with the fix in the flow since. Run 33's trial no longer shows the first
-  three (no 80-load net among its worst paths, VSS 1.60%, 8 clock pins over
-  instead of 43); its slew pins are of another kind (tile inputs):
+  with the fix in the flow since. Run 33's trial reads VSS 1.60% and 8
+  clock pins over instead of 43, and its five worst setup paths end at
+  `dma_ack_channel`, not at the request queue; its slew pins are of another
+  kind (tile inputs):
   - setup -37.6 ps at SS on tile 4's request queue: one 80-load net whose
     extracted wire delay (72.3 ps) the placement estimate read as 11.7 ps.
     The flow SDC splits data nets to 32 loads (commit c542ffd);
