@@ -242,7 +242,7 @@ only in passing share the file of the run they belong to.
    * - 33
      - top
      - run 32's tile views; global route with layers by resistance, every net routed again after the slew repair
-     - global route setup -1.7 ps, hold +10.0 ps, 0 overflow on 16.21% of tracks (first route: -106.8 ps)
+     - global route setup -1.7 ps, hold +10.0 ps, 0 overflow on 16.21% of tracks (first route: -106.8 ps); detailed route 45 violations; trial sign-off of the first ECO round: SIGNOFF FAIL, 24 passed, setup -64.4 ps (dma_ack_channel), hold -1.8 ps, 26 slew pins, 8 clock pins over at TT, IR VDD 1.46% and VSS 1.60%
      - 640940e, 9318c24, 9bc269a, b0feeca
      - `run_33.rst <run_33.rst>`__
 
@@ -594,12 +594,12 @@ Figures by run
      - 4,578.8 after global route
    * - 33
      - top on run 32's tile views, global route by resistance (b0feeca)
-     - global route, then detailed route
-     - -1.1 placed; -53.5 after the tree; -1.7 after the global route's repair
+     - trial sign-off of the first ECO round
+     - -1.1 placed; -53.5 after the tree; -1.7 after the global route's repair; -64.4 (trial sign-off)
      - -3.9 after the global route
-     - +1.3 after the tree; +10.0 after the global route
+     - +1.3 after the tree; +10.0 after the global route; -1.8 (trial sign-off, FF)
      - 0 (16.21% of tracks)
-     - not yet routed
+     - 45 after the detailed route; 0 after the ECO's first round
      - 69,862 after global route
      - 9,100.4 after global route
 
