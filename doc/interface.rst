@@ -234,6 +234,8 @@ and neither can starve the other.
 A load or store that the tile takes after an evict, on whichever port or
 channel the evict was taken, reaches the directory after that evict, so a
 cluster may ask for a line again on any port once its evict has been taken.
+A cluster does not evict a line while a load or store of that line waits for
+its response.
 
 An access is decided against the guard entries as they stood in one cycle of
 its passage through the tile.
