@@ -534,9 +534,7 @@ text alone, by a reviewer with no part in them, who ran nothing.
        stays parked for as long as the DMA engine keeps a channel queued.
      - high
      - Two cover generations per tile; the cover narrows to the younger
-       generation's box once the older one is armed (Region table). An access
-       between regions queued on both sides of it in every generation still
-       waits.
+       generation's box once the older one is armed (Region table).
      - bench ``cover_liveness`` (150 transfers with one channel always
        queued) and ``region_table``; failed before the fix
    * - R48
@@ -611,3 +609,14 @@ text alone, by a reviewer with no part in them, who ran nothing.
        tile), and the flow repairs the hold (-36.2 ps before, +10.0 ps after
        at run 31's global route).
      - sign-off slack in ``reset_capture``; run 31
+   * - R56
+     - An access in no pending region lies between queued regions on both
+       sides of it in every generation, so every generation's box holds it
+       and no narrowing releases it. It stays parked for as long as the DMA
+       engine queues regions that way.
+     - high
+     - Each access counts the NARROW and UNCOVER updates that reach its tile
+       after it enters T0 and is decided without the cover from the second
+       on, since the channels queued before it have all been armed by then
+       (Guard updates and acknowledge).
+     - bench ``region_table`` (cover generations); failed before the fix

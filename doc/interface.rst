@@ -321,6 +321,12 @@ The cover is narrowed once every channel that was queued when it was last
 narrowed or set has been armed, to the smallest range that holds the regions
 queued since, and it is removed once no channel of the tile is queued.
 Every change of the cover counts as a release.
+The cover holds an access only for the channels that were queued when the
+access entered the tile's first guard stage (T0).
+By the second narrowing or removal of the cover after that, every one of them
+has been armed, and from then on the guard entries alone decide the access.
+An access in no pending region therefore waits for at most two laps of the
+search below (128 DONEs of its tile), whatever regions the DMA engine queues.
 A START's own update (ARM or COVER) reaches the tile in cycle 4, counted from
 the cycle in which the message is taken, so an access that the tile takes
 before then is decided without the new region, and one that it takes from
@@ -614,7 +620,7 @@ Every one is driven from a register and received into a register.
    * - ``guard_update_op``
      - 3
      - in
-     - 1 ARM, 2 RELEASE, 3 RELEASE-ARM, 4 COVER, 5 UNCOVER
+     - 1 ARM, 2 RELEASE, 3 RELEASE-ARM, 4 COVER, 5 UNCOVER, 6 NARROW
    * - ``guard_update_release_channel``
      - 6
      - in
@@ -624,7 +630,7 @@ Every one is driven from a register and received into a register.
      - 6, 1, 26, 26
      - in
      - channel and region armed by ARM and RELEASE-ARM, and the cover range
-       set by COVER (base and limit only)
+       set by COVER and NARROW (base and limit only)
    * - ``guard_ack_valid``, ``guard_ack_channel``
      - 1, 6
      - out

@@ -250,11 +250,18 @@ one per cycle.
 ARM writes a free entry that the tile chooses.
 RELEASE frees the entry that holds its channel.
 RELEASE-ARM frees that entry and arms the next channel in it.
-COVER sets the cover register to the range that it carries, and UNCOVER
-clears it.
-COVER and UNCOVER both count as a release for the replay queues, so an access
-parked by a cover that narrows is decided again.
-COVER has no acknowledge.
+COVER and NARROW set the cover register to the range that they carry, and
+UNCOVER clears it.
+All three count as a release for the replay queues, so an access parked by a
+cover that narrows is decided again.
+NARROW is the top's COVER once an older generation has been armed (Region
+table).
+Each access counts the NARROW and UNCOVER updates that reach the tile after it
+enters T0, in two bits that travel with it through T0 to T3 and the replay
+queue.
+From the second one on, its compare ignores the cover, because every channel
+that was queued when it entered T0 has been armed by then.
+COVER, NARROW and UNCOVER have no acknowledge.
 The top never sends an ARM to a tile without a free entry.
 
 ``guard_ack`` for an armed channel is a one-cycle pulse, sent once every
@@ -323,8 +330,8 @@ are kept in flops.
   bit above the parity bit, read back by majority with the read-ahead
   descriptor, so the generation costs no flops per channel.
 - Once no channel of the older generation is queued (each armed, or dropped
-  for parity), the younger generation becomes the older one, and COVER
-  narrows the cover to the younger box.
+  for parity), the younger generation becomes the older one, and NARROW
+  sets the cover to the younger box.
   Once the tile has no queued channel, UNCOVER is sent and the range is
   cleared.
   Both take a cycle in which the tile's update register is free and no START,
@@ -332,11 +339,12 @@ are kept in flops.
   RELEASE-ARM of the last channel of the older generation and never delay an
   ARM.
 - An access in the cover but outside every pending region waits until a
-  narrowing leaves it outside the cover.
+  narrowing leaves it outside the cover, or until the second NARROW or
+  UNCOVER after it entered T0, from which on the tile decides it without the
+  cover.
   The search arms every channel of the older generation within 64 DONEs of
-  the tile, one lap.
-  Because the cover is a box, an access still waits for as long as the DMA
-  engine queues regions on both sides of it in every generation.
+  the tile, one lap, so such an access waits for at most 128 DONEs of its
+  tile, wherever the DMA engine queues regions.
 - A START write and a read-ahead in the same bank cannot share a cycle, so the
   read-ahead waits.
   This keeps one region update per cycle.

@@ -25,6 +25,7 @@ package lsg_pkg;
   localparam logic [2:0] UPDATE_RELEASE_ARM = 3'd3;
   localparam logic [2:0] UPDATE_COVER = 3'd4;      // range of the tile's queued channels, counts as a release
   localparam logic [2:0] UPDATE_UNCOVER = 3'd5;    // no channel queued, counts as a release
+  localparam logic [2:0] UPDATE_NARROW = 3'd6;     // COVER once the older generation is armed
 
   // CLUSTER ACKNOWLEDGE CHANNEL
   localparam logic ACK_EVICT = 1'b0;

@@ -25,6 +25,7 @@ module lsg_guard_table
   output logic [ENTRIES-1:0]           entry_inbound,
   output logic [ENTRIES-1:0]           entry_pending,
   output logic                         release_now,          // entries or cover change at this edge
+  output logic                         narrow_now,           // NARROW or UNCOVER lands at this edge
 
   // COVER
   output logic                         cover_valid,
@@ -73,6 +74,7 @@ module lsg_guard_table
   logic                 release_only;
   logic                 release_arm;
   logic                 cover_write;
+  logic                 narrow;
   logic                 uncover;
   logic [ENTRIES-1:0]   release_match;
   logic [ENTRIES-1:0]   free_first;
@@ -82,11 +84,13 @@ module lsg_guard_table
   assign arm = update_valid_q & (update_op_q == UPDATE_ARM);
   assign release_only = update_valid_q & (update_op_q == UPDATE_RELEASE);
   assign release_arm = update_valid_q & (update_op_q == UPDATE_RELEASE_ARM);
-  assign cover_write = update_valid_q & (update_op_q == UPDATE_COVER);
+  assign narrow = update_valid_q & (update_op_q == UPDATE_NARROW);
+  assign cover_write = (update_valid_q & (update_op_q == UPDATE_COVER)) | narrow;
   assign uncover = update_valid_q & (update_op_q == UPDATE_UNCOVER);
 
   // COVER and UNCOVER wake parked accesses like a release, since a cover range can also narrow
   assign release_now = release_only | release_arm | cover_write | uncover;
+  assign narrow_now = narrow | uncover;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_match
     assign release_match[i] = entry_pending[i] & (entry_channel[i] == update_release_channel_q);

@@ -101,6 +101,7 @@ module lsg_tile
   logic [ENTRIES-1:0]           entry_inbound;
   logic [ENTRIES-1:0]           entry_pending;
   logic                         release_now;
+  logic                         narrow_now;
   logic                         cover_valid;
   logic [GRANULE_W-1:0]         cover_base;
   logic [GRANULE_W-1:0]         cover_limit;
@@ -127,6 +128,7 @@ module lsg_tile
     .entry_inbound(entry_inbound),
     .entry_pending(entry_pending),
     .release_now(release_now),
+    .narrow_now(narrow_now),
     .cover_valid(cover_valid),
     .cover_base(cover_base),
     .cover_limit(cover_limit),
@@ -173,6 +175,7 @@ module lsg_tile
     .window_base(window_base_q),
     .window_limit(window_limit_q),
     .release_now(release_now),
+    .narrow_now(narrow_now),
     .fence_set(fence_set),
     .fence_any(port_fence_any[0]),
     .redirect_request(redirect_request[0]),
@@ -214,6 +217,7 @@ module lsg_tile
     .window_base(window_base_q),
     .window_limit(window_limit_q),
     .release_now(release_now),
+    .narrow_now(narrow_now),
     .fence_set(fence_set),
     .fence_any(port_fence_any[1]),
     .redirect_request(redirect_request[1]),
@@ -255,6 +259,7 @@ module lsg_tile
     .window_base(window_base_q),
     .window_limit(window_limit_q),
     .release_now(release_now),
+    .narrow_now(narrow_now),
     .fence_set(fence_set),
     .fence_any(port_fence_any[2]),
     .redirect_request(redirect_request[2]),
@@ -296,6 +301,7 @@ module lsg_tile
     .window_base(window_base_q),
     .window_limit(window_limit_q),
     .release_now(release_now),
+    .narrow_now(narrow_now),
     .fence_set(fence_set),
     .fence_any(port_fence_any[3]),
     .redirect_request(redirect_request[3]),

@@ -34,6 +34,7 @@ module lsg_tile_port
   input  logic [GRANULE_W-1:0]         window_base,
   input  logic [GRANULE_W-1:0]         window_limit,
   input  logic                         release_now,           // a release, COVER or UNCOVER lands at this edge
+  input  logic                         narrow_now,            // NARROW or UNCOVER lands at this edge
   input  logic                         fence_set,             // mark every access past T0
   output logic                         fence_any,
 
@@ -69,6 +70,7 @@ module lsg_tile_port
   logic [ADDR_W-1:0]    t0_addr;
   logic [CMD_W-1:0]     t0_cmd;
   logic [SOURCE_W-1:0]  t0_source;
+  logic [1:0]           t0_narrowed;                    // narrowings seen since taken, saturating
 
   logic                 t1_valid;
   logic                 t1_replay;
@@ -76,6 +78,8 @@ module lsg_tile_port
   logic                 t1_last;
   logic [1:0]           t1_slot;
   logic                 t1_released;                    // a release came after the compare
+  logic [1:0]           t1_narrowed;
+  logic                 t1_exempt;                      // decided without the cover
   logic                 t1_fence;
   logic [ADDR_W-1:0]    t1_addr;
   logic [CMD_W-1:0]     t1_cmd;
@@ -97,6 +101,7 @@ module lsg_tile_port
   logic                 t2_last;
   logic [1:0]           t2_slot;
   logic                 t2_released;
+  logic [1:0]           t2_narrowed;
   logic                 t2_fence;
   logic                 t2_own_stall;
   logic                 t2_window_inside;
@@ -110,6 +115,7 @@ module lsg_tile_port
   logic                 t3_last;
   logic [1:0]           t3_slot;
   logic                 t3_released;
+  logic [1:0]           t3_narrowed;
   logic                 t3_fence;
   logic                 t3_own_stall;
   logic [1:0]           t3_dest;
@@ -122,6 +128,7 @@ module lsg_tile_port
   logic [CMD_W-1:0]       queue_cmd [QUEUE_DEPTH];
   logic [SOURCE_W-1:0]    queue_source [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_stale;                  // a release came after the entry's last compare
+  logic [1:0]             queue_narrowed [QUEUE_DEPTH];
   logic [1:0]             queue_head;
   logic [1:0]             queue_tail;
   logic [2:0]             queue_count;
@@ -284,6 +291,35 @@ module lsg_tile_port
     end
   end
 
+  // COVER AGE
+  // The cover holds a parked access only for the channels queued before it entered T0. The second
+  // NARROW or UNCOVER after that edge follows the ARM of the last of them, whose entries then guard
+  // their regions, so from then on the access is decided without the cover. The count is kept as
+  // two thermometer bits and its own load edge is not counted.
+  function automatic logic [1:0] aged(logic [1:0] count);
+    return {count[1] | (count[0] & narrow_now), count[0] | narrow_now};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (t0_load) begin
+      t0_narrowed <= inject_pending ? aged(queue_narrowed[inject_slot]) : 2'b00;
+    end else begin
+      t0_narrowed <= aged(t0_narrowed);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      t1_narrowed <= aged(t0_narrowed);
+      t2_narrowed <= aged(t1_narrowed);
+      t3_narrowed <= aged(t2_narrowed);
+    end else begin
+      t1_narrowed <= aged(t1_narrowed);
+      t2_narrowed <= aged(t2_narrowed);
+      t3_narrowed <= aged(t3_narrowed);
+    end
+  end
+
   assign t0_copy[0] = t0_addr[ADDR_W-1 -: GRANULE_W];
 
   for (genvar q = 1; q < 4; q++) begin : g_t0_copy
@@ -393,6 +429,7 @@ module lsg_tile_port
     t1_limit_low_at_most <= limit_low_at_most;
     t1_armed <= armed;
     t1_cover_valid <= cover_valid;
+    t1_exempt <= t0_narrowed[1];
     t1_cover_bounds <= cover_bounds;
     t1_window <= window;
   end
@@ -406,7 +443,7 @@ module lsg_tile_port
              & (t1_base_high_greater | (t1_base_high_equal & t1_base_low_at_least))
              & (t1_limit_high_less | (t1_limit_high_equal & t1_limit_low_at_most));
 
-  assign cover_hit = t1_cover_valid
+  assign cover_hit = t1_cover_valid & !t1_exempt
                    & (t1_cover_bounds[0] | (t1_cover_bounds[1] & t1_cover_bounds[2]))
                    & (t1_cover_bounds[3] | (t1_cover_bounds[4] & t1_cover_bounds[5]));
 
@@ -544,6 +581,16 @@ module lsg_tile_port
         end else begin
           queue_stale[i] <= queue_stale[i] | release_now;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if ((push & (queue_tail == 2'(i))) | (stay & (t3_slot == 2'(i)))) begin
+        queue_narrowed[i] <= aged(t3_narrowed);
+      end else begin
+        queue_narrowed[i] <= aged(queue_narrowed[i]);
       end
     end
   end

@@ -601,13 +601,14 @@ module lsg_region_table
     assign pick_request[t] = scan_found[t] && !ahead_busy[t] && !bank_busy[scan_channel[t][0]];
 
     // Guard-update bus
-    // UNCOVER carries no fields and the narrowing COVER only the younger box, so both share the
-    // read-ahead entry.
+    // UNCOVER carries no fields and NARROW only the younger box, so both share the read-ahead entry.
+    // NARROW is COVER with its own code, since a tile counts narrowings to free the accesses that
+    // its cover has held since before the older generation was queued.
     always_comb begin
       if (dispatch[t]) begin
         dispatch_entry = {UPDATE_ARM, {CHANNEL_W{1'b0}}, ahead_channel[t], descriptor_q};
       end else begin
-        dispatch_entry = {narrow ? UPDATE_COVER : UPDATE_UNCOVER, {CHANNEL_W{1'b0}}, ahead_channel[t],
+        dispatch_entry = {narrow ? UPDATE_NARROW : UPDATE_UNCOVER, {CHANNEL_W{1'b0}}, ahead_channel[t],
                           descriptor_q[DESCRIPTOR_W-1], younger_base_q, younger_limit_q};
       end
     end
