@@ -138,6 +138,51 @@ foreach inst [$design getInsts] {
 }
 puts "clock gates moved to the centre of their registers: $moved_clock_gates"
 
+# ACKNOWLEDGE QUEUES
+# The eight acknowledge queues feed dma_ack_channel's register in one cycle, through the arbiter's
+# grant and an eight-way mux. Left beside the region table (run 33), they sat 250 um from that
+# register, which the tree clocked 110 ps before them, and setup missed by 64 ps at SS. Their
+# registers, the arbiter's and the spare buffer's move east of the region table, at half their
+# spread about a point between the spine's centre and the acknowledge pins, and are held with the
+# port registers. The tiles' acknowledges reach them through registers of their own, with a whole
+# cycle for that wire.
+set queue_registers {}
+foreach inst [$design getInsts] {
+  if {[string match {u_region_table.gen_tile*.u_ack_queue.*} [$inst getName]]
+      || [string match {u_region_table.u_ack_arbiter.*} [$inst getName]]
+      || [string match {u_region_table.spare_*} [$inst getName]]} {
+    lappend queue_registers $inst
+  }
+}
+set queue_x 0.0
+set queue_y 0.0
+foreach inst $queue_registers {
+  lassign [$inst getLocation] x y
+  set queue_x [expr {$queue_x + $x}]
+  set queue_y [expr {$queue_y + $y}]
+}
+set queue_x [expr {$queue_x / [llength $queue_registers]}]
+set queue_y [expr {$queue_y / [llength $queue_registers]}]
+
+set spine_bottom [[[$design findInst u_tile_4] getBBox] yMax]
+set spine_top [[[$design findInst u_tile_0] getBBox] yMin]
+set ack_pin_y [expr {[[[$design findBTerm dma_ack_valid] getBBox] yMin]}]
+set queue_target_x [expr {($port_register_x - 45.0) * $dbu}]
+set queue_target_y [expr {(($spine_bottom + $spine_top) / 2.0 + $ack_pin_y) / 2.0}]
+set queue_margin [expr {4.0 * $dbu}]
+foreach inst $queue_registers {
+  lassign [$inst getLocation] x y
+  set x [expr {$queue_target_x + 0.5 * ($x - $queue_x)}]
+  set y [expr {$queue_target_y + 0.5 * ($y - $queue_y)}]
+  set x [expr {min($x, ($port_register_x - 8.0) * $dbu)}]
+  set y [expr {max($spine_bottom + $queue_margin, min($spine_top - $queue_margin, $y))}]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  lappend moved_cells [$inst getName]
+}
+puts [format "acknowledge queue registers moved east: %d, from (%.1f, %.1f) to (%.1f, %.1f) um" \
+  [llength $queue_registers] [expr {$queue_x / $dbu}] [expr {$queue_y / $dbu}] \
+  [expr {$queue_target_x / $dbu}] [expr {$queue_target_y / $dbu}]]
+
 set held {}
 foreach name $moved_cells {
   set inst [$design findInst $name]
