@@ -5,7 +5,9 @@
 # 30 ps early gets a clock buffer of its own in front of its clock pin. One that comes more than
 # 30 ps late moves to the input net of the buffer that drives it, one level up the tree (run 24
 # left the NoC receive registers 245 ps late with no remedy), and its old and new clock nets are
-# listed in port_clock_nets, so that a routed database routes them again.
+# listed in port_clock_nets, so that a routed database routes them again. Hung on that net directly,
+# run 33's eight DMA input registers put 88 ps of clock slew on it at TT, against 60, so the late
+# registers of one leaf net share a clock buffer of their own on the upper net instead.
 set port_clock_limit 30.0
 set design [ord::get_db_block]
 set port_registers {}
@@ -65,9 +67,17 @@ set mean [expr {$total / [dict size $arrivals]}]
 puts [format "port registers: %d, mean clock arrival %.1f ps" [dict size $arrivals] $mean]
 
 set port_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set port_clock_index 0
+proc next_port_clock_index {design index} {
+  while {[$design findInst clkbuf_port_$index] ne "NULL" || [$design findNet clknet_port_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+set port_clock_index [next_port_clock_index $design 0]
 set port_clock_nets {}
+set buffered 0
 set raised 0
+set raised_groups {}
 dict for {name arrival} $arrivals {
   set offset [expr {$arrival - $mean}]
   if {$offset > $port_clock_limit} {
@@ -82,10 +92,7 @@ dict for {name arrival} $arrivals {
       puts [format "port register %s: %.1f ps after the mean, with no buffer above it" $name $offset]
       continue
     }
-    $clock_iterm disconnect
-    $clock_iterm connect $feed
-    lappend port_clock_nets [$leaf_net getName] [$feed getName]
-    incr raised
+    dict lappend raised_groups [$leaf_net getName] $name
     puts [format "port register %s: %.1f ps after the mean, moved above %s" $name $offset [[$driver getInst] getName]]
     continue
   }
@@ -103,8 +110,35 @@ dict for {name arrival} $arrivals {
   [$buffer findITerm Y] connect $net
   $clock_iterm disconnect
   $clock_iterm connect $net
-  incr port_clock_index
+  set port_clock_index [next_port_clock_index $design $port_clock_index]
+  incr buffered
   puts [format "port register %s: %.1f ps before the mean, one clock buffer" $name [expr {-$offset}]]
 }
-puts "port registers given a clock buffer: $port_clock_index, moved one level up: $raised"
+# LATE REGISTERS
+dict for {leaf_name names} $raised_groups {
+  set leaf_net [$design findNet $leaf_name]
+  set feed [[[[$leaf_net getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $design $port_clock_buffer clkbuf_port_$port_clock_index]
+  set net [odb::dbNet_create $design clknet_port_$port_clock_index]
+  $net setSigType CLOCK
+  set x 0
+  set y 0
+  foreach name $names {
+    set inst [$design findInst $name]
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+    set clock_iterm [$inst findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    incr raised
+  }
+  $buffer setLocation [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  lappend port_clock_nets $leaf_name [$feed getName] [$net getName]
+  set port_clock_index [next_port_clock_index $design $port_clock_index]
+}
+puts "port registers given a clock buffer: $buffered, moved one level up: $raised, under [dict size $raised_groups] buffers"
 global_connect
