@@ -35,6 +35,7 @@ module guard_reset
   logic [GUARD_ENTRIES-1:0]           entry_inbound;
   logic [GUARD_ENTRIES-1:0]           entry_pending;
   logic                               release_now;
+  logic                               narrow_now;
   logic                               cover_valid;
   logic [GRANULE_W-1:0]               cover_base;
   logic [GRANULE_W-1:0]               cover_limit;
@@ -58,6 +59,7 @@ module guard_reset
     .entry_inbound(entry_inbound),
     .entry_pending(entry_pending),
     .release_now(release_now),
+    .narrow_now(narrow_now),
     .cover_valid(cover_valid),
     .cover_base(cover_base),
     .cover_limit(cover_limit),
