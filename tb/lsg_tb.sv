@@ -394,6 +394,7 @@ module lsg_tb;
   // event counters
   int unsigned cluster_accepts = 0;
   int unsigned tile_accepts [TILES];
+  int unsigned tile_dones [TILES];
   int unsigned local_accepts = 0;
   int unsigned cluster_ack_accepts = 0;
   int unsigned responses = 0;
@@ -600,6 +601,7 @@ module lsg_tb;
       response_low_from[t] = 0;
       response_low_until[t] = 0;
       tile_accepts[t] = 0;
+      tile_dones[t] = 0;
     end
   endfunction
 
@@ -1269,6 +1271,7 @@ module lsg_tb;
         armed_count[tile]--;
       end
       channel_done_cycle[channel] = cycle;
+      tile_dones[tile]++;
     end
   endfunction
 
@@ -6447,6 +6450,257 @@ module lsg_tb;
     drain(400, "cover liveness: loads after every channel is done");
   endtask
 
+  // COVER GENERATIONS
+  // Tile 6 holds twenty armed channels and queues four more at window lines 0x200, 0x600, 0x180 and
+  // 0x700, so both generations straddle a load at 0x400, which lies in no region. Every 100 cycles
+  // the DMA engine queues one line below the load and one above it and ends the two oldest armed
+  // channels, so four channels stay queued and every generation has a region on either side of the
+  // load. The load must reach the local store within GENERATIONS_DONES DONEs of tile 6 after it was
+  // taken, two laps of the search for queued channels. Loads sent into freshly queued regions must
+  // stay parked until their own channel's DONE.
+  localparam int GENERATIONS_DONES = 128;
+  localparam int GENERATIONS_STEP = 100;
+  localparam int GENERATIONS_PATTERN_CYCLES = 15900;
+  localparam int GENERATIONS_PROBES = 6;
+
+  // The margin runs from the last counted DONE to the local store. The DONE's update is on the tile's
+  // bus 4 cycles after the DONE is taken. A successor that is not read ahead yet takes up to 20 more
+  // (8 for the search, 8 for a read slot, 3 to read and check it, 1 for its ARM), and the narrowing
+  // COVER follows 1 cycle later. The tile's update register adds 1 and the replay pass with the
+  // output buffer 8. That is 34 cycles, rounded up to 40.
+  localparam int GENERATIONS_MARGIN = 40;
+
+  function automatic string queued_extent(int tile);
+    int count;
+    logic [25:0] low;
+    logic [25:0] high;
+    count = 0;
+    low = '1;
+    high = '0;
+    for (int c = 0; c < channels_per_tile; c++) begin
+      if (channel_state[channel_id(tile, c)] == CHANNEL_STARTED) begin
+        count++;
+        if (channel_base[channel_id(tile, c)] < low) begin
+          low = channel_base[channel_id(tile, c)];
+        end
+        if (channel_limit[channel_id(tile, c)] > high) begin
+          high = channel_limit[channel_id(tile, c)];
+        end
+      end
+    end
+    if (count == 0) begin
+      return $sformatf("no channel of tile %0d queued, %0d armed", tile, armed_count[tile]);
+    end
+    return $sformatf("%0d channels of tile %0d queued over window lines 0x%0h to 0x%0h, %0d armed", count, tile,
+                     low - WINDOW_LOW, high - WINDOW_LOW, armed_count[tile]);
+  endfunction
+
+  function automatic bit line_shared(int tile, int channel, logic [25:0] line);
+    for (int c = 0; c < channels_per_tile; c++) begin
+      if (channel_id(tile, c) != channel && channel_state[channel_id(tile, c)] != CHANNEL_FREE
+          && line >= channel_base[channel_id(tile, c)] && line <= channel_limit[channel_id(tile, c)]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_cover_generations();
+    int tile;
+    int index;
+    int step;
+    int starts;
+    int probes;
+    int port;
+    int channel;
+    int pick [2];
+    int next_free;
+    int probe_channel [PORTS];
+    int unsigned probe_sent [PORTS];
+    int unsigned probe_taken [PORTS];
+    int unsigned probe_done [PORTS];
+    logic [25:0] probe_line [PORTS];
+    logic [25:0] line [2];
+    int unsigned load_at;
+    int unsigned dones_before;
+    int unsigned dones;
+    int unsigned bound_at;
+    int unsigned left_at;
+    int unsigned left_dones;
+    bit busy;
+    bit stop;
+
+    tile = 6;
+    index = tile * PORTS;
+    setup_functional();
+    for (int c = 0; c < GUARD_ENTRIES; c++) begin
+      dma_start(channel_id(tile, c), 1'b1, WINDOW_LOW + 26'h100 + 26'(c * 4), WINDOW_LOW + 26'h100 + 26'(c * 4));
+    end
+    wait_tile_armed(tile, GUARD_ENTRIES, 1000);
+    wait_dma_idle(200);
+
+    // four queued channels on both sides of the load
+    dma_start(channel_id(tile, GUARD_ENTRIES), 1'b1, WINDOW_LOW + 26'h200, WINDOW_LOW + 26'h200);
+    dma_start(channel_id(tile, GUARD_ENTRIES + 1), 1'b1, WINDOW_LOW + 26'h600, WINDOW_LOW + 26'h600);
+    dma_start(channel_id(tile, GUARD_ENTRIES + 2), 1'b1, WINDOW_LOW + 26'h180, WINDOW_LOW + 26'h180);
+    dma_start(channel_id(tile, GUARD_ENTRIES + 3), 1'b1, WINDOW_LOW + 26'h700, WINDOW_LOW + 26'h700);
+    wait_dma_idle(50);
+    wait_cycles(COVER_CYCLES);
+    for (int c = GUARD_ENTRIES; c < GUARD_ENTRIES + 4; c++) begin
+      if (channel_state[channel_id(tile, c)] != CHANNEL_STARTED) begin
+        fail($sformatf("cover generations: channel %h was ARMED beside twenty armed channels, expected it queued", channel_id(tile, c)));
+      end
+    end
+    send(tile, 0, granule_address(WINDOW_LOW + 26'h400), OP_LOAD);
+    while (last_accept_cycle[index] == 0 || presenting[index]) begin
+      @(negedge clk);
+    end
+    load_at = last_accept_cycle[index];
+    dones_before = tile_dones[tile];
+
+    // DMA pattern
+    for (int p = 0; p < PORTS; p++) begin
+      probe_channel[p] = -1;
+      probe_sent[p] = 0;
+      probe_taken[p] = 0;
+      probe_done[p] = 0;
+      probe_line[p] = '0;
+    end
+    next_free = GUARD_ENTRIES + 4;
+    step = 0;
+    starts = 0;
+    probes = 0;
+    dones = 0;
+    bound_at = 0;
+    left_at = 0;
+    left_dones = 0;
+    stop = 1'b0;
+    while (!stop) begin
+      line[0] = 26'h0F0 + 26'((step * 44) % 752);
+      line[1] = 26'h420 + 26'((step * 60) % 976);
+      for (int k = 0; k < 2; k++) begin
+        pick[k] = -1;
+        for (int n = 0; n < channels_per_tile && pick[k] < 0; n++) begin
+          channel = channel_id(tile, (next_free + n) % 64);
+          busy = channel_state[channel] != CHANNEL_FREE || channel_start_queued[channel];
+          for (int p = 1; p < PORTS; p++) begin
+            busy = busy || probe_channel[p] == channel;
+          end
+          if (!busy) begin
+            pick[k] = channel;
+            next_free = (next_free + n + 1) % 64;
+          end
+        end
+        if (pick[k] >= 0) begin
+          dma_start(pick[k], 1'b1, WINDOW_LOW + line[k], WINDOW_LOW + line[k]);
+          starts++;
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        channel = -1;
+        for (int c = 0; c < channels_per_tile; c++) begin
+          if (channel_state[channel_id(tile, c)] == CHANNEL_ARMED && !channel_done_queued[channel_id(tile, c)]
+              && (channel < 0 || channel_armed_cycle[channel_id(tile, c)] < channel_armed_cycle[channel])) begin
+            channel = channel_id(tile, c);
+          end
+        end
+        if (channel >= 0) begin
+          dma_done(channel);
+        end
+      end
+
+      // a load into one of the new regions, on ports 1 to 3 in turn, where no other channel holds the line
+      port = 0;
+      if (step % 5 == 1 && probes < GENERATIONS_PROBES && probe_channel[1 + probes % 3] < 0 && pick[probes % 2] >= 0) begin
+        port = 1 + probes % 3;
+      end
+
+      for (int k = 0; k < GENERATIONS_STEP && !stop; k++) begin
+        @(negedge clk);
+        if (port != 0 && line_shared(tile, pick[probes % 2], WINDOW_LOW + line[probes % 2])) begin
+          port = 0;
+        end
+        if (port != 0 && channel_state[pick[probes % 2]] == CHANNEL_STARTED
+            && cycle >= channel_start_cycle[pick[probes % 2]] + COVER_CYCLES) begin
+          probe_channel[port] = pick[probes % 2];
+          probe_line[port] = line[probes % 2];
+          probe_sent[port] = cycle;
+          probe_taken[port] = 0;
+          probe_done[port] = 0;
+          send(tile, port, granule_address(WINDOW_LOW + line[probes % 2]), OP_LOAD);
+          probes++;
+          port = 0;
+        end
+
+        dones = tile_dones[tile] - dones_before;
+        if (bound_at == 0 && dones >= GENERATIONS_DONES) begin
+          bound_at = cycle;
+        end
+        if (left_at == 0 && expected_local[index].size() == 0 && !presenting[index]) begin
+          left_at = last_local_cycle[index];
+          left_dones = dones;
+        end
+
+        for (int p = 1; p < PORTS; p++) begin
+          if (probe_channel[p] < 0) begin
+            continue;
+          end
+          if (probe_taken[p] == 0 && last_accept_cycle[index + p] > probe_sent[p]) begin
+            probe_taken[p] = last_accept_cycle[index + p];
+          end
+          if (probe_done[p] == 0 && probe_taken[p] != 0 && channel_state[probe_channel[p]] == CHANNEL_FREE
+              && channel_done_cycle[probe_channel[p]] >= probe_taken[p]) begin
+            probe_done[p] = channel_done_cycle[probe_channel[p]];
+          end
+          if (probe_taken[p] != 0 && expected_local[index + p].size() == 0 && !presenting[index + p]) begin
+            if (probe_done[p] == 0 || last_local_cycle[index + p] <= probe_done[p]) begin
+              fail($sformatf("cover generations: load of window line 0x%0h into queued channel %h, taken at cycle %0d, reached the local store at %0d before the channel's DONE",
+                             probe_line[p], probe_channel[p], probe_taken[p], last_local_cycle[index + p]));
+            end
+            probe_channel[p] = -1;
+          end
+        end
+
+        if (left_at == 0 && bound_at != 0 && cycle >= bound_at + GENERATIONS_MARGIN) begin
+          fail($sformatf("cover generations: load of window line 0x400, in no region, taken at cycle %0d, still parked %0d cycles after the %0dth DONE of tile %0d since then (cycle %0d), bound %0d DONEs and %0d cycles; %0s",
+                         load_at, cycle - bound_at, GENERATIONS_DONES, tile, bound_at, GENERATIONS_DONES, GENERATIONS_MARGIN,
+                         queued_extent(tile)));
+          stop = 1'b1;
+        end else if (left_at == 0 && cycle >= load_at + GENERATIONS_PATTERN_CYCLES) begin
+          fail($sformatf("cover generations: load of window line 0x400, in no region, taken at cycle %0d, still parked %0d cycles later after %0d DONEs of tile %0d; %0s",
+                         load_at, cycle - load_at, dones, tile, queued_extent(tile)));
+          stop = 1'b1;
+        end else if (left_at != 0 && (probes == GENERATIONS_PROBES || cycle >= load_at + GENERATIONS_PATTERN_CYCLES)) begin
+          stop = probe_channel[1] < 0 && probe_channel[2] < 0 && probe_channel[3] < 0;
+        end
+      end
+      step++;
+    end
+
+    $display("cover generations: load taken at %0d, %0s, %0d STARTs in %0d steps, %0d loads into queued regions",
+             load_at, left_at != 0 ? $sformatf("at the local store at %0d after %0d DONEs of tile %0d", left_at, left_dones, tile)
+                                   : $sformatf("still parked after %0d DONEs of tile %0d", dones, tile),
+             starts, step, probes);
+    if (probes == 0) begin
+      fail("cover generations: no load was sent into a queued region");
+    end
+    release_all_channels(20000);
+    drain(400, "cover generations: loads after every channel is done");
+
+    // loads into queued regions that were still parked when the pattern stopped
+    for (int p = 1; p < PORTS; p++) begin
+      if (probe_channel[p] >= 0 && probe_taken[p] != 0) begin
+        if (probe_done[p] == 0) begin
+          probe_done[p] = channel_done_cycle[probe_channel[p]];
+        end
+        if (probe_done[p] < probe_taken[p] || last_local_cycle[index + p] <= probe_done[p]) begin
+          fail($sformatf("cover generations: load of window line 0x%0h into queued channel %h, taken at cycle %0d, reached the local store at %0d before the channel's DONE",
+                         probe_line[p], probe_channel[p], probe_taken[p], last_local_cycle[index + p]));
+        end
+      end
+    end
+  endtask
+
   // RECALLS BEHIND A SLOW CLUSTER
   // The home recalls line L1 from a cluster that cannot acknowledge yet, then line L3, then grants
   // line L2 to another cluster. The grant must reach its cluster within RECALL_GRANT_CYCLES of the
@@ -6668,7 +6922,7 @@ module lsg_tb;
     bench_ready = 1'b1;
     if (!(test_name inside {"workload", "arm_race", "replay", "backpressure", "region_table", "directory", "directory_rate",
                             "bist", "bist_fault", "resets", "registers", "random", "evict_order", "cover_liveness",
-                            "recall_block", "disabled_ack"})) begin
+                            "cover_generations", "recall_block", "disabled_ack"})) begin
       fail($sformatf("unknown test %0s", test_name));
       test_done = 1'b1;
     end
@@ -6720,6 +6974,8 @@ module lsg_tb;
       fresh_directory();
       case_dropped_younger_channel();
       test_cover_liveness();
+      fresh_directory();
+      test_cover_generations();
       fresh_directory();
       case_uncover_after_drop();
       case_release_arm_under_cover();
@@ -6807,6 +7063,14 @@ module lsg_tb;
 
   initial begin
     wait (bench_ready);
+    if (test_name == "cover_generations") begin
+      test_cover_generations();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
     if (test_name == "recall_block") begin
       test_recall_block();
       test_done = 1'b1;
@@ -6834,7 +7098,7 @@ module lsg_tb;
     if (name == "resets") begin
       limit = 45000;
     end
-    if (name == "cover_liveness") begin
+    if (name == "cover_liveness" || name == "cover_generations") begin
       limit = 45000;
     end
     if (name == "region_table" || name == "directory" || name == "registers") begin
