@@ -6456,12 +6456,19 @@ module lsg_tb;
   // the DMA engine queues one line below the load and one above it and ends the two oldest armed
   // channels, so four channels stay queued and every generation has a region on either side of the
   // load. The load must reach the local store within GENERATIONS_DONES DONEs of tile 6 after it was
-  // taken, two laps of the search for queued channels. Loads sent into freshly queued regions must
-  // stay parked until their own channel's DONE.
+  // taken, two laps of the search for queued channels. Every fifth step, four loads into a new region
+  // fill the replay queue of one of ports 1 to 3. Two such groups are sent before the step's DONEs,
+  // the next two as the DONEs go out, and so on. Each group must stay parked until its channel's DONE
+  // and then leave together.
   localparam int GENERATIONS_DONES = 128;
   localparam int GENERATIONS_STEP = 100;
   localparam int GENERATIONS_PATTERN_CYCLES = 15900;
-  localparam int GENERATIONS_PROBES = 6;
+  localparam int GENERATIONS_PROBES = 8;
+  localparam int GENERATIONS_BURST = 4;
+
+  // The DONEs of a step wait 40 cycles, so the early loads into a new region are taken before the
+  // narrowing that those DONEs can bring, while their channel is still in the younger generation.
+  localparam int GENERATIONS_DONE_DELAY = 40;
 
   // The margin runs from the last counted DONE to the local store. The DONE's update is on the tile's
   // bus 4 cycles after the DONE is taken. A successor that is not read ahead yet takes up to 20 more
@@ -6469,6 +6476,10 @@ module lsg_tb;
   // COVER follows 1 cycle later. The tile's update register adds 1 and the replay pass with the
   // output buffer 8. That is 34 cycles, rounded up to 40.
   localparam int GENERATIONS_MARGIN = 40;
+
+  // One replay pass decides the four loads back to back, so they reach the local store in
+  // consecutive cycles. Two cycles are spare.
+  localparam int GENERATIONS_BURST_SPREAD = GENERATIONS_BURST + 2;
 
   function automatic string queued_extent(int tile);
     int count;
@@ -6512,14 +6523,18 @@ module lsg_tb;
     int starts;
     int probes;
     int port;
+    int target;
     int channel;
     int pick [2];
     int next_free;
     int probe_channel [PORTS];
+    logic [25:0] probe_line [PORTS];
     int unsigned probe_sent [PORTS];
     int unsigned probe_taken [PORTS];
+    int unsigned probe_dones_before [PORTS];
+    int unsigned probe_bound [PORTS];
     int unsigned probe_done [PORTS];
-    logic [25:0] probe_line [PORTS];
+    int unsigned probe_first [PORTS];
     logic [25:0] line [2];
     int unsigned load_at;
     int unsigned dones_before;
@@ -6561,10 +6576,13 @@ module lsg_tb;
     // DMA pattern
     for (int p = 0; p < PORTS; p++) begin
       probe_channel[p] = -1;
+      probe_line[p] = '0;
       probe_sent[p] = 0;
       probe_taken[p] = 0;
+      probe_dones_before[p] = 0;
+      probe_bound[p] = 0;
       probe_done[p] = 0;
-      probe_line[p] = '0;
+      probe_first[p] = 0;
     end
     next_free = GUARD_ENTRIES + 4;
     step = 0;
@@ -6605,29 +6623,37 @@ module lsg_tb;
           end
         end
         if (channel >= 0) begin
-          dma_done(channel);
+          dma_done(channel, cycle + GENERATIONS_DONE_DELAY);
         end
       end
 
-      // a load into one of the new regions, on ports 1 to 3 in turn, where no other channel holds the line
+      // a region of this step that no other channel holds, for ports 1 to 3 in turn
       port = 0;
-      if (step % 5 == 1 && probes < GENERATIONS_PROBES && probe_channel[1 + probes % 3] < 0 && pick[probes % 2] >= 0) begin
-        port = 1 + probes % 3;
+      target = -1;
+      if (step % 5 == 1 && probes < GENERATIONS_PROBES && probe_channel[1 + probes % 3] < 0) begin
+        for (int k = 0; k < 2; k++) begin
+          if (target < 0 && pick[(probes + k) % 2] >= 0
+              && !line_shared(tile, pick[(probes + k) % 2], WINDOW_LOW + line[(probes + k) % 2])) begin
+            target = (probes + k) % 2;
+            port = 1 + probes % 3;
+          end
+        end
       end
 
       for (int k = 0; k < GENERATIONS_STEP && !stop; k++) begin
         @(negedge clk);
-        if (port != 0 && line_shared(tile, pick[probes % 2], WINDOW_LOW + line[probes % 2])) begin
-          port = 0;
-        end
-        if (port != 0 && channel_state[pick[probes % 2]] == CHANNEL_STARTED
-            && cycle >= channel_start_cycle[pick[probes % 2]] + COVER_CYCLES) begin
-          probe_channel[port] = pick[probes % 2];
-          probe_line[port] = line[probes % 2];
+        if (port != 0 && channel_state[pick[target]] == CHANNEL_STARTED && k >= ((probes / 2) % 2) * GENERATIONS_DONE_DELAY
+            && cycle >= channel_start_cycle[pick[target]] + COVER_CYCLES) begin
+          probe_channel[port] = pick[target];
+          probe_line[port] = line[target];
           probe_sent[port] = cycle;
           probe_taken[port] = 0;
+          probe_bound[port] = 0;
           probe_done[port] = 0;
-          send(tile, port, granule_address(WINDOW_LOW + line[probes % 2]), OP_LOAD);
+          probe_first[port] = 0;
+          for (int n = 0; n < GENERATIONS_BURST; n++) begin
+            send(tile, port, granule_address(WINDOW_LOW + line[target]) + 32'(n * 16), OP_LOAD);
+          end
           probes++;
           port = 0;
         end
@@ -6641,22 +6667,44 @@ module lsg_tb;
           left_dones = dones;
         end
 
+        // loads into queued regions
         for (int p = 1; p < PORTS; p++) begin
           if (probe_channel[p] < 0) begin
             continue;
           end
           if (probe_taken[p] == 0 && last_accept_cycle[index + p] > probe_sent[p]) begin
             probe_taken[p] = last_accept_cycle[index + p];
+            probe_dones_before[p] = tile_dones[tile];
+          end
+          if (probe_taken[p] != 0 && probe_bound[p] == 0 && tile_dones[tile] - probe_dones_before[p] >= GENERATIONS_DONES) begin
+            probe_bound[p] = cycle;
           end
           if (probe_done[p] == 0 && probe_taken[p] != 0 && channel_state[probe_channel[p]] == CHANNEL_FREE
               && channel_done_cycle[probe_channel[p]] >= probe_taken[p]) begin
             probe_done[p] = channel_done_cycle[probe_channel[p]];
           end
-          if (probe_taken[p] != 0 && expected_local[index + p].size() == 0 && !presenting[index + p]) begin
-            if (probe_done[p] == 0 || last_local_cycle[index + p] <= probe_done[p]) begin
+          if (probe_first[p] == 0 && last_local_cycle[index + p] > probe_sent[p]) begin
+            probe_first[p] = last_local_cycle[index + p];
+            if (probe_done[p] == 0) begin
               fail($sformatf("cover generations: load of window line 0x%0h into queued channel %h, taken at cycle %0d, reached the local store at %0d before the channel's DONE",
-                             probe_line[p], probe_channel[p], probe_taken[p], last_local_cycle[index + p]));
+                             probe_line[p], probe_channel[p], probe_taken[p], probe_first[p]));
+              probe_channel[p] = -1;
+              continue;
             end
+          end
+          if (probe_taken[p] != 0 && test_stimulus[index + p].size() == 0 && !presenting[index + p]
+              && expected_local[index + p].size() == 0) begin
+            if (last_local_cycle[index + p] - probe_first[p] >= GENERATIONS_BURST_SPREAD) begin
+              fail($sformatf("cover generations: %0d loads of window line 0x%0h on port %0d.%0d reached the local store from cycle %0d to %0d after the DONE at %0d, expected within %0d cycles",
+                             GENERATIONS_BURST, probe_line[p], tile, p, probe_first[p], last_local_cycle[index + p], probe_done[p],
+                             GENERATIONS_BURST_SPREAD));
+            end
+            probe_channel[p] = -1;
+          end else if (probe_done[p] != 0 && probe_bound[p] != 0
+                       && cycle >= (probe_bound[p] > probe_done[p] ? probe_bound[p] : probe_done[p]) + GENERATIONS_MARGIN) begin
+            fail($sformatf("cover generations: loads of window line 0x%0h on port %0d.%0d, taken at cycle %0d, still parked after the channel's DONE at %0d and %0d DONEs of tile %0d; %0s",
+                           probe_line[p], tile, p, probe_taken[p], probe_done[p], tile_dones[tile] - probe_dones_before[p], tile,
+                           queued_extent(tile)));
             probe_channel[p] = -1;
           end
         end
@@ -6677,15 +6725,20 @@ module lsg_tb;
       step++;
     end
 
-    $display("cover generations: load taken at %0d, %0s, %0d STARTs in %0d steps, %0d loads into queued regions",
+    $display("cover generations: load taken at %0d, %0s, %0d STARTs in %0d steps, %0d groups of %0d loads into queued regions",
              load_at, left_at != 0 ? $sformatf("at the local store at %0d after %0d DONEs of tile %0d", left_at, left_dones, tile)
                                    : $sformatf("still parked after %0d DONEs of tile %0d", dones, tile),
-             starts, step, probes);
+             starts, step, probes, GENERATIONS_BURST);
     if (probes == 0) begin
       fail("cover generations: no load was sent into a queued region");
     end
+    for (int p = 1; p < PORTS; p++) begin
+      local_cycles[index + p].delete();
+    end
+    log_local = 1'b1;
     release_all_channels(20000);
     drain(400, "cover generations: loads after every channel is done");
+    log_local = 1'b0;
 
     // loads into queued regions that were still parked when the pattern stopped
     for (int p = 1; p < PORTS; p++) begin
@@ -6693,9 +6746,12 @@ module lsg_tb;
         if (probe_done[p] == 0) begin
           probe_done[p] = channel_done_cycle[probe_channel[p]];
         end
-        if (probe_done[p] < probe_taken[p] || last_local_cycle[index + p] <= probe_done[p]) begin
+        if (probe_first[p] == 0 && local_cycles[index + p].size() != 0) begin
+          probe_first[p] = local_cycles[index + p][0];
+        end
+        if (probe_done[p] < probe_taken[p] || probe_first[p] <= probe_done[p]) begin
           fail($sformatf("cover generations: load of window line 0x%0h into queued channel %h, taken at cycle %0d, reached the local store at %0d before the channel's DONE",
-                         probe_line[p], probe_channel[p], probe_taken[p], last_local_cycle[index + p]));
+                         probe_line[p], probe_channel[p], probe_taken[p], probe_first[p]));
         end
       end
     end
