@@ -615,8 +615,9 @@ text alone, by a reviewer with no part in them, who ran nothing.
        and no narrowing releases it. It stays parked for as long as the DMA
        engine queues regions that way.
      - high
-     - Each access counts the NARROW and UNCOVER updates that reach its tile
-       after it enters T0 and is decided without the cover from the second
-       on, since the channels queued before it have all been armed by then
-       (Guard updates and acknowledge).
+     - Each replay-queue slot counts the NARROW and UNCOVER updates that
+       reach its tile after its access was parked, and the access is decided
+       without the cover from the second on, since the channels queued before
+       it parked have all been armed by then (Guard updates and
+       acknowledge).
      - bench ``region_table`` (cover generations); failed before the fix

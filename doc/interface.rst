@@ -321,8 +321,8 @@ The cover is narrowed once every channel that was queued when it was last
 narrowed or set has been armed, to the smallest range that holds the regions
 queued since, and it is removed once no channel of the tile is queued.
 Every change of the cover counts as a release.
-The cover holds an access only for the channels that were queued when the
-access entered the tile's first guard stage (T0).
+The cover holds a parked access only for the channels that were queued when
+it was parked.
 By the second narrowing or removal of the cover after that, every one of them
 has been armed, and from then on the guard entries alone decide the access.
 An access in no pending region therefore waits for at most two laps of the

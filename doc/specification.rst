@@ -256,11 +256,11 @@ All three count as a release for the replay queues, so an access parked by a
 cover that narrows is decided again.
 NARROW is the top's COVER once an older generation has been armed (Region
 table).
-Each access counts the NARROW and UNCOVER updates that reach the tile after it
-enters T0, in two bits that travel with it through T0 to T3 and the replay
-queue.
-From the second one on, its compare ignores the cover, because every channel
-that was queued when it entered T0 has been armed by then.
+Each replay-queue slot counts the NARROW and UNCOVER updates that reach the
+tile after its access was parked, in two bits that also count while the
+access is replayed.
+From the second one on, a replay of the access ignores the cover, because
+every channel that was queued when it was parked has been armed by then.
 COVER, NARROW and UNCOVER have no acknowledge.
 The top never sends an ARM to a tile without a free entry.
 
@@ -340,7 +340,7 @@ are kept in flops.
   ARM.
 - An access in the cover but outside every pending region waits until a
   narrowing leaves it outside the cover, or until the second NARROW or
-  UNCOVER after it entered T0, from which on the tile decides it without the
+  UNCOVER after it was parked, from which on the tile decides it without the
   cover.
   The search arms every channel of the older generation within 64 DONEs of
   the tile, one lap, so such an access waits for at most 128 DONEs of its

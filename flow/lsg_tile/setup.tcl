@@ -29,8 +29,10 @@ set eco_hold_margin 5
 
 # Cell area is expected to grow by this share from the scan netlist to the routed tile, and the
 # core is sized for the grown area. Port buffers and repair took 3% up to placement, and the clock
-# tree and about 3,800 hold buffers, most on scan paths, another 10%.
+# tree and about 3,800 hold buffers, most on scan paths, another 10%. Since the chains are ordered
+# by clock arrival, about 3,400 hold buffers remain, and the growth from placement to the final
+# database was 11.6% in run 32 and 11.4% in run 34.
 set core_utilization 0.54
 set growth_allowance 0.13
-set post_place_growth 0.12
+set post_place_growth 0.115
 set place_density 0.62

@@ -70,7 +70,6 @@ module lsg_tile_port
   logic [ADDR_W-1:0]    t0_addr;
   logic [CMD_W-1:0]     t0_cmd;
   logic [SOURCE_W-1:0]  t0_source;
-  logic [1:0]           t0_narrowed;                    // narrowings seen since taken, saturating
 
   logic                 t1_valid;
   logic                 t1_replay;
@@ -78,7 +77,6 @@ module lsg_tile_port
   logic                 t1_last;
   logic [1:0]           t1_slot;
   logic                 t1_released;                    // a release came after the compare
-  logic [1:0]           t1_narrowed;
   logic                 t1_exempt;                      // decided without the cover
   logic                 t1_fence;
   logic [ADDR_W-1:0]    t1_addr;
@@ -101,7 +99,6 @@ module lsg_tile_port
   logic                 t2_last;
   logic [1:0]           t2_slot;
   logic                 t2_released;
-  logic [1:0]           t2_narrowed;
   logic                 t2_fence;
   logic                 t2_own_stall;
   logic                 t2_window_inside;
@@ -115,7 +112,6 @@ module lsg_tile_port
   logic                 t3_last;
   logic [1:0]           t3_slot;
   logic                 t3_released;
-  logic [1:0]           t3_narrowed;
   logic                 t3_fence;
   logic                 t3_own_stall;
   logic [1:0]           t3_dest;
@@ -128,7 +124,7 @@ module lsg_tile_port
   logic [CMD_W-1:0]       queue_cmd [QUEUE_DEPTH];
   logic [SOURCE_W-1:0]    queue_source [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] queue_stale;                  // a release came after the entry's last compare
-  logic [1:0]             queue_narrowed [QUEUE_DEPTH];
+  logic [1:0]             queue_narrowed [QUEUE_DEPTH];    // narrowings since parked, saturating
   logic [1:0]             queue_head;
   logic [1:0]             queue_tail;
   logic [2:0]             queue_count;
@@ -292,33 +288,17 @@ module lsg_tile_port
   end
 
   // COVER AGE
-  // The cover holds a parked access only for the channels queued before it entered T0. The second
-  // NARROW or UNCOVER after that edge follows the ARM of the last of them, whose entries then guard
-  // their regions, so from then on the access is decided without the cover. The count is kept as
-  // two thermometer bits and its own load edge is not counted.
+  // The cover holds a parked access only for the channels queued before it parked. The second
+  // NARROW or UNCOVER after that follows the ARM of the last of them, whose entries then guard their
+  // regions, so from then on a replay of the access is decided without the cover. Each queue slot
+  // counts in two thermometer bits from its push, also while its access is replayed.
   function automatic logic [1:0] aged(logic [1:0] count);
     return {count[1] | (count[0] & narrow_now), count[0] | narrow_now};
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (t0_load) begin
-      t0_narrowed <= inject_pending ? aged(queue_narrowed[inject_slot]) : 2'b00;
-    end else begin
-      t0_narrowed <= aged(t0_narrowed);
-    end
-  end
+  logic t0_exempt;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      t1_narrowed <= aged(t0_narrowed);
-      t2_narrowed <= aged(t1_narrowed);
-      t3_narrowed <= aged(t2_narrowed);
-    end else begin
-      t1_narrowed <= aged(t1_narrowed);
-      t2_narrowed <= aged(t2_narrowed);
-      t3_narrowed <= aged(t3_narrowed);
-    end
-  end
+  assign t0_exempt = t0_replay & queue_narrowed[t0_slot][1];
 
   assign t0_copy[0] = t0_addr[ADDR_W-1 -: GRANULE_W];
 
@@ -429,7 +409,7 @@ module lsg_tile_port
     t1_limit_low_at_most <= limit_low_at_most;
     t1_armed <= armed;
     t1_cover_valid <= cover_valid;
-    t1_exempt <= t0_narrowed[1];
+    t1_exempt <= t0_exempt;
     t1_cover_bounds <= cover_bounds;
     t1_window <= window;
   end
@@ -587,8 +567,8 @@ module lsg_tile_port
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if ((push & (queue_tail == 2'(i))) | (stay & (t3_slot == 2'(i)))) begin
-        queue_narrowed[i] <= aged(t3_narrowed);
+      if (push & (queue_tail == 2'(i))) begin
+        queue_narrowed[i] <= 2'b00;
       end else begin
         queue_narrowed[i] <= aged(queue_narrowed[i]);
       end
