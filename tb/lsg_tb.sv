@@ -6757,6 +6757,94 @@ module lsg_tb;
     end
   endtask
 
+  // NARROWING HOLDS THE YOUNGER GENERATION
+  // Tile 6 holds twenty armed channels. Channel O queues alone and opens the older generation, then
+  // Y0 to Y3 join the younger one, and port p parks one load into Yp's region. DONEs go out one at a
+  // time until O is armed, so the first NARROW reaches the tile while the Y channels are still queued.
+  // The narrowed cover is the younger box, and every load must stay parked until its channel's DONE.
+  // Each round parks exactly one load per port, so four rounds put each port's load once into each
+  // of its four replay-queue slots, wherever the queues start.
+  localparam int HOLD_ROUNDS = 4;
+  localparam int HOLD_SETTLE_CYCLES = 40;   // from O's ARMED, past the NARROW and the replay it starts
+
+  task automatic test_narrowing_holds_younger();
+    int tile;
+    int index;
+    int older;                          // O
+    int younger [PORTS];                // Y0 to Y3
+    int dones;
+    logic [25:0] region [PORTS];
+
+    setup_functional();
+    tile = 6;
+    index = tile * PORTS;
+    older = channel_id(tile, 20);
+    for (int p = 0; p < PORTS; p++) begin
+      younger[p] = channel_id(tile, 21 + p);
+      region[p] = WINDOW_LOW + 26'h400 + 26'(p * 'h100);
+    end
+
+    for (int round = 0; round < HOLD_ROUNDS; round++) begin
+      for (int c = 0; c < GUARD_ENTRIES; c++) begin
+        dma_start(channel_id(tile, c), 1'b1, WINDOW_LOW + 26'h100 + 26'(c * 4), WINDOW_LOW + 26'h100 + 26'(c * 4));
+      end
+      wait_tile_armed(tile, GUARD_ENTRIES, 1000);
+      wait_dma_idle(200);
+
+      // O alone, then the younger generation
+      dma_start(older, 1'b1, WINDOW_LOW + 26'h200, WINDOW_LOW + 26'h20F);
+      wait_dma_idle(50);
+      wait_cycles(20);
+      for (int p = 0; p < PORTS; p++) begin
+        dma_start(younger[p], 1'b1, region[p], region[p] + 26'hF);
+      end
+      wait_dma_idle(50);
+      wait_cycles(COVER_CYCLES);
+      for (int p = 0; p < PORTS; p++) begin
+        send(tile, p, granule_address(region[p] + 26'(round)), OP_LOAD);
+      end
+      wait_cycles(30);
+      for (int p = 0; p < PORTS; p++) begin
+        check_parked(tile, p, 1, $sformatf("narrowing holds younger, round %0d: load into Y%0d's region before any narrowing", round, p));
+      end
+
+      // DONEs one at a time until O is armed
+      dones = 0;
+      while (channel_state[older] != CHANNEL_ARMED && dones <= PORTS) begin
+        dma_done(channel_id(tile, dones));
+        wait_dma_idle(50);
+        wait_tile_armed(tile, GUARD_ENTRIES, 200);
+        dones++;
+      end
+      if (channel_state[older] != CHANNEL_ARMED) begin
+        fail($sformatf("narrowing holds younger, round %0d: channel O (%h) not ARMED after %0d DONEs of tile %0d", round, older, dones, tile));
+      end
+
+      // The search order is not specified. A Y armed ahead of O holds its load with its own entry, so
+      // that load meets the first narrowing outside any queued region and its slot goes untested.
+      for (int p = 0; p < PORTS; p++) begin
+        if (channel_state[younger[p]] != CHANNEL_STARTED) begin
+          fail($sformatf("narrowing holds younger, round %0d: Y%0d (%h) was ARMED at cycle %0d and no longer queued when O was ARMED at %0d, so port %0d.%0d's load did not meet the first narrowing in a queued region",
+                         round, p, younger[p], channel_armed_cycle[younger[p]], channel_armed_cycle[older], tile, p));
+        end
+      end
+      wait_cycles(HOLD_SETTLE_CYCLES);
+      for (int p = 0; p < PORTS; p++) begin
+        if (channel_state[younger[p]] == CHANNEL_STARTED) begin
+          check_parked(tile, p, 1, $sformatf("narrowing holds younger, round %0d: load into queued Y%0d's region after the first NARROW, O ARMED at cycle %0d",
+                                             round, p, channel_armed_cycle[older]));
+        end
+      end
+
+      release_all_channels(2000);
+      drain(200, $sformatf("narrowing holds younger, round %0d: loads after every channel is done", round));
+      $display("narrowing holds younger, round %0d: O ARMED at %0d after %0d DONEs, Y0 to Y3 ARMED at %0d %0d %0d %0d, loads at the local store at %0d %0d %0d %0d",
+               round, channel_armed_cycle[older], dones, channel_armed_cycle[younger[0]], channel_armed_cycle[younger[1]],
+               channel_armed_cycle[younger[2]], channel_armed_cycle[younger[3]], last_local_cycle[index], last_local_cycle[index + 1],
+               last_local_cycle[index + 2], last_local_cycle[index + 3]);
+    end
+  endtask
+
   // RECALLS BEHIND A SLOW CLUSTER
   // The home recalls line L1 from a cluster that cannot acknowledge yet, then line L3, then grants
   // line L2 to another cluster. The grant must reach its cluster within RECALL_GRANT_CYCLES of the
@@ -6978,7 +7066,7 @@ module lsg_tb;
     bench_ready = 1'b1;
     if (!(test_name inside {"workload", "arm_race", "replay", "backpressure", "region_table", "directory", "directory_rate",
                             "bist", "bist_fault", "resets", "registers", "random", "evict_order", "cover_liveness",
-                            "cover_generations", "recall_block", "disabled_ack"})) begin
+                            "cover_generations", "narrowing_holds_younger", "recall_block", "disabled_ack"})) begin
       fail($sformatf("unknown test %0s", test_name));
       test_done = 1'b1;
     end
@@ -7032,6 +7120,7 @@ module lsg_tb;
       test_cover_liveness();
       fresh_directory();
       test_cover_generations();
+      test_narrowing_holds_younger();
       fresh_directory();
       case_uncover_after_drop();
       case_release_arm_under_cover();
@@ -7121,6 +7210,14 @@ module lsg_tb;
     wait (bench_ready);
     if (test_name == "cover_generations") begin
       test_cover_generations();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "narrowing_holds_younger") begin
+      test_narrowing_holds_younger();
       test_done = 1'b1;
     end
   end
