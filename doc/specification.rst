@@ -1071,8 +1071,7 @@ source as well.
 In ``shift`` the tester drives the resets through the synchronizers' bypass,
 with the test inputs' budget, and they are timed to every register and tile
 pin that they reach.
-In ``reset_capture`` they are timed as in shift, at the shift period, and so
-is ``trst_n`` into the core clock's synchronizer.
+In ``reset_capture`` they are timed as in shift, at the shift period.
 In ``capture`` they are held inactive at both levels (see Test), because a
 timed ``rst_n`` would not fit one core period.
 It is not registered at the top, so one core period would leave

@@ -27,9 +27,3 @@ source constraints/lsg_top/crossings.sdc
 # check stays.
 set_false_path -setup -from [get_ports scan_in*]
 
-# TRST_N INTO THE CORE CLOCK
-# Here trst_n is a test input from tck, so the crossing bound of one core period from tck to clk
-# would also count its test budget and tck's insertion, which the functional bound from the port
-# does not. Every clock runs at the shift period in this capture, so the port's path into clk's
-# synchronizer is bounded by that period instead. The more specific bound takes precedence.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports trst_n] -to [get_cells u_trst_sync.stage1*]

@@ -167,13 +167,15 @@ set queue_y [expr {$queue_y / [llength $queue_registers]}]
 set spine_bottom [[[$design findInst u_tile_4] getBBox] yMax]
 set spine_top [[[$design findInst u_tile_0] getBBox] yMin]
 set ack_pin_y [expr {[[[$design findBTerm dma_ack_valid] getBBox] yMin]}]
-set queue_target_x [expr {($port_register_x - 45.0) * $dbu}]
+set queue_offset 90.0
+set queue_scale 1.0
+set queue_target_x [expr {($port_register_x - $queue_offset) * $dbu}]
 set queue_target_y [expr {(($spine_bottom + $spine_top) / 2.0 + $ack_pin_y) / 2.0}]
 set queue_margin [expr {4.0 * $dbu}]
 foreach inst $queue_registers {
   lassign [$inst getLocation] x y
-  set x [expr {$queue_target_x + 0.5 * ($x - $queue_x)}]
-  set y [expr {$queue_target_y + 0.5 * ($y - $queue_y)}]
+  set x [expr {$queue_target_x + $queue_scale * ($x - $queue_x)}]
+  set y [expr {$queue_target_y + $queue_scale * ($y - $queue_y)}]
   set x [expr {min($x, ($port_register_x - 8.0) * $dbu)}]
   set y [expr {max($spine_bottom + $queue_margin, min($spine_top - $queue_margin, $y))}]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -182,6 +184,27 @@ foreach inst $queue_registers {
 puts [format "acknowledge queue registers moved east: %d, from (%.1f, %.1f) to (%.1f, %.1f) um" \
   [llength $queue_registers] [expr {$queue_x / $dbu}] [expr {$queue_y / $dbu}] \
   [expr {$queue_target_x / $dbu}] [expr {$queue_target_y / $dbu}]]
+
+# TRST_N SYNCHRONIZER
+# In reset capture trst_n is a test input from tck into the core clock's synchronizer, which the
+# crossing bound of one core period limits from tck's insertion (about 420 ps) and the test budget
+# (377 ps) on, so little over 100 ps is left for the route. Sign-off bars any longer bound. Run 33
+# placed the first stage about 300 um from the pin and missed by 205.5 ps at SS, so it goes next to
+# the pin on the west edge and is held with the port registers.
+set trst_box [[$design findBTerm trst_n] getBBox]
+set trst_y [expr {([$trst_box yMin] + [$trst_box yMax]) / 2}]
+set trst_x [expr {[$core_box xMin] + round($port_register_offset * $dbu)}]
+set trst_stages 0
+foreach inst [$design getInsts] {
+  if {[string match {u_trst_sync.stage1*} [$inst getName]]} {
+    $inst setLocation $trst_x $trst_y
+    lappend moved_cells [$inst getName]
+    incr trst_stages
+  }
+}
+if {$trst_stages != 1} {
+  error "expected one first stage of u_trst_sync, found $trst_stages"
+}
 
 set held {}
 foreach name $moved_cells {
