@@ -16,20 +16,25 @@ The design is **not signed off**. The RTL was mended for five faults
 (design review R46 to R50: an evict overtaken by a later load of its line, a
 cover kept while a tile's DMA queue never empties, a waiting recall blocking
 the home's grants, a disabled cluster unable to acknowledge, and resets that
-no scan pattern could test), and is frozen at commit e79d9e3. On it, the tile
-gives SIGNOFF PASS at 55.4% utilization (run 32, commit 933fac0,
-`runs/run_32.rst`), with its scan chains ordered by clock arrival to save the
-hold buffers that the mends' area had pushed over the target. The
-top, rebuilt on the mended RTL and run 32's tile views, reaches its global
-route with setup -1.7 ps and hold +10.0 ps and no overflow (run 33, commit
-b0feeca, `runs/run_33.rst`), once the global router chooses each net's layers
-by resistance. A trial sign-off of its first ECO round (its ECO stage was
-stopped there) gives SIGNOFF FAIL: 24 checks pass, including routing, DRC,
-LVS and static IR (VDD 1.46%, VSS 1.60%), while slack (setup -64.4 ps on
-`dma_ack_channel`, hold -1.8 ps), electrical (26 slew pins), clocks (8 pins
-over 60 ps at TT) and record stay open. Every run is listed in `runs/index.rst`,
-with the record that tells its cause and fix. The figures below are those of
-commit 933fac0 unless a row says otherwise.
+no scan pattern could test) and for a sixth (R56: an access between queued
+regions of every cover generation stayed parked for as long as the DMA engine
+queued that way). Each replay-queue slot now counts the cover's narrowings
+from the cycle in which its access parks, and from the second the access is
+decided without the cover (commit a81fb6d). Neither level has been signed off
+on that RTL yet. Its tile passed every sign-off check but one in run 35 (a
+port register clocked 60 ps early, against 47 ps) and fills 56.01% of the
+frozen core, 0.01 points outside the two-point band about the 54% target
+(`runs/run_35.rst`). Run 37 rebuilds its clock tree with every register on a
+leaf (commit d6a6de2). The top is being rebuilt on it (run 36), with the
+region table's acknowledge queues placed beside their port and the `trst_n`
+synchronizer beside its pin (commit 947d2f2). Run 34 (`runs/run_34.rst`)
+showed that the first meets `dma_ack_channel` after the clock tree, and that
+moving the queues as a dense block left a global route that did not
+converge. The last signed-off tile is run 32's, on the RTL before R56 (commit
+933fac0, `runs/run_32.rst`); the last top trial is run 33's (commit b0feeca,
+`runs/run_33.rst`), SIGNOFF FAIL with 24 checks passed. Every run is listed
+in `runs/index.rst`, with the record that tells its cause and fix. The
+figures below are those of commit 933fac0 unless a row says otherwise.
 
 ## Targets and results
 
@@ -90,10 +95,19 @@ say.
   channel stays open (`registers` run); and a `reset_capture` mode at the
   shift period lets the tester pulse the resets, timed as test inputs at both
   levels.
+- The RTL is mended for R56: each replay-queue slot counts the NARROW and
+  UNCOVER updates since its access parked, and from the second a replay of
+  the access ignores the cover, whatever regions the DMA engine queues
+  (commit a81fb6d). The `region_table` run's `cover_generations` case fails
+  on the RTL before the mend (the load still parked after 128 DONEs) and
+  passes on it (the load leaves after 6), and `narrowing_holds_younger`
+  catches the one mutant that survived the mend. The interface note states
+  that a cluster does not evict a line while its load or store of that line
+  waits for its response.
 - A review of the mends (R51 to R55) found no fault of the design. Its four
   bench gaps and the two mutants that survived afterwards each have a case
   that fails on them; the top's mutant run catches 30 of 30 and 20 of 20.
-- The tile gives SIGNOFF PASS on the mended RTL with the heaviest workload,
+- The tile gave SIGNOFF PASS on the RTL before R56 with the heaviest workload,
   in every mode including `reset_capture` (run 32, commit 933fac0), and
   `runs/signoff.csv` holds its row. Scan shift and the four-state reset
   simulation pass on its final netlist, and its utilization (55.4%) is within
@@ -131,6 +145,17 @@ say.
 
 ## Open
 
+- Both levels on the R56 RTL (commit a81fb6d and later). The tile's run 35
+  failed sign-off only on one port register's clock (60 ps early against
+  47 ps), which run 37 rebuilds; its final database fills 56.01% of the core,
+  0.01 points outside the band of `make check-floorplan`. The top's run 36
+  places the acknowledge queues beside their port and the `trst_n`
+  synchronizer beside its pin; neither is yet shown past the global route.
+  Run 34's denser move of the queues met `dma_ack_channel` after the clock
+  tree (setup -8.7 ps) but its first global route did not converge and was
+  stopped. A bound of the shift period on `trst_n` in reset capture failed
+  the early sign-off (the limits bar any `set_max_delay` over one period)
+  and was removed.
 - The top on the mended RTL (run 33, on run 32's tile views) has reached its
   global route (setup -1.7 ps, hold +10.0 ps, no overflow on 16.21% of
   tracks) and its detailed route (45 violations after seven iterations, 6
