@@ -639,7 +639,11 @@ Five faults found after the freeze (R46 to R50) changed the RTL once more:
 the evict order in the tile and the acknowledge channel of a disabled cluster
 (commit e3b28a3), the recall queue (9f14c68) and the cover generations
 (e79d9e3), each with bench cases that fail on the RTL before them.
-The RTL as of commit e79d9e3 is the current freeze.
+A sixth (R56), an access held by the cover between queued regions of every
+generation, changed the tile's replay queue and the region table's update
+codes (commits 04210a1 and a81fb6d), with bench cases that fail on the RTL
+before it.
+The RTL as of commit a81fb6d is the current freeze.
 
 Outlines
 --------
