@@ -245,6 +245,30 @@ only in passing share the file of the run they belong to.
      - global route setup -1.7 ps, hold +10.0 ps, 0 overflow on 16.21% of tracks (first route: -106.8 ps); detailed route 45 violations; trial sign-off of the first ECO round: SIGNOFF FAIL, 24 passed, setup -64.4 ps (dma_ack_channel), hold -1.8 ps, 26 slew pins, 8 clock pins over at TT, IR VDD 1.46% and VSS 1.60%
      - 640940e, 9318c24, 9bc269a, b0feeca
      - `run_33.rst <run_33.rst>`__
+   * - 34
+     - tile
+     - R56 mend, two age bits per access through T0 to T3 and the queue
+     - GDS, SIGNOFF PASS (setup +11.7 ps, hold +7.7 ps); utilization 56.05%, outside the two-point band, and 56.3% projected at placement, which the CI step fails
+     - 04210a1
+     - `run_34.rst <run_34.rst>`__
+   * - 34
+     - top
+     - run 32's tile views; acknowledge queues moved as a block at half their spread, 45 um from the east edge
+     - clock tree setup -8.7 ps, no ``dma_ack_channel`` path among the worst; first global route not converged after 83 min, stopped
+     - 218bf4d, 68e3dc2
+     - `run_34.rst <run_34.rst>`__
+   * - 35
+     - tile
+     - the age bits in the replay-queue slots alone
+     - SIGNOFF FAIL, 25 passed: one port register 60 ps early on a branch of the tree; utilization 56.01%
+     - a81fb6d
+     - `run_35.rst <run_35.rst>`__
+   * - 37
+     - tile
+     - run 35's placement; every register on a leaf of the tree
+     - GDS, SIGNOFF PASS (with ``--record``): setup +21.8 ps, hold +6.3 ps, 0.33% IR; utilization 56.03% (own check fails by 0.03 points)
+     - d6a6de2
+     - `run_37.rst <run_37.rst>`__
 
 Figures by run
 --------------
@@ -602,6 +626,46 @@ Figures by run
      - 45 after the detailed route; 0 after the ECO's first round
      - 69,862 after global route
      - 9,100.4 after global route
+   * - 34
+     - tile, R56 with age bits at every stage (04210a1)
+     - sign-off
+     - +11.7 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0
+     - 32,580 after global route
+     - 4,628.4 after global route
+   * - 34
+     - top on run 32's tile views, acknowledge block moved (218bf4d)
+     - global route stopped before its repair
+     - -27.6 placed; -8.7 after the tree
+     - -13.5 after the tree
+     - -14.7 after the tree
+     - not converged after 100 iterations
+     - not routed
+     - 71,625 after the tree
+     - 9,186.5 after the tree
+   * - 35
+     - tile, R56 with the age in the queue slots (a81fb6d)
+     - sign-off, failed on one clock pin
+     - +15.5 (sign-off)
+     - 0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0
+     - 32,804 after global route
+     - 4,625.4 after global route
+   * - 37
+     - tile, every register on a leaf (d6a6de2)
+     - sign-off
+     - +21.8 (sign-off)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 0
+     - 0
+     - 31,763 placed
+     - 4,627.2 after global route
 
 RTL freeze and the second review
 --------------------------------
