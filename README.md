@@ -20,26 +20,27 @@ no scan pattern could test) and for a sixth (R56: an access between queued
 regions of every cover generation stayed parked for as long as the DMA engine
 queued that way). Each replay-queue slot now counts the cover's narrowings
 from the cycle in which its access parks, and from the second the access is
-decided without the cover (commit a81fb6d). Neither level has been signed off
-on that RTL yet. Its tile passed every sign-off check but one in run 35 (a
-port register clocked 60 ps early, against 47 ps) and fills 56.01% of the
-frozen core, 0.01 points outside the two-point band about the 54% target
-(`runs/run_35.rst`). Run 37 rebuilds its clock tree with every register on a
-leaf (commit d6a6de2). The top is being rebuilt on it (run 36), with the
+decided without the cover (commit a81fb6d). On that RTL the tile gives
+SIGNOFF PASS (run 37, commit d6a6de2, `runs/run_37.rst`, setup +21.8 ps and
+hold +6.3 ps), once its clock stage hangs every register on a leaf of the
+tree; it fills 56.03% of the frozen core, 0.03 points outside the two-point
+band about the 54% target, a miss of the project's own check. The top is
+being rebuilt on it (run 36), with the
 region table's acknowledge queues placed beside their port and the `trst_n`
 synchronizer beside its pin (commit 947d2f2). Run 34 (`runs/run_34.rst`)
 showed that the first meets `dma_ack_channel` after the clock tree, and that
 moving the queues as a dense block left a global route that did not
-converge. The last signed-off tile is run 32's, on the RTL before R56 (commit
-933fac0, `runs/run_32.rst`); the last top trial is run 33's (commit b0feeca,
+converge. The last top trial is run 33's (commit b0feeca,
 `runs/run_33.rst`), SIGNOFF FAIL with 24 checks passed. Every run is listed
 in `runs/index.rst`, with the record that tells its cause and fix. The
-figures below are those of commit 933fac0 unless a row says otherwise.
+figures below are those of commit d6a6de2 (the tile) unless a row says
+otherwise.
 
 ## Targets and results
 
-Tile and bench figures come from run 32's tile sign-off (commit 933fac0,
-`runs/run_32.rst`). Top figures come from run 33's
+Tile and bench figures come from run 37's tile sign-off (commit d6a6de2,
+`runs/run_37.rst`), on the R56 RTL. Top figures are of the RTL before R56
+unless a row names run 36: they come from run 33's
 stages (`runs/run_33.rst`), run 31's synthesis, from the partial trial sign-off of run 28's second ECO round (flow at
 commit 863c5c7, RTL before the mends, `runs/run_28.rst`), from run 30's stages
 (flow at commit cdba337, `runs/run_30.rst`), or from older runs, as the rows
@@ -47,26 +48,26 @@ say.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| guard decisions per tile and cycle | at least 4.0 | 4.0 | run 32, tile sign-off bench, 933fac0 |
-| guard decision latency | at most 5 cycles | 5 | run 32, tile sign-off bench, 933fac0 |
-| directory round trip | at most 8 cycles | 6 | run 32, tile sign-off bench, 933fac0 |
-| directory lookups per cycle, read / write stream | at least 1.0 | 1.0 / 0.502, the write stream a miss because the way macros are single-port (design review R9) | run 32, tile sign-off bench, 933fac0 |
-| region updates per cycle | at least 1.0 | 1.0 | run 32, tile sign-off bench, 933fac0 |
-| BIST run | under 20,000 cycles | 18,007 as bounded by the bench's polling (17,927 by design) | run 32, tile sign-off bench, 933fac0 |
-| tile cells | about 24,000 | 26,006 after synthesis, 31,318 placed | run 32, tile sign-off, 933fac0 |
+| guard decisions per tile and cycle | at least 4.0 | 4.0 | run 37, tile sign-off bench, d6a6de2 |
+| guard decision latency | at most 5 cycles | 5 | run 37, tile sign-off bench, d6a6de2 |
+| directory round trip | at most 8 cycles | 6 | run 37, tile sign-off bench, d6a6de2 |
+| directory lookups per cycle, read / write stream | at least 1.0 | 1.0 / 0.502, the write stream a miss because the way macros are single-port (design review R9) | run 37, tile sign-off bench, d6a6de2 |
+| region updates per cycle | at least 1.0 | 1.0 | run 37, tile sign-off bench, d6a6de2 |
+| BIST run | under 20,000 cycles | 18,007 as bounded by the bench's polling (17,927 by design) | run 37, tile sign-off bench, d6a6de2 |
+| tile cells | about 24,000 | 26,203 after synthesis, 31,763 placed | run 37, tile sign-off, d6a6de2 |
 | top cells, own logic | about 16,000 | 43,954 after synthesis (2.7 times) | run 31, synthesis, e79d9e3 |
-| tile setup slack, SS, func / shift / capture / reset capture | 0 | +8.9 / +8,759.6 / +8.9 / +8,759.6 ps (shift and reset capture at 10 ns) | run 32, tile sign-off, 933fac0 |
-| tile hold slack, FF, every mode | 0 | +5.2 ps | run 32, tile sign-off, 933fac0 |
-| tile utilization | 54% | 55.4% (run 31: 57.0%, before the scan chains were ordered by clock arrival) | run 32, `make check-floorplan` on the final database, 933fac0 |
-| tile clock | | 266.7 ps latency at SS, 58.7 ps skew | run 32, tile sign-off, 933fac0 |
-| tile static IR drop | at most 0.6% | 0.43% | run 32, tile sign-off, 933fac0 |
-| tile power, workload | | 10.20 mW | run 32, tile sign-off, 933fac0 |
-| tile DRC, LVS, routing | clean | 0 violations, no open or short | run 32, tile sign-off, 933fac0 |
-| SLVT share | at most 35% | tile 4.0% (run 32); top 3.2% after the clock tree (run 31), 3.9% at run 28's final database | stage reports |
-| scan chain lengths | within two flops | tile 8 x 668 or 669 (run 32, shifted through); top 8 x 6,591 at run 31's placement, not yet shifted through (run 24: 8 x 6,316 or 6,317, each shifted through) | `make check-floorplan`, `make scan-shift` |
-| coverage, lines / branches | 90% | tile 100% / 100% (run 32, 933fac0); top 99.7% / 99.5% (RTL e79d9e3, bench 0497982) | sign-off coverage |
-| mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 32, 933fac0); top 30 of 30 / 20 of 20 (a0f5463) | sign-off mutants |
-| setup slack at placement | no worse than -47 ps | tile +19.3 ps (run 32); top -1.1 ps (run 33; run 31: -1.7 ps) | run 32, 933fac0 (tile); run 33, 640940e (top) |
+| tile setup slack, SS, func / shift / capture / reset capture | 0 | +21.8 / +8,641 / +21.8 / +8,641 ps (shift and reset capture at 10 ns) | run 37, tile sign-off, d6a6de2 |
+| tile hold slack, FF, every mode | 0 | +6.3 ps | run 37, tile sign-off, d6a6de2 |
+| tile utilization | 54% | 56.03%, a miss: 0.03 points outside the two-point band of `make check-floorplan` (run 32, before R56: 55.4%) | run 37, `make check-floorplan` on the final database, d6a6de2 |
+| tile clock | | 259.6 ps latency at SS, 57.8 ps skew, port registers within 35.2 ps of their mean | run 37, tile sign-off, d6a6de2 |
+| tile static IR drop | at most 0.6% | VDD 0.33%, VSS 0.31% | run 37, tile sign-off, d6a6de2 |
+| tile power, workload | | 10.34 mW | run 37, tile sign-off, d6a6de2 |
+| tile DRC, LVS, routing | clean | 0 violations, no open or short | run 37, tile sign-off, d6a6de2 |
+| SLVT share | at most 35% | tile 3.6% (run 37); top 3.2% after the clock tree (run 31), 3.9% at run 28's final database | stage reports |
+| scan chain lengths | within two flops | tile 8 x 673 or 674 (run 37, shifted through); top 8 x 6,591 at run 31's placement, not yet shifted through (run 24: 8 x 6,316 or 6,317, each shifted through) | `make check-floorplan`, `make scan-shift` |
+| coverage, lines / branches | 90% | tile 100% / 100% (run 37, d6a6de2); top 99.9% / 99.7% (CI trial at efb4982) | sign-off coverage |
+| mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 37, d6a6de2; the survivor is the reset of entry 4's acknowledge state, equivalent by `make formal-reset`); top 30 of 30 / 20 of 20 (CI trial at efb4982) | sign-off mutants |
+| setup slack at placement | no worse than -47 ps | tile +35.1 ps (run 35, whose placement run 37 kept); top -27.3 ps (run 36) | stage reports |
 | top after the clock tree | 0 | setup -53.5 ps, hold +1.3 ps, 5,912 hold buffers (run 31: -17.5 ps, -18.6 ps, 5,788); run 31's tree had no clock pin over 60 ps at TT on the estimate, worst 50.8 ps at the tiles | run 33, 640940e; run 31, a28f630 |
 | top global route | no overflow | 0 overflow on 16.21% of tracks; after its repair setup -1.7 ps (TNS -3.9 ps), hold +10.0 ps (run 30, RTL before the mends: -26.2 ps, TNS -590.0 ps, +7.8 ps) | run 33, b0feeca |
 | top setup and hold, sign-off | 0 | setup -64.4 ps at SS in func, capture and bist (48 endpoints, all into `dma_ack_channel`); hold -1.8 ps at FF (2 SRAM data pins); reset capture also -205.5 ps on `trst_n`, a constraint fault not yet mended | run 33 trial of the first ECO round, b0feeca |
@@ -145,10 +146,10 @@ say.
 
 ## Open
 
-- Both levels on the R56 RTL (commit a81fb6d and later). The tile's run 35
-  failed sign-off only on one port register's clock (60 ps early against
-  47 ps), which run 37 rebuilds; its final database fills 56.01% of the core,
-  0.01 points outside the band of `make check-floorplan`. The top's run 36
+- The top on the R56 RTL (commit a81fb6d and later). The tile's run 37
+  gives SIGNOFF PASS, but its final database fills 56.03% of the core, 0.03
+  points outside the band of `make check-floorplan`, which is a miss. The
+  top's run 36
   places the acknowledge queues beside their port and the `trst_n`
   synchronizer beside its pin; neither is yet shown past the global route.
   Run 34's denser move of the queues met `dma_ack_channel` after the clock
