@@ -10,7 +10,7 @@ TAP and memory BIST, with six SRAM macros. The target is ASAP7 at 1.06 GHz
 (943 ps) at SS, 0.63 V, 100 C. The tile is 131.76 x 65.88 um and the top
 623.7 x 207.9 um.
 
-![Routed tile: the cluster edge at the top, the NoC band shaded along the spine edge](runs/route_tile.png)
+![Routed tile of run 37: the cluster edge at the top, the NoC band shaded along the spine edge](runs/route_tile.png)
 
 The design is **not signed off**. The RTL was mended for five faults
 (design review R46 to R50: an evict overtaken by a later load of its line, a
