@@ -620,4 +620,6 @@ text alone, by a reviewer with no part in them, who ran nothing.
        without the cover from the second on, since the channels queued before
        it parked have all been armed by then (Guard updates and
        acknowledge).
-     - bench ``region_table`` (cover generations); failed before the fix
+     - bench ``region_table`` (``cover_generations``, which failed before
+       the fix, and ``narrowing_holds_younger``, which catches a slot that
+       starts its count at one)
