@@ -69,5 +69,21 @@ On the route's estimates, ``trst_n`` into ``u_trst_sync.stage1`` reads
 +52.2 ps at SS in reset capture with the first stage at (5.1, 49.4) um
 beside the pin (run 33: -205.5 ps at sign-off).
 
-The detailed route was started on 36a's global route, with the tile's views
-of run 37 put in the build for the ECO (same LEF).
+Detailed route of 36a
+---------------------
+
+The detailed route ran on 36a's global route at 12 threads, with run 37's
+tile views put in the build for the ECO (same LEF as run 35's). Its seven
+iterations took 1 h 20 min (run 33: 1 h 12 min) and went from 34,864 to 192
+violations (run 33: 32,737 to 45)::
+
+    [INFO DRT-0199]   Number of violations = 192.
+    supply vias removed at 100 supply markers: 111, kept beside an SRAM or a cut stack: 18, kept as rail arrays: 0
+    route markers left: 94 (81 between signal wires), on 78 signal nets
+
+Run 33 left 6 signal markers here. The ECO routes the nets at every marker
+again; its first round was started at the stop of the session that built
+this run, and no ECO figure is recorded here.
+
+What was not run: the ECO's rounds to their end, the final database and GDS,
+sign-off of the top, and the own checks on the top.

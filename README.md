@@ -150,8 +150,12 @@ say.
   gives SIGNOFF PASS, but its final database fills 56.03% of the core, 0.03
   points outside the band of `make check-floorplan`, which is a miss. The
   top's run 36
-  places the acknowledge queues beside their port and the `trst_n`
-  synchronizer beside its pin; neither is yet shown past the global route.
+  places the acknowledge queues 90 um from the port column and the `trst_n`
+  synchronizer beside its pin: its global route reads setup -8.8 ps, hold
+  -18.9 ps on ten shift paths, no overflow, and `trst_n` +52.2 ps on the
+  estimates; its detailed route left 192 violations (94 markers, 81 between
+  signal wires, after the supply via removal, against run 33's 6). Its ECO,
+  final database, sign-off and the own checks on the top are not done.
   Run 34's denser move of the queues met `dma_ack_channel` after the clock
   tree (setup -8.7 ps) but its first global route did not converge and was
   stopped. A bound of the shift period on `trst_n` in reset capture failed
