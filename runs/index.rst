@@ -266,7 +266,7 @@ only in passing share the file of the run they belong to.
    * - 36
      - top
      - R56 RTL on run 35's tile views; acknowledge block at full spread, 45, 90 or 140 um from the port column; ``trst_n`` synchronizer at its pin
-     - 90 um (36a): global route setup -8.8 ps, hold -18.9 ps (shift paths), 0 overflow on 16.38% of tracks; ``trst_n`` +52.2 ps on estimates; detailed route 192 violations, 94 markers (81 signal) after the supply via removal; the other placements stopped after their trees (-114.2 ps)
+     - 90 um (36a): global route setup -8.8 ps, hold -18.9 ps (shift paths), 0 overflow on 16.38% of tracks; ``trst_n`` +52.2 ps on estimates; detailed route 192 violations, 94 markers (81 signal) after the supply via removal; ECO round 1 stopped with EST-0104 in its first repair; the other placements stopped after their trees (-114.2 ps)
      - 947d2f2
      - `run_36.rst <run_36.rst>`__
    * - 37
@@ -664,7 +664,7 @@ Figures by run
      - 4,625.4 after global route
    * - 36
      - top, acknowledge block 90 um from the port column (947d2f2)
-     - detailed route; ECO not finished
+     - ECO round 1 stopped (EST-0104)
      - -27.3 placed; -62.8 after the tree; -8.8 after the global route's repair
      - -22.9 after the global route
      - -20.3 after the tree; -18.9 after the global route

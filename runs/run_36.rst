@@ -82,8 +82,24 @@ violations (run 33: 32,737 to 45)::
     route markers left: 94 (81 between signal wires), on 78 signal nets
 
 Run 33 left 6 signal markers here. The ECO routes the nets at every marker
-again; its first round was started at the stop of the session that built
-this run, and no ECO figure is recorded here.
+again.
 
-What was not run: the ECO's rounds to their end, the final database and GDS,
+ECO
+---
+
+The ECO's first round stopped in its first repair::
+
+    port registers given a clock buffer: 45, moved one level up: 41, under 5 buffers
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco.tcl, 88 EST-0104
+
+That is ``repair_design`` after the round's clock edits, the failure that
+run 23 met and that the estimate from placement before the extraction is
+read again was meant to clear. This round's clock edits are the first to
+add shared buffers for late port registers (commit 68e3dc2), among them
+registers that already hung under a buffer from the global route
+(``noc_tx_flit[99]``, moved above ``clkbuf_port_56``). Whether those edits
+cause it was not checked. The round has no result.
+
+What was not run: an ECO round that ends, the final database and GDS,
 sign-off of the top, and the own checks on the top.

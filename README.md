@@ -154,8 +154,10 @@ say.
   synchronizer beside its pin: its global route reads setup -8.8 ps, hold
   -18.9 ps on ten shift paths, no overflow, and `trst_n` +52.2 ps on the
   estimates; its detailed route left 192 violations (94 markers, 81 between
-  signal wires, after the supply via removal, against run 33's 6). Its ECO,
-  final database, sign-off and the own checks on the top are not done.
+  signal wires, after the supply via removal, against run 33's 6). Its ECO's
+  first round stopped in its first repair (EST-0104, inconsistent
+  parasitics, after the round's port clock edits), so no final database,
+  sign-off or own check of the top exists on this RTL.
   Run 34's denser move of the queues met `dma_ack_channel` after the clock
   tree (setup -8.7 ps) but its first global route did not converge and was
   stopped. A bound of the shift period on `trst_n` in reset capture failed
