@@ -141,11 +141,13 @@ sta::unset_path_exceptions -hold -from [get_ports -filter "direction == input" {
 # One delay buffer at a time, on the side that the smaller margin asks for, while the smaller
 # margin grows; at most eight.
 set extracted_pads 0
+set extracted_edits 0
 lassign [cluster_margins before] setup hold
 for {set step 0} {$step < 8} {incr step} {
   set head [expr {$hold < $setup ? $register_head : $tile_head}]
   set worst [expr {min($setup, $hold)}]
   set pad [add_delay_buffer $head]
+  incr extracted_edits
   lassign [cluster_margins "with a delay buffer in front of [$head getName]"] new_setup new_hold
   if {min($new_setup, $new_hold) <= $worst} {
     remove_delay_buffer $pad
@@ -159,8 +161,10 @@ for {set step 0} {$step < 8} {incr step} {
 puts "extracted balance: $extracted_pads delay buffers added"
 
 # The new nets take placement estimates and every other net its extraction again, and the SDC is
-# read again so that its port reference follows the registers.
-if {$extracted_pads > 0} {
+# read again so that its port reference follows the registers. This is done after any edit, also
+# when the only delay buffer tried was taken out again: run 36's first round added one, removed it,
+# skipped the estimate and stopped in repair_design with EST-0104 (inconsistent parasitics).
+if {$extracted_edits > 0} {
   global_connect
   estimate_parasitics -placement
   read_spef $round_input.spef
