@@ -92,6 +92,14 @@ dict for {name arrival} $arrivals {
       puts [format "port register %s: %.1f ps after the mean, with no buffer above it" $name $offset]
       continue
     }
+    # A register that an earlier pass already hung under a shared buffer stays: moved again, it
+    # would take a new shared buffer on the same net, at the same depth. In run 36's first ECO round
+    # all 41 late registers were such, and each of their five buffers was left with no load, a pin
+    # that the global route gives no guide (DRT-0222 in the detailed route).
+    if {[string match clkbuf_port_* [[$driver getInst] getName]]} {
+      puts [format "port register %s: %.1f ps after the mean, left under its shared buffer %s" $name $offset [[$driver getInst] getName]]
+      continue
+    }
     dict lappend raised_groups [$leaf_net getName] $name
     puts [format "port register %s: %.1f ps after the mean, moved above %s" $name $offset [[$driver getInst] getName]]
     continue
@@ -140,5 +148,23 @@ dict for {leaf_name names} $raised_groups {
   lappend port_clock_nets $leaf_name [$feed getName] [$net getName]
   set port_clock_index [next_port_clock_index $design $port_clock_index]
 }
-puts "port registers given a clock buffer: $buffered, moved one level up: $raised, under [dict size $raised_groups] buffers"
+# A leaf buffer whose loads have all moved up drives nothing, so it and its net are removed.
+set emptied 0
+dict for {leaf_name names} $raised_groups {
+  set leaf_net [$design findNet $leaf_name]
+  set loads 0
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$leaf_net getBTerms]]} continue
+  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+  puts "port clock buffer [$leaf_buffer getName] drives nothing after the move and is removed"
+  odb::dbInst_destroy $leaf_buffer
+  odb::dbNet_destroy $leaf_net
+  set port_clock_nets [lsearch -all -inline -exact -not $port_clock_nets $leaf_name]
+  incr emptied
+}
+puts "port registers given a clock buffer: $buffered, moved one level up: $raised, under [dict size $raised_groups] buffers; emptied leaf buffers removed: $emptied"
 global_connect
