@@ -60,7 +60,7 @@ endif
 ECO_SCRIPT := $(firstword $(wildcard flow/$(BLOCK)/eco.tcl) flow/eco.tcl)
 ECO_COMMAND := $(if $(wildcard flow/$(BLOCK)/eco.sh),sh flow/$(BLOCK)/eco.sh,$(OPENROAD) $(ECO_SCRIPT))
 eco: route
-	@$(STAGE) $(OUT)/5_3_eco.odb $(OUT)/5_2_route.odb $(ECO_SCRIPT) $(wildcard flow/$(BLOCK)/eco.sh flow/$(BLOCK)/eco_check.tcl flow/$(BLOCK)/lockup_clocks.tcl flow/$(BLOCK)/port_clocks.tcl flow/$(BLOCK)/extracted_balance.tcl flow/$(BLOCK)/clock_arrival.tcl flow/$(BLOCK)/supply_vias.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
+	@$(STAGE) $(OUT)/5_3_eco.odb $(OUT)/5_2_route.odb $(ECO_SCRIPT) $(wildcard flow/$(BLOCK)/eco.sh flow/$(BLOCK)/eco_route.tcl flow/$(BLOCK)/eco_check.tcl flow/$(BLOCK)/lockup_clocks.tcl flow/$(BLOCK)/port_clocks.tcl flow/$(BLOCK)/extracted_balance.tcl flow/$(BLOCK)/clock_arrival.tcl flow/$(BLOCK)/supply_vias.tcl) $(LIBRARY) $(CONSTRAINTS) -- \
 	  $(ECO_COMMAND)
 
 final: eco

@@ -15,7 +15,7 @@ fi
 # whose database, extraction and check were written from inputs of the same content is therefore
 # not run again: each finished round leaves a stamp with the hash of the inputs and its round
 # number, and the check's verdict. A missing input stops the stage.
-inputs="$out/5_2_route.odb $out/5_2_route.spef $out/5_2_route_drc.rpt flow/$BLOCK/eco.sh flow/$BLOCK/eco.tcl
+inputs="$out/5_2_route.odb $out/5_2_route.spef $out/5_2_route_drc.rpt flow/$BLOCK/eco.sh flow/$BLOCK/eco.tcl flow/$BLOCK/eco_route.tcl
   flow/$BLOCK/eco_check.tcl flow/$BLOCK/lockup_clocks.tcl flow/$BLOCK/port_clocks.tcl flow/$BLOCK/extracted_balance.tcl
   flow/$BLOCK/clock_arrival.tcl flow/$BLOCK/supply_vias.tcl
   flow/$BLOCK/route.tcl flow/$BLOCK/setup.tcl $(ls flow/lib/* constraints/$BLOCK/*.sdc)
@@ -39,11 +39,33 @@ while :; do
     echo "eco: round $round stands from an earlier run of the same inputs"
   else
     rm -f $stamp
-    if ! ECO_ROUND=$round openroad -no_init -exit flow/$BLOCK/eco.tcl > $target.log 2>&1; then
-      tail -20 $target.log
-      echo "eco round $round failed (log in $target.log)" >&2
-      exit 1
+    # The repair writes the round's unrouted database with a stamp of its own, so that a route that
+    # failed can start again from it.
+    if [ -f $target.unrouted.stamp ] && [ "$(cat $target.unrouted.stamp)" = "$round_hash" ] && [ -f $target.unrouted.odb ]; then
+      echo "eco: round $round's repair stands from an earlier run of the same inputs"
+    else
+      rm -f $target.unrouted.stamp $target.access
+      if ! ECO_ROUND=$round openroad -no_init -exit flow/$BLOCK/eco.tcl > $target.log 2>&1; then
+        tail -20 $target.log
+        echo "eco round $round failed (log in $target.log)" >&2
+        exit 1
+      fi
+      echo "$round_hash" > $target.unrouted.stamp
     fi
+    # A detailed route that stops on pins without an access point (DRT-1231) runs again with the
+    # wires at those pins removed too, up to three times; any other failure stops the stage.
+    attempt=1
+    while ! ECO_ROUND=$round openroad -no_init -exit flow/$BLOCK/eco_route.tcl > ${target}_route_$attempt.log 2>&1; do
+      tail -20 ${target}_route_$attempt.log
+      pins=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' ${target}_route_$attempt.log)
+      if [ -z "$pins" ] || [ $attempt -ge 3 ]; then
+        echo "eco route of round $round failed (log in ${target}_route_$attempt.log)" >&2
+        exit 1
+      fi
+      echo "$pins" >> $target.access
+      echo "eco: round $round's route attempt $attempt stopped at pins without an access point: $(echo $pins | tr '\n' ' ')"
+      attempt=$((attempt + 1))
+    done
     status=0
     ECO_ROUND=$round openroad -no_init -exit flow/$BLOCK/eco_check.tcl > ${target}_check.log 2>&1 || status=$?
     if [ $status -ne 0 ] && [ $status -ne 2 ]; then

@@ -231,17 +231,7 @@ foreach name [dict keys $changed_nets] {
   }
 }
 puts "eco: [dict size $changed_nets] nets to route again"
-source flow/$block/route.tcl
-global_route -congestion_report_file $target.congestion.rpt {*}$global_route_options
 
-# The route takes twelve threads, as the detailed route stage does, and stops before the
-# stubborn-tile iteration for the same reason. The next round routes the nets at its markers again.
-set_thread_count 12
-detailed_route -output_drc $target.drc.rpt -or_seed 1 -droute_end_iter 6 -verbose 1
-
-source flow/lsg_top/supply_vias.tcl
-set markers_left [remove_supply_vias_at_markers $target.drc.rpt]
-set marker_count [open $target.markers w]
-puts $marker_count $markers_left
-close $marker_count
-write_db $target.odb
+# The route of the changed nets is eco_route.tcl's, in a session of its own, so that a route that
+# stops on a pin without an access point can start again from this database (eco.sh).
+write_db $target.unrouted.odb
