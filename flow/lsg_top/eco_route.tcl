@@ -4,7 +4,7 @@
 # repair did not touch: run 36's first round stopped so 8 minutes in, at the scan enable pin of a
 # region table register. eco.sh then lists each such pin in the round's .access file and runs this
 # script again, which also removes the wires of every net at those cells and at the cells beside
-# them, so that the router reaches their pins afresh.
+# them, so that the router reaches their pins afresh, and moves each such cell by a site or two.
 source flow/lib/kit.tcl
 
 set block $::env(BLOCK)
@@ -42,6 +42,43 @@ if {[file exists $target.access]} {
           dict set access_nets [$net getName] 1
         }
       }
+    }
+  }
+  # Removing the wires alone did not serve run 36's first round: the second attempt stopped at the
+  # same scan enable pin, in a neighbourhood that the repair had not changed. So each such cell also
+  # moves by the nearest free offset of one or two sites along its row, which gives the router
+  # another position of the cell against the tracks.
+  set core [$design getCoreArea]
+  foreach pin $pins {
+    set inst [$design findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {[info exists moved([$inst getName])]} continue
+    set site_width [[[$inst getMaster] getSite] getWidth]
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach sites {-1 1 -2 2} {
+      set new_x [expr {[$box xMin] + $sites * $site_width}]
+      if {$new_x < [$core xMin] || $new_x + $width > [$core xMax]} continue
+      set free 1
+      foreach other [$design getInsts] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < $new_x + $width && [$other_box xMax] > $new_x &&
+            [$other_box yMin] < [$box yMin] + $height && [$other_box yMax] > [$box yMin]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setLocation [expr {$x + $sites * $site_width}] $y
+        set moved([$inst getName]) $sites
+        puts "eco route: [$inst getName] moved by $sites sites"
+        break
+      }
+    }
+    if {![info exists moved([$inst getName])]} {
+      puts "eco route: [$inst getName] has no free site one or two away"
     }
   }
   foreach name [dict keys $access_nets] {
