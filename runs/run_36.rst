@@ -87,19 +87,85 @@ again.
 ECO
 ---
 
-The ECO's first round stopped in its first repair::
+The ECO's first round was started four times on 36a's detailed route; the
+flow was mended after each of the first three stops.
 
-    port registers given a clock buffer: 45, moved one level up: 41, under 5 buffers
-    [ERROR EST-0104] inconsistent parasitics state
-    Error: eco.tcl, 88 EST-0104
+1. Commit 947d2f2. The round stopped in its first repair::
 
-That is ``repair_design`` after the round's clock edits, the failure that
-run 23 met and that the estimate from placement before the extraction is
-read again was meant to clear. This round's clock edits are the first to
-add shared buffers for late port registers (commit 68e3dc2), among them
-registers that already hung under a buffer from the global route
-(``noc_tx_flit[99]``, moved above ``clkbuf_port_56``). Whether those edits
-cause it was not checked. The round has no result.
+       port registers given a clock buffer: 45, moved one level up: 41, under 5 buffers
+       extracted balance with a delay buffer in front of clkbuf_pad_0: cluster inputs 22.6 ps of setup, 33.0 ps of hold (...)
+       extracted balance: the last delay buffer taken out again
+       extracted balance: 0 delay buffers added
+       [ERROR EST-0104] inconsistent parasitics state
+       Error: eco.tcl, 88 EST-0104
 
-What was not run: an ECO round that ends, the final database and GDS,
-sign-off of the top, and the own checks on the top.
+   The extracted balance tried one delay buffer, took it out again, and,
+   having kept none, skipped the estimate from placement and the second
+   reading of the extraction that follow its edits. Run 33's round kept one
+   buffer and so made them. Commit 8fea3c7 makes them after any edit; with
+   it the same round went through all of its repair (second start).
+
+2. Commit 8fea3c7. The repair ended, and the detailed route stopped before
+   routing::
+
+       [ERROR DRT-0222] Pin clkbuf_port_55/Y is not visited by any guide
+
+   for ``clkbuf_port_55`` to ``_59``. These are the five shared buffers that
+   the global route stage's port clock pass had made for 41 late port
+   registers (``region_idle`` and ``noc_tx_flit[87]`` to ``[126]``). On the
+   extraction the registers were still 39 to 78 ps late, and the round's
+   pass moved each group again, under a new shared buffer on the same net as
+   the old one, which kept no load; the global route gives such a net no
+   guide. Commit 0f8c84e leaves a register that already hangs under a shared
+   port buffer where it is and removes a leaf buffer that keeps no load.
+   Neither changes the global route stage: no register hangs under a port
+   buffer before its pass, and its pass emptied no leaf (its route had no
+   such error).
+
+3. Commit be99dda, with the route of the changed nets in a script of its own
+   (``flow/lsg_top/eco_route.tcl``), run again by ``eco.sh`` on a stop at a
+   pin without an access point. The repair (521 cells added, 122 resized,
+   8,609 nets routed again) took 3.5 min. Both route attempts stopped 8 min
+   into the detailed route's first iteration at the same pin::
+
+       [ERROR DRT-1231] Pin u_region_table.u_channel_state.selected\[51\]$_DFF_P_/SE does not have access point
+
+   a register that the repair had not moved, with no new cell within 2 um of
+   it along its rows.
+   The second attempt had removed the wires of the 42 nets at that cell and
+   beside it first. The third attempt was stopped.
+
+4. Commit c2d5cf9. The route script also moves a cell at such a pin by
+   the nearest free offset of one or two sites along its row. The run was
+   given the pin of the third start's stops at its first route attempt (a
+   file written once the repair's stamp appeared), to save the attempt that
+   would have stopped there again::
+
+       eco route: u_region_table.u_channel_state.selected\[51\]$_DFF_P_ moved by -1 sites
+       eco route: 1 pins without an access point before, 42 nets at them and beside them routed again
+
+   The detailed route got past that pin. After its first two iterations it
+   had 31,450 and then 3,471 violations; this record does not yet give
+   the end of the route or the round's check.
+
+On the route's own extraction, before the round's repair (flow
+constraints)::
+
+    setup_wns_ps -51.6
+    setup_tns_ps -5030.1
+    hold_wns_ps -13.0
+
+The worst setup paths run from the region table's ``action_channel`` and
+``action_push`` registers into ``u_channel_state.selected`` and
+``cover_base`` (-51.6 to -38 ps), then from ``decision_tile`` into
+``cover_limit`` and the update gates' enables. ``dma_ack_channel`` is not
+among the 30 worst (run 33: -48.0 ps there). The round's clock pass gave 45
+early port registers a clock buffer each and left the 41 late ones under
+their shared buffers, among them ``region_idle`` at 78.0 ps after the port
+registers' mean on the extraction, against sign-off's 47 ps; that register
+has no remedy in the flow yet. The repair ended with setup 0.0 ps and hold
++5.0 ps on its own estimates (99 hold buffers).
+
+What was not run: the end of the first round's route and its check, the
+ECO's later rounds, the final database and GDS, sign-off of the top, and
+the own checks on the top.

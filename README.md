@@ -154,10 +154,23 @@ say.
   synchronizer beside its pin: its global route reads setup -8.8 ps, hold
   -18.9 ps on ten shift paths, no overflow, and `trst_n` +52.2 ps on the
   estimates; its detailed route left 192 violations (94 markers, 81 between
-  signal wires, after the supply via removal, against run 33's 6). Its ECO's
-  first round stopped in its first repair (EST-0104, inconsistent
-  parasitics, after the round's port clock edits), so no final database,
-  sign-off or own check of the top exists on this RTL.
+  signal wires, after the supply via removal, against run 33's 6). On the
+  route's extraction setup reads -51.6 ps (TNS -5,030 ps), from the region
+  table's `action_channel` and `action_push` registers into its channel
+  state and cover registers, and hold -13.0 ps; `dma_ack_channel` is not
+  among the 30 worst paths. The ECO's first round stopped three times, and
+  the flow was mended each time: the extracted balance skipped its
+  re-estimate when it kept no delay buffer (EST-0104, commit 8fea3c7), the
+  port clock pass moved registers that already hung under a shared buffer
+  and left five buffers with no load (DRT-0222, commit 0f8c84e), and the
+  detailed route stopped at an untouched register's scan enable pin without
+  an access point (DRT-1231), which the route now meets by moving that cell
+  by a site (commits be99dda and c2d5cf9). The fourth start got past that pin; its route's result is
+  not yet in this README.
+  `region_idle` stands 78.0 ps after the port registers' mean clock on the
+  extraction, against sign-off's 47 ps, and the flow has no remedy for it
+  yet. No final database, sign-off or own check of the top exists on this
+  RTL.
   Run 34's denser move of the queues met `dma_ack_channel` after the clock
   tree (setup -8.7 ps) but its first global route did not converge and was
   stopped. A bound of the shift period on `trst_n` in reset capture failed
