@@ -144,9 +144,29 @@ flow was mended after each of the first three stops.
        eco route: u_region_table.u_channel_state.selected\[51\]$_DFF_P_ moved by -1 sites
        eco route: 1 pins without an access point before, 42 nets at them and beside them routed again
 
-   The detailed route got past that pin. After its first two iterations it
-   had 31,450 and then 3,471 violations; this record does not yet give
-   the end of the route or the round's check.
+   The detailed route got past that pin. Its seven iterations took 1 h 13 min
+   at 12 threads (31,450, 3,471, 2,608, ... 50, 21 violations), and left::
+
+       supply vias removed at 16 supply markers: 32, kept beside an SRAM or a cut stack: 0, kept as rail arrays: 0
+       route markers left: 5 (5 between signal wires), on 8 signal nets
+
+   The round's own check, on its extraction (flow constraints)::
+
+       round 1
+       setup worst slack -1020.2 ps
+       hold worst slack -9.5 ps
+       slew violations 130
+       capacitance violations 4
+       fanout violations 0
+       route markers left 5
+
+   The worst setup endpoints are the ``guard_update_limit`` port registers
+   (-1020.2 ps at ``[202]``, -739.4 ps at ``[170]``), and the worst hold
+   endpoints are the SI pins of ``u_region_table.cover_base`` (-9.5 ps).
+   Setup was -51.6 ps before the round, so the round broke those paths; the
+   slew and capacitance pins were not read, and the cause was not analysed.
+   The stage went on to its second round, which had not ended when this
+   record was written.
 
 On the route's own extraction, before the round's repair (flow
 constraints)::
@@ -166,6 +186,6 @@ registers' mean on the extraction, against sign-off's 47 ps; that register
 has no remedy in the flow yet. The repair ended with setup 0.0 ps and hold
 +5.0 ps on its own estimates (99 hold buffers).
 
-What was not run: the end of the first round's route and its check, the
-ECO's later rounds, the final database and GDS, sign-off of the top, and
+What was not run: an analysis of round 1's -1020.2 ps, the ECO's later
+rounds, the final database and GDS, sign-off of the top, and
 the own checks on the top.

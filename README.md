@@ -165,8 +165,11 @@ say.
   and left five buffers with no load (DRT-0222, commit 0f8c84e), and the
   detailed route stopped at an untouched register's scan enable pin without
   an access point (DRT-1231), which the route now meets by moving that cell
-  by a site (commits be99dda and c2d5cf9). The fourth start got past that pin; its route's result is
-  not yet in this README.
+  by a site (commits be99dda and c2d5cf9). The fourth start routed (5 signal markers left), but its
+  own check reads setup -1020.2 ps on the `guard_update_limit` port
+  registers, hold -9.5 ps, 130 slew and 4 capacitance pins, against -51.6 ps
+  before the round: the round broke those paths, for a cause not yet
+  analysed (`runs/run_36.rst`).
   `region_idle` stands 78.0 ps after the port registers' mean clock on the
   extraction, against sign-off's 47 ps, and the flow has no remedy for it
   yet. No final database, sign-off or own check of the top exists on this
