@@ -148,7 +148,8 @@ say.
 
 - The top on the R56 RTL (commit a81fb6d and later). The tile's run 37
   gives SIGNOFF PASS, but its final database fills 56.03% of the core, 0.03
-  points outside the band of `make check-floorplan`, which is a miss. The
+  points outside the band of `make check-floorplan`, which is a miss, listed
+  in signoff/pending under that check's name with its cause. The
   top's run 36
   places the acknowledge queues 90 um from the port column and the `trst_n`
   synchronizer beside its pin: its global route reads setup -8.8 ps, hold
