@@ -14,8 +14,32 @@ set round $::env(ECO_ROUND)
 set target $out/5_3_eco_$round
 
 set_thread_count $threads
+if {$round == 1} {
+  set round_input $out/5_2_route
+} else {
+  set round_input $out/5_3_eco_[expr {$round - 1}]
+}
+
+# TIMING
+# The global route below takes route.tcl's options, which give way to the worst tenth of nets by
+# slack; without libraries and constraints it has no timing and sets that share to nothing
+# (GRT-0300). Run 36's first round was routed so: a repeater net on the path from the region
+# table's decision registers to guard_update_limit[202], a 68 um span that the detailed route had
+# wired with 17.8 fF, had a 369 um guide (92 um with timing), and the round's check read setup
+# -1020.2 ps there. So the timing is loaded as in eco.tcl: the extraction of the round's input is
+# read over an estimate from placement, and the nets that the repair added keep the estimate.
+read_kit_libraries $corners $vts $macro_libs
 read_db $target.unrouted.odb
 set design [ord::get_db_block]
+set clock_tree_built 1
+read_sdc_strict $flow_sdc
+set_propagated_clock [all_clocks]
+set_kit_wire_rc
+set_dont_use $kit_dont_use
+estimate_parasitics -placement
+read_spef $round_input.spef
+read_sdc_strict $flow_sdc
+set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 set access_nets {}
@@ -90,8 +114,17 @@ if {[file exists $target.access]} {
   puts "eco route: [llength $pins] pins without an access point before, [dict size $access_nets] nets at them and beside them routed again"
 }
 
+# GLOBAL ROUTE OF THE CHANGED NETS
+# The global router routes only the nets without wires, and counts the wires of every other net as
+# used tracks. route.tcl's reserve of a fifth of each layer, which a full route keeps for the
+# detailed router, therefore comes on top of wires that are already there, and around the tiles'
+# pin rows it left no track: on run 36's first round the nets from repeaters to u_tile_3's window
+# pins, 114 um to 123 um with no reserve, had guides of 386 um to 415 um with it, even with timing.
+# The route of the changed nets therefore keeps no reserve, and takes the stage's congestion
+# iterations.
 source flow/$block/route.tcl
-global_route -congestion_report_file $target.congestion.rpt {*}$global_route_options
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.0
+global_route -congestion_report_file $target.congestion.rpt -congestion_iterations 100 -verbose {*}$global_route_options
 
 # The route takes twelve threads, as the detailed route stage does, and stops before the
 # stubborn-tile iteration for the same reason. The next round routes the nets at its markers again.
