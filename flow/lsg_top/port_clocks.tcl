@@ -78,6 +78,7 @@ set port_clock_nets {}
 set buffered 0
 set raised 0
 set raised_groups {}
+set shared_offsets {}
 dict for {name arrival} $arrivals {
   set offset [expr {$arrival - $mean}]
   if {$offset > $port_clock_limit} {
@@ -97,7 +98,8 @@ dict for {name arrival} $arrivals {
     # all 41 late registers were such, and each of their five buffers was left with no load, a pin
     # that the global route gives no guide (DRT-0222 in the detailed route).
     if {[string match clkbuf_port_* [[$driver getInst] getName]]} {
-      puts [format "port register %s: %.1f ps after the mean, left under its shared buffer %s" $name $offset [[$driver getInst] getName]]
+      dict lappend shared_offsets [[$driver getInst] getName] $offset
+      puts [format "port register %s: %.1f ps after the mean, under its shared buffer %s" $name $offset [[$driver getInst] getName]]
       continue
     }
     dict lappend raised_groups [$leaf_net getName] $name
@@ -148,6 +150,32 @@ dict for {leaf_name names} $raised_groups {
   lappend port_clock_nets $leaf_name [$feed getName] [$net getName]
   set port_clock_index [next_port_clock_index $design $port_clock_index]
 }
+# SHARED BUFFERS STILL LATE
+# A shared buffer stands where its registers are and takes the wire from its upper net: run 36's
+# clkbuf_port_55, region_idle's alone, came 66 ps after its upper net's buffer, and region_idle
+# read 78.0 ps after the mean on the route's extraction, against sign-off's 47 ps. A shared buffer
+# whose every register is still beyond that bound therefore moves its input one more level up the
+# tree, to the input net of the buffer that drives its upper net. The buffers whose registers lie
+# within the bound stay.
+set port_clock_bound [expr {0.05 * $clock_period}]
+set lifted 0
+dict for {buffer_name offsets} $shared_offsets {
+  if {[tcl::mathfunc::min {*}$offsets] <= $port_clock_bound} continue
+  set buffer [$design findInst $buffer_name]
+  set upper_net [[$buffer findITerm A] getNet]
+  set upper_driver [$upper_net getFirstOutput]
+  if {$upper_driver eq "NULL" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
+    puts "port clock buffer $buffer_name: no buffer above its upper net [$upper_net getName]"
+    continue
+  }
+  set feed [[[$upper_driver getInst] findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  lappend port_clock_nets [$upper_net getName] [$feed getName] [[[$buffer findITerm Y] getNet] getName]
+  puts [format "port clock buffer %s (registers %.1f ps to %.1f ps after the mean) moved from %s to %s" $buffer_name \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [$upper_net getName] [$feed getName]]
+  incr lifted
+}
 # A leaf buffer whose loads have all moved up drives nothing, so it and its net are removed.
 set emptied 0
 dict for {leaf_name names} $raised_groups {
@@ -166,5 +194,5 @@ dict for {leaf_name names} $raised_groups {
   set port_clock_nets [lsearch -all -inline -exact -not $port_clock_nets $leaf_name]
   incr emptied
 }
-puts "port registers given a clock buffer: $buffered, moved one level up: $raised, under [dict size $raised_groups] buffers; emptied leaf buffers removed: $emptied"
+puts "port registers given a clock buffer: $buffered, moved one level up: $raised, under [dict size $raised_groups] buffers; shared buffers moved one level up: $lifted; emptied leaf buffers removed: $emptied"
 global_connect
