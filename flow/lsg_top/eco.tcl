@@ -72,6 +72,52 @@ report_stage eco_before $target.before.rpt
 if {$round == 1} {
   source flow/$block/lockup_clocks.tcl
   source flow/$block/port_clocks.tcl
+
+  # CLOCK GATE SINKS
+  # A copy that repair made of a clock gate before the tree was built drives its registers with
+  # no tree below it: in run 36, clone_1_u_directory.u_trackers.u_gate_tx.u_icg (ICGx2) drove the
+  # 17 registers of tx_line_q directly, with 116.6 ps of clock slew at TT on the route's
+  # extraction against sign-off's 60 ps. Each clock gate that drives more than one sink directly
+  # therefore gets a clock buffer of the tree's size at its sinks' centre, which drives them; no
+  # other gate of run 36 drives more than one sink. The repair's placement legalizes the buffer,
+  # and both nets are routed again with the changed nets.
+  set gate_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set gate_buffers 0
+  foreach inst [$design getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gate_net [[$inst findITerm GCLK] getNet]
+    if {$gate_net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2} continue
+    set index [next_port_clock_index $design $port_clock_index]
+    set buffer [odb::dbInst_create $design $gate_clock_buffer clkbuf_port_$index]
+    set net [odb::dbNet_create $design clknet_port_$index]
+    $net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm Y] connect $net
+    lappend port_clock_nets [$gate_net getName] [$net getName]
+    set port_clock_index [next_port_clock_index $design $index]
+    puts "clock gate [$inst getName]: [llength $sinks] sinks moved under [$buffer getName]"
+    incr gate_buffers
+  }
+  puts "clock gates given a buffer in front of their sinks: $gate_buffers"
+  global_connect
   estimate_parasitics -placement
   read_spef $round_input.spef
   read_extracted_constraints
