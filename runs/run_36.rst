@@ -163,10 +163,67 @@ flow was mended after each of the first three stops.
    The worst setup endpoints are the ``guard_update_limit`` port registers
    (-1020.2 ps at ``[202]``, -739.4 ps at ``[170]``), and the worst hold
    endpoints are the SI pins of ``u_region_table.cover_base`` (-9.5 ps).
-   Setup was -51.6 ps before the round, so the round broke those paths; the
-   slew and capacitance pins were not read, and the cause was not analysed.
-   The stage went on to its second round, which had not ended when this
-   record was written.
+   Setup was -51.6 ps before the round, so the round broke those paths.
+   The stage went on to its second round, which was stopped by the end of
+   the session before it ended.
+
+5. Cause of the -1020.2 ps, read on the round's database and extraction.
+   The worst path runs through two repeater nets, ``net26775`` and
+   ``net23695``, with 402 ps and 466 ps of wire delay at SS; their
+   extracted capacitance was 22.5 fF and 17.8 fF on the route and 80.9 fF
+   and 76.9 fF on the round, with the same cells at the same places
+   (``net23695`` spans 68 um). Of the 70,228 nets in both extractions, 30 grew by more than
+   20 fF, the worst by 67.3 fF; they are repeater nets of the region table
+   and the nets from repeaters to ``u_tile_3``'s and ``u_tile_7``'s window
+   pins, whose pins are most of the 130 slew pins. The global route of the
+   changed nets (8,609 routed) was run again on the round's unrouted
+   database, and ``report_wire_length -global_route`` read:
+
+   .. list-table:: Guides of round 1's changed nets
+      :header-rows: 1
+
+      * - global route
+        - ``net23695`` (68 um span)
+        - ``u_tile_3`` window nets (``net31151``, ``net31089``, ``net31091``)
+      * - as in the round: no timing, route.tcl's reserve of a fifth
+        - 369 um
+        - 393 um, 389 um, 394 um
+      * - with timing (libraries, SDC, extraction), with the reserve
+        - 92 um
+        - 406 um, 386 um, 388 um
+      * - with timing, no reserve
+        - 72 um
+        - 114 um, 123 um, 121 um
+
+   The route script had read no libraries or constraints, so route.tcl's
+   share of critical nets fell to nothing (GRT-0300). And the global router
+   routes only nets without wires and counts every other net's wires as used
+   tracks, so route.tcl's reserve came on top of them and left no track in
+   the rows under the tiles' pins. Commit ff8ce9c loads the timing in the
+   route script and routes the changed nets with no reserve and the stage's
+   100 congestion iterations.
+
+   The same start also mends ``region_idle``: commit 0572167's port clock
+   pass moves a shared port buffer whose registers are all beyond 47 ps one
+   level further up the tree. ``clkbuf_port_55``, ``region_idle``'s alone,
+   stood 66 ps after its upper net's buffer::
+
+       port clock buffer clkbuf_port_55 (registers 78.0 ps to 78.0 ps after the mean) moved from clknet_5_13_0_clk to clknet_4_6_0_clk
+
+   And the clock pins at TT, read on the route's extraction with the TT
+   libraries, had 17 registers over 55 ps, all ``tx_line_q`` at 116.6 to
+   119.8 ps (sign-off's limit is 60 ps). They hang directly on
+   ``clone_1_u_directory.u_trackers.u_gate_tx.u_icg``, an ICGx2 copy of the
+   tx clock gate made before the tree, with no tree below it; no other clock
+   gate drives more than one sink directly. Commit 2f29dbc's first round
+   puts a BUFx12 at the sinks' centre between such a gate and its sinks::
+
+       clock gate clone_1_u_directory.u_trackers.u_gate_tx.u_icg: 17 sinks moved under clkbuf_port_105
+
+   Starts at ff8ce9c and 0572167 were stopped in their repair to take the
+   next mend; the next start of round 1 (commit 2f29dbc) holds all three.
+   Its global route of the changed nets (8,613) ends with no overflow and
+   165,679 um of wire.
 
 On the route's own extraction, before the round's repair (flow
 constraints)::
@@ -182,8 +239,8 @@ The worst setup paths run from the region table's ``action_channel`` and
 among the 30 worst (run 33: -48.0 ps there). The round's clock pass gave 45
 early port registers a clock buffer each and left the 41 late ones under
 their shared buffers, among them ``region_idle`` at 78.0 ps after the port
-registers' mean on the extraction, against sign-off's 47 ps; that register
-has no remedy in the flow yet. The repair ended with setup 0.0 ps and hold
+registers' mean on the extraction, against sign-off's 47 ps (mended at
+the later start, item 5). The repair ended with setup 0.0 ps and hold
 +5.0 ps on its own estimates (99 hold buffers).
 
 What was not run: an analysis of round 1's -1020.2 ps, the ECO's later
