@@ -124,6 +124,90 @@ if {$round == 1} {
   source flow/$block/extracted_balance.tcl
 }
 
+# REPEATERS ON ROUTED SLEW
+# repair_design finds a slew violation on the extraction but plans its buffers on estimates from
+# placement, which read a routed wire as short. Run 36's first round left eleven nets from
+# BUFx16f repeaters to the window pins of u_tile_3 and u_tile_7 over the limit so (up to 844.8 ps
+# against 320 ps, 108 um spans with 50 to 64 fF of wire), and its second round's repair_design
+# found 14 slew violations and buffered 2 nets. So a net of one driver and one load that reads
+# over the limit on the extraction gets repeaters along the line from its driver to its load
+# before the repair: a wire's slew grows with the square of its length, so it is cut into n equal
+# parts, with n the smallest whole number that brings the read slew divided by n squared to half
+# the limit. Each part is a new net, so that it takes an estimate from placement rather than the
+# old net's extraction, and the old net goes.
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set repeated {}
+set repeaters 0
+set repeater_index 0
+proc next_repeater_index {design index} {
+  while {[$design findInst slew_repeater_$index] ne "NULL" || [$design findNet slew_net_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line match pin_name limit slew]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  }
+  if {$pin eq ""} {
+    error "slew repeaters: no pin $pin_name of the slew report"
+  }
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  if {[dict exists $repeated $net_name]} continue
+  set net [$design findNet $net_name]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND} || [llength [$net getITerms]] != 2 ||
+      [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set load ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+    }
+  }
+  if {$load eq ""} continue
+  set parts [expr {max(2, int(ceil(sqrt($slew / (0.5 * $limit)))))}]
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set box [$load getBBox]
+  set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $driver disconnect
+  $load disconnect
+  odb::dbNet_destroy $net
+  set repeater_index [next_repeater_index $design $repeater_index]
+  set feed [odb::dbNet_create $design slew_net_$repeater_index]
+  $driver connect $feed
+  for {set part 1} {$part < $parts} {incr part} {
+    set repeater_index [next_repeater_index $design $repeater_index]
+    set repeater [odb::dbInst_create $design $repeater_master slew_repeater_$repeater_index]
+    set x [expr {round($driver_x + ($load_x - $driver_x) * $part / double($parts))}]
+    set y [expr {round($driver_y + ($load_y - $driver_y) * $part / double($parts))}]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $feed
+    set feed [odb::dbNet_create $design slew_net_$repeater_index]
+    [$repeater findITerm Y] connect $feed
+    incr repeaters
+  }
+  $load connect $feed
+  dict set repeated $net_name 1
+  puts [format "slew repeaters: %s, %.1f ps against %.1f ps, %d repeaters" $net_name $slew $limit [expr {$parts - 1}]]
+}
+puts "slew repeaters: [dict size $repeated] nets, $repeaters repeaters"
+if {$repeaters} {
+  global_connect
+  estimate_parasitics -placement
+  read_spef $round_input.spef
+  read_extracted_constraints
+}
+
 # REPAIR
 # The router's guides from the last route are dropped first. With them loaded, run 28's third round
 # stopped at its first resize with a segmentation fault in the global router's callback
@@ -132,6 +216,7 @@ if {$round == 1} {
 # guides for the nets that it routes again.
 grt::clear_route_guides
 repair_design
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 
