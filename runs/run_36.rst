@@ -223,7 +223,37 @@ flow was mended after each of the first three stops.
    Starts at ff8ce9c and 0572167 were stopped in their repair to take the
    next mend; the next start of round 1 (commit 2f29dbc) holds all three.
    Its global route of the changed nets (8,613) ends with no overflow and
-   165,679 um of wire.
+   165,679 um of wire. The first route attempt stopped at the same scan
+   enable pin (DRT-1231) and the second, with that cell moved by a site,
+   routed in six iterations (30,408, 4,290, 3,333, 635, 443, 295 and 246
+   violations) and left::
+
+       supply vias removed at 63 supply markers: 80, kept beside an SRAM or a cut stack: 4, kept as rail arrays: 1
+       route markers left: 159 (154 between signal wires), on 131 signal nets
+
+   The round's check::
+
+       round 1
+       setup worst slack -84.3 ps
+       hold worst slack -6.4 ps
+       slew violations 26
+       capacitance violations 0
+       fanout violations 0
+       route markers left 159
+
+   The worst setup path (``u_region_table.waiting_count[4][0]`` into
+   ``cover_base[96]``) passes a new 25-load repeater net with 117.8 ps of
+   wire delay to one load, and its launch clock comes 162 ps after its
+   capture clock. The worst hold pins are SRAM data inputs of
+   ``u_directory.u_way_3``. Eleven of the 26 slew pins are window pins of
+   ``u_tile_3`` and ``u_tile_7`` (up to 844.8 ps), on two-pin nets from
+   BUFx16f repeaters that the route's extraction already read at 50 to
+   64 fF: repair_design had left them unchanged, and round 2's found 14
+   slew violations and buffered only 2 nets. So commit 9a056b4 cuts each
+   two-pin net over the limit into parts with repeaters before the repair.
+   Tried on round 1's database and extraction, without routing: 12 nets,
+   19 BUFx12f repeaters, legalized within 2.6 um. The ECO stage went on to
+   round 2 at 2f29dbc.
 
 On the route's own extraction, before the round's repair (flow
 constraints)::

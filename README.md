@@ -166,15 +166,25 @@ say.
   and left five buffers with no load (DRT-0222, commit 0f8c84e), and the
   detailed route stopped at an untouched register's scan enable pin without
   an access point (DRT-1231), which the route now meets by moving that cell
-  by a site (commits be99dda and c2d5cf9). The fourth start routed (5 signal markers left), but its
-  own check reads setup -1020.2 ps on the `guard_update_limit` port
-  registers, hold -9.5 ps, 130 slew and 4 capacitance pins, against -51.6 ps
-  before the round: the round broke those paths, for a cause not yet
-  analysed (`runs/run_36.rst`).
-  `region_idle` stands 78.0 ps after the port registers' mean clock on the
-  extraction, against sign-off's 47 ps, and the flow has no remedy for it
-  yet. No final database, sign-off or own check of the top exists on this
-  RTL.
+  by a site (commits be99dda and c2d5cf9). The fourth start routed (5 signal
+  markers left), but its own check read setup -1020.2 ps on the
+  `guard_update_limit` port registers and 130 slew pins: the route of the
+  changed nets had guides up to five times their span, because it ran
+  without timing and kept route.tcl's track reserve on top of the wires
+  already routed (commit ff8ce9c mends both). A later start of round 1
+  (commit 2f29dbc) holds that mend and two clock mends: `region_idle`'s shared port buffer, 78.0 ps
+  after the port registers' mean against sign-off's 47 ps, moves one level
+  up the tree (commit 0572167), and the 17 `tx_line_q` registers, 116.6 ps
+  of clock slew at TT under a clock gate copy with no tree, get a clock
+  buffer. Round 1 at 2f29dbc reads setup -84.3 ps
+  (`u_region_table.cover_base`, from `waiting_count` through a 25-load
+  repeater net), hold -6.4 ps (SRAM data pins), 26 slew pins and 159 route
+  markers (154 between signal wires); round 2 was running when this was
+  written. Eleven of the slew pins are tile window pins whose nets
+  repair_design leaves unchanged; commit 9a056b4 gives such two-pin nets
+  repeaters before the repair, and was tried only on round 1's database
+  (12 nets, 19 repeaters, legal), not yet routed. No final database,
+  sign-off or own check of the top exists on this RTL (`runs/run_36.rst`).
   Run 34's denser move of the queues met `dma_ack_channel` after the clock
   tree (setup -8.7 ps) but its first global route did not converge and was
   stopped. A bound of the shift period on `trst_n` in reset capture failed
