@@ -255,6 +255,41 @@ flow was mended after each of the first three stops.
    19 BUFx12f repeaters, legalized within 2.6 um. The ECO stage went on to
    round 2 at 2f29dbc.
 
+6. Round 2 (commit 2f29dbc). The repair found 14 slew violations and
+   buffered 2 nets, 493 setup and 145 hold endpoints; it added 147 cells,
+   resized 134, and routed 4,846 nets again. The detailed route took six
+   iterations (19,523 down to 127 violations) and left 108 markers (96
+   between signal wires). The round's check::
+
+       round 2
+       setup worst slack -127.4 ps
+       hold worst slack -4.8 ps
+       slew violations 28
+       capacitance violations 0
+       fanout violations 0
+       route markers left 108
+
+   The worst setup path runs from ``bist_lockout`` into
+   ``u_directory.u_trackers.exclusive[4]`` over nets that span the die and
+   were routed again: 239.2 ps of wire delay into ``_63130_`` on
+   ``net25601`` (45.6 fF), 131.2 ps and 171.4 ps on ``net24232`` and a new
+   repeater's net. Each round thus mends the paths that its input showed
+   and leaves others worse where it routes long nets again, and the rounds
+   do not converge: -51.6 ps on the route, -84.3 ps after round 1, -127.4
+   ps after round 2. Round 3 was stopped in its repair. Round 2's database
+   was taken to a trial final stage and sign-off (below).
+
+7. How many nets a round routes again, read on a repair of round 1 at
+   commit 9a056b4 (with the slew repeaters: 62 two-pin nets, 73 repeaters)
+   that stopped before its route: 596 cells added and 115 resized, 1,174
+   nets with changed pins, 1,489 nets of changed cells in all; the nets of
+   the cells within 0.5 um of a changed cell raise that to 9,241, and with
+   the marker and clock nets 9,332 are routed again. Keeping only the
+   neighbours' nets whose M1, V1 or M2 wires reach into a changed cell's
+   box (a trial in a copy of the script, not committed) still routed 7,983
+   again: 6,400 of the 7,752 neighbour nets have such wires. So that rule
+   would not narrow the route much, and it was not taken.
+
 On the route's own extraction, before the round's repair (flow
 constraints)::
 
