@@ -266,8 +266,8 @@ only in passing share the file of the run they belong to.
    * - 36
      - top
      - R56 RTL on run 35's tile views; acknowledge block at full spread, 45, 90 or 140 um from the port column; ``trst_n`` synchronizer at its pin
-     - 90 um (36a): global route setup -8.8 ps, hold -18.9 ps (shift paths), 0 overflow on 16.38% of tracks; ``trst_n`` +52.2 ps on estimates; detailed route 192 violations, 94 markers (81 signal) after the supply via removal; route extraction setup -51.6 ps, hold -13.0 ps; ECO round 1 stopped three times (EST-0104, DRT-0222, DRT-1231), each mended in the flow; its fourth start routed (5 markers) but its check reads setup -1020.2 ps on ``guard_update_limit``, hold -9.5 ps, 130 slew pins; the other placements stopped after their trees (-114.2 ps)
-     - 947d2f2, ECO at c2d5cf9
+     - 90 um (36a): global route setup -8.8 ps, hold -18.9 ps (shift paths), 0 overflow on 16.38% of tracks; ``trst_n`` +52.2 ps on estimates; detailed route 192 violations, 94 markers (81 signal) after the supply via removal; route extraction setup -51.6 ps, hold -13.0 ps; ECO round 1 stopped three times (EST-0104, DRT-0222, DRT-1231), each mended in the flow; its fourth start routed (5 markers) but read setup -1020.2 ps (guides up to 5x their span: no timing, a track reserve over routed wires; mended); at 2f29dbc round 1 -84.3 ps, 159 markers, round 2 -127.4 ps, 108 markers, not converging; trial sign-off of round 2: SIGNOFF FAIL, 19 passed, clocks clean, slack, electrical, routing, drc, lvs, grid open; the other placements stopped after their trees (-114.2 ps)
+     - 947d2f2, ECO at c2d5cf9 and 2f29dbc
      - `run_36.rst <run_36.rst>`__
    * - 37
      - tile

@@ -308,6 +308,50 @@ registers' mean on the extraction, against sign-off's 47 ps (mended at
 the later start, item 5). The repair ended with setup 0.0 ps and hold
 +5.0 ps on its own estimates (99 hold buffers).
 
-What was not run: an analysis of round 1's -1020.2 ps, the ECO's later
-rounds, the final database and GDS, sign-off of the top, and
-the own checks on the top.
+Trial sign-off of round 2
+-------------------------
+
+Round 2's database went through the final stage and ``signoff run
+signoff/lsg_top.toml -j 10`` in a build of its own (flow files as at
+commit 8c1d549, run 37's tile), 62 minutes. The final stage read setup
+-127.4 ps (TNS -3,106.7 ps) and hold -4.8 ps. The verdict::
+
+    SIGNOFF FAIL lsg_top (not signed off): 19 passed; failed: grid, routing, ir, drc, lvs, clocks, levels; open: slack, electrical, record
+
+- slack: setup -127.4 ps at SS in func and capture (254 endpoints,
+  ``bist_lockout`` into ``u_directory.u_trackers.exclusive[4]``), -35.3 ps
+  in bist; hold -4.8 ps at FF in every mode (10 endpoints). Reset capture
+  is met: ``trst_n``'s synchronizer beside its pin holds.
+- electrical: 28 pins over the slew limit at SS, worst
+  ``u_tile_3/window_base[1]`` at 844 ps, the nets that commit 9a056b4
+  now gives repeaters.
+- clocks: every item passes (clock slew at TT at most 51.0 ps; port
+  registers within their bound), and the check fails only on the stale
+  pending row ``lsg_top:clocks``, which is removed. The ``region_idle`` and
+  ``tx_line_q`` mends thus hold.
+- routing, drc, lvs: the route's markers, most within 2 um of (403, 74) um
+  beside the region table: 17 route rule items, 5 DRC rules and 20 shorts
+  (among them VSS to a cover clock net).
+- grid and ir: VDD has 12 and VSS 3 pins and shapes cut off at 386 to
+  404 um, 75 to 80 um, where the ECO removed supply vias at supply markers,
+  so the drop was not judged.
+- levels: this build holds a copy of run 37's tile, which no sign-off run
+  of the build judged; the tile's own run 37 passed.
+- Passed: size, placement, structure, crossings, design, equiv, bench,
+  coverage, macros, rtl, gatesim, parasitics, corners, power (56.3 mW),
+  mutants, exceptions, constrained, sdc, goals.
+
+Next
+----
+
+A repair of round 1 at commit 9a056b4 (with the slew repeaters) was
+started in a build of its own and was still in its detailed route at the
+end of this record. The rounds do not converge as they stand: each routes
+some 5,000 to 9,000 nets again, most of them nets of cells beside a
+changed one, and long nets among them come back slower. The supply via
+removal at markers also cuts the grid. Neither has a mend yet.
+
+What was not run: the ECO's third round, a final database that passes,
+sign-off of the top, and the own checks on the top (``make flat-sta``,
+``boundary-sta``, ``bist-netlist``, ``scan-shift``, ``reset-x-netlist``,
+``check-targets``, ``handoff``).
