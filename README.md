@@ -30,8 +30,8 @@ region table's acknowledge queues placed beside their port and the `trst_n`
 synchronizer beside its pin (commit 947d2f2). Run 34 (`runs/run_34.rst`)
 showed that the first meets `dma_ack_channel` after the clock tree, and that
 moving the queues as a dense block left a global route that did not
-converge. The last top trial is run 33's (commit b0feeca,
-`runs/run_33.rst`), SIGNOFF FAIL with 24 checks passed. Every run is listed
+converge. The last top trial is run 36's, on its ECO's second round (flow
+at commit 2f29dbc, `runs/run_36.rst`): SIGNOFF FAIL with 19 checks passed. Every run is listed
 in `runs/index.rst`, with the record that tells its cause and fix. The
 figures below are those of commit d6a6de2 (the tile) unless a row says
 otherwise.
@@ -70,17 +70,17 @@ say.
 | setup slack at placement | no worse than -47 ps | tile +35.1 ps (run 35, whose placement run 37 kept); top -27.3 ps (run 36) | stage reports |
 | top after the clock tree | 0 | setup -53.5 ps, hold +1.3 ps, 5,912 hold buffers (run 31: -17.5 ps, -18.6 ps, 5,788); run 31's tree had no clock pin over 60 ps at TT on the estimate, worst 50.8 ps at the tiles | run 33, 640940e; run 31, a28f630 |
 | top global route | no overflow | 0 overflow on 16.21% of tracks; after its repair setup -1.7 ps (TNS -3.9 ps), hold +10.0 ps (run 30, RTL before the mends: -26.2 ps, TNS -590.0 ps, +7.8 ps) | run 33, b0feeca |
-| top setup and hold, sign-off | 0 | setup -64.4 ps at SS in func, capture and bist (48 endpoints, all into `dma_ack_channel`); hold -1.8 ps at FF (2 SRAM data pins); reset capture also -205.5 ps on `trst_n`, a constraint fault not yet mended | run 33 trial of the first ECO round, b0feeca |
-| top electrical | clean | 26 pins over the slew limit at SS, worst `u_tile_7/window_base[2]` 990 ps against 320 (the ECO's second round, which repairs them, was not run) | run 33 trial of the first ECO round, b0feeca |
-| top clock slew at TT | at most 60 ps | 8 pins over, worst 88.1 ps (`u_region_table.input_tile[3]`; run 28: 43 pins, worst 128.8 ps) | run 33 trial of the first ECO round, b0feeca |
+| top setup and hold, sign-off | 0 | setup -127.4 ps at SS in func and capture (254 endpoints, `bist_lockout` into the directory's trackers over long nets routed again by the ECO), -35.3 ps in bist; hold -4.8 ps at FF (10 endpoints); reset capture met (run 33: setup -64.4 ps, `trst_n` -205.5 ps) | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc |
+| top electrical | clean | 28 pins over the slew limit at SS, worst `u_tile_3/window_base[1]` 844 ps against 320 (commit 9a056b4 gives such nets repeaters; not yet routed) | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc |
+| top clock slew at TT | at most 60 ps | none over, worst 51.0 ps; port registers within their bound (run 33: 8 pins over, worst 88.1 ps) | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc |
 | flat timing across the tile boundary | 0 | setup -45.7 ps at SS, hold -3.8 ps at FF (run 26's tile views, 25 ps reserve) | run 28 trial, `make flat-sta`, 863c5c7 |
-| top routing, LVS, parasitics, grid, DRC | clean | pass | run 33 trial of the first ECO round, b0feeca |
+| top routing, LVS, parasitics, grid, DRC | clean | parasitics pass; routing (17 rule items), DRC (5 rules) and LVS (20 shorts) fail at the ECO route's 108 markers; the grid has 15 pieces cut off where supply vias were removed at markers (run 33's trial: all pass) | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc |
 | top detailed route | clean | 45 violations after 7 iterations, 6 signal markers after the supply via removal; none after the ECO's first round | run 33, b0feeca |
 | BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit | run 24 (`make bist-netlist`) |
 | channels between tiles | at most 10 um | 6.00 to 6.05 um | run 24 (`make check-targets`) |
-| top static IR drop | at most 1.8% | VDD 1.46%, VSS 1.60% (run 28: 1.70%, 1.90%) | run 33 trial of the first ECO round, b0feeca |
-| top power, workload | | 137.19 mW (run 28's trial: 54.7 mW; the difference was not analysed) | run 33 trial of the first ECO round, b0feeca |
-| top sign-off | SIGNOFF PASS | not passed; run 33's trial of its first ECO round (mended RTL): SIGNOFF FAIL, 24 checks passed, slack, electrical, clocks and record open, ir failed only on its stale pending row (since removed) | run 33 trial of the first ECO round, b0feeca |
+| top static IR drop | at most 1.8% | not judged on run 36 (the grid is not in one piece); run 33: VDD 1.46%, VSS 1.60% | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc; run 33, b0feeca |
+| top power, workload | | 56.3 mW (run 33's trial: 137.19 mW, run 28's: 54.7 mW; the differences were not analysed) | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc |
+| top sign-off | SIGNOFF PASS | not passed; SIGNOFF FAIL, 19 checks passed; grid, routing, ir, drc, lvs and levels (the trial build's tile copy was not judged there) failed, clocks failed only on its stale pending row (since removed), slack, electrical and record open | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc |
 
 ## Closed
 
@@ -176,15 +176,19 @@ say.
   after the port registers' mean against sign-off's 47 ps, moves one level
   up the tree (commit 0572167), and the 17 `tx_line_q` registers, 116.6 ps
   of clock slew at TT under a clock gate copy with no tree, get a clock
-  buffer. Round 1 at 2f29dbc reads setup -84.3 ps
-  (`u_region_table.cover_base`, from `waiting_count` through a 25-load
-  repeater net), hold -6.4 ps (SRAM data pins), 26 slew pins and 159 route
-  markers (154 between signal wires); round 2 was running when this was
-  written. Eleven of the slew pins are tile window pins whose nets
-  repair_design leaves unchanged; commit 9a056b4 gives such two-pin nets
-  repeaters before the repair, and was tried only on round 1's database
-  (12 nets, 19 repeaters, legal), not yet routed. No final database,
-  sign-off or own check of the top exists on this RTL (`runs/run_36.rst`).
+  buffer. Round 1 at 2f29dbc reads setup -84.3 ps and 159 route markers,
+  round 2 -127.4 ps and 108 markers: the rounds do not converge. Each
+  routes 5,000 to 9,000 nets again, most of them nets of cells beside a
+  changed one, and long nets among them come back slower. Round 2's trial
+  sign-off (SIGNOFF FAIL, 19 checks passed) clears clocks, which confirms
+  both clock mends, and fails on slack, on 28 slew pins (tile window nets
+  that repair_design leaves unchanged; commit 9a056b4 gives such nets
+  repeaters before the repair, tried on round 1's database and not yet
+  routed), on routing, DRC and LVS at the route's markers beside the
+  region table, and on a grid cut where the ECO removed supply vias at
+  markers, so that IR drop was not judged. A round 1 at 9a056b4 was in its
+  detailed route when these records were written. The own checks were not
+  run on the top on this RTL (`runs/run_36.rst`).
   Run 34's denser move of the queues met `dma_ack_channel` after the clock
   tree (setup -8.7 ps) but its first global route did not converge and was
   stopped. A bound of the shift period on `trst_n` in reset capture failed
