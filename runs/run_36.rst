@@ -341,6 +341,12 @@ commit 8c1d549, run 37's tile), 62 minutes. The final stage read setup
   coverage, macros, rtl, gatesim, parasitics, corners, power (56.3 mW),
   mutants, exceptions, constrained, sdc, goals.
 
+.. figure:: route_top_36.png
+
+   The top of run 36's trial: the ECO's second round after the final stage
+   (``make images BLOCK=lsg_top STAGE=6_final``, reduced to 1,200 pixels
+   wide with ImageMagick).
+
 Next
 ----
 
