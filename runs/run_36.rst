@@ -350,9 +350,21 @@ commit 8c1d549, run 37's tile), 62 minutes. The final stage read setup
 Next
 ----
 
-A repair of round 1 at commit 9a056b4 (with the slew repeaters) was
-started in a build of its own and was still in its detailed route at the
-end of this record. The rounds do not converge as they stand: each routes
+Round 1 at commit 9a056b4 (with the slew repeaters: 62 nets, 73 repeaters;
+the first route attempt was given the known scan enable pin, as in item 4)
+ran in a build of its own and read::
+
+    round 1
+    setup worst slack -54.7 ps
+    hold worst slack -7.4 ps
+    slew violations 19
+    capacitance violations 0
+    fanout violations 0
+    route markers left 95
+
+against -84.3 ps, 26 slew pins and 159 markers at 2f29dbc; the worst
+setup endpoints are again ``u_region_table.cover_base``. Its round 2 had
+started and not ended when this record was written. The rounds do not converge as they stand: each routes
 some 5,000 to 9,000 nets again, most of them nets of cells beside a
 changed one, and long nets among them come back slower. The supply via
 removal at markers also cuts the grid. Neither has a mend yet.

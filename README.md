@@ -186,8 +186,9 @@ say.
   repeaters before the repair, tried on round 1's database and not yet
   routed), on routing, DRC and LVS at the route's markers beside the
   region table, and on a grid cut where the ECO removed supply vias at
-  markers, so that IR drop was not judged. A round 1 at 9a056b4 was in its
-  detailed route when these records were written. The own checks were not
+  markers, so that IR drop was not judged. Round 1 at 9a056b4 reads setup
+  -54.7 ps, hold -7.4 ps, 19 slew pins and 95 markers; its round 2 had not
+  ended when these records were written. The own checks were not
   run on the top on this RTL (`runs/run_36.rst`).
   Run 34's denser move of the queues met `dma_ack_channel` after the clock
   tree (setup -8.7 ps) but its first global route did not converge and was
