@@ -215,10 +215,20 @@ if {$repeaters} {
 # grt::clear_route_guides ahead of the repair resized without it. The route below makes new
 # guides for the nets that it routes again.
 grt::clear_route_guides
-repair_design
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin
+# MARGINS FOR THE ROUTE
+# The repair times the nets that it changes on estimates from placement, and the route then reads
+# them otherwise. In run 36's first round (commit 9a056b4), repair_design's own buffer wire41371
+# drove 25 loads whose routed net read 348.8 ps of slew at them (limit 320 ps), which set the
+# round's worst setup slack (-54.7 ps into u_region_table.cover_base[96], where the repair had
+# read no violation); and the routed clock net above u_region_table.cover_limit[168] arrived
+# 13.4 ps later than before the round, so that its scan input, repaired to +5 ps, read -9.1 ps
+# of hold at FF. So repair_design works to 80% of the slew and capacitance limits, setup repair
+# to 10 ps of slack, and hold repair to 10 ps above the margin that setup.tcl gives the ECO.
+repair_design -slew_margin 20 -cap_margin 20
+
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin [expr {$eco_hold_margin + 10}]
 
 # CLOCK GATE COPIES
 # Gate cloning, which only this repair allows, can copy a clock gate without connecting the copy's
@@ -299,36 +309,22 @@ check_placement -verbose
 
 # ROUTING OF CHANGED NETS
 # The wires of every net at a new, resized or moved cell are removed, so that the global route
-# gives each a new guide and the detailed route rebuilds it. The nets of the cells beside them go
-# too: run 23's ECO route stopped with DRT-1231 at the scan input of a register that repair had
-# not touched, whose old wire reached its pin where a new cell now stands.
-set grid [expr {round(5.0 * [$design getDbUnitsPerMicron])}]
-set reach [expr {round(0.5 * [$design getDbUnitsPerMicron])}]
-set bins {}
-foreach inst [$design getInsts] {
-  lassign [$inst getLocation] x y
-  dict lappend bins [list [expr {$x / $grid}] [expr {$y / $grid}]] $inst
-}
+# gives each a new guide and the detailed route rebuilds it. The nets of the cells beside them keep
+# their wires. Until run 38 they went too, after run 23's ECO route had stopped with DRT-1231 at
+# the scan input of a register that repair had not touched; but in run 36 that rule routed 9,332
+# nets again for 711 changed cells, and nets that span the die came back slower: round 2's worst
+# setup path (-127.4 ps) ran over such nets routed again, 239.2 ps of wire delay on net25601. The
+# detailed router rips up any old wire that a new cell's pins conflict with, and a pin left without
+# an access point is handled by eco.sh, which routes the nets at and beside that cell again in a
+# second attempt (eco_route.tcl).
 set touched {}
 foreach inst [$design getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] &&
       [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-  set box [$inst getBBox]
-  lassign [$inst getLocation] x y
-  for {set bx [expr {$x / $grid - 1}]} {$bx <= $x / $grid + 1} {incr bx} {
-    for {set by [expr {$y / $grid - 1}]} {$by <= $y / $grid + 1} {incr by} {
-      if {![dict exists $bins [list $bx $by]]} continue
-      foreach other [dict get $bins [list $bx $by]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMin] <= [$box xMax] + $reach && [$other_box xMax] >= [$box xMin] - $reach &&
-            [$other_box yMin] <= [$box yMax] + $reach && [$other_box yMax] >= [$box yMin] - $reach} {
-          dict set touched [$other getName] $other
-        }
-      }
-    }
-  }
+  dict set touched $name $inst
 }
+puts "eco: [dict size $touched] cells new, resized or moved"
 # Their clock nets keep their wires: run 24's ECO rerouted the tile clock net that also clocks the
 # lockup latches beside u_tile_0's scan inputs, and left one latch's clock pin open.
 dict for {name inst} $touched {

@@ -56,6 +56,7 @@ proc remove_supply_vias_at_markers {report} {
   set same_stack [expr {round(0.5 * $dbu)}]
   set neighbour_stack [expr {round(6.0 * $dbu)}]
   set cut {}
+  set stacks {}
   set removed 0
   set kept 0
   set kept_arrays 0
@@ -126,10 +127,31 @@ proc remove_supply_vias_at_markers {report} {
           continue
         }
         dict lappend cut $rail $via_x
+        dict set stacks [list $net_name $via_x $via_y] 1
         odb::dbSBox_destroy $box
         incr removed
         foreach index $hits {
           lset cleared $index 1
+        }
+      }
+    }
+  }
+
+  # A via removed from a stack can leave the pads between it and another removed via joined to
+  # nothing: run 36's trial sign-off found 15 M4 to M6 pads of the supply stacks near
+  # (387, 75) um and (403, 74) um cut off from the grid, after its route and two ECO rounds had each
+  # removed vias there. So every other via of a stack that loses one goes too; the rail keeps its
+  # other stacks, and the rule above keeps the stacks on either side.
+  set stack_vias 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$design findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        if {[$box xMax] - [$box xMin] > $array_length || [$box yMax] - [$box yMin] > $array_length} continue
+        lassign [$box getViaXY] via_x via_y
+        if {[dict exists $stacks [list $net_name $via_x $via_y]]} {
+          odb::dbSBox_destroy $box
+          incr stack_vias
         }
       }
     }
@@ -145,7 +167,7 @@ proc remove_supply_vias_at_markers {report} {
     }
   }
   set ::route_marker_nets [lsort -unique $::route_marker_nets]
-  puts "supply vias removed at [llength $markers] supply markers: $removed, kept beside an SRAM or a cut stack: $kept, kept as rail arrays: $kept_arrays"
+  puts "supply vias removed at [llength $markers] supply markers: $removed, kept beside an SRAM or a cut stack: $kept, kept as rail arrays: $kept_arrays, removed with their stacks: $stack_vias"
   puts "route markers left: $left ([dict size $signal_markers] between signal wires), on [llength $::route_marker_nets] signal nets"
   return $left
 }
