@@ -53,12 +53,18 @@ while :; do
       echo "$round_hash" > $target.unrouted.stamp
     fi
     # A detailed route that stops on pins without an access point (DRT-1231) runs again with the
-    # wires at those pins removed too, up to three times; any other failure stops the stage.
+    # wires at those pins removed too, up to eight times; any other failure stops the stage. The
+    # stop can come in any of the router's iterations, whenever it rips up a net at such a pin:
+    # run 38's first round stopped in iteration 0 at a register's D pin, then at the scan enable of
+    # u_region_table.u_channel_state.selected[51] (as in run 36), then in iteration 2 at the scan
+    # enable of a register of u_region_table.gen_tile[6].u_ack_queue, and three attempts were not
+    # enough. The first and the third lie a row from cells that the round added or resized;
+    # selected[51] has no changed cell within 1.5 um.
     attempt=1
     while ! ECO_ROUND=$round openroad -no_init -exit flow/$BLOCK/eco_route.tcl > ${target}_route_$attempt.log 2>&1; do
       tail -20 ${target}_route_$attempt.log
       pins=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' ${target}_route_$attempt.log)
-      if [ -z "$pins" ] || [ $attempt -ge 3 ]; then
+      if [ -z "$pins" ] || [ $attempt -ge 8 ]; then
         echo "eco route of round $round failed (log in ${target}_route_$attempt.log)" >&2
         exit 1
       fi
