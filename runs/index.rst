@@ -275,6 +275,12 @@ only in passing share the file of the run they belong to.
      - GDS, SIGNOFF PASS (with ``--record``): setup +21.8 ps, hold +6.3 ps, 0.33% IR; utilization 56.03% (own check fails by 0.03 points)
      - d6a6de2
      - `run_37.rst <run_37.rst>`__
+   * - 38
+     - top
+     - run 36's route; ECO routes only changed cells' nets, repairs with margins for the route, removes whole supply via stacks
+     - round 1: 8,220 nets routed again, four route attempts (DRT-1231 three times; cap raised to eight), setup -50.5 ps, hold -2.4 ps, 16 slew pins, 136 markers (159 of 183 entries in one spot above ``u_tile_7``); round 2: 898 nets routed again; its second route attempt was killed by the out-of-memory handler beside a trial of round 1, which was stopped
+     - ECO at c5b6fd9 and ea9e16a
+     - `run_38.rst <run_38.rst>`__
 
 Figures by run
 --------------

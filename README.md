@@ -187,9 +187,24 @@ say.
   routed), on routing, DRC and LVS at the route's markers beside the
   region table, and on a grid cut where the ECO removed supply vias at
   markers, so that IR drop was not judged. Round 1 at 9a056b4 reads setup
-  -54.7 ps, hold -7.4 ps, 19 slew pins and 95 markers; its round 2 had not
-  ended when these records were written. The own checks were not
-  run on the top on this RTL (`runs/run_36.rst`).
+  -54.7 ps, hold -7.4 ps, 19 slew pins and 95 markers.
+  Run 38 (`runs/run_38.rst`, flow at commits c5b6fd9 and ea9e16a) repeats
+  the ECO on run 36's route: only the nets of changed cells are routed
+  again, the repair works with margins for the route (slew and capacitance
+  to 80% of their limits, setup to +10 ps, hold to +15 ps), and a supply via
+  stack that loses a via at a marker loses all of them. Its round 1 reads
+  setup -50.5 ps, hold -2.4 ps, 16 slew pins and 136 markers; its round 2
+  routes 898 nets again (round 1: 8,220). The worst setup path stays
+  `u_region_table.waiting_count[4][0]` into `cover_base[96]` over two
+  BUFx16f repeaters of repair_design and a 30-load buffer, which the repair
+  cannot mend (RSZ-0062), and 159 of round 1's 183 marker entries lie in
+  one spot, (370 to 420, 60 to 90) um, where the cover registers of all
+  eight tiles and their gated clock nets meet. Neither has a mend; both lie
+  in the region table's cover logic, whose placement run 38 keeps from run
+  36, and a new placement of it was not tried. The detailed
+  route of a round stops on pins without an access point (DRT-1231) in any
+  iteration; `eco.sh` now tries up to eight times (run 38's first round
+  needed four). The own checks were not run on the top on this RTL.
   Run 34's denser move of the queues met `dma_ack_channel` after the clock
   tree (setup -8.7 ps) but its first global route did not converge and was
   stopped. A bound of the shift period on `trst_n` in reset capture failed
