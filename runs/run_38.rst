@@ -129,3 +129,68 @@ kernel's out-of-memory handler 6 minutes into iteration 0 (25.2 GB resident),
 because a trial final stage and sign-off of round 1 had been started beside
 it; the trial was stopped, and the stage was started again, from the
 round's repair stamp and its ``.access`` file, with nothing else running.
+
+The third attempt routed (iterations 0 to 6, 7,165 down to 21 violations,
+58.6 min at 12 threads, 27.5 GB peak)::
+
+    supply vias removed at 13 supply markers: 24, kept beside an SRAM or a cut stack: 2, kept as rail arrays: 0, removed with their stacks: 36
+    route markers left: 9 (8 between signal wires), on 14 signal nets
+
+and the round's check::
+
+    round 2
+    setup worst slack -57.0 ps
+    hold worst slack -5.9 ps
+    slew violations 8
+    capacitance violations 0
+    fanout violations 0
+    route markers left 9
+
+The markers fell from 136 to 9, but setup did not move (the worst endpoint
+is now ``u_region_table.cover_limit[183]``, from
+``u_region_table.decision_tile[0]``, in the same cover logic), and hold
+reads -5.9 ps at ``u_region_table.gen_tile[1].younger_base_q[20]``'s scan
+input although the repair had worked to +15 ps. The ECO stage was stopped
+before its third round's repair, so that the round could be signed off
+as a trial within the session.
+
+Trial sign-off of round 2
+-------------------------
+
+Round 2's database, extraction and marker report were taken as the ECO's
+output into a build of its own (``5_3_eco.odb``, ``.spef``,
+``5_3_eco_drc.rpt``), through the final stage and GDS, with the tile's
+sign-off of run 37's database run in the same build (SIGNOFF PASS, 27
+passed). ``signoff run signoff/lsg_top.toml -j 8``::
+
+    SIGNOFF FAIL lsg_top (not signed off): 21 passed; failed: drc; open: grid, routing, ir, lvs, slack, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+- drc failed only because its pending row had nothing left to hold open:
+  the deck finds no violation. The row is removed.
+- levels passes now that the tile's sign-off stands in the same build;
+  clocks passes again; power on the workload reads 139.14 mW (run 36's
+  trial 56.3 mW; the difference was not analysed).
+- slack: setup -57.0 ps at SS in func, capture and bist (331 endpoints,
+  ``u_region_table.decision_tile[0]`` into ``cover_limit[183]``); hold
+  -7.9 ps at FF in every mode (5 endpoints, ``cover_base[46]`` into
+  ``gen_tile[1].younger_base_q[20]``'s scan input).
+- electrical: 8 pins over the slew limit at SS, worst ``_50189_/A`` at
+  335.0 ps against 320 ps; 1 at TT and FF (``place22949/A``, 325.4 ps).
+- routing and lvs: 5 shorts and 2 cut spacing items at (385.5, 74.0) um
+  and (403, 74.5) um, the route's markers beside the region table; LVS
+  finds 3 shorts there, one of them VDD to ``_22302_``.
+- grid: VDD has 88 and VSS 86 pins and shapes cut off, M5 pads of supply
+  stacks, among them at (257.6, 119.0), (371.0, 83.9) and (387.2, 71.5) um.
+  That is more than run 36's 15: removing every via of a stack at a marker
+  (change 3) did not keep the grid in one piece, and the cause was not
+  found within the session. ir was therefore not judged.
+
+What was not run
+----------------
+
+The ECO's third round, a final database that passes, and the own checks on
+the top (``make flat-sta``, ``boundary-sta``, ``bist-netlist``,
+``scan-shift``, ``reset-x-netlist``, ``check-targets``, ``handoff``). The
+two causes that keep the top from sign-off, the region table's cover logic
+(setup, and the route's one hot spot) and the supply via removal at
+markers (grid), have no mend yet.

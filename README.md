@@ -30,8 +30,8 @@ region table's acknowledge queues placed beside their port and the `trst_n`
 synchronizer beside its pin (commit 947d2f2). Run 34 (`runs/run_34.rst`)
 showed that the first meets `dma_ack_channel` after the clock tree, and that
 moving the queues as a dense block left a global route that did not
-converge. The last top trial is run 36's, on its ECO's second round (flow
-at commit 2f29dbc, `runs/run_36.rst`): SIGNOFF FAIL with 19 checks passed. Every run is listed
+converge. The last top trial is run 38's, on its ECO's second round (flow
+at commit ea9e16a, `runs/run_38.rst`): SIGNOFF FAIL with 21 checks passed. Every run is listed
 in `runs/index.rst`, with the record that tells its cause and fix. The
 figures below are those of commit d6a6de2 (the tile) unless a row says
 otherwise.
@@ -40,7 +40,7 @@ otherwise.
 
 Tile and bench figures come from run 37's tile sign-off (commit d6a6de2,
 `runs/run_37.rst`), on the R56 RTL. Top figures are of the RTL before R56
-unless a row names run 36: they come from run 33's
+unless a row names run 36 or 38: they come from run 33's
 stages (`runs/run_33.rst`), run 31's synthesis, from the partial trial sign-off of run 28's second ECO round (flow at
 commit 863c5c7, RTL before the mends, `runs/run_28.rst`), from run 30's stages
 (flow at commit cdba337, `runs/run_30.rst`), or from older runs, as the rows
@@ -70,17 +70,17 @@ say.
 | setup slack at placement | no worse than -47 ps | tile +35.1 ps (run 35, whose placement run 37 kept); top -27.3 ps (run 36) | stage reports |
 | top after the clock tree | 0 | setup -53.5 ps, hold +1.3 ps, 5,912 hold buffers (run 31: -17.5 ps, -18.6 ps, 5,788); run 31's tree had no clock pin over 60 ps at TT on the estimate, worst 50.8 ps at the tiles | run 33, 640940e; run 31, a28f630 |
 | top global route | no overflow | 0 overflow on 16.21% of tracks; after its repair setup -1.7 ps (TNS -3.9 ps), hold +10.0 ps (run 30, RTL before the mends: -26.2 ps, TNS -590.0 ps, +7.8 ps) | run 33, b0feeca |
-| top setup and hold, sign-off | 0 | setup -127.4 ps at SS in func and capture (254 endpoints, `bist_lockout` into the directory's trackers over long nets routed again by the ECO), -35.3 ps in bist; hold -4.8 ps at FF (10 endpoints); reset capture met (run 33: setup -64.4 ps, `trst_n` -205.5 ps) | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc |
-| top electrical | clean | 28 pins over the slew limit at SS, worst `u_tile_3/window_base[1]` 844 ps against 320 (commit 9a056b4 gives such nets repeaters; not yet routed) | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc |
-| top clock slew at TT | at most 60 ps | none over, worst 51.0 ps; port registers within their bound (run 33: 8 pins over, worst 88.1 ps) | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc |
+| top setup and hold, sign-off | 0 | setup -57.0 ps at SS in func, capture and bist (331 endpoints, the region table's cover logic: `decision_tile[0]` into `cover_limit[183]`); hold -7.9 ps at FF (5 endpoints, region table scan inputs); reset capture met (run 36's trial: -127.4 ps, -4.8 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
+| top electrical | clean | 8 pins over the slew limit at SS, worst `_50189_/A` 335.0 ps against 320; 1 at TT and FF (run 36's trial: 28, worst 844 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
+| top clock slew at TT | at most 60 ps | clocks check passes (run 36's trial: none over, worst 51.0 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
 | flat timing across the tile boundary | 0 | setup -45.7 ps at SS, hold -3.8 ps at FF (run 26's tile views, 25 ps reserve) | run 28 trial, `make flat-sta`, 863c5c7 |
-| top routing, LVS, parasitics, grid, DRC | clean | parasitics pass; routing (17 rule items), DRC (5 rules) and LVS (20 shorts) fail at the ECO route's 108 markers; the grid has 15 pieces cut off where supply vias were removed at markers (run 33's trial: all pass) | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc |
+| top routing, LVS, parasitics, grid, DRC | clean | DRC and parasitics pass; routing (5 shorts, 2 cut spacing items) and LVS (3 shorts) fail at the route's 9 markers beside the region table; the grid has 88 (VDD) and 86 (VSS) pieces cut off where supply vias were removed at markers (run 36's trial: 15) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
 | top detailed route | clean | 45 violations after 7 iterations, 6 signal markers after the supply via removal; none after the ECO's first round | run 33, b0feeca |
 | BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit | run 24 (`make bist-netlist`) |
 | channels between tiles | at most 10 um | 6.00 to 6.05 um | run 24 (`make check-targets`) |
-| top static IR drop | at most 1.8% | not judged on run 36 (the grid is not in one piece); run 33: VDD 1.46%, VSS 1.60% | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc; run 33, b0feeca |
-| top power, workload | | 56.3 mW (run 33's trial: 137.19 mW, run 28's: 54.7 mW; the differences were not analysed) | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc |
-| top sign-off | SIGNOFF PASS | not passed; SIGNOFF FAIL, 19 checks passed; grid, routing, ir, drc, lvs and levels (the trial build's tile copy was not judged there) failed, clocks failed only on its stale pending row (since removed), slack, electrical and record open | run 36 trial of ECO round 2 (R56 RTL), flow 2f29dbc |
+| top static IR drop | at most 1.8% | not judged (the grid is not in one piece); run 33: VDD 1.46%, VSS 1.60% | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a; run 33, b0feeca |
+| top power, workload | | 139.14 mW (run 36's trial: 56.3 mW, run 33's: 137.19 mW; the differences were not analysed) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
+| top sign-off | SIGNOFF PASS | not passed; SIGNOFF FAIL, 21 checks passed (levels and clocks among them); drc failed only on its stale pending row (since removed); grid, routing, ir, lvs, slack, electrical and record open | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
 
 ## Closed
 
@@ -194,17 +194,22 @@ say.
   to 80% of their limits, setup to +10 ps, hold to +15 ps), and a supply via
   stack that loses a via at a marker loses all of them. Its round 1 reads
   setup -50.5 ps, hold -2.4 ps, 16 slew pins and 136 markers; its round 2
-  routes 898 nets again (round 1: 8,220). The worst setup path stays
-  `u_region_table.waiting_count[4][0]` into `cover_base[96]` over two
+  routes 898 nets again (round 1: 8,220) and reads -57.0 ps, -5.9 ps, 8 slew
+  pins and 9 markers. Round 2's trial sign-off (SIGNOFF FAIL, 21 checks
+  passed) passes DRC, levels and clocks, and fails on slack, slew, the
+  route's markers (5 shorts) and a grid with 174 pieces cut off, more than
+  before: the whole-stack removal did not mend the grid, and its cause was
+  not found. The worst setup path stays
+  in the region table's cover logic (round 1: `u_region_table.waiting_count[4][0]` into `cover_base[96]` over two
   BUFx16f repeaters of repair_design and a 30-load buffer, which the repair
-  cannot mend (RSZ-0062), and 159 of round 1's 183 marker entries lie in
+  cannot mend, RSZ-0062), and 159 of round 1's 183 marker entries lie in
   one spot, (370 to 420, 60 to 90) um, where the cover registers of all
-  eight tiles and their gated clock nets meet. Neither has a mend; both lie
+  eight tiles and their gated clock nets meet. Neither of these two has a mend; both lie
   in the region table's cover logic, whose placement run 38 keeps from run
   36, and a new placement of it was not tried. The detailed
   route of a round stops on pins without an access point (DRT-1231) in any
   iteration; `eco.sh` now tries up to eight times (run 38's first round
-  needed four). The own checks were not run on the top on this RTL.
+  needed four, its second three). The own checks were not run on the top on this RTL.
   Run 34's denser move of the queues met `dma_ack_channel` after the clock
   tree (setup -8.7 ps) but its first global route did not converge and was
   stopped. A bound of the shift period on `trst_n` in reset capture failed
