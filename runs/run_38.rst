@@ -194,3 +194,9 @@ the top (``make flat-sta``, ``boundary-sta``, ``bist-netlist``,
 two causes that keep the top from sign-off, the region table's cover logic
 (setup, and the route's one hot spot) and the supply via removal at
 markers (grid), have no mend yet.
+
+.. figure:: route_top_38.png
+
+   The trial's final database of run 38's ECO round 2 (``make images
+   STAGE=6_final`` in the trial build, scaled to 1,200 pixels wide and 64
+   colours).
