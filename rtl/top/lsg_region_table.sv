@@ -93,17 +93,12 @@ module lsg_region_table
   logic [DESCRIPTOR_W-1:0]   successor_descriptor;
   logic [GRANULE_W-1:0]      selected_cover_base;
   logic [GRANULE_W-1:0]      selected_cover_limit;
-  logic                      selected_younger_empty;
-  logic [GRANULE_W-1:0]      selected_younger_base;
-  logic [GRANULE_W-1:0]      selected_younger_limit;
   logic                      selected_label;
   logic                      start_label;                         // generation written with the descriptor
   logic [GRANULE_W-1:0]      start_base;
   logic [GRANULE_W-1:0]      start_limit;
   logic [GRANULE_W-1:0]      widened_base;
   logic [GRANULE_W-1:0]      widened_limit;
-  logic [GRANULE_W-1:0]      younger_base;
-  logic [GRANULE_W-1:0]      younger_limit;
 
   // ACTION STAGE
   logic                      action_valid;
@@ -145,8 +140,6 @@ module lsg_region_table
   logic [WAIT_W-1:0]         older_count [TILES];                 // queued channels of the older generation
   logic [TILES-1:0]          younger_empty;
   logic [TILES-1:0]          younger_label;
-  logic [GRANULE_W-1:0]      younger_box_base [TILES];
-  logic [GRANULE_W-1:0]      younger_box_limit [TILES];
   logic [TILES-1:0]          ahead_label;
   logic [TILES-1:0]          update_valid;
   logic [UPDATE_W-1:0]       update_entry [TILES];
@@ -319,21 +312,17 @@ module lsg_region_table
     end
   end
 
-  // Cover and younger box widened by a queued START
+  // Cover widened by a queued START, for the COVER update. Each tile's own cover and younger box
+  // widen against their own registers (PER-TILE ACCOUNTING).
   always_comb begin
     selected_cover_base = '0;
     selected_cover_limit = '0;
-    selected_younger_base = '0;
-    selected_younger_limit = '0;
     for (int t = 0; t < TILES; t++) begin
       selected_cover_base = selected_cover_base | ({GRANULE_W{decision_tile[t]}} & cover_base[t]);
       selected_cover_limit = selected_cover_limit | ({GRANULE_W{decision_tile[t]}} & cover_limit[t]);
-      selected_younger_base = selected_younger_base | ({GRANULE_W{decision_tile[t]}} & younger_box_base[t]);
-      selected_younger_limit = selected_younger_limit | ({GRANULE_W{decision_tile[t]}} & younger_box_limit[t]);
     end
   end
 
-  assign selected_younger_empty = |(decision_tile & younger_empty);
   assign selected_label = |(decision_tile & younger_label);
   assign start_base = decision_descriptor[GRANULE_W +: GRANULE_W];
   assign start_limit = decision_descriptor[0 +: GRANULE_W];
@@ -343,8 +332,6 @@ module lsg_region_table
   assign start_label = tile_waiting ? selected_label : !selected_label;
   assign widened_base = (!tile_waiting || start_base < selected_cover_base) ? start_base : selected_cover_base;
   assign widened_limit = (!tile_waiting || start_limit > selected_cover_limit) ? start_limit : selected_cover_limit;
-  assign younger_base = (selected_younger_empty || start_base < selected_younger_base) ? start_base : selected_younger_base;
-  assign younger_limit = (selected_younger_empty || start_limit > selected_younger_limit) ? start_limit : selected_younger_limit;
 
   // ACTION STAGE
   always_ff @(posedge clk) begin
@@ -432,6 +419,10 @@ module lsg_region_table
     logic update_load;
     logic update_clk;
     logic [UPDATE_W-1:0] update_q;
+    logic [GRANULE_W-1:0] own_widened_base;
+    logic [GRANULE_W-1:0] own_widened_limit;
+    logic [GRANULE_W-1:0] own_younger_base;
+    logic [GRANULE_W-1:0] own_younger_limit;
 
     assign free_available[t] = free_count[t] != '0;
     assign reserved_available[t] = reserved_count[t] != '0;
@@ -530,6 +521,15 @@ module lsg_region_table
       end
     end
 
+    // The cover and the younger box load on a START of this tile alone (queue_here, queue_younger)
+    // or on a narrowing, and decision_tile is one-hot, so the START widens them against their own
+    // registers: the values that selecting this tile's registers by decision_tile would give,
+    // without the eight-way selection in the path.
+    assign own_widened_base = (!waiting[t] || start_base < cover_base_q) ? start_base : cover_base_q;
+    assign own_widened_limit = (!waiting[t] || start_limit > cover_limit_q) ? start_limit : cover_limit_q;
+    assign own_younger_base = (younger_empty[t] || start_base < younger_base_q) ? start_base : younger_base_q;
+    assign own_younger_limit = (younger_empty[t] || start_limit > younger_limit_q) ? start_limit : younger_limit_q;
+
     // Cover range
     lsg_clock_gate u_cover_gate (
       .clk(clk),
@@ -539,8 +539,8 @@ module lsg_region_table
     );
 
     always_ff @(posedge cover_clk) begin
-      cover_base_q <= narrow ? younger_base_q : widened_base;
-      cover_limit_q <= narrow ? younger_limit_q : widened_limit;
+      cover_base_q <= narrow ? younger_base_q : own_widened_base;
+      cover_limit_q <= narrow ? younger_limit_q : own_widened_limit;
     end
 
     assign cover_base[t] = cover_base_q;
@@ -555,12 +555,10 @@ module lsg_region_table
     );
 
     always_ff @(posedge younger_clk) begin
-      younger_base_q <= younger_base;
-      younger_limit_q <= younger_limit;
+      younger_base_q <= own_younger_base;
+      younger_limit_q <= own_younger_limit;
     end
 
-    assign younger_box_base[t] = younger_base_q;
-    assign younger_box_limit[t] = younger_limit_q;
 
     always_ff @(posedge clk) begin
       if (pick_grant[t]) begin
