@@ -208,6 +208,7 @@ CI_STEPS := \
   "top lock, design, bench, coverage and mutants|signoff run signoff/lsg_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_top" \
   "tile lock, design, bench, coverage and mutants|signoff run signoff/lsg_tile.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_tile" \
   "reference model|/usr/bin/python3 -m pytest -q -p no:cacheprovider model" \
+  "region table widening case|sh tests/cases/run_region_widening.sh" \
   "tile flow to placement with its checks|$(MAKE) --no-print-directory ci-flow" \
   "tile early sign-off on the placed database|signoff run signoff/lsg_tile.toml --early build/lsg_tile/3_place.odb -j 12" \
   "tile abstract from placement and top synthesis|$(MAKE) --no-print-directory views ABSTRACT_SOURCE=3_place && $(MAKE) --no-print-directory synth BLOCK=lsg_top" \

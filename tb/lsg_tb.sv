@@ -433,10 +433,6 @@ module lsg_tb;
   bit trace_on = 1'b0;
   logic [25:0] trace_line = '0;
 
-  // Loads counted by the region table widening check (REGION TABLE WIDENING)
-  int unsigned widening_cover_checks = 0;
-  int unsigned widening_younger_checks = 0;
-
   // FAILURES AND RANDOM NUMBERS
   function automatic void fail(string message);
     error_count++;
@@ -2176,8 +2172,6 @@ module lsg_tb;
     end
     $display("%0s: %0d cluster accesses, %0d at the local stores, %0d directory responses (%0d retries, %0d invalidates), %0d acknowledges on cluster_ack, %0d DMA messages, %0d cycles",
              test_name, cluster_accepts, local_accepts, responses, retries, invalidates, cluster_ack_accepts, dma_taken, cycle);
-    $display("%0s: %0d cover and %0d younger box loads on a START checked against the decision tile's selection",
-             test_name, widening_cover_checks, widening_younger_checks);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -7241,65 +7235,6 @@ module lsg_tb;
     if (test_name == "disabled_ack") begin
       test_disabled_ack();
       test_done = 1'b1;
-    end
-  end
-
-  // REGION TABLE WIDENING (a check of the implementation, not of the interface)
-  // Each tile's cover and younger box widen a queued START against their own registers, not against
-  // the registers of the tile that decision_tile selects. decision_tile is one-hot and a tile's
-  // registers load on a START only when it is that tile, so both give the same value. Every such
-  // load is compared here with the value that the selection gives: for the cover, the range that the
-  // COVER update carries (widened_base and widened_limit); for the younger box, the selection
-  // written out below.
-  logic [GRANULE_W-1:0] widening_younger_base [TILES];
-  logic [GRANULE_W-1:0] widening_younger_limit [TILES];
-  logic [TILES-1:0] widening_younger_empty;
-
-  for (genvar t = 0; t < TILES; t++) begin : gen_widening
-    assign widening_younger_base[t] = dut.u_region_table.gen_tile[t].younger_base_q;
-    assign widening_younger_limit[t] = dut.u_region_table.gen_tile[t].younger_limit_q;
-    assign widening_younger_empty[t] = dut.u_region_table.younger_empty[t];
-
-    always @(posedge clk) begin
-      logic [GRANULE_W-1:0] start_base;
-      logic [GRANULE_W-1:0] start_limit;
-      logic [GRANULE_W-1:0] box_base;
-      logic [GRANULE_W-1:0] box_limit;
-      logic box_empty;
-      logic [GRANULE_W-1:0] expected_base;
-      logic [GRANULE_W-1:0] expected_limit;
-      start_base = dut.u_region_table.start_base;
-      start_limit = dut.u_region_table.start_limit;
-      if (dut.u_region_table.gen_tile[t].queue_here && !dut.u_region_table.gen_tile[t].narrow) begin
-        widening_cover_checks++;
-        if (dut.u_region_table.gen_tile[t].own_widened_base !== dut.u_region_table.widened_base
-            || dut.u_region_table.gen_tile[t].own_widened_limit !== dut.u_region_table.widened_limit) begin
-          fail($sformatf("region table tile %0d: cover loads %h..%h on a START, the COVER update carries %h..%h", t,
-                         dut.u_region_table.gen_tile[t].own_widened_base, dut.u_region_table.gen_tile[t].own_widened_limit,
-                         dut.u_region_table.widened_base, dut.u_region_table.widened_limit));
-        end
-      end
-      if (dut.u_region_table.gen_tile[t].queue_younger) begin
-        box_base = '0;
-        box_limit = '0;
-        box_empty = 1'b0;
-        for (int u = 0; u < TILES; u++) begin
-          if (dut.u_region_table.decision_tile[u]) begin
-            box_base |= widening_younger_base[u];
-            box_limit |= widening_younger_limit[u];
-            box_empty |= widening_younger_empty[u];
-          end
-        end
-        expected_base = (box_empty || start_base < box_base) ? start_base : box_base;
-        expected_limit = (box_empty || start_limit > box_limit) ? start_limit : box_limit;
-        widening_younger_checks++;
-        if (dut.u_region_table.gen_tile[t].own_younger_base !== expected_base
-            || dut.u_region_table.gen_tile[t].own_younger_limit !== expected_limit) begin
-          fail($sformatf("region table tile %0d: younger box loads %h..%h on a START, the decision tile's selection gives %h..%h", t,
-                         dut.u_region_table.gen_tile[t].own_younger_base, dut.u_region_table.gen_tile[t].own_younger_limit,
-                         expected_base, expected_limit));
-        end
-      end
     end
   end
 
