@@ -141,7 +141,8 @@ proc remove_supply_vias_at_markers {report} {
   # nothing: run 36's trial sign-off found 15 M4 to M6 pads of the supply stacks near
   # (387, 75) um and (403, 74) um cut off from the grid, after its route and two ECO rounds had each
   # removed vias there. So every other via of a stack that loses one goes too; the rail keeps its
-  # other stacks, and the rule above keeps the stacks on either side.
+  # other stacks, and the rule above keeps the stacks on either side. A stack's vias, M2-M3 to
+  # M6-M7, share one origin on the floorplan's grid.
   set stack_vias 0
   foreach net_name {VDD VSS} {
     foreach swire [[$design findNet $net_name] getSWires] {
@@ -156,6 +157,7 @@ proc remove_supply_vias_at_markers {report} {
       }
     }
   }
+  set island_vias [remove_supply_via_islands]
   set left [dict size $signal_markers]
   dict for {marker nets} $signal_markers {
     lappend ::route_marker_nets {*}$nets
@@ -167,7 +169,88 @@ proc remove_supply_vias_at_markers {report} {
     }
   }
   set ::route_marker_nets [lsort -unique $::route_marker_nets]
-  puts "supply vias removed at [llength $markers] supply markers: $removed, kept beside an SRAM or a cut stack: $kept, kept as rail arrays: $kept_arrays, removed with their stacks: $stack_vias"
+  puts "supply vias removed at [llength $markers] supply markers: $removed, kept beside an SRAM or a cut stack: $kept, kept as rail arrays: $kept_arrays, removed with their stacks: $stack_vias, removed as islands: $island_vias"
   puts "route markers left: $left ([dict size $signal_markers] between signal wires), on [llength $::route_marker_nets] signal nets"
   return $left
+}
+
+# ISLANDS OF A STACK
+# Run 38's trial sign-off still found 174 M5 pads of the core grid's stacks cut off from the grid
+# (one at the stack at (387.34, 71.55) um), after every via of a stack at a marker had gone; how they
+# were left was not found. So after each removal every stack of the core grid (vias from M2 to M7
+# at one origin, away from the SRAMs and the tiles, whose own grids join at M4 and M6) is read
+# again: a via that reaches neither the M2 rail nor the M7 strap through the vias left at its
+# origin carries pads joined to nothing, and goes. A via left on the rail or under the strap stays.
+proc remove_supply_via_islands {} {
+  set design [ord::get_db_block]
+  set dbu [$design getDbUnitsPerMicron]
+  set reach [expr {round(2.0 * $dbu)}]
+  set array_length [expr {round(2.0 * $dbu)}]
+  set macro_boxes {}
+  foreach inst [$design getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  set rail_level [[[ord::get_db_tech] findLayer M2] getRoutingLevel]
+  set strap_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+  set removed 0
+  foreach net_name {VDD VSS} {
+    # vias of the net by origin: bottom routing level -> boxes
+    set origins {}
+    foreach swire [[$design findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        if {[$box xMax] - [$box xMin] > $array_length || [$box yMax] - [$box yMin] > $array_length} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set bottom [[$via getBottomLayer] getRoutingLevel]
+        set top [[$via getTopLayer] getRoutingLevel]
+        if {$bottom < $rail_level || $top > $strap_level} continue
+        dict lappend origins [$box getViaXY] [list $bottom $top $box]
+      }
+    }
+    dict for {origin vias} $origins {
+      lassign $origin x y
+      set inside 0
+      foreach macro $macro_boxes {
+        lassign $macro mx0 my0 mx1 my1
+        if {$x >= $mx0 && $x <= $mx1 && $y >= $my0 && $y <= $my1} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} continue
+      # Levels reached from the rail upwards and from the strap downwards through the vias left.
+      set spans {}
+      foreach via $vias {
+        lassign $via bottom top
+        dict set spans $bottom $top
+      }
+      set up $rail_level
+      while {[dict exists $spans $up]} {
+        set up [dict get $spans $up]
+      }
+      set down_spans {}
+      foreach via $vias {
+        lassign $via bottom top
+        dict set down_spans $top $bottom
+      }
+      set down $strap_level
+      while {[dict exists $down_spans $down]} {
+        set down [dict get $down_spans $down]
+      }
+      foreach via $vias {
+        lassign $via bottom top box
+        if {$top <= $up || $bottom >= $down} continue
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  return $removed
 }
