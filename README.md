@@ -23,25 +23,24 @@ from the cycle in which its access parks, and from the second the access is
 decided without the cover (commit a81fb6d). On that RTL the tile gives
 SIGNOFF PASS (run 37, commit d6a6de2, `runs/run_37.rst`, setup +21.8 ps and
 hold +6.3 ps), once its clock stage hangs every register on a leaf of the
-tree; it fills 56.03% of the frozen core, 0.03 points outside the two-point
-band about the 54% target, a miss of the project's own check. The top is
-being rebuilt on it (run 36), with the
-region table's acknowledge queues placed beside their port and the `trst_n`
-synchronizer beside its pin (commit 947d2f2). Run 34 (`runs/run_34.rst`)
-showed that the first meets `dma_ack_channel` after the clock tree, and that
-moving the queues as a dense block left a global route that did not
-converge. The last top trial is run 38's, on its ECO's second round (flow
-at commit ea9e16a, `runs/run_38.rst`): SIGNOFF FAIL with 21 checks passed. Every run is listed
-in `runs/index.rst`, with the record that tells its cause and fix. The
-figures below are those of commit d6a6de2 (the tile) unless a row says
+tree, and run 39 gives the same figures from an empty build; it fills 56.03%
+of the frozen core, 0.03 points outside the two-point band about the 54%
+target, a miss of the project's own check. The top is not signed off on
+that RTL. Its last layout that finished is run 38's (RTL at commit 947d2f2,
+flow at commit ea9e16a, `runs/run_38.rst`), whose trial sign-off reads
+SIGNOFF FAIL with 21 checks passed. Run 39 (`runs/run_39.rst`) builds the
+top again on the RTL of commit 4c4969e, in which each tile's cover widens
+against its own registers; it has not reached a sign-off. Every run is
+listed in `runs/index.rst`, with the record that tells its cause and fix.
+The figures below are those of commit d6a6de2 (the tile) unless a row says
 otherwise.
 
 ## Targets and results
 
 Tile and bench figures come from run 37's tile sign-off (commit d6a6de2,
 `runs/run_37.rst`), on the R56 RTL. Top figures are of the RTL before R56
-unless a row names run 36 or 38: they come from run 33's
-stages (`runs/run_33.rst`), run 31's synthesis, from the partial trial sign-off of run 28's second ECO round (flow at
+unless a row names run 36, 38 or 39: they come from run 33's
+stages (`runs/run_33.rst`), from the partial trial sign-off of run 28's second ECO round (flow at
 commit 863c5c7, RTL before the mends, `runs/run_28.rst`), from run 30's stages
 (flow at commit cdba337, `runs/run_30.rst`), or from older runs, as the rows
 say.
@@ -55,7 +54,7 @@ say.
 | region updates per cycle | at least 1.0 | 1.0 | run 37, tile sign-off bench, d6a6de2 |
 | BIST run | under 20,000 cycles | 18,007 as bounded by the bench's polling (17,927 by design) | run 37, tile sign-off bench, d6a6de2 |
 | tile cells | about 24,000 | 26,203 after synthesis, 31,763 placed | run 37, tile sign-off, d6a6de2 |
-| top cells, own logic | about 16,000 | 43,954 after synthesis (2.7 times) | run 31, synthesis, e79d9e3 |
+| top cells, own logic | about 16,000 | 47,173 after synthesis (2.9 times; the RTL before 4c4969e: 43,951) | run 39, synthesis, 4c4969e |
 | tile setup slack, SS, func / shift / capture / reset capture | 0 | +21.8 / +8,641 / +21.8 / +8,641 ps (shift and reset capture at 10 ns) | run 37, tile sign-off, d6a6de2 |
 | tile hold slack, FF, every mode | 0 | +6.3 ps | run 37, tile sign-off, d6a6de2 |
 | tile utilization | 54% | 56.03%, a miss: 0.03 points outside the two-point band of `make check-floorplan` (run 32, before R56: 55.4%) | run 37, `make check-floorplan` on the final database, d6a6de2 |
@@ -63,12 +62,12 @@ say.
 | tile static IR drop | at most 0.6% | VDD 0.33%, VSS 0.31% | run 37, tile sign-off, d6a6de2 |
 | tile power, workload | | 10.34 mW | run 37, tile sign-off, d6a6de2 |
 | tile DRC, LVS, routing | clean | 0 violations, no open or short | run 37, tile sign-off, d6a6de2 |
-| SLVT share | at most 35% | tile 3.6% (run 37); top 3.2% after the clock tree (run 31), 3.9% at run 28's final database | stage reports |
+| SLVT share | at most 35% | tile 3.6% (run 37); top 3.4% after the clock tree (run 39), 3.9% at run 28's final database | stage reports |
 | scan chain lengths | within two flops | tile 8 x 673 or 674 (run 37, shifted through); top 8 x 6,591 at run 31's placement, not yet shifted through (run 24: 8 x 6,316 or 6,317, each shifted through) | `make check-floorplan`, `make scan-shift` |
 | coverage, lines / branches | 90% | tile 100% / 100% (run 37, d6a6de2); top 99.9% / 99.7% (CI trial at efb4982) | sign-off coverage |
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 37, d6a6de2; the survivor is the reset of entry 4's acknowledge state, equivalent by `make formal-reset`); top 30 of 30 / 20 of 20 (CI trial at efb4982) | sign-off mutants |
-| setup slack at placement | no worse than -47 ps | tile +35.1 ps (run 35, whose placement run 37 kept); top -27.3 ps (run 36) | stage reports |
-| top after the clock tree | 0 | setup -53.5 ps, hold +1.3 ps, 5,912 hold buffers (run 31: -17.5 ps, -18.6 ps, 5,788); run 31's tree had no clock pin over 60 ps at TT on the estimate, worst 50.8 ps at the tiles | run 33, 640940e; run 31, a28f630 |
+| setup slack at placement | no worse than -47 ps | tile +35.1 ps (run 35, whose placement run 37 kept); top -12.1 ps (run 39, 4c4969e; run 36: -27.3 ps) | stage reports |
+| top after the clock tree | 0 | setup -87.8 ps (TNS -146.0 ps; two region table update gate enables, all else -3.6 ps or better), hold -4.6 ps, 4,572 hold buffers (run 33: -53.5 ps, +1.3 ps, 5,912) | run 39, flow d711df1, RTL 4c4969e |
 | top global route | no overflow | 0 overflow on 16.21% of tracks; after its repair setup -1.7 ps (TNS -3.9 ps), hold +10.0 ps (run 30, RTL before the mends: -26.2 ps, TNS -590.0 ps, +7.8 ps) | run 33, b0feeca |
 | top setup and hold, sign-off | 0 | setup -57.0 ps at SS in func, capture and bist (331 endpoints, the region table's cover logic: `decision_tile[0]` into `cover_limit[183]`); hold -7.9 ps at FF (5 endpoints, region table scan inputs); reset capture met (run 36's trial: -127.4 ps, -4.8 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
 | top electrical | clean | 8 pins over the slew limit at SS, worst `_50189_/A` 335.0 ps against 320; 1 at TT and FF (run 36's trial: 28, worst 844 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
@@ -146,123 +145,40 @@ say.
 
 ## Open
 
-- The top on the R56 RTL (commit a81fb6d and later). The tile's run 37
-  gives SIGNOFF PASS, but its final database fills 56.03% of the core, 0.03
-  points outside the band of `make check-floorplan`, which is a miss, listed
-  in signoff/pending under that check's name with its cause. The
-  top's run 36
-  places the acknowledge queues 90 um from the port column and the `trst_n`
-  synchronizer beside its pin: its global route reads setup -8.8 ps, hold
-  -18.9 ps on ten shift paths, no overflow, and `trst_n` +52.2 ps on the
-  estimates; its detailed route left 192 violations (94 markers, 81 between
-  signal wires, after the supply via removal, against run 33's 6). On the
-  route's extraction setup reads -51.6 ps (TNS -5,030 ps), from the region
-  table's `action_channel` and `action_push` registers into its channel
-  state and cover registers, and hold -13.0 ps; `dma_ack_channel` is not
-  among the 30 worst paths. The ECO's first round stopped three times, and
-  the flow was mended each time: the extracted balance skipped its
-  re-estimate when it kept no delay buffer (EST-0104, commit 8fea3c7), the
-  port clock pass moved registers that already hung under a shared buffer
-  and left five buffers with no load (DRT-0222, commit 0f8c84e), and the
-  detailed route stopped at an untouched register's scan enable pin without
-  an access point (DRT-1231), which the route now meets by moving that cell
-  by a site (commits be99dda and c2d5cf9). The fourth start routed (5 signal
-  markers left), but its own check read setup -1020.2 ps on the
-  `guard_update_limit` port registers and 130 slew pins: the route of the
-  changed nets had guides up to five times their span, because it ran
-  without timing and kept route.tcl's track reserve on top of the wires
-  already routed (commit ff8ce9c mends both). A later start of round 1
-  (commit 2f29dbc) holds that mend and two clock mends: `region_idle`'s shared port buffer, 78.0 ps
-  after the port registers' mean against sign-off's 47 ps, moves one level
-  up the tree (commit 0572167), and the 17 `tx_line_q` registers, 116.6 ps
-  of clock slew at TT under a clock gate copy with no tree, get a clock
-  buffer. Round 1 at 2f29dbc reads setup -84.3 ps and 159 route markers,
-  round 2 -127.4 ps and 108 markers: the rounds do not converge. Each
-  routes 5,000 to 9,000 nets again, most of them nets of cells beside a
-  changed one, and long nets among them come back slower. Round 2's trial
-  sign-off (SIGNOFF FAIL, 19 checks passed) clears clocks, which confirms
-  both clock mends, and fails on slack, on 28 slew pins (tile window nets
-  that repair_design leaves unchanged; commit 9a056b4 gives such nets
-  repeaters before the repair, tried on round 1's database and not yet
-  routed), on routing, DRC and LVS at the route's markers beside the
-  region table, and on a grid cut where the ECO removed supply vias at
-  markers, so that IR drop was not judged. Round 1 at 9a056b4 reads setup
-  -54.7 ps, hold -7.4 ps, 19 slew pins and 95 markers.
-  Run 38 (`runs/run_38.rst`, flow at commits c5b6fd9 and ea9e16a) repeats
-  the ECO on run 36's route: only the nets of changed cells are routed
-  again, the repair works with margins for the route (slew and capacitance
-  to 80% of their limits, setup to +10 ps, hold to +15 ps), and a supply via
-  stack that loses a via at a marker loses all of them. Its round 1 reads
-  setup -50.5 ps, hold -2.4 ps, 16 slew pins and 136 markers; its round 2
-  routes 898 nets again (round 1: 8,220) and reads -57.0 ps, -5.9 ps, 8 slew
-  pins and 9 markers. Round 2's trial sign-off (SIGNOFF FAIL, 21 checks
-  passed) passes DRC, levels and clocks, and fails on slack, slew, the
-  route's markers (5 shorts) and a grid with 174 pieces cut off, more than
-  before: the whole-stack removal did not mend the grid, and its cause was
-  not found. The worst setup path stays
-  in the region table's cover logic (round 1: `u_region_table.waiting_count[4][0]` into `cover_base[96]` over two
-  BUFx16f repeaters of repair_design and a 30-load buffer, which the repair
-  cannot mend, RSZ-0062), and 159 of round 1's 183 marker entries lie in
-  one spot, (370 to 420, 60 to 90) um, where the cover registers of all
-  eight tiles and their gated clock nets meet. Neither of these two has a mend; both lie
-  in the region table's cover logic, whose placement run 38 keeps from run
-  36, and a new placement of it was not tried. The detailed
-  route of a round stops on pins without an access point (DRT-1231) in any
-  iteration; `eco.sh` now tries up to eight times (run 38's first round
-  needed four, its second three). The own checks were not run on the top on this RTL.
-  Run 34's denser move of the queues met `dma_ack_channel` after the clock
-  tree (setup -8.7 ps) but its first global route did not converge and was
-  stopped. A bound of the shift period on `trst_n` in reset capture failed
-  the early sign-off (the limits bar any `set_max_delay` over one period)
-  and was removed.
-- The top on the mended RTL (run 33, on run 32's tile views) has reached its
-  global route (setup -1.7 ps, hold +10.0 ps, no overflow on 16.21% of
-  tracks) and its detailed route (45 violations after seven iterations, 6
-  signal markers after the supply via removal). On the route's extraction
-  setup reads -48.0 ps and hold -13.0 ps; the ECO's first round's repair
-  read hold +0.4 ps at its end but left setup at -51.4 ps on five
-  `dma_ack_channel` endpoints,
-  from the region table's acknowledge queues and grant near the die's centre
-  to the port registers at the east edge, clocked about 105 ps earlier. No
-  fix for that path is made yet. The ECO stage was stopped after that
-  round, and the round's database was taken to GDS and signed off as a
-  trial: setup -64.4 ps (48 endpoints, all `dma_ack_channel`), hold -1.8 ps
-  (two SRAM data pins), 26 slew pins (worst 990 ps at `u_tile_7/window_base[2]`,
-  which the ECO's second round would have repaired), 8 clock pins over
-  60 ps at TT (worst 88.1 ps), and static IR now within its limit (VDD
-  1.46%, VSS 1.60%); routing, DRC, LVS and the function checks pass. The trial also found a fault in
-  the reset capture constraints (`trst_n` into its synchronizer, -205.5 ps:
-  the crossing bound from `tck` applies on top of its test budget); a mend
-  by false paths (e55b077) left crossings unbounded in the early sign-off
-  and was reverted (6f8c1bb), so it is open. `make flat-sta`, `boundary-sta`, `bist-netlist`, `scan-shift`
-  and `handoff` were not run on run 33. Its clock tree reads setup -53.5 ps on the
-  estimate (an acknowledge queue into `dma_ack_channel`, 250 um from the
-  queue to the east edge's registers, which are clocked 105 ps earlier),
-  which the global route's repair met. The global route chooses each net's layers by
-  resistance (commit 9318c24); with the stock layers the first route left
-  -106.8 ps after repair, its worst net detoured 340 um round the north edge
-  band. The incremental route after a repair may end congested, and every
-  net is then routed again (commit 640940e; not needed in run 33). The
-  option `-critical_nets_percentage 10`, given with it, changed nothing on
-  the experiment and stays only because run 33 was built with it.
-- What run 28's partial trial sign-off (RTL before the mends) failed on, each
-  with the fix in the flow since. Run 33's trial reads VSS 1.60% and 8
-  clock pins over instead of 43, and its five worst setup paths end at
-  `dma_ack_channel`, not at the request queue; its slew pins are of another
-  kind (tile inputs):
-  - setup -37.6 ps at SS on tile 4's request queue: one 80-load net whose
-    extracted wire delay (72.3 ps) the placement estimate read as 11.7 ps.
-    The flow SDC splits data nets to 32 loads (commit c542ffd);
-  - VSS drop 1.90% against 1.8% in the rails of the rows beside the SRAMs. The
-    floorplan keeps cells off rail stretches more than 5.4 um from a stack
-    (commit 5aabee2), and the tree builder works without those blockages
-    (commit cdba337);
-  - 43 clock pins over 60 ps of slew at TT: the lockup latches get a clock
-    buffer of their own (commit fab2b93), and the far `reg_clk` buffers and
-    wide gate leaves are handled by the clock stage's split (commit a28f630);
-  - one slew pin (436.1 ps): a repeater legalized in the north edge rows,
-    70 um from its load across a tile; 218 repeaters of the top's own nets
-    stood in the edge rows (run 33's global route: 151). Not fixed yet.
+- The top is not signed off. The last top layout that finished is run 38's
+  (`runs/run_38.rst`): the ECO's second round on run 36's route, RTL at
+  commit 947d2f2 (the R56 RTL), flow at commit ea9e16a. Its trial sign-off,
+  with run 37's tile in the same build, reads SIGNOFF FAIL with 21 checks
+  passed (DRC, levels, clocks and reset capture among them); open are slack
+  (setup -57.0 ps, 331 endpoints in the region table's cover logic; hold
+  -7.9 ps, 5 region table scan inputs), electrical (8 slew pins), routing
+  (5 shorts, 2 cut spacing items) and LVS (3 shorts) at the route's markers
+  beside the region table, the grid (174 pieces cut off where supply vias
+  were removed at markers), IR drop (not judged) and the record. Each has a
+  row in `signoff/pending`.
+- Run 39 (`runs/run_39.rst`) builds both levels again from an empty build on
+  the RTL of commit 4c4969e, in which each tile's cover and younger box
+  widen a queued START against their own registers instead of the
+  selection of all eight tiles (the cause of run 38's worst setup paths and
+  of its route's one hot spot), and with the supply via removal taking out
+  every via of a stack that no longer reaches the rail or the strap (commit
+  d711df1, the grid's cut pieces; not yet seen in a sign-off).
+  Its placement reads setup -12.1 ps (run 36: -27.3 ps), and its clock
+  tree -87.8 ps on two region table update gate enables with every other
+  path at -3.6 ps or better; its first global route has no overflow. It has
+  not yet been routed in detail.
+- The tile's final database (run 37, and run 39's, which repeats it) fills
+  56.03% of its frozen core, 0.03 points outside the two-point band about
+  the 54% target that `make check-floorplan` holds it to: a miss, listed in
+  `signoff/pending` under that check's name with its cause.
+- Repeaters of the top's own nets are legalized in the rows along the die's
+  north edge (151 in run 33's global route); in run 28's trial one of them,
+  70 um from its load across a tile, read 436.1 ps of slew. Not addressed.
+- The detailed route of an ECO round can stop on a pin without an access
+  point (DRT-1231) in any iteration; `eco.sh` tries up to eight times.
+- The own checks (`make flat-sta`, `boundary-sta`, `bist-netlist`,
+  `scan-shift`, `reset-x-netlist`, `check-targets`, `handoff`) have not run
+  on a top built on the R56 RTL.
 - Flat timing on run 28's trial reads setup -45.7 ps at SS and cluster hold
   -3.8 ps at FF with the tile's old 25 ps hold reserve. Whether the 45 ps
   reserve closes flat hold is known only from a top built on run 32's views.
