@@ -281,6 +281,12 @@ only in passing share the file of the run they belong to.
      - round 1: 8,220 nets routed again, four route attempts (DRT-1231 three times; cap raised to eight), setup -50.5 ps, hold -2.4 ps, 16 slew pins, 136 markers (159 of 183 entries in one spot above ``u_tile_7``); round 2: 898 nets routed again; its second route attempt was killed by the out-of-memory handler beside a trial of round 1, which was stopped
      - ECO at c5b6fd9 and ea9e16a
      - `run_38.rst <run_38.rst>`__
+   * - 39
+     - both
+     - empty build; region table cover and younger box widened per tile (RTL 4c4969e); supply via islands removed after each removal (d711df1)
+     - tile: SIGNOFF PASS with run 37's figures (repeats exactly); top: synthesis 47,173 cells, placement setup -12.1 ps, clock tree -87.8 ps (two update gate enables, the rest -3.6 ps or better), hold -4.6 ps, 4,572 hold buffers; first global route without overflow (16.95% of tracks)
+     - 4c4969e, d711df1
+     - `run_39.rst <run_39.rst>`__
 
 Figures by run
 --------------
