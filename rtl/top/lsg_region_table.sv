@@ -843,19 +843,23 @@ module lsg_region_table
   assign error_channel = (action_busy_error || action_armed_error || action_type_error) ? action_channel : drop_channel;
 
   // IDLE
+  // take starts at the DMA port, at the die's edge, and reaches this register last, so it meets the
+  // AND of the local terms at the last gate: the kept net bounds synthesis's restructuring.
+  (* keep *) logic idle_local;
+  assign idle_local = !input_valid
+                   && !decision_valid
+                   && !action_valid
+                   && !drop_valid
+                   && !armed_valid
+                   && !out_valid
+                   && !spare_valid
+                   && &tile_settled;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_q <= 1'b0;
     end else begin
-      idle_q <= !take
-             && !input_valid
-             && !decision_valid
-             && !action_valid
-             && !drop_valid
-             && !armed_valid
-             && !out_valid
-             && !spare_valid
-             && &tile_settled;
+      idle_q <= !take && idle_local;
     end
   end
 
