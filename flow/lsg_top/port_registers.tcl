@@ -172,11 +172,31 @@ set queue_scale 1.0
 set queue_target_x [expr {($port_register_x - $queue_offset) * $dbu}]
 set queue_target_y [expr {(($spine_bottom + $spine_top) / 2.0 + $ack_pin_y) / 2.0}]
 set queue_margin [expr {4.0 * $dbu}]
+# The block keeps its spread, but its east side is compressed to end 8 um short of the port
+# registers. Run 39 cut each register at that line instead: its global placement had spread the
+# queues more than 83 um east of their centre, so 208 registers stood in one column 2 um wide at
+# x = 607 to 612 um, and 194 of its detailed route's 244 violations lay there.
+set queue_east_limit [expr {($port_register_x - 8.0) * $dbu}]
+set queue_east_spread 0.0
 foreach inst $queue_registers {
   lassign [$inst getLocation] x y
-  set x [expr {$queue_target_x + $queue_scale * ($x - $queue_x)}]
+  set queue_east_spread [expr {max($queue_east_spread, $queue_scale * ($x - $queue_x))}]
+}
+set queue_east_scale 1.0
+if {$queue_target_x + $queue_east_spread > $queue_east_limit} {
+  set queue_east_scale [expr {($queue_east_limit - $queue_target_x) / $queue_east_spread}]
+}
+puts [format "acknowledge queue registers: east spread %.1f um, scaled by %.3f" \
+  [expr {$queue_east_spread / $dbu}] $queue_east_scale]
+foreach inst $queue_registers {
+  lassign [$inst getLocation] x y
+  set dx [expr {$queue_scale * ($x - $queue_x)}]
+  if {$dx > 0} {
+    set dx [expr {$queue_east_scale * $dx}]
+  }
+  set x [expr {$queue_target_x + $dx}]
   set y [expr {$queue_target_y + $queue_scale * ($y - $queue_y)}]
-  set x [expr {min($x, ($port_register_x - 8.0) * $dbu)}]
+  set x [expr {min($x, $queue_east_limit)}]
   set y [expr {max($spine_bottom + $queue_margin, min($spine_top - $queue_margin, $y))}]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   lappend moved_cells [$inst getName]
