@@ -83,3 +83,117 @@ that the COVER update carries; no cover or younger box register is among the
 30 worst. A scratch placement on the tile's placement views (not kept) read
 -8.9 ps with the directory's ``evict_pending`` into ``tx_line_q`` first and
 ``decision_descriptor`` into ``younger_limit_q`` at -2.0 ps.
+
+Clock tree
+----------
+
+``make cts`` (flow at d711df1)::
+
+    stage cts
+    setup_wns_ps -87.8
+    setup_tns_ps -146.0
+    hold_wns_ps -4.6
+    utilization_pct 63.18
+
+The tree's repair left two endpoints far short, both the enable of a copy of
+a tile's update clock gate that the tree builder placed beside its far
+registers: ``decision_valid`` into
+``clone_1_u_region_table.gen_tile[7].u_update_gate.u_icg/ENA`` (-87.8 ps) and
+the same for tile 5 (-24.3 ps). Every other path reads -3.6 ps or better
+(``decision_descriptor`` into ``cover_limit``, then ``action_range``); run
+33's tree read -53.5 ps. Hold repair added 4,572 buffers (run 33: 5,912).
+
+Global route
+------------
+
+The first route needed 24 congestion iterations (run 36a: 11) and ended
+with no overflow on 16.95% of tracks (13 min 50 s); after the repair
+(1,015 buffers for 591 slew and 5 capacitance misses, 1,126 cells resized
+for setup, 243 hold buffers) the route again needed 19 iterations and ended
+with no overflow on 17.16% of tracks::
+
+    stage grt
+    setup_wns_ps -76.6
+    setup_tns_ps -938.5
+    hold_wns_ps 9.9
+    utilization_pct 63.37
+
+The port clock pass gave 40 early port registers a clock buffer each (the
+directory's ``rx_link_q``, 48 to 98 ps before the mean) and moved 31 late
+ones one level up under 10 buffers. The update gate copies of the tree are
+no longer among the 30 worst paths (the 30th reads -12.3 ps). The
+worst path is new::
+
+    dma_msg_valid (east edge, input delay 470 ps after the port clock's 644.2 ps)
+      input1866 (621.2, 81.5) -> _54865_ NAND2 (620.9, 115.0) -> place29465
+      -> wire34129 BUFx16f (559.3, 116.1) -> place29464 (408.0, 116.6), 134.4 ps
+      -> four AND5 levels -> region_idle (408.2, 128.8), clocked at 535.6 ps
+    slack -76.6 ps
+
+``region_idle`` is the region table's idle register, whose next value is
+the AND of ``!take`` (``take`` is ``dma_msg_valid`` and the ready register)
+with eight local terms. Synthesis put the late ``take`` at the head of a
+chain of four AND5 gates, so that it crosses all four after 210 um of wire,
+and the register sits in the region table with a leaf 108.6 ps earlier than
+the clock that the input delay counts from. The repair reported that it
+could not mend it (RSZ-0062). The next paths are the cluster inputs into the
+tiles (``cluster_req_valid``, ``cluster_req_addr``, ``cluster_req_cmd``,
+-12 to -17 ps), which the ECO's extracted balance of the tile tree
+weighs on the extraction. Neither was mended before the detailed route; the
+first needs ``take`` at the last gate of the idle AND, which is not yet
+made.
+
+Detailed route
+--------------
+
+``make route`` on the global route (flow at d711df1, 12 threads): seven
+iterations in 1 h 32 min (peak 24.9 GB), from 36,952 to 244 violations (run
+36: 34,864 to 192). The supply via removal (``route_vias.tcl``)::
+
+    supply vias removed at 77 supply markers: 120, kept beside an SRAM or a cut stack: 0, kept as rail arrays: 0, removed with their stacks: 171, removed as islands: 0
+    route markers left: 138 (138 between signal wires), on 91 signal nets
+
+The region table's old hot spot, (370 to 420, 60 to 90) um, holds 8 of the
+244 entries. 194 lie in one strip 2 um wide, x = 607.4 to 609.3 um and
+y = 115.3 to 124.8 um, 151 of them between signal wires (71 shorts, 65
+end-of-line keep-outs, 27 cut spacing items and others; 88 on M4, 57 on
+M3). That strip holds 239 cells, 214 of
+them scan flops: 208 registers of the acknowledge queues
+(``u_region_table.gen_tile[*].u_ack_queue``) and 6 of the spare channel.
+The placement stage moves the queue block (1,122 registers) from its
+centre, (401.1, 111.6) um, to (528.6, 112.4) um with its spread, and cuts
+every register that would land east of 8 um short of the port column to
+that line. On this RTL the global placement had spread the queues more than
+83 um east of their centre, so those 208 registers were cut to one column,
+and the block was held there while the rest was placed again. Commit
+7d989fe compresses the block's east side to end at that line instead.
+
+No island of a stack was left by the removal (none was expected: on the
+floorplan every via of a stack shares one origin, so the whole-stack rule
+removes every via of a stack). Whether the grid is in one piece was checked
+only by the trial below.
+
+Layout picture of the route: ``runs/route_top_39.png``.
+
+Own checks on the RTL
+---------------------
+
+``make reset-x BLOCK=lsg_top`` on the RTL of 4c4969e (12.6 s): every control
+output of ``lsg_top`` is known after reset. The checks on the top's netlists
+(``scan-shift``, ``reset-x-netlist``, ``bist-netlist``, ``flat-sta``,
+``boundary-sta``, ``check-targets``, ``handoff``) need its final database and
+were not run.
+
+Mend of the idle register's path (not in run 39's layout)
+----------------------------------------------------------
+
+Commit 598ef18 computes the AND of the idle register's local terms on a kept
+net (``idle_local``) and ANDs ``!take`` with it at the register, so that the
+late input meets the last gate. A scratch synthesis of the top with it
+(outside run 39's build) gives ``AND3x1`` of the two ``take`` terms and
+``idle_local`` into ``region_idle`` (47,387 cells). ``signoff run
+signoff/lsg_top.toml --only design,bench,coverage,mutants -j 3`` passes on
+it (coverage 99.869 % of lines and 99.671 % of branches, mutants 30 of 30 and
+20 of 20), and so does ``tests/cases/run_region_widening.sh``. Run 39's
+stages are on 4c4969e, so ``make`` on 598ef18 builds the top again from
+synthesis; the path's slack with the change has not been measured.

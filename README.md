@@ -30,7 +30,9 @@ that RTL. Its last layout that finished is run 38's (RTL at commit 947d2f2,
 flow at commit ea9e16a, `runs/run_38.rst`), whose trial sign-off reads
 SIGNOFF FAIL with 21 checks passed. Run 39 (`runs/run_39.rst`) builds the
 top again on the RTL of commit 4c4969e, in which each tile's cover widens
-against its own registers; it has not reached a sign-off. Every run is
+against its own registers; it has not reached a sign-off. The RTL at commit
+598ef18 also mends the worst path of run 39's global route, and no layout
+holds it yet. Every run is
 listed in `runs/index.rst`, with the record that tells its cause and fix.
 The figures below are those of commit d6a6de2 (the tile) unless a row says
 otherwise.
@@ -68,13 +70,13 @@ say.
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 37, d6a6de2; the survivor is the reset of entry 4's acknowledge state, equivalent by `make formal-reset`); top 30 of 30 / 20 of 20 (CI trial at efb4982) | sign-off mutants |
 | setup slack at placement | no worse than -47 ps | tile +35.1 ps (run 35, whose placement run 37 kept); top -12.1 ps (run 39, 4c4969e; run 36: -27.3 ps) | stage reports |
 | top after the clock tree | 0 | setup -87.8 ps (TNS -146.0 ps; two region table update gate enables, all else -3.6 ps or better), hold -4.6 ps, 4,572 hold buffers (run 33: -53.5 ps, +1.3 ps, 5,912) | run 39, flow d711df1, RTL 4c4969e |
-| top global route | no overflow | 0 overflow on 16.21% of tracks; after its repair setup -1.7 ps (TNS -3.9 ps), hold +10.0 ps (run 30, RTL before the mends: -26.2 ps, TNS -590.0 ps, +7.8 ps) | run 33, b0feeca |
+| top global route | no overflow | 0 overflow on 17.16% of tracks after its repair; setup -76.6 ps (TNS -938.5 ps; `dma_msg_valid` into `region_idle`, then cluster inputs at -17 to -12 ps), hold +9.9 ps (run 33: -1.7 ps, +10.0 ps) | run 39, flow d711df1, RTL 4c4969e |
 | top setup and hold, sign-off | 0 | setup -57.0 ps at SS in func, capture and bist (331 endpoints, the region table's cover logic: `decision_tile[0]` into `cover_limit[183]`); hold -7.9 ps at FF (5 endpoints, region table scan inputs); reset capture met (run 36's trial: -127.4 ps, -4.8 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
 | top electrical | clean | 8 pins over the slew limit at SS, worst `_50189_/A` 335.0 ps against 320; 1 at TT and FF (run 36's trial: 28, worst 844 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
 | top clock slew at TT | at most 60 ps | clocks check passes (run 36's trial: none over, worst 51.0 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
 | flat timing across the tile boundary | 0 | setup -45.7 ps at SS, hold -3.8 ps at FF (run 26's tile views, 25 ps reserve) | run 28 trial, `make flat-sta`, 863c5c7 |
 | top routing, LVS, parasitics, grid, DRC | clean | DRC and parasitics pass; routing (5 shorts, 2 cut spacing items) and LVS (3 shorts) fail at the route's 9 markers beside the region table; the grid has 88 (VDD) and 86 (VSS) pieces cut off where supply vias were removed at markers (run 36's trial: 15) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
-| top detailed route | clean | 45 violations after 7 iterations, 6 signal markers after the supply via removal; none after the ECO's first round | run 33, b0feeca |
+| top detailed route | clean | 244 violations after 7 iterations, 194 of them where 208 acknowledge queue registers stood in one column (x = 607 to 609 um); 138 signal markers after the supply via removal, 8 entries left at the region table's old hot spot (run 33: 45 and 6) | run 39, flow d711df1, RTL 4c4969e |
 | BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit | run 24 (`make bist-netlist`) |
 | channels between tiles | at most 10 um | 6.00 to 6.05 um | run 24 (`make check-targets`) |
 | top static IR drop | at most 1.8% | not judged (the grid is not in one piece); run 33: VDD 1.46%, VSS 1.60% | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a; run 33, b0feeca |
@@ -165,8 +167,20 @@ say.
   d711df1, the grid's cut pieces; not yet seen in a sign-off).
   Its placement reads setup -12.1 ps (run 36: -27.3 ps), and its clock
   tree -87.8 ps on two region table update gate enables with every other
-  path at -3.6 ps or better; its first global route has no overflow. It has
-  not yet been routed in detail.
+  path at -3.6 ps or better. Its global route has no overflow and reads
+  setup -76.6 ps on one path, `dma_msg_valid` into the region table's idle
+  register, where synthesis put the late input at the head of four AND5
+  levels after 210 um of wire, with cluster inputs next at -17 to -12 ps,
+  and hold +9.9 ps. Commit 598ef18 mends that path in the RTL (the input
+  meets the AND of the local terms at the last gate; bench, coverage and
+  mutants pass), after run 39's synthesis: the top must be built again from
+  synthesis on it, and its slack there has not been measured.
+  Its detailed route left 244 violations, 194 of them in one strip where
+  the placement had cut 208 acknowledge queue registers into one column
+  east of their block; the region table's old hot spot holds 8. Commit
+  7d989fe compresses the block's east side instead. Run 39's top goes no
+  further (no ECO): the next top run starts from synthesis on the RTL of
+  598ef18 and the flow of 7d989fe.
 - The tile's final database (run 37, and run 39's, which repeats it) fills
   56.03% of its frozen core, 0.03 points outside the two-point band about
   the 54% target that `make check-floorplan` holds it to: a miss, listed in
