@@ -227,18 +227,15 @@ proc remove_supply_via_islands {} {
       if {$inside} continue
       # Levels reached from the rail upwards and from the strap downwards through the vias left.
       set spans {}
+      set down_spans {}
       foreach via $vias {
         lassign $via bottom top
         dict set spans $bottom $top
+        dict set down_spans $top $bottom
       }
       set up $rail_level
       while {[dict exists $spans $up]} {
         set up [dict get $spans $up]
-      }
-      set down_spans {}
-      foreach via $vias {
-        lassign $via bottom top
-        dict set down_spans $top $bottom
       }
       set down $strap_level
       while {[dict exists $down_spans $down]} {
