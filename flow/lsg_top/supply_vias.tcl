@@ -169,18 +169,19 @@ proc remove_supply_vias_at_markers {report} {
     }
   }
   set ::route_marker_nets [lsort -unique $::route_marker_nets]
-  puts "supply vias removed at [llength $markers] supply markers: $removed, kept beside an SRAM or a cut stack: $kept, kept as rail arrays: $kept_arrays, removed with their stacks: $stack_vias, removed as islands: $island_vias"
+  puts "supply vias removed at [llength $markers] supply markers: $removed, kept beside an SRAM or a cut stack: $kept, kept as rail arrays: $kept_arrays, removed with their stacks: $stack_vias, removed as islands: [lindex $island_vias 0], patches removed: [lindex $island_vias 1]"
   puts "route markers left: $left ([dict size $signal_markers] between signal wires), on [llength $::route_marker_nets] signal nets"
   return $left
 }
 
 # ISLANDS OF A STACK
-# Run 38's trial sign-off still found 174 M5 pads of the core grid's stacks cut off from the grid
-# (one at the stack at (387.34, 71.55) um), after every via of a stack at a marker had gone; how they
-# were left was not found. So after each removal every stack of the core grid (vias from M2 to M7
-# at one origin, away from the SRAMs and the tiles, whose own grids join at M4 and M6) is read
-# again: a via that reaches neither the M2 rail nor the M7 strap through the vias left at its
-# origin carries pads joined to nothing, and goes. A via left on the rail or under the strap stays.
+# pdngen gives each stack of the core grid (vias from M2 to M7 at one origin) M5 and M6 patches
+# (DRCFILL) beside its vias. Removing a stack's vias left those patches joined to nothing: run 38's
+# trial found 174 M5 pieces cut off, and run 39's route (whole stacks removed, no via left alone)
+# 38 on VDD and 78 on VSS, each an M5 patch 0.364 x 0.054 um at a removed stack. So after each
+# removal every stack of the core grid (away from the SRAMs and the tiles, whose own grids join at
+# M4 and M6) is read again: a via that reaches neither the M2 rail nor the M7 strap through the vias
+# left at its origin goes, and so does a patch on a layer that those vias no longer reach.
 proc remove_supply_via_islands {} {
   set design [ord::get_db_block]
   set dbu [$design getDbUnitsPerMicron]
@@ -197,24 +198,30 @@ proc remove_supply_via_islands {} {
   set rail_level [[[ord::get_db_tech] findLayer M2] getRoutingLevel]
   set strap_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
   set removed 0
+  set patches 0
   foreach net_name {VDD VSS} {
-    # vias of the net by origin: bottom routing level -> boxes
+    # Vias and patches of the net by origin: {via|patch bottom top box}.
     set origins {}
     foreach swire [[$design findNet $net_name] getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia]} continue
-        if {[$box xMax] - [$box xMin] > $array_length || [$box yMax] - [$box yMin] > $array_length} continue
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
+        if {[$box isVia]} {
+          if {[$box xMax] - [$box xMin] > $array_length || [$box yMax] - [$box yMin] > $array_length} continue
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set bottom [[$via getBottomLayer] getRoutingLevel]
+          set top [[$via getTopLayer] getRoutingLevel]
+          if {$bottom < $rail_level || $top > $strap_level} continue
+          dict lappend origins [$box getViaXY] [list via $bottom $top $box]
+        } elseif {[$box getWireShapeType] eq "DRCFILL"} {
+          set level [[$box getTechLayer] getRoutingLevel]
+          set origin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          dict lappend origins $origin [list patch $level $level $box]
         }
-        set bottom [[$via getBottomLayer] getRoutingLevel]
-        set top [[$via getTopLayer] getRoutingLevel]
-        if {$bottom < $rail_level || $top > $strap_level} continue
-        dict lappend origins [$box getViaXY] [list $bottom $top $box]
       }
     }
-    dict for {origin vias} $origins {
+    dict for {origin items} $origins {
       lassign $origin x y
       set inside 0
       foreach macro $macro_boxes {
@@ -228,8 +235,9 @@ proc remove_supply_via_islands {} {
       # Levels reached from the rail upwards and from the strap downwards through the vias left.
       set spans {}
       set down_spans {}
-      foreach via $vias {
-        lassign $via bottom top
+      foreach item $items {
+        lassign $item kind bottom top
+        if {$kind ne "via"} continue
         dict set spans $bottom $top
         dict set down_spans $top $bottom
       }
@@ -241,13 +249,19 @@ proc remove_supply_via_islands {} {
       while {[dict exists $down_spans $down]} {
         set down [dict get $down_spans $down]
       }
-      foreach via $vias {
-        lassign $via bottom top box
-        if {$top <= $up || $bottom >= $down} continue
-        odb::dbSBox_destroy $box
-        incr removed
+      foreach item $items {
+        lassign $item kind bottom top box
+        if {$kind eq "via"} {
+          if {$top <= $up || $bottom >= $down} continue
+          odb::dbSBox_destroy $box
+          incr removed
+        } else {
+          if {$bottom <= $up || $bottom >= $down} continue
+          odb::dbSBox_destroy $box
+          incr patches
+        }
       }
     }
   }
-  return $removed
+  return [list $removed $patches]
 }
