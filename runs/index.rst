@@ -287,6 +287,12 @@ only in passing share the file of the run they belong to.
      - tile: SIGNOFF PASS with run 37's figures (repeats exactly); top: synthesis 47,173 cells, placement setup -12.1 ps, clock tree -87.8 ps (two update gate enables, the rest -3.6 ps or better), hold -4.6 ps, 4,572 hold buffers; global route without overflow (17.16% of tracks), setup -76.6 ps (``dma_msg_valid`` into ``region_idle``; RTL mend 598ef18), hold +9.9 ps; detailed route 244 violations, 194 where 208 acknowledge queue registers had been cut into one column (placement mend 7d989fe), 138 signal markers, 8 entries at the old hot spot; no ECO
      - 4c4969e, d711df1; mends 598ef18, 7d989fe
      - `run_39.rst <run_39.rst>`__
+   * - 40
+     - top
+     - from synthesis on the idle mend (598ef18) and the compressed queue block (7d989fe)
+     - synthesis 47,387 cells; placement setup -12.7 ps, no queue register cut to the port column's line (east side scaled by 0.5); stopped there
+     - 598ef18, 7d989fe
+     - `run_40.rst <run_40.rst>`__
 
 Figures by run
 --------------

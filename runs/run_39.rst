@@ -168,10 +168,33 @@ that line. On this RTL the global placement had spread the queues more than
 and the block was held there while the rest was placed again. Commit
 7d989fe compresses the block's east side to end at that line instead.
 
-No island of a stack was left by the removal (none was expected: on the
-floorplan every via of a stack shares one origin, so the whole-stack rule
-removes every via of a stack). Whether the grid is in one piece was checked
-only by the trial below.
+No via island was left by the removal (none was expected: on the floorplan
+every via of a stack shares one origin, so the whole-stack rule removes
+every via of a stack).
+
+Grid trial on the route
+-----------------------
+
+The route's database (``5_2_route.odb``, supply vias removed) was taken
+through ``flow/final.tcl`` and ``flow/gds.sh`` in a build of its own, with the
+tile's sign-off copied in, and ``signoff run signoff/lsg_top.toml --only
+grid,routing,lvs -j 4`` read::
+
+    OPEN  grid         5 of 7 items passed
+        fail connected/VDD: 38 pins and shapes are cut off: M5 (284.562um, 125.523um) - (284.926um, 125.577um), ...
+        fail connected/VSS: 78 pins and shapes are cut off: M5 (218.898um, 69.093um) - (219.262um, 69.147um), ...
+
+(routing and LVS were stopped before they ended, for the second trial
+below.) Each piece is an M5 rectangle 0.364 x 0.054 um centred on a stack's
+origin on a rail, for example (284.744, 125.55) um. On the floorplan every
+stack of the core grid carries, besides its five vias, an M5 and an M6
+patch that pdngen adds (wire shape DRCFILL), and removing the stack's vias
+left them joined to nothing. This is the cause of run 36's and run 38's cut
+pieces too. Commit 107abb6 removes, with the vias, every patch on a layer
+that no via chain from the rail or the strap reaches. On the floorplan it
+removes nothing; with one stack cut at M2-M3 and M6-M7, one at M3-M4 and one
+removed whole, it removes 3 vias and 4 patches, and a second pass nothing.
+On run 39's route it removes 112 patches and no via. TRIAL2
 
 Layout picture of the route: ``runs/route_top_39.png``.
 

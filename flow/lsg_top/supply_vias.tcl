@@ -187,12 +187,15 @@ proc remove_supply_via_islands {} {
   set dbu [$design getDbUnitsPerMicron]
   set reach [expr {round(2.0 * $dbu)}]
   set array_length [expr {round(2.0 * $dbu)}]
+  # The SRAMs' grid reaches 2 um round each SRAM; the tiles' grid lies over the tiles only, and a
+  # core stack 2 um from a tile is the core grid's (run 39's second trial left two such patches).
   set macro_boxes {}
   foreach inst [$design getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend macro_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      set margin [expr {[string match fakeram* [[$inst getMaster] getName]] ? $reach : 0}]
+      lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
   }
   set rail_level [[[ord::get_db_tech] findLayer M2] getRoutingLevel]

@@ -164,7 +164,11 @@ say.
   selection of all eight tiles (the cause of run 38's worst setup paths and
   of its route's one hot spot), and with the supply via removal taking out
   every via of a stack that no longer reaches the rail or the strap (commit
-  d711df1, the grid's cut pieces; not yet seen in a sign-off).
+  d711df1). A grid trial on its route still found 38 VDD and 78 VSS pieces
+  cut off: the M5 patches (DRCFILL) that pdngen puts at each stack, left
+  when the stack's vias were removed at route markers, which is also the
+  cause of run 36's and run 38's cut pieces. Commit 107abb6 removes them
+  with the vias (112 on run 39's route). GRID_TRIAL
   Its placement reads setup -12.1 ps (run 36: -27.3 ps), and its clock
   tree -87.8 ps on two region table update gate enables with every other
   path at -3.6 ps or better. Its global route has no overflow and reads
