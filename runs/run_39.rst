@@ -194,7 +194,40 @@ pieces too. Commit 107abb6 removes, with the vias, every patch on a layer
 that no via chain from the rail or the strap reaches. On the floorplan it
 removes nothing; with one stack cut at M2-M3 and M6-M7, one at M3-M4 and one
 removed whole, it removes 3 vias and 4 patches, and a second pass nothing.
-On run 39's route it removes 112 patches and no via. TRIAL2
+On run 39's route it removes 112 patches and no via.
+
+Second grid trial
+~~~~~~~~~~~~~~~~~
+
+The same route with the pass of 107abb6 applied, through the same final
+stage, GDS and checks (the pass removed 112 patches and no via)::
+
+    OPEN  grid         6 of 7 items passed
+        fail connected/VSS: 4 pins and shapes are cut off: M5 (218.898um, 69.093um) - (219.262um, 69.147um),
+          M5 (553.698um, 138.213um) - (554.062um, 138.267um), M6 (218.883um, 69.093um) - (219.277um, 69.147um),
+          M6 (553.683um, 138.213um) - (554.077um, 138.267um)
+
+VDD is in one piece. The four VSS patches belong to two removed stacks
+within 2 um of a tile's edge, which the pass had skipped as if they were the
+tiles' own grid. Commit 92de6de skips only stacks inside a tile (the SRAMs
+keep their 2 um); on the floorplan test it still removes nothing from
+intact stacks. The second trial's LVS read 23 shorts, at the route's
+markers, as expected of a route before its ECO; its routing check had not
+ended when the record was written.
+
+Third grid trial
+~~~~~~~~~~~~~~~~
+
+Run 39's route with the pass of 92de6de (116 patches removed, no via), in a
+build of its own, through the final stage and GDS, and ``signoff run
+--only grid -j 4``::
+
+    FAIL  grid         7 of 8 items passed
+        fail pending/*: nothing fails under the pending row lsg_top:grid: remove the row
+
+Both supplies are in one piece; the one failure is the pending row, which
+stays, because no finished top layout holds the pass yet. IR drop was not
+run on it.
 
 Layout picture of the route: ``runs/route_top_39.png``.
 

@@ -75,7 +75,7 @@ say.
 | top electrical | clean | 8 pins over the slew limit at SS, worst `_50189_/A` 335.0 ps against 320; 1 at TT and FF (run 36's trial: 28, worst 844 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
 | top clock slew at TT | at most 60 ps | clocks check passes (run 36's trial: none over, worst 51.0 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
 | flat timing across the tile boundary | 0 | setup -45.7 ps at SS, hold -3.8 ps at FF (run 26's tile views, 25 ps reserve) | run 28 trial, `make flat-sta`, 863c5c7 |
-| top routing, LVS, parasitics, grid, DRC | clean | DRC and parasitics pass; routing (5 shorts, 2 cut spacing items) and LVS (3 shorts) fail at the route's 9 markers beside the region table; the grid has 88 (VDD) and 86 (VSS) pieces cut off where supply vias were removed at markers (run 36's trial: 15) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
+| top routing, LVS, parasitics, grid, DRC | clean | DRC and parasitics pass; routing (5 shorts, 2 cut spacing items) and LVS (3 shorts) fail at the route's 9 markers beside the region table; the grid has 88 (VDD) and 86 (VSS) pieces cut off, M5 patches left where supply via stacks were removed at markers; on run 39's route with the patches removed too (commits 107abb6, 92de6de) the grid check passes | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a; run 39 grid trial, 92de6de |
 | top detailed route | clean | 244 violations after 7 iterations, 194 of them where 208 acknowledge queue registers stood in one column (x = 607 to 609 um); 138 signal markers after the supply via removal, 8 entries left at the region table's old hot spot (run 33: 45 and 6) | run 39, flow d711df1, RTL 4c4969e |
 | BIST on the top's gate-level netlist | passes, reports a fault | clean run passes; stuck bit found at its macro, address and bit | run 24 (`make bist-netlist`) |
 | channels between tiles | at most 10 um | 6.00 to 6.05 um | run 24 (`make check-targets`) |
@@ -168,7 +168,11 @@ say.
   cut off: the M5 patches (DRCFILL) that pdngen puts at each stack, left
   when the stack's vias were removed at route markers, which is also the
   cause of run 36's and run 38's cut pieces. Commit 107abb6 removes them
-  with the vias (112 on run 39's route). GRID_TRIAL
+  with the vias.
+  With that pass (and commit 92de6de, which reads the stacks beside the
+  tiles too) the grid check passes on run 39's route: both supplies are in
+  one piece (third grid trial in `runs/run_39.rst`); no finished layout
+  holds it yet.
   Its placement reads setup -12.1 ps (run 36: -27.3 ps), and its clock
   tree -87.8 ps on two region table update gate enables with every other
   path at -3.6 ps or better. Its global route has no overflow and reads
@@ -183,8 +187,9 @@ say.
   the placement had cut 208 acknowledge queue registers into one column
   east of their block; the region table's old hot spot holds 8. Commit
   7d989fe compresses the block's east side instead. Run 39's top goes no
-  further (no ECO): the next top run starts from synthesis on the RTL of
-  598ef18 and the flow of 7d989fe.
+  further (no ECO). Run 40 (`runs/run_40.rst`) starts the top from
+  synthesis on the RTL of 598ef18 and the flow of 7d989fe and has reached
+  its placement only (setup -12.7 ps, no queue register cut to the line).
 - The tile's final database (run 37, and run 39's, which repeats it) fills
   56.03% of its frozen core, 0.03 points outside the two-point band about
   the 54% target that `make check-floorplan` holds it to: a miss, listed in
