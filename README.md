@@ -173,7 +173,7 @@ say.
   tiles too) the grid check passes on run 39's route: both supplies are in
   one piece (third grid trial in `runs/run_39.rst`); no finished layout
   holds it yet.
-  Its placement reads setup -12.1 ps (run 36: -27.3 ps), and its clock
+  Run 39's placement reads setup -12.1 ps (run 36: -27.3 ps), and its clock
   tree -87.8 ps on two region table update gate enables with every other
   path at -3.6 ps or better. Its global route has no overflow and reads
   setup -76.6 ps on one path, `dma_msg_valid` into the region table's idle
