@@ -293,6 +293,12 @@ only in passing share the file of the run they belong to.
      - synthesis 47,387 cells; placement setup -12.7 ps, no queue register cut to the port column's line (east side scaled by 0.5); stopped there
      - 598ef18, 7d989fe
      - `run_40.rst <run_40.rst>`__
+   * - 41
+     - both
+     - empty build at 1a51ebc; a top preview on the tile's placement views (``ABSTRACT_SOURCE=3_place``) beside the tile's route
+     - tile and top synthesis and tile placement repeat runs 39 and 40 (26,203 and 47,387 cells; +35.1 ps); the preview's clock tree read -3,976 ps against views without a tree, and was stopped; the tile's route, slowed beside it, did not finish in the session
+     - 1a51ebc
+     - `run_41.rst <run_41.rst>`__
 
 Figures by run
 --------------
@@ -741,7 +747,12 @@ A sixth (R56), an access held by the cover between queued regions of every
 generation, changed the tile's replay queue and the region table's update
 codes (commits 04210a1 and a81fb6d), with bench cases that fail on the RTL
 before it.
-The RTL as of commit a81fb6d is the current freeze.
+Two changes of the region table for timing, which keep its function,
+followed: each tile's cover and younger box widen a queued START against
+their own registers (commit 4c4969e, with the ``region_widening`` case), and
+the idle register's DMA input meets the AND of the local terms at the last
+gate (598ef18). Neither reaches the tile.
+The RTL as of commit 598ef18 is the current freeze.
 
 Outlines
 --------
@@ -764,17 +775,9 @@ No function was cut to meet the estimate.
 What was not run
 ----------------
 
-Run 23's top was signed off before its ECO only, without drc, bench,
-coverage, mutants and record, and its ECO stage wrote no database; run 24
-covers both. Run 24's pre-ECO sign-off ran in a copy of the build with the
-final stage of commit a9cd669, before the final stage removed placement
-blockages. The fixes after run 24 went first into run 25, which stopped in
-its ECO, and then into run 26, whose top reached its global route within the run's
-machine time (`run_26.rst`). Run 27 routed that global route in the next
-session, and a trial sign-off of the route before its ECO read the classes
-that the ECO does not change (`run_27.rst`); the route was started again
-after the supply via removal was corrected. Run 28 took that route into an ECO
-that balances the clock trees on the extraction; its route and sign-off were
-still running when its record was written. The top's sign-off figures after
-an ECO are therefore still run 24's. The tile's figures are from run 26's
-sign-off at commit 7cd01bb.
+No top layout on the current RTL has finished. The top's latest sign-off
+figures are those of run 38's trial sign-off (ECO round 2 on run 36's route,
+RTL 947d2f2, flow ea9e16a), which fails; the tile's are run 37's sign-off
+(d6a6de2), which passes. The own checks on the top's netlists were last run
+on run 24's top (scan-shift, bist-netlist, check-targets, handoff) and run 28's trial
+(flat-sta).

@@ -12,30 +12,26 @@ TAP and memory BIST, with six SRAM macros. The target is ASAP7 at 1.06 GHz
 
 ![Routed tile of run 37: the cluster edge at the top, the NoC band shaded along the spine edge](runs/route_tile.png)
 
-The design is **not signed off**. The RTL was mended for five faults
-(design review R46 to R50: an evict overtaken by a later load of its line, a
-cover kept while a tile's DMA queue never empties, a waiting recall blocking
-the home's grants, a disabled cluster unable to acknowledge, and resets that
-no scan pattern could test) and for a sixth (R56: an access between queued
-regions of every cover generation stayed parked for as long as the DMA engine
-queued that way). Each replay-queue slot now counts the cover's narrowings
-from the cycle in which its access parks, and from the second the access is
-decided without the cover (commit a81fb6d). On that RTL the tile gives
-SIGNOFF PASS (run 37, commit d6a6de2, `runs/run_37.rst`, setup +21.8 ps and
-hold +6.3 ps), once its clock stage hangs every register on a leaf of the
-tree, and run 39 gives the same figures from an empty build; it fills 56.03%
-of the frozen core, 0.03 points outside the two-point band about the 54%
-target, a miss of the project's own check. The top is not signed off on
-that RTL. Its last layout that finished is run 38's (RTL at commit 947d2f2,
-flow at commit ea9e16a, `runs/run_38.rst`), whose trial sign-off reads
-SIGNOFF FAIL with 21 checks passed. Run 39 (`runs/run_39.rst`) builds the
-top again on the RTL of commit 4c4969e, in which each tile's cover widens
-against its own registers; it has not reached a sign-off. The RTL at commit
-598ef18 also mends the worst path of run 39's global route, and no layout
-holds it yet. Every run is
-listed in `runs/index.rst`, with the record that tells its cause and fix.
-The figures below are those of commit d6a6de2 (the tile) unless a row says
-otherwise.
+The design is **not signed off**. The RTL holds the mends of design review
+R46 to R50 and R56: a load or store leaves for the directory only after every
+evict that the tile took before it; the cover narrows to the younger of two
+generations of queued channels, and each replay-queue slot counts the
+cover's narrowings from the cycle in which its access parks, so that from the
+second the access is decided without the cover; recalls leave the receive
+buffer for a recall queue; a disabled cluster's acknowledge channel stays
+open; and a `reset_capture` mode at the shift period lets the tester pulse
+the resets. On that RTL the tile gives SIGNOFF PASS (run 37, commit d6a6de2,
+`runs/run_37.rst`: setup +21.8 ps, hold +6.3 ps); it fills 56.03% of the
+frozen core, 0.03 points outside the two-point band about the 54% target, a
+miss of the project's own check. The top is not signed off on that RTL. The
+last top layout that finished is run 38's (RTL at commit 947d2f2, flow at
+commit ea9e16a, `runs/run_38.rst`), whose trial sign-off reads SIGNOFF FAIL
+with 21 checks passed. It lacks two later RTL changes of the region table
+for timing (commits 4c4969e and 598ef18, which keep its function) and three
+flow mends (107abb6 and 92de6de for the grid, 7d989fe for the acknowledge
+queue block), and no top layout that holds them has finished (`Open`).
+Every run is listed in `runs/index.rst`, with the record that tells its
+cause and fix.
 
 ## Targets and results
 
@@ -149,47 +145,31 @@ say.
 
 - The top is not signed off. The last top layout that finished is run 38's
   (`runs/run_38.rst`): the ECO's second round on run 36's route, RTL at
-  commit 947d2f2 (the R56 RTL), flow at commit ea9e16a. Its trial sign-off,
-  with run 37's tile in the same build, reads SIGNOFF FAIL with 21 checks
-  passed (DRC, levels, clocks and reset capture among them); open are slack
-  (setup -57.0 ps, 331 endpoints in the region table's cover logic; hold
-  -7.9 ps, 5 region table scan inputs), electrical (8 slew pins), routing
-  (5 shorts, 2 cut spacing items) and LVS (3 shorts) at the route's markers
-  beside the region table, the grid (174 pieces cut off where supply vias
-  were removed at markers), IR drop (not judged) and the record. Each has a
-  row in `signoff/pending`.
-- Run 39 (`runs/run_39.rst`) builds both levels again from an empty build on
-  the RTL of commit 4c4969e, in which each tile's cover and younger box
-  widen a queued START against their own registers instead of the
-  selection of all eight tiles (the cause of run 38's worst setup paths and
-  of its route's one hot spot), and with the supply via removal taking out
-  every via of a stack that no longer reaches the rail or the strap (commit
-  d711df1). A grid trial on its route still found 38 VDD and 78 VSS pieces
-  cut off: the M5 patches (DRCFILL) that pdngen puts at each stack, left
-  when the stack's vias were removed at route markers, which is also the
-  cause of run 36's and run 38's cut pieces. Commit 107abb6 removes them
-  with the vias.
-  With that pass (and commit 92de6de, which reads the stacks beside the
-  tiles too) the grid check passes on run 39's route: both supplies are in
-  one piece (third grid trial in `runs/run_39.rst`); no finished layout
-  holds it yet.
-  Run 39's placement reads setup -12.1 ps (run 36: -27.3 ps), and its clock
-  tree -87.8 ps on two region table update gate enables with every other
-  path at -3.6 ps or better. Its global route has no overflow and reads
-  setup -76.6 ps on one path, `dma_msg_valid` into the region table's idle
-  register, where synthesis put the late input at the head of four AND5
-  levels after 210 um of wire, with cluster inputs next at -17 to -12 ps,
-  and hold +9.9 ps. Commit 598ef18 mends that path in the RTL (the input
-  meets the AND of the local terms at the last gate; bench, coverage and
-  mutants pass), after run 39's synthesis: the top must be built again from
-  synthesis on it, and its slack there has not been measured.
-  Its detailed route left 244 violations, 194 of them in one strip where
-  the placement had cut 208 acknowledge queue registers into one column
-  east of their block; the region table's old hot spot holds 8. Commit
-  7d989fe compresses the block's east side instead. Run 39's top goes no
-  further (no ECO). Run 40 (`runs/run_40.rst`) starts the top from
-  synthesis on the RTL of 598ef18 and the flow of 7d989fe and has reached
-  its placement only (setup -12.7 ps, no queue register cut to the line).
+  commit 947d2f2, flow at commit ea9e16a. Its trial sign-off, with run 37's
+  tile in the same build, reads SIGNOFF FAIL with 21 checks passed (DRC,
+  levels, clocks and reset capture among them); open are slack (setup
+  -57.0 ps, 331 endpoints in the region table's cover logic; hold -7.9 ps,
+  5 region table scan inputs), electrical (8 slew pins), routing (5 shorts,
+  2 cut spacing items) and LVS (3 shorts) at the route's markers beside the
+  region table, the grid (174 pieces cut off where supply vias were removed
+  at markers), IR drop (not judged) and the record. Each has a row in
+  `signoff/pending`.
+- Mends made against those results, which no finished top layout holds yet:
+  - RTL 4c4969e: each tile's cover and younger box widen a queued START
+    against their own registers, not through the selection of all eight
+    tiles (the cause of run 38's worst setup paths and of its route's hot
+    spot). Run 39's clock tree reads -3.6 ps or better on those paths.
+  - RTL 598ef18: the idle register's DMA input meets the AND of the local
+    terms at the last gate, against run 39's global route, which read
+    -76.6 ps on `dma_msg_valid` into `region_idle`.
+  - Flow 107abb6 and 92de6de: the M5 patches that pdngen puts at each supply
+    stack go with the vias removed at route markers (the cause of the cut
+    grid pieces). A grid-only trial on run 39's route passes.
+  - Flow 7d989fe: the acknowledge queue block's east side is compressed, not
+    cut to a line (run 39's route left 194 of its 244 violations where 208
+    queue registers stood in one column). Run 40's placement cut none.
+- Run 42 (`runs/run_42.rst`) builds both levels on the RTL and flow of this
+  commit from an empty build; where it stopped is in its record.
 - The tile's final database (run 37, and run 39's, which repeats it) fills
   56.03% of its frozen core, 0.03 points outside the two-point band about
   the 54% target that `make check-floorplan` holds it to: a miss, listed in
