@@ -17,7 +17,28 @@ Tile
     stage cts       setup  -1.2 ps, hold -48.6 ps, 55.92%
     stage grt       setup  +1.4 ps, hold +10.0 ps, 56.03%
 
-These are run 37's and run 39's figures.
+These are run 37's and run 39's figures. The detailed route did not repeat
+run 37's: it took 1 h 44 min (run 37: 46 min) and 8 iterations, with 14,583 violations after
+its first iteration, 2,600 after the second and 2,199 after the third, and
+ended with none. The final stage reads setup +9.3 ps and hold +2.8 ps
+(run 37: +11.1 ps and +1.3 ps). The inputs' hashes are run 37's; the cause
+of the difference (the machine's processors or the router's build) was not
+analysed.
+
+``signoff run signoff/lsg_tile.toml -j 6`` from the repository's folder, on
+this build::
+
+    SIGNOFF PASS lsg_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    setup_slack_ns=0.019372 hold_slack_ns=0.006659 power_mw=10.344
+    drop/VDD 0.32686 % (at most 0.6), drop/VSS 0.31186 %
+    mutants: survivor 26 (all), the reset of entry 4's acknowledge state
+
+Setup +19.4 ps at SS and hold +6.7 ps at FF (run 37: +21.8 ps, +6.3 ps).
+It was not run with ``--record``: ``runs/signoff.csv`` keeps run 37's row.
+On the final database, ``scripts/check_floorplan.tcl`` reads utilization
+56.0% (the same miss of the 54% +-2 band as run 37), SLVT 3.6%, and scan
+chains of 673 and 674 flops; ``make scan-shift BLOCK=lsg_tile`` and
+``make reset-x-netlist BLOCK=lsg_tile`` pass.
 
 Top synthesis
 -------------
