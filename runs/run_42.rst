@@ -45,3 +45,22 @@ Top synthesis
 
 ``make synth BLOCK=lsg_top``: 47,387 cells and 9,919 flops, run 40's
 figures.
+
+Top placement
+-------------
+
+On the tile's final views of this build::
+
+    acknowledge queue registers: east spread 164.6 um, scaled by 0.498
+    acknowledge queue registers moved east: 1122, from (399.9, 109.9) to (528.6, 112.4) um
+
+    stage place
+    setup_wns_ps -22.6
+    setup_tns_ps -62.2
+    hold_wns_ps -4.5
+    utilization_pct 62.64
+
+The worst path runs from the directory's ``tracker_wait_ack[22]`` into the
+response register ``dir_rsp_addr[174]`` (run 40, on run 39's tile views:
+-12.7 ps on ``rx_read`` into the recall entries). It lies within the
+placement target of -47 ps.
