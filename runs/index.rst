@@ -299,6 +299,12 @@ only in passing share the file of the run they belong to.
      - tile and top synthesis and tile placement repeat runs 39 and 40 (26,203 and 47,387 cells; +35.1 ps); the preview's clock tree read -3,976 ps against views without a tree, and was stopped; the tile's route, slowed beside it, did not finish in the session
      - 1a51ebc
      - `run_41.rst <run_41.rst>`__
+   * - 42
+     - both
+     - empty build at 1a51ebc (every RTL mend, 598ef18 the last; flow 7d989fe, 107abb6, 92de6de); the top on the routed tile's views
+     - tile: SIGNOFF PASS in the build (setup +19.4 ps, hold +6.7 ps; its route took 1 h 44 min and did not repeat run 37's); top: placement -22.6 ps, clock tree -66.0 ps, hold +7.1 ps, 4,540 hold buffers; global route without overflow (16.85% of tracks), setup repair at -115.8 ps on ``guard_update_base[116]`` when the session's machine time ran out
+     - 1a51ebc
+     - `run_42.rst <run_42.rst>`__
 
 Figures by run
 --------------

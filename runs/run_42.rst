@@ -64,3 +64,53 @@ The worst path runs from the directory's ``tracker_wait_ack[22]`` into the
 response register ``dir_rsp_addr[174]`` (run 40, on run 39's tile views:
 -12.7 ps on ``rx_read`` into the recall entries). It lies within the
 placement target of -47 ps.
+
+Clock tree
+----------
+
+``make cts BLOCK=lsg_top``::
+
+    stage cts
+    setup_wns_ps -66.0
+    setup_tns_ps -393.6
+    hold_wns_ps 7.1
+    utilization_pct 63.16
+
+The tree builder copied four clock gates (the update gates of tiles 7 and 1,
+tile 6's younger gate, the directory's transmit gate); the copy of tile 7's
+update gate stands 533.3 um from its gate's tap, beside its far registers.
+Before repair, its enable read -450.3 ps (1,798 endpoints, TNS
+-131,893 ps); repair left it at -66.0 ps through three repeaters
+(run 39: -87.8 ps). The 40 worst endpoints, timed at SS on the placement
+estimate (``report_checks -group_path_count 40`` on the stage's database)::
+
+    noc_rx_credit/D                               -66.0   rx_read[1], launched 195 ps after the capture clock
+    clone_1_..gen_tile[7].u_update_gate.u_icg/ENA -66.0   decision_tile[7]
+    u_directory.u_way_1..3.u_macro/addr_in[6,7]   -52.4 to -27.6   bist_enable
+    u_region_table.input_channel[*], input_tile[*], input_valid   -25.9 to -12.0
+
+Hold repair added 4,540 buffers (run 39: 4,572).
+
+Global route
+------------
+
+``make grt BLOCK=lsg_top``. The first route ended with no overflow on
+16.46% of tracks. The port clock pass gave 52 port registers a clock buffer
+each and moved 63 late ones one level up under 11 buffers. ``repair_design``
+buffered 603 nets (633 slew and 1 capacitance miss, 1,195 buffers, 67 cells
+resized), and the route with the level's layer options again ended with no
+overflow, on 16.85% of tracks. The setup repair then started from::
+
+    1,430 endpoints, WNS -207.3 ps, TNS -213,101 ps, worst guard_update_base[116]/D
+
+and after 2,140 moves (449 cells resized, 77 buffers inserted, 23 removed)
+read -115.8 ps on the same endpoint, with 32 endpoints left violating.
+
+Where it stopped
+----------------
+
+The session's machine time ended in the global route stage, so the top's
+detailed route, ECO, final stage and sign-off, and the own checks on the
+top, were not run. The build was not kept. Every figure above comes from
+the stage logs and reports of this build; ``signoff/pending`` keeps run 38's
+figures, since no later top was signed off.

@@ -21,7 +21,8 @@ second the access is decided without the cover; recalls leave the receive
 buffer for a recall queue; a disabled cluster's acknowledge channel stays
 open; and a `reset_capture` mode at the shift period lets the tester pulse
 the resets. On that RTL the tile gives SIGNOFF PASS (run 37, commit d6a6de2,
-`runs/run_37.rst`: setup +21.8 ps, hold +6.3 ps); it fills 56.03% of the
+`runs/run_37.rst`: setup +21.8 ps, hold +6.3 ps; run 42 passes again from
+an empty build, with +19.4 ps and +6.7 ps, `runs/run_42.rst`); it fills 56.03% of the
 frozen core, 0.03 points outside the two-point band about the 54% target, a
 miss of the project's own check. The top is not signed off on that RTL. The
 last top layout that finished is run 38's (RTL at commit 947d2f2, flow at
@@ -37,7 +38,7 @@ cause and fix.
 
 Tile and bench figures come from run 37's tile sign-off (commit d6a6de2,
 `runs/run_37.rst`), on the R56 RTL. Top figures are of the RTL before R56
-unless a row names run 36, 38 or 39: they come from run 33's
+unless a row names run 36, 38, 39 or 42: they come from run 33's
 stages (`runs/run_33.rst`), from the partial trial sign-off of run 28's second ECO round (flow at
 commit 863c5c7, RTL before the mends, `runs/run_28.rst`), from run 30's stages
 (flow at commit cdba337, `runs/run_30.rst`), or from older runs, as the rows
@@ -65,7 +66,7 @@ say.
 | coverage, lines / branches | 90% | tile 100% / 100% (run 37, d6a6de2); top 99.9% / 99.7% (CI trial at efb4982) | sign-off coverage |
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 37, d6a6de2; the survivor is the reset of entry 4's acknowledge state, equivalent by `make formal-reset`); top 30 of 30 / 20 of 20 (CI trial at efb4982) | sign-off mutants |
 | setup slack at placement | no worse than -47 ps | tile +35.1 ps (run 35, whose placement run 37 kept); top -12.1 ps (run 39, 4c4969e; run 36: -27.3 ps) | stage reports |
-| top after the clock tree | 0 | setup -87.8 ps (TNS -146.0 ps; two region table update gate enables, all else -3.6 ps or better), hold -4.6 ps, 4,572 hold buffers (run 33: -53.5 ps, +1.3 ps, 5,912) | run 39, flow d711df1, RTL 4c4969e |
+| top after the clock tree | 0 | setup -66.0 ps (TNS -393.6 ps; `noc_rx_credit` launched 195 ps after its capture clock, and a copy of tile 7's update clock gate 533 um from its tap; then the directory way SRAMs' addresses and the region table's DMA input registers, -52 to -12 ps), hold +7.1 ps, 4,540 hold buffers (run 39, RTL 4c4969e: -87.8 ps, -4.6 ps, 4,572) | run 42, RTL 598ef18, flow 1a51ebc |
 | top global route | no overflow | 0 overflow on 17.16% of tracks after its repair; setup -76.6 ps (TNS -938.5 ps; `dma_msg_valid` into `region_idle`, then cluster inputs at -17 to -12 ps), hold +9.9 ps (run 33: -1.7 ps, +10.0 ps) | run 39, flow d711df1, RTL 4c4969e |
 | top setup and hold, sign-off | 0 | setup -57.0 ps at SS in func, capture and bist (331 endpoints, the region table's cover logic: `decision_tile[0]` into `cover_limit[183]`); hold -7.9 ps at FF (5 endpoints, region table scan inputs); reset capture met (run 36's trial: -127.4 ps, -4.8 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
 | top electrical | clean | 8 pins over the slew limit at SS, worst `_50189_/A` 335.0 ps against 320; 1 at TT and FF (run 36's trial: 28, worst 844 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
@@ -168,8 +169,13 @@ say.
   - Flow 7d989fe: the acknowledge queue block's east side is compressed, not
     cut to a line (run 39's route left 194 of its 244 violations where 208
     queue registers stood in one column). Run 40's placement cut none.
-- Run 42 (`runs/run_42.rst`) builds both levels on the RTL and flow of this
-  commit from an empty build; where it stopped is in its record.
+- Run 42 (`runs/run_42.rst`) builds both levels from an empty build on the
+  RTL and flow of commit 1a51ebc, which hold every mend above. The tile
+  signs off again in that build (setup +19.4 ps, hold +6.7 ps). The top
+  reached its global route within the session's machine time: no overflow,
+  and a setup repair that left -115.8 ps on the region table's
+  `guard_update_base[116]` (32 endpoints) before its hold repair; its
+  detailed route, ECO and sign-off were not run. The build was not kept.
 - The tile's final database (run 37, and run 39's, which repeats it) fills
   56.03% of its frozen core, 0.03 points outside the two-point band about
   the 54% target that `make check-floorplan` holds it to: a miss, listed in
