@@ -302,7 +302,7 @@ only in passing share the file of the run they belong to.
    * - 42
      - both
      - empty build at 1a51ebc (every RTL mend, 598ef18 the last; flow 7d989fe, 107abb6, 92de6de); the top on the routed tile's views
-     - tile: SIGNOFF PASS in the build (setup +19.4 ps, hold +6.7 ps; its route took 1 h 44 min and did not repeat run 37's); top: placement -22.6 ps, clock tree -66.0 ps, hold +7.1 ps, 4,540 hold buffers; global route without overflow (16.85% of tracks), setup repair at -115.8 ps on ``guard_update_base[116]`` when the session's machine time ran out
+     - tile: SIGNOFF PASS in the build (setup +19.4 ps, hold +6.7 ps; its route took 1 h 44 min and did not repeat run 37's); top: placement -22.6 ps, clock tree -66.0 ps, hold +7.1 ps, 4,540 hold buffers; global route without overflow (16.85% of tracks), setup -0.4 ps, hold +10.0 ps, ``region_idle`` no longer among the worst; detailed route stopped in its first iteration with the session
      - 1a51ebc
      - `run_42.rst <run_42.rst>`__
 

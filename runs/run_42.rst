@@ -103,14 +103,29 @@ overflow, on 16.85% of tracks. The setup repair then started from::
 
     1,430 endpoints, WNS -207.3 ps, TNS -213,101 ps, worst guard_update_base[116]/D
 
-and after 2,140 moves (449 cells resized, 77 buffers inserted, 23 removed)
-read -115.8 ps on the same endpoint, with 32 endpoints left violating.
+and ended with no endpoint violating on the routed estimates (584 cells
+resized, 77 buffers inserted, 23 removed). Hold repair found 168 endpoints
+(worst -14.9 ps, ``u_directory.s3_source[10]`` at its scan input) and added
+171 buffers; the incremental route left no congestion::
+
+    stage grt
+    setup_wns_ps -0.4
+    setup_tns_ps -1.0
+    hold_wns_ps 10.0
+    utilization_pct 63.39
+
+The worst path is ``u_directory.u_trackers.to_send[22]`` into the way
+compare's ``bypass_stored[65]`` (-0.4 ps). ``region_idle``, run 39's worst
+path at this stage (-76.6 ps), is not among the stage's reported paths: the
+RTL mend of 598ef18 holds there. Run 39's global route read -76.6 ps
+before the mend. Picture: ``runs/grt_top_42.png`` (the grid covers most of
+it).
 
 Where it stopped
 ----------------
 
-The session's machine time ended in the global route stage, so the top's
-detailed route, ECO, final stage and sign-off, and the own checks on the
-top, were not run. The build was not kept. Every figure above comes from
+The top's detailed route started at the end of the global route and was
+stopped with the session, in its first iteration; the ECO, the final stage,
+the sign-off and the own checks on the top were not run. The build was not kept. Every figure above comes from
 the stage logs and reports of this build; ``signoff/pending`` keeps run 38's
 figures, since no later top was signed off.

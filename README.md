@@ -67,7 +67,7 @@ say.
 | mutants, all / control | 85% / 70% | tile 29 of 30 / 20 of 20 (run 37, d6a6de2; the survivor is the reset of entry 4's acknowledge state, equivalent by `make formal-reset`); top 30 of 30 / 20 of 20 (CI trial at efb4982) | sign-off mutants |
 | setup slack at placement | no worse than -47 ps | tile +35.1 ps (run 35, whose placement run 37 kept); top -12.1 ps (run 39, 4c4969e; run 36: -27.3 ps) | stage reports |
 | top after the clock tree | 0 | setup -66.0 ps (TNS -393.6 ps; `noc_rx_credit` launched 195 ps after its capture clock, and a copy of tile 7's update clock gate 533 um from its tap; then the directory way SRAMs' addresses and the region table's DMA input registers, -52 to -12 ps), hold +7.1 ps, 4,540 hold buffers (run 39, RTL 4c4969e: -87.8 ps, -4.6 ps, 4,572) | run 42, RTL 598ef18, flow 1a51ebc |
-| top global route | no overflow | 0 overflow on 17.16% of tracks after its repair; setup -76.6 ps (TNS -938.5 ps; `dma_msg_valid` into `region_idle`, then cluster inputs at -17 to -12 ps), hold +9.9 ps (run 33: -1.7 ps, +10.0 ps) | run 39, flow d711df1, RTL 4c4969e |
+| top global route | no overflow | 0 overflow on 16.85% of tracks after its repair; setup -0.4 ps (TNS -1.0 ps; `to_send[22]` into the way compare's `bypass_stored[65]`; `region_idle` not among the worst, run 39 before the mend: -76.6 ps), hold +10.0 ps | run 42, RTL 598ef18, flow 1a51ebc |
 | top setup and hold, sign-off | 0 | setup -57.0 ps at SS in func, capture and bist (331 endpoints, the region table's cover logic: `decision_tile[0]` into `cover_limit[183]`); hold -7.9 ps at FF (5 endpoints, region table scan inputs); reset capture met (run 36's trial: -127.4 ps, -4.8 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
 | top electrical | clean | 8 pins over the slew limit at SS, worst `_50189_/A` 335.0 ps against 320; 1 at TT and FF (run 36's trial: 28, worst 844 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
 | top clock slew at TT | at most 60 ps | clocks check passes (run 36's trial: none over, worst 51.0 ps) | run 38 trial of ECO round 2 (R56 RTL), flow ea9e16a |
@@ -172,10 +172,11 @@ say.
 - Run 42 (`runs/run_42.rst`) builds both levels from an empty build on the
   RTL and flow of commit 1a51ebc, which hold every mend above. The tile
   signs off again in that build (setup +19.4 ps, hold +6.7 ps). The top
-  reached its global route within the session's machine time: no overflow,
-  and a setup repair that left -115.8 ps on the region table's
-  `guard_update_base[116]` (32 endpoints) before its hold repair; its
-  detailed route, ECO and sign-off were not run. The build was not kept.
+  reached its global route: no overflow, setup -0.4 ps and hold +10.0 ps
+  on the routed estimates, with `region_idle` no longer among the worst
+  paths (run 39 there: -76.6 ps). Its detailed route was stopped in its
+  first iteration with the session; the ECO, the sign-off and the own
+  checks on the top were not run, and the build was not kept.
 - The tile's final database (run 37, and run 39's, which repeats it) fills
   56.03% of its frozen core, 0.03 points outside the two-point band about
   the 54% target that `make check-floorplan` holds it to: a miss, listed in
