@@ -21,9 +21,10 @@ These are run 37's and run 39's figures. The detailed route did not repeat
 run 37's: it took 1 h 44 min (run 37: 46 min) and 8 iterations, with 14,583 violations after
 its first iteration, 2,600 after the second and 2,199 after the third, and
 ended with none. The final stage reads setup +9.3 ps and hold +2.8 ps
-(run 37: +11.1 ps and +1.3 ps). The inputs' hashes are run 37's; the cause
-of the difference (the machine's processors or the router's build) was not
-analysed.
+(run 37: +11.1 ps and +1.3 ps). No input of the tile (its RTL, constraints, flow and
+library files) changed since run 37's commit d6a6de2 (``git diff`` shows
+none); the cause of the difference, in the machine or in the tools'
+builds, was not analysed.
 
 ``signoff run signoff/lsg_tile.toml -j 6`` from the repository's folder, on
 this build::
