@@ -118,7 +118,13 @@ resized, 77 buffers inserted, 23 removed). Hold repair found 168 endpoints
 The worst path is ``u_directory.u_trackers.to_send[22]`` into the way
 compare's ``bypass_stored[65]`` (-0.4 ps). ``region_idle``, run 39's worst
 path at this stage (-76.6 ps), is not among the stage's reported paths: the
-RTL mend of 598ef18 holds there. Run 39's global route read -76.6 ps
+RTL mend of 598ef18 holds there. Timed at SS on the stage's database with
+the global route's estimates (``report_checks -group_path_count 40``), five
+endpoints read below zero, none worse than -0.41 ps (two way compare
+``bypass_stored`` bits, ``guard_update_base[90]``, the enable of
+``u_directory.gen_write_back[1]``'s clock gate and ``dir_rsp_source[42]``),
+and the scan lockup latches' inputs read 0.00 ps, where the repair stopped
+at its zero margin. Run 39's global route read -76.6 ps
 before the mend. Picture: ``runs/grt_top_42.png`` (the grid covers most of
 it).
 
