@@ -133,6 +133,6 @@ Where it stopped
 
 The top's detailed route started at the end of the global route and was
 stopped with the session, in its first iteration; the ECO, the final stage,
-the sign-off and the own checks on the top were not run. The build was not kept. Every figure above comes from
+the sign-off and the own checks on the top were not run. The databases are not in the repository. Every figure above comes from
 the stage logs and reports of this build; ``signoff/pending`` keeps run 38's
 figures, since no later top was signed off.

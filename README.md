@@ -176,7 +176,7 @@ say.
   on the routed estimates, with `region_idle` no longer among the worst
   paths (run 39 there: -76.6 ps). Its detailed route was stopped in its
   first iteration with the session; the ECO, the sign-off and the own
-  checks on the top were not run, and the build was not kept.
+  checks on the top were not run. Its databases are not in the repository.
 - The tile's final database (run 37, and run 39's, which repeats it) fills
   56.03% of its frozen core, 0.03 points outside the two-point band about
   the 54% target that `make check-floorplan` holds it to: a miss, listed in
